@@ -1,0 +1,453 @@
+Apiary-MCE interface
+====================
+
+Apiary-MCE is seen from outside through five links on ``clk`` (command, status,
+fetch request, L1 return, store port, TLB), the register port on ``reg_clk`` and
+the scan ports. This page gives every port, field and register, and the outcome
+wherever two requests can meet on one address or resource. The behaviour of the
+instructions themselves is in the specification, section Instructions.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - Core clock, 1.0 GHz. Every link below except the register port is
+       sampled on its rising edge.
+   * - ``rst_n``
+     - in
+     - Core reset, active low, asserted asynchronously, released
+       synchronously inside the block (two ``clk`` edges).
+   * - ``reg_clk``
+     - in
+     - Register-port clock, 250 MHz, asynchronous to ``clk``.
+   * - ``reg_rst_n``
+     - in
+     - Register-port reset, active low, asserted asynchronously, released
+       after two ``reg_clk`` edges.
+
+Valid/ready links
+-----------------
+
+The command, status, fetch request, store port and TLB request links use the
+usual valid/ready rule: a transfer happens in a cycle in which valid and ready
+are both high. The sender keeps valid and the payload stable until the
+transfer. The block's own ready outputs (``cmd_ready``) may depend on nothing
+combinational from its valid input. Every output valid of the block is low
+while its reset (after synchronisation) is asserted, and ``cmd_ready`` is low
+as well.
+
+Command link (west)
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``cmd_valid``
+     - in
+     - A command is offered.
+   * - ``cmd_ready``
+     - out
+     - The engine is idle and takes a command. High only between instructions:
+       it rises the cycle after the status transfer of the previous
+       instruction at the earliest.
+   * - ``cmd_data[223:0]``
+     - in
+     - The command, fields below.
+   * - ``cmd_irq``
+     - in
+     - Interrupt request, level sensitive, sampled every cycle. It stops an
+       MVCL at the next destination line boundary. Other instructions ignore it.
+
+.. list-table:: Command fields (``cmd_data``)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:0
+     - ``addr1``
+     - Logical address of operand 1 (destination of MVC and MVCL)
+   * - 127:64
+     - ``addr2``
+     - Logical address of operand 2 (source of MVC and MVCL)
+   * - 159:128
+     - ``len1``
+     - Length of operand 1 in bytes
+   * - 191:160
+     - ``len2``
+     - Length of operand 2 in bytes (MVCL only)
+   * - 199:192
+     - ``pad``
+     - Pad byte (MVCL only)
+   * - 203:200
+     - ``op``
+     - 1 MVC, 2 MVCL, 3 CLC, 4 TR. Other codes are a specification exception.
+   * - 205:204
+     - ``tsel``
+     - Translate table (TR only)
+   * - 223:206
+     - reserved
+     - Must be zero, else a specification exception
+
+Status link (west)
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``sts_valid``
+     - out
+     - One status for every command taken, in command order.
+   * - ``sts_ready``
+     - in
+     - The issue stage takes the status.
+   * - ``sts_data[199:0]``
+     - out
+     - The status, fields below.
+
+.. list-table:: Status fields (``sts_data``)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:0
+     - ``addr1``
+     - Operand 1 address, updated (MVCL) or as given
+   * - 127:64
+     - ``addr2``
+     - Operand 2 address, updated (MVCL) or as given
+   * - 159:128
+     - ``len1``
+     - Operand 1 length, updated (MVCL) or as given
+   * - 191:160
+     - ``len2``
+     - Operand 2 length, updated (MVCL) or as given
+   * - 193:192
+     - ``cc``
+     - Condition code
+   * - 196:194
+     - ``end``
+     - 0 complete, 1 interrupted, 2 operand 1 translation exception,
+       3 operand 2 translation exception, 4 specification exception
+   * - 199:197
+     - ``fault``
+     - The TLB's fault code for end codes 2 and 3, else 0
+
+.. list-table:: Condition code and updated fields by instruction and end
+   :header-rows: 1
+
+   * - Instruction
+     - End
+     - ``cc``
+     - Addresses and lengths
+   * - MVC
+     - complete
+     - 0
+     - as given
+   * - MVCL
+     - complete
+     - 0 if ``len1`` = ``len2``, 1 if ``len1`` < ``len2``, 2 if ``len1`` >
+       ``len2`` (lengths as given), 3 on destructive overlap
+     - ``addr1`` + ``len1``, ``len1`` = 0, ``addr2`` and ``len2`` advanced by
+       the bytes moved from operand 2 (none on destructive overlap, where all
+       four are as given)
+   * - MVCL
+     - interrupted, translation exception
+     - as for complete, from the lengths as given
+     - advanced by the bytes processed, to the first byte not processed
+   * - CLC
+     - complete
+     - 0 equal, 1 operand 1 low, 2 operand 1 high, at the first unequal byte
+       (unsigned)
+     - as given
+   * - TR
+     - complete
+     - 0
+     - as given
+   * - any
+     - specification exception
+     - 0
+     - as given
+   * - MVC, CLC, TR
+     - translation exception
+     - 0
+     - as given (the instruction is suppressed)
+
+Fetch request and L1 return (east)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``fr_valid``
+     - out
+     - A line fetch is requested.
+   * - ``fr_ready``
+     - in
+     - The L1 takes the request.
+   * - ``fr_addr[51:5]``
+     - out
+     - Physical line address.
+   * - ``fr_tag[7:0]``
+     - out
+     - Tag that the L1 returns with the line. Bit 7 is the operand (0 for
+       operand 1), bits 6:0 the buffer slot.
+   * - ``rt_valid``
+     - in
+     - A returned line. There is no ready: every return is taken.
+   * - ``rt_tag[7:0]``
+     - in
+     - The tag of the fetch that it answers.
+   * - ``rt_data[255:0]``
+     - in
+     - The line, byte 0 (lowest address) in bits 7:0.
+
+The L1 returns every accepted fetch exactly once, in any order, one line per
+cycle at most, no earlier than the cycle after the fetch was accepted. A fetch
+is sent only when its buffer slot is free, so at most 128 fetches of one
+operand are outstanding. The L1 orders a fetch after every store that it
+accepted earlier, so a fetch accepted after a store of the same line returns
+the stored bytes. Rate figures are stated for an L1 that returns in request
+order. A return whose tag is not outstanding is a protocol error of the L1 and
+its effect is undefined.
+
+Store port (east)
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``st_valid``
+     - out
+     - A store of one line.
+   * - ``st_ready``
+     - in
+     - The L1 takes the store.
+   * - ``st_addr[51:5]``
+     - out
+     - Physical line address.
+   * - ``st_data[255:0]``
+     - out
+     - Line data, byte 0 in bits 7:0.
+   * - ``st_mask[31:0]``
+     - out
+     - Byte enables. The set bits are always one contiguous range, and at
+       least one bit is set.
+
+Stores leave in the order of their destination addresses within an
+instruction. An instruction's status is sent only after the store port has
+accepted its last store.
+
+TLB (north)
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``tlb_req_valid``
+     - out
+     - A translation request.
+   * - ``tlb_req_ready``
+     - in
+     - The TLB takes it.
+   * - ``tlb_req_vpn[51:0]``
+     - out
+     - Logical page number (address bits 63:12).
+   * - ``tlb_req_store``
+     - out
+     - The page is stored to (operand 1 of MVC, MVCL and TR).
+   * - ``tlb_rsp_valid``
+     - in
+     - A response, one for each request, in request order, no earlier than
+       the cycle after the request.
+   * - ``tlb_rsp_ppn[39:0]``
+     - in
+     - Physical page number (physical address bits 51:12).
+   * - ``tlb_rsp_fault[2:0]``
+     - in
+     - 0 for a good translation, else the fault code.
+
+Register port (south)
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``reg_req``
+     - in
+     - Access request, held high until ``reg_ack``.
+   * - ``reg_we``
+     - in
+     - 1 write, 0 read. Held with ``reg_req``.
+   * - ``reg_addr[9:0]``
+     - in
+     - Word address. Held with ``reg_req``.
+   * - ``reg_wdata[31:0]``
+     - in
+     - Write data. Held with ``reg_req``.
+   * - ``reg_ack``
+     - out
+     - High for exactly one ``reg_clk`` cycle when the access is done.
+   * - ``reg_rdata[31:0]``
+     - out
+     - Read data, valid in the ``reg_ack`` cycle (0 after a write).
+
+An access starts in a cycle in which ``reg_req`` is high and the port is idle,
+and the port captures ``reg_we``, ``reg_addr`` and ``reg_wdata`` then. The
+requester must drop ``reg_req`` in the cycle after ``reg_ack``, or keep it high
+to start the next access. An access takes about 8 ``reg_clk`` cycles, because
+the request and the acknowledge each cross through a two-flop synchroniser
+(a four-phase handshake). A table access waits while a TR runs. Unmapped
+addresses read 0 and ignore writes, and are acknowledged like any other.
+
+.. list-table:: Registers (word addresses)
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4D43_4500 + ``LANES``
+     - Identification and lane count
+   * - 0x001
+     - ``CONTROL``
+     - RW
+     - 0x0000_0001
+     - Bit 0 ``enable``: when 0, ``cmd_ready`` stays low after the current
+       instruction. Other bits read 0.
+   * - 0x002
+     - ``STATE``
+     - RO
+     - 0
+     - Bit 0 ``busy`` (an instruction is in progress)
+   * - 0x003
+     - ``ERRORS``
+     - RW1C
+     - 0
+     - Sticky: bit 0 specification exception, bit 1 operand 1 translation
+       exception, bit 2 operand 2 translation exception, bit 3 interrupted
+       MVCL. Writing 1 clears a bit.
+   * - 0x004
+     - ``INSTRUCTIONS``
+     - RO, write clears
+     - 0
+     - Statuses sent since reset or the last write
+   * - 0x005
+     - ``STORES``
+     - RO, write clears
+     - 0
+     - Store-port transfers since reset or the last write
+   * - 0x100 to 0x1FF
+     - ``TABLE[i]``
+     - RW
+     - none
+     - Entry i of all four translate tables: bits 7:0 table 0, 15:8 table 1,
+       23:16 table 2, 31:24 table 3. A write goes to every lane's replica in
+       one cycle. A read comes from replica 0.
+
+Counters wrap at 2^32. The core-side registers are reset by ``rst_n``; the
+tables are not reset and keep their contents over both resets.
+
+Scan ports (south)
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``scan_en``
+     - in
+     - Shift enable. Held low in functional mode.
+   * - ``scan_in[15:0]``
+     - in
+     - Chain inputs
+   * - ``scan_out[15:0]``
+     - out
+     - Chain outputs. Chain 15 holds the ``reg_clk`` flops.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A store and a later fetch of the same line, in one instruction or
+       across instructions
+     - The fetch returns the stored bytes, because the L1 orders a fetch after
+       every store it accepted earlier. Within an instruction the engine
+       fetches every source line that an overlapping MVC needs before its first
+       store, and an MVCL with destructive overlap moves nothing.
+   * - Two fetches of one line
+     - Both are served; the engine never relies on their order.
+   * - Returns in any order
+     - Each return fills its own slot. The result is the same as in order; only
+       the rate drops.
+   * - Returns and TLB responses after a stop or a suppression
+     - Taken, their slots freed and their data dropped. The status is sent only
+       when no fetch and no TLB request is outstanding, so no late response is
+       taken for the next instruction.
+   * - ``cmd_irq`` and completion in the same cycle
+     - Completion wins: end 0.
+   * - ``cmd_irq`` and a translation exception at the same point
+     - The translation exception is reported, since the stop point is the
+       same.
+   * - Operand 1 and operand 2 both fault at the byte to be processed
+     - Operand 1 is reported (end 2).
+   * - A table access during a TR
+     - The access waits until the TR has finished (after its status transfer
+       is not required, only the end of its table reads), then is done. A TR
+       never sees a half-written table.
+   * - A table write and a command in the same cycle
+     - The command may start; if it is a TR, it waits for the write.
+   * - A register access during a core reset
+     - The access waits. It is performed after the core leaves reset, so a
+       write then lands in the reset registers. A write that had already been
+       performed before the reset is performed again.
+   * - A register-port reset during an access
+     - The access is abandoned; ``reg_ack`` is not given. If the core side had
+       already performed it, the effect stays. The next access after the reset
+       is performed exactly once.
+   * - A core reset during an instruction
+     - The instruction ends without status. ``cmd_ready``, ``sts_valid``,
+       ``fr_valid``, ``st_valid`` and ``tlb_req_valid`` drop at once. The L1,
+       TLB and issue stage share ``rst_n``, so nothing that was outstanding
+       arrives after the reset.
+   * - First cycle after a reset ends
+     - The first cycle after ``rst_n`` rises, plus the two-cycle release, is
+       the first in which ``cmd_ready`` can be high; a command offered then is
+       taken. The register port takes a request in the first ``reg_clk``
+       cycle after its release.
