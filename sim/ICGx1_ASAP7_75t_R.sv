@@ -1,0 +1,22 @@
+// Simulation model of the ASAP7 integrated clock-gating cell
+
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  // Transparent while CLK is low, so an enable that changes at a rising edge
+  // only acts from the next rising edge on.
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
