@@ -1,0 +1,933 @@
+Apiary-MCE specification
+========================
+
+Apiary-MCE executes the storage-to-storage character instructions of one CPU
+core: move (MVC), move long with pad (MVCL), compare (CLC) and translate (TR).
+The issue stage hands it a decoded instruction, the engine fetches the operand
+lines from the L1 data cache, aligns and merges them 32 bytes a cycle, and
+writes the finished lines back through the store port. When the instruction
+ends, the condition code and the updated addresses and lengths go back to the
+issue stage. The block is one flat level, ``apiary_mce``, in ASAP7 at 1.0 GHz,
+with about 48,000 cells and all of its 14 to 18 SRAM macros inside it.
+
+Ports, command and status fields, registers and the outcome of requests that
+meet are given in the interface specification. This page describes how the
+engine works, and derives its sizes, floorplan and clocking.
+
+Overview
+--------
+
+The engine is a short pipeline around two line buffers. Returned lines are
+written into an operand buffer, read back in line order, shifted into
+destination alignment by a funnel rotator, merged with pad or kept bytes and
+written into a store buffer that drains to the L1. One sequencer issues a
+*step* each cycle and all the datapath units follow the step's fields.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - Sequencer
+     - ``mce_seq``
+     - Command and status registers, decode and checks, the instruction state
+       machine, byte counts, step programs, interrupt stop, credits
+   * - Page-crossing unit
+     - ``mce_pcu``
+     - TLB requests for each operand's pages, fault precedence
+   * - Fetch unit
+     - ``mce_fetch``
+     - Line fetches, slot reservation, tags, outstanding count
+   * - Operand buffers
+     - ``mce_opbuf`` (two)
+     - Return register, return queue, slot valid bits, read pipeline, one
+       macro pair per operand
+   * - Aligner
+     - ``mce_align``
+     - Operand windows, two funnel rotators, pattern register, merged-line
+       history registers
+   * - Store merge
+     - ``mce_merge``
+     - Byte mask, pad fill, kept bytes, merged-line register
+   * - Compare unit
+     - ``mce_cmp``
+     - 32-byte compare, first difference, CC
+   * - Translate lanes
+     - ``mce_xlate``
+     - ``LANES`` lanes, each with its own table macro, output window
+   * - Store buffer
+     - ``mce_stbuf``
+     - Store macro pair, line order, store port, read-back
+   * - Register block
+     - ``mce_regs``, ``mce_regport``
+     - Register port on ``reg_clk``, the crossing into ``clk``, control,
+       error and counter registers, table access
+   * - Wrappers
+     - ``mce_sram_64x256``, ``mce_sram_256x32``, ``mce_clock_gate``,
+       ``mce_sync``, ``mce_reset_sync``
+     - Macros, clock gates and synchronizers
+
+.. list-table:: Memories
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Use
+   * - ``u_op1_buf0``, ``u_op1_buf1``
+     - fakeram7_64x256
+     - Operand 1 lines, 128 slots interleaved by slot bit 0
+   * - ``u_op2_buf0``, ``u_op2_buf1``
+     - fakeram7_64x256
+     - Operand 2 lines, the same arrangement
+   * - ``u_st_buf0``, ``u_st_buf1``
+     - fakeram7_64x256
+     - Finished lines waiting for the store port (32 used)
+   * - ``u_table[0..LANES-1]``
+     - fakeram7_256x32
+     - Translate table replicas, one per lane
+
+Each macro is single ported and has no write mask. The kit's Liberty for both
+macros is typical only (setup and hold 50 ps, clock to output 218 ps), so
+timing derates them by 10% and the figures below that rest on them are marked
+as an estimate.
+
+Instructions
+------------
+
+Operand 1 is the destination of a move and the first operand of a compare or a
+translate. All four instructions are defined byte by byte, in ascending address
+order, with addresses wrapping at 2^64. The engine may fetch and compute in any
+order it likes, but the memory it leaves and the status it sends must equal
+that byte-by-byte execution.
+
+MVC
+  Moves ``len1`` bytes (1 to 256) from ``addr2`` to ``addr1``. Byte i of
+  operand 1 receives byte i of operand 2 as it is at the moment the byte is
+  moved, so an overlapping MVC repeats a pattern (section Overlap).
+
+MVCL
+  Moves ``len2`` source bytes into ``len1`` destination bytes. When ``len2`` is
+  shorter, the rest of operand 1 is filled with ``pad``, and when it is longer
+  the extra source bytes are not read. Lengths are 32 bits. CC comes from the
+  lengths as given (0 equal, 1 ``len1`` shorter, 2 ``len1`` longer). With
+  d = (``addr1`` - ``addr2``) mod 2^64, an MVCL with 0 < d < min(``len1``,
+  ``len2``) is a destructive overlap. It gets CC 3, and nothing is translated,
+  fetched or stored, because the decision is made from the command alone.
+  An MVCL with ``len1`` = 0 completes at once with nothing translated. MVCL
+  is the only instruction that can stop part way (sections Page crossing and
+  translation, and Stop and redrive).
+
+CLC
+  Compares ``len1`` bytes (1 to 256) as unsigned values and sets CC from the
+  first unequal byte (1 when operand 1's byte is low, 2 when high, 0 when all
+  are equal). Nothing is stored.
+
+TR
+  Replaces each of the ``len1`` bytes (1 to 256) of operand 1 by its entry in
+  translate table ``tsel``, in place. Operand 2 is not used.
+
+A command with an unknown ``op``, a nonzero reserved field, or a ``len1``
+outside 1 to 256 for MVC, CLC or TR, ends at once with the specification
+exception and nothing translated. The end codes, the CC and the updated
+fields of each instruction for each end are tabled in the interface
+specification, section Status link. Only MVCL reports updated addresses and
+lengths. The others return them as given, also when they are suppressed.
+
+Overlap
+-------
+
+For a move, let S = ``addr2``, D = ``addr1`` and d = (D - S) mod 2^64. We call
+L_j = floor(D/32)*32 + 32*j the destination line of step j, so L_0 is the line
+holding the first destination byte. When 0 < d < ``len1``, each source byte
+after the first d has already been overwritten by the move when it is read.
+The result is the first d source bytes repeated, and byte D+i becomes the
+original byte S + (i mod d). An MVC handles this in one of three ways, chosen
+by d. An MVCL with such an overlap is destructive and moves nothing, so only
+MVC gets here.
+
+An overlapping MVC fetches all its source lines before its first step, and the
+store-buffer drain is held until its last line is written (``sb_hold``). The
+move is at most 256 bytes (nine destination lines), so its rate does not
+matter and the held lines fit in the store buffer.
+
+**d < 32, pattern.** A ``STEP_PAT_LOAD`` loads the pattern register P with the
+32 bytes at S (rotator 2 on the source window, sh2 = S mod 32). Only the first
+d of them matter, and they lie below D, so they are original bytes. Then
+``STEP_PAT_DOUBLE`` steps with m = d, 2d, 4d and so on while m < 64 copy
+P[k] <= P[k - m] for k >= m, which leaves P[k] = source byte (k mod d) for
+k = 0 to 63. Each destination beat is then a window of P at the phase
+(L_j - D) mod d, so sh2 = phase_j and the phase advances by 32 mod d from one
+beat to the next. The window never runs off P, because phase_j + 31 <= 61.
+
+Example (d = 5). MVC with S = 0x2003, D = 0x2008, ``len1`` = 40, and source
+bytes A B C D E at 0x2003 to 0x2007. The doubling steps use m = 5, 10, 20 and
+40. Step 0 stores line 0x2000 bytes 8 to 31 at phase (0x2000 - 0x2008) mod 5
+= 2, so byte 8 of the line gets P[10] = A. Step 1 stores line 0x2020 bytes 0
+to 15 at phase 24 mod 5 = 4, so 0x2020 gets P[4] = E, which is byte 24 of the
+move and 24 mod 5 = 4.
+
+**32 <= d < 64, merged-line history.** A destination beat now needs bytes that
+were merged one and two beats earlier. Two history registers hold them: H1
+(the line merged one beat earlier) and H2 (two beats earlier). Rotator 2 takes
+{H1, H2} (H2 in the low 32 bytes) with sh2 = (-d) mod 32, and after each merge
+H2 <= H1 and H1 <= the merged line (``FWD_SHIFT``). That loop, from H1 and H2
+through the rotator and the merge back into H1 and H2, must close in one cycle
+(section Sizes and margins).
+
+Before the first merge, the loop is preloaded as if the lines below L_0 had
+already gone through it. H1 is loaded with source line L_0 - 32 and H2 with
+L_0 - 64 when that line holds source bytes. Both come from the operand 2
+buffer, since the move does not store below D. The shift after step 0 then
+leaves L_0 - 32 in H2, where the second beat needs it. In addition, the
+original line L_0 is loaded into a base register BASE, and step 0 takes its
+bytes outside lo..hi from BASE (``use_base``). Those bytes lie below D and are
+not stored, but a later beat reads them as source bytes through H1 or H2, so
+the merged line must carry their original values.
+
+When d = 32 the loop is H2 <= merged line (``FWD_TO_H2``), with sh2 = 0, and
+L_0 - 32 is preloaded straight into H2.
+
+Example (d = 32). MVC with S = 8, D = 40, ``len1`` = 64. L_0 = 32, BASE = line
+32, H2 = line 0. Step 0 stores bytes 40 to 63 from H2 bytes 8 to 31 and keeps
+bytes 32 to 39 from BASE, so the merged line M0 is original bytes 32 to 39
+followed by original bytes 8 to 31. Step 1 stores line 64 from M0, so bytes
+64 to 71 get the original bytes 32 to 39, which is what the byte-by-byte
+result asks for (byte 64 is byte 24 of the move, and S + 24 = 32).
+Without BASE those bytes would be rotator output, not memory.
+
+Example (d = 40). MVC with S = 0x1000, D = 0x1028, ``len1`` = 64, so
+sh2 = 24, L_0 = 0x1020 and line 0x0FE0 holds no source byte. Byte D+i must
+get the original byte 0x1000 + (i mod 40).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Line
+     - H2 before
+     - H1 before
+     - Bytes stored and where they come from
+   * - 0
+     - 0x1020
+     - not loaded
+     - source line 0x1000
+     - 0x1028 to 0x103F from 0x1000 to 0x1017 (H1). 0x1020 to 0x1027 kept
+       from BASE, not stored.
+   * - 1
+     - 0x1040
+     - source line 0x1000
+     - merged 0x1020
+     - 0x1040 to 0x1047 from 0x1018 to 0x101F (H2). 0x1048 to 0x105F from
+       merged bytes 0x1020 to 0x1037, that is original 0x1020 to 0x1027
+       and 0x1000 to 0x100F.
+   * - 2
+     - 0x1060
+     - merged 0x1020
+     - merged 0x1040
+     - 0x1060 to 0x1067 from merged bytes 0x1038 to 0x103F, that is original
+       0x1010 to 0x1017.
+
+If H1 were not preloaded, H2 at step 1 would hold whatever the register had
+before, and 0x1040 to 0x1047 would get stale bytes (the original 0x1038 to
+0x103F, for instance) instead of 0x1018 to 0x101F.
+
+**d >= 64, store-buffer read-back.** The bytes a beat needs were merged two
+or more beats earlier, and those lines wait in the store buffer with the
+drain held. For each step j the sequencer loads H2 with the evolved line
+floor((L_j - d)/32)*32 and H1 with the line above it, then issues one
+``STEP_MOVE`` with ``SRC_HISTORY``, sh2 = (-d) mod 32 and ``FWD_NONE``. A
+needed line below L_0 is read from the operand 2 buffer, and one at or above
+L_0 is read back from the store buffer (``sb_rd``). BASE and ``use_base`` work
+as above. A read-back must be issued at least 5 cycles after the step that
+wrote its line, because that line reaches the store-buffer macro at edge t+6
+and a read issued in cycle t' reads the macro at edge t'+2. These moves run at
+roughly one line every five or six cycles, which is fine for 256 bytes.
+
+Page crossing and translation
+-----------------------------
+
+Logical addresses are translated 4 KB page by page by the core's TLB. The
+page-crossing unit sends ``tlb_req_vpn`` (address bits 63:12) with
+``tlb_req_store`` set for the pages of operand 1 of MVC, MVCL and TR. The TLB
+answers in request order, so the unit keeps a small queue of what each
+outstanding request was for and counts them.
+
+MVC, CLC and TR touch at most two pages per operand. They translate all of
+them, operand 1 first, before their first fetch. Any fault suppresses the
+instruction with nothing fetched or stored and the fields as given. The fault
+reported is the one that byte-by-byte execution would meet first, which is at
+the lowest byte index i whose page faults for either operand. Operand 1 wins
+when both operands fault at the same i.
+
+MVCL translates as it goes, one page ahead of need, so that a long move does
+not stall at a boundary. Its first fetch is held until the TLB has answered
+for all the pages that its first destination line needs, which are the
+operand 1 page of L_0 and the one or two operand 2 pages under that line's
+source bytes. This keeps translation out of the 12-cycle first-store window. For example, an
+MVCL with S = 0x1FF8, D = 0x5000 and both lengths 4096 needs operand 2 pages
+0x1000 and 0x2000 for its first line, so it fetches nothing until both are
+answered, however late the second one comes.
+
+A few rules keep MVCL from faulting on pages it does not use:
+
+- No request is sent for a page that the remaining length does not reach.
+  Operand 2 is reached only for the first min(``len1``, ``len2``) bytes, and an
+  operand with no remaining length is not translated at all (``len2`` = 0 gives
+  a pure pad fill).
+- A fault counts only when the next byte to be processed lies in the faulting
+  page. The MVCL then stops with all bytes before that page processed, and
+  the status carries end 2 or 3, the TLB's fault code, and the fields updated
+  to the first byte not processed. A fault of operand 2 can cut a destination
+  line part way, which the store mask handles.
+- When both operands fault at the same byte, operand 1 is reported.
+
+Stop and redrive
+----------------
+
+``cmd_irq`` is level sensitive and registered each cycle. When the sequencer
+sees it during an MVCL, it issues no further step after the one in progress,
+so the move stops at the next destination line boundary. The status then
+carries end 1, the CC as for completion, and ``addr1``, ``addr2``, ``len1``
+and ``len2`` updated to the first byte not processed. ``addr2`` and ``len2``
+count only bytes taken from operand 2. The issue stage redrives the move by
+sending an MVCL with the four updated fields and the same pad, and the final
+memory equals that of an uninterrupted MVCL. The CC also comes out the same,
+because both lengths drop by the same count until ``len2`` reaches 0.
+
+Precedence:
+
+- Reaching ``len1`` = 0 is completion and wins over an interrupt or a fault
+  seen in the same cycle.
+- An interrupt and a translation exception at the same stop point report the
+  translation exception.
+
+Example. MVCL with ``addr1`` = 0x8004, ``addr2`` = 0x8200, both lengths 100.
+Step 0 stores 0x8004 to 0x801F and step 1 stores 0x8020 to 0x803F. If
+``cmd_irq`` is seen while step 1 is in progress, the status is ``addr1`` =
+0x8040, ``addr2`` = 0x823C, ``len1`` = ``len2`` = 40, CC 0, end 1. In a second
+case, an MVCL with ``addr1`` = 0x2000, ``len1`` = 64 and ``len2`` = 16 that
+sees ``cmd_irq`` during its last line completes, with ``len1`` = 0, ``len2`` =
+0, CC 2 and end 0.
+
+End of an instruction
+---------------------
+
+An instruction ends only when all of these hold:
+
+- all its steps have executed,
+- the store buffer is empty and the store port has accepted the last store
+  (all credits are back),
+- no fetch is outstanding, and
+- no TLB request is outstanding.
+
+Returns and TLB responses that arrive after a stop or a suppression are still
+taken, their slots freed and their data dropped, and they count down the
+outstanding totals. The sequencer then pulses ``flush`` to both operand
+buffers, which clears all slot valid bits, and offers the status.
+``cmd_ready`` rises only after the status transfer. Holding the end this long
+keeps the next instruction's fetches behind this one's stores, and because the
+TLB port has no tag, it is the only way to be sure that no late response is
+taken for the next instruction.
+
+Pipeline
+--------
+
+Cycle t is the cycle between clock edges t and t+1, and a register "at edge
+t+1" is loaded at the end of cycle t.
+
+Slots, tags and the ring
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each instruction starts with all operand-buffer slots free. Operand k's lines
+are numbered i = 0, 1, 2 and so on from the line holding its first byte, and
+line i goes into slot i mod 128 of operand buffer k with ``fr_tag`` =
+{operand bit, slot}, the operand bit being 1 for operand 2. The 128 slots form
+a ring, and line i is fetched only once line i-128 has been freed by a read
+with ``free`` set. Even slots live in ``buf0`` and odd slots in ``buf1``, at row
+slot[6:1]. Since a fetch is sent only into a reserved slot, the return port
+needs no ready.
+
+Return register and return queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A return at the port in cycle 0 is registered at the east edge at edge 1 and
+written to its macro at edge 2, unless a read uses that macro in cycle 1.
+Reads win, and the line then waits in a four-line return queue in front of
+the pair until its macro is free. The slot's valid bit is set at edge 2
+either way, and a read of a line still in the queue or the return register is
+served from there.
+
+With in-order returns the queue holds at most one line. A collision can repeat
+in each cycle when the reads trail the returns by an even number of lines, but
+the other macro is then free for the queued line, and the rate stays at one
+line per cycle.
+
+Under reordering the queue could grow without bound, because returns to even
+slots can arrive one per cycle while reads use ``buf0`` every second cycle,
+and the return port cannot stall. So ``rd_ready`` is driven low (registered)
+while the queue holds three or more lines, and the sequencer issues no read of
+that buffer. The queue then never exceeds four lines:
+
+- Reads of one buffer go in line order, so they alternate between the two
+  macros, and a macro is read at most every second cycle. With at most one
+  return per cycle, the queue grows by at most one line in any two cycles.
+- ``rd_ready`` is registered, and a read occupies its macro in the cycle after
+  it is issued, so reads issued up to the cycle in which the queue reached
+  three still reach the macros during the next two cycles. Only one of those
+  two cycles can read the macro that the queued lines wait for, so the queue
+  reaches four at most.
+- With no reads, each cycle writes at least one line and at most one return
+  arrives, so the queue does not grow, and it drains as soon as the returns
+  pause or turn to the other macro.
+
+Read pipeline
+~~~~~~~~~~~~~
+
+A read (``mce_read_t``: valid, slot, free, target) issued in cycle t moves as
+follows.
+
+======  ==============================================================
+Edge    Stage
+======  ==============================================================
+t+1     Read request registered beside the macros
+t+2     Macro read
+t+3     Read register beside the macro (or the queue or return register)
+t+4     Aligner input register, across the outline
+======  ==============================================================
+
+The target says which aligner register the line loads: the operand window
+(``TGT_WINDOW``), H1, H2 or BASE. Store-buffer read-backs (``sb_rd``) have the
+same latency and load H1 or H2.
+
+Steps
+~~~~~
+
+The sequencer issues a step (``mce_step_t``) in cycle t together with the
+reads of that cycle. The aligner delays the step by three registers, so that
+the step and its read data meet at edge t+4. The step executes in cycle t+4
+and its results are registered at edge t+5.
+
+.. list-table:: Step fields
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - ``kind``
+     - 3
+     - ``STEP_NONE``, ``STEP_MOVE``, ``STEP_CMP``, ``STEP_XLATE``,
+       ``STEP_PAT_LOAD``, ``STEP_PAT_DOUBLE``, ``STEP_XFLUSH``
+   * - ``adv1``, ``adv2``
+     - 1 each
+     - Shift operand K's window at edge t+4 (prevK <= curK, curK <= the
+       line read for the window in cycle t)
+   * - ``sh1``, ``sh2``
+     - 5 each
+     - Shift of rotator 1 (operand 1) and rotator 2 (operand 2 or the move
+       source). Output byte b is input byte b + sh.
+   * - ``src``
+     - 2
+     - Move source for rotator 2: ``SRC_WINDOW`` {cur2, prev2},
+       ``SRC_PATTERN`` P, ``SRC_HISTORY`` {H1, H2}
+   * - ``fwd``
+     - 2
+     - History update after a move: ``FWD_NONE``, ``FWD_SHIFT`` (H2 <= H1,
+       H1 <= merged line), ``FWD_TO_H2`` (H2 <= merged line)
+   * - ``use_base``
+     - 1
+     - Bytes outside lo..hi come from BASE instead of the rotator
+   * - ``lo``, ``hi``
+     - 5 each
+     - Byte range of the line that is stored (the store mask) or compared
+   * - ``pad_from``
+     - 6
+     - First byte position within lo..hi that takes ``pad`` (32 or more for
+       none)
+   * - ``pat_m``
+     - 6
+     - Length m of a ``STEP_PAT_DOUBLE``
+   * - ``xpos``, ``xcount``
+     - 5, 4
+     - Output window position and byte count of a translate step
+   * - ``xrelease``
+     - 1
+     - Release the lower output line after placing
+   * - ``st_write``
+     - 1
+     - Write the resulting line to the store buffer
+   * - ``st_addr``
+     - 47
+     - Physical line address of that line
+   * - ``last``
+     - 1
+     - Last step of the instruction
+
+A non-overlapping MVC or an MVCL move step uses rotator 2 on the operand 2
+window with sh2 = (S - D) mod 32. With delta = (S mod 32) - (D mod 32), step j
+needs source lines j-1 and j when delta < 0, and lines j and j+1 when
+delta >= 0, in which case the first step reads one extra line a cycle
+earlier. One new line is read per step, and a line that no in-range byte needs
+is not waited for (the last beat, a pad beat, or a beat cut by a stop). The
+merge stores bytes lo..hi, taking ``pad`` from ``pad_from`` on.
+
+First beat of a move
+~~~~~~~~~~~~~~~~~~~~
+
+The requirements fix a non-overlapping move at no more than 12 cycles from its
+first return beat to its first store beat. With in-order returns and the
+first destination line needing only source line 0, the first beat goes like
+this (each stage loads its register at the end of the cycle).
+
+=====  ==========================================================
+Cycle  Stage
+=====  ==========================================================
+0      Line at the port, return register at the east edge
+1      Operand 2 buffer write (or return queue), slot valid bit set
+2      Sequencer sees the valid bit and chooses the step
+3      Read and step issued, read request registered beside the macros
+4      Macro read
+5      Read register beside the macro
+6      Aligner input register, across the outline
+7      Rotate and merge, merged-line register
+8      Store-buffer bypass into the store port register
+9      ``st_valid`` high, first store beat at the port
+=====  ==========================================================
+
+That is 9 cycles, or 10 when delta >= 0 and the first step also needs line 1,
+which arrives a cycle later. The store buffer is always empty when an
+instruction starts, so its bypass is always taken for the first beat. Through
+the macros (write, read and read register) the beat would leave in cycle 12 or
+13, so the bypass is what keeps us inside the limit. With reordered returns
+the count starts at the arrival of the last source line that the first store
+beat needs, since no design can store a line before its source arrives.
+
+Compare and translate steps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A CLC fetches all of operand 1 first and then operand 2. Step j compares
+operand bytes 32j to 32j+31, cut at ``len1``. Rotator 1 uses sh1 = ``addr1``
+mod 32 on lines j and j+1 of operand 1, rotator 2 uses sh2 = ``addr2`` mod 32
+on lines j and j+1 of operand 2, and lo = 0, hi = min(31, ``len1``-1-32j). A
+step follows each operand 2 line, so the steps run one per cycle and 256 bytes
+take 8 steps. The compare unit keeps the first difference over the instruction
+and pulses ``cmp_done`` after the step marked ``last``. All steps run, even
+after a difference.
+
+A TR step k takes stream bytes kN to kN+N-1 of operand 1 (N = ``LANES``, cut
+at ``len1``) through rotator 1 with sh1 = (``addr1`` mod 32 + kN) mod 32. Lane
+byte n is registered at edge t+5, looked up in lane n's table macro at edge
+t+6 (``tsel`` picks the byte of the table word), and placed into a two-line
+output window at positions ``xpos`` = (``addr1`` + kN) mod 32 onwards at edge
+t+7, spilling into the upper line. With ``xrelease`` the lower line goes to
+the merged-line register at edge t+7 and the window shifts down. A
+``STEP_XFLUSH`` after the last step releases a second partial line. Because
+the lanes take consecutive stream bytes rather than line-aligned groups, TR
+runs at ``LANES`` bytes per cycle for any lane count and alignment.
+
+Store buffer and credits
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The merged-line register writes the store buffer when ``st_write`` is set. The
+buffer holds up to 32 lines (``SB_DEPTH``) in the ``u_st_buf0``/``u_st_buf1``
+pair, at slot w mod 32 interleaved by bit 0, with address and mask in flops
+beside the macros, and drains them in order to the store port. A macro write
+wins over a drain read of the same macro. That costs the drain one cycle and
+makes the distance between write and drain slots odd, so at one line per cycle
+it does not happen again. When the buffer is empty and the store port register
+is free, a line bypasses the macros into the store port register (edge t+6 for
+a move step). ``sb_release`` pulses for each line that the port accepts.
+
+The sequencer starts each instruction with 32 credits, spends one on each
+step with ``st_write`` and gets one back at each ``sb_release``. A step that
+writes waits for a credit. The depth is set by two needs:
+
+- An overlapping MVC holds up to nine lines in the buffer, with the drain
+  paused, for read-back.
+- At full rate a line travels from its step to ``sb_release`` through the
+  macros in about 12 cycles (merge at t+5, macro write at t+6, drain read and
+  read register, store port register, transfer, release). A long move needs
+  that many credits just to keep one step per cycle, and with 32 the store
+  port can hold ``st_ready`` low for about 20 cycles before steps stop.
+
+The macros' 128 rows would allow more, but each line also costs 79 flops of
+address and mask, so we keep it at 32.
+
+Translate tables
+----------------
+
+Each 256x32 table macro holds four 256-byte tables, one per byte of its word,
+and ``tsel`` picks the byte. All ``LANES`` macros hold the same contents. The
+macro has no write mask, so a write of ``TABLE[i]`` carries entry i of all
+four tables and goes to all replicas in one cycle. A read comes from replica
+0. To change one table, software reads the word, replaces its byte and writes
+it back. Setting entry 0x41 of table 2 alone, for example, takes a read of
+word 0x141 and a write of the same word with bits 23:16 replaced.
+
+Table accesses from the register port are held while a TR runs
+(``xlate_busy``, from its command to its last table read), and a TR does not
+start while a table access waits or runs (``table_hold``). A TR therefore
+cannot see a half-written table, and the register port does not compete with a
+lane for a macro.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a reset
+synchronizer (``mce_reset_sync``) in its own domain, two edges of its own
+clock after the pin rises. All other flops are reset synchronously from that
+output, because ASAP7's scan flops have no asynchronous reset. The L1, the TLB
+and the issue stage share ``rst_n`` with the core domain, so nothing that was
+outstanding before a core reset arrives after it. While a domain is in reset,
+no port of that domain accepts a transfer.
+
+.. list-table:: Core reset (``rst_n``) alone
+   :header-rows: 1
+
+   * - Item
+     - In reset
+     - After release
+   * - ``cmd_ready``, ``sts_valid``, ``fr_valid``, ``st_valid``,
+       ``tlb_req_valid``
+     - Low at once, gated by the synchronized reset, which asserts without a
+       clock
+     - ``cmd_ready`` can be high in the first cycle after the release, and a
+       command offered then is taken
+   * - Instruction in progress
+     - Ends without status
+     - None
+   * - Slot valid bits, return queues, store buffer, credits, outstanding
+       counts
+     - Cleared
+     - Empty
+   * - ``CONTROL``, ``STATE``, ``ERRORS``, ``INSTRUCTIONS``, ``STORES``
+     - Reset values
+     - Reset values
+   * - Translate tables, macro contents
+     - Kept
+     - Kept
+   * - Register port (``reg_clk`` side)
+     - Runs on. An access waits, since the core side does not acknowledge.
+     - The waiting access is performed, so a write lands in the reset
+       registers. One already performed before the reset is performed again.
+
+.. list-table:: Register-port reset (``reg_rst_n``) alone
+   :header-rows: 1
+
+   * - Item
+     - In reset
+     - After release
+   * - ``reg_ack``
+     - Low. An access in flight is abandoned without ``reg_ack``.
+     - The next access is performed once and acknowledged
+   * - Request flop, acknowledge synchronizer (``reg_clk`` side)
+     - Request 0, synchronizer output 1
+     - A new access starts once the synchronized acknowledge reads 0
+   * - Holding registers (address, write data, read data)
+     - Kept (no reset)
+     - Loaded again when the next access starts
+   * - Engine, core registers, tables
+     - Run on. An access that the core side had already performed stays.
+     - Unchanged
+
+In the crossing only the request, the acknowledge and their synchronizers are
+reset. The address, write-data and read-data holding registers have no reset
+and are loaded only while their own side is idle, so a reset on one side
+cannot change what the other side is sampling. The core side performs an
+access and raises the acknowledge only while its synchronized request is high,
+and drops the acknowledge when the request falls.
+
+The acknowledge synchronizer on the ``reg_clk`` side resets to 1 rather than 0.
+After a register-port reset alone, the core side may still hold the
+acknowledge of the abandoned access high for a few cycles. If the synchronizer
+came out of reset showing 0, the port would raise a new request at once, the
+core side would see its request stay high, and the old acknowledge would be
+taken for the new access, which is then lost. Starting from 1, the port waits
+until it sees the acknowledge low, which proves that the core side has closed
+the old handshake. The requester holds ``reg_req`` high until ``reg_ack``, so
+the first access after the release is only delayed (by two ``reg_clk`` edges
+when nothing was in flight), never lost or repeated.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Clocks
+   * - ``clk``
+     - 1.0 GHz
+     - 100 MHz
+     - Everything except the register-port handshake
+   * - ``reg_clk``
+     - 250 MHz, asynchronous to ``clk``
+     - 100 MHz
+     - The ``reg_clk`` side of ``mce_regport``
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps on both clocks. Timing is
+closed at SS (0.63 V, 100 C) with 5% OCV derates, and hold is also checked at
+FF.
+
+Scan
+~~~~
+
+In ``shift`` mode ``scan_en`` is high and both clocks run at 100 MHz. There
+are 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``. Chain 15 holds the
+``reg_clk`` flops and chains 0 to 14 the ``clk`` flops, so no chain crosses a
+domain, and no chain ends on the first stage of a synchronizer. The flops are
+swapped for scan flops after the floorplan and stitched by location after the
+first global placement.
+
+Clock gates
+~~~~~~~~~~~
+
+Clock gates are the kit's ICG cells behind ``mce_clock_gate``, whose test
+enable is ``scan_en``, so gated flops shift too. They gate wide register
+groups that load rarely (the return queues, the pattern register and the
+translate output window). The forward-loop registers stay ungated.
+
+Clock tree
+~~~~~~~~~~
+
+The ``clk`` tree starts at the pin in the middle of the west edge, beside the
+operand 2 row. Insertion delay must be at most 350 ps and skew at most 80 ps,
+measured at each flop and SRAM clock pin. Since the port registers sit just
+under 350 ps (below), all of them land between about 270 and 350 ps.
+
+**SRAM clock pins.** The tree builder would put the macros on a tree of their
+own, and under the insertion cap we cannot push them late to buy setup. So
+their clock pins are taken off that tree and hung on the register tree, each
+arriving 20 to 40 ps before the registers that drive its inputs, not after,
+within the 80 ps skew. The reason is hold into the macros. About 1,900 macro
+input pins (264 on each 64x256 macro and 42 on each table macro, 1,920 at
+``LANES`` = 8) need 50 ps of hold, 55 ps with the 10% derate, plus 8 ps of
+uncertainty. A scan flop's clock to output at FF is about 35 to 45 ps, so the
+wire and cells between must supply the rest.
+
+.. list-table:: Hold into the macros (estimates)
+   :header-rows: 1
+
+   * - SRAM clock against its input registers
+     - Delay to add per pin
+     - Hold buffers
+   * - 20 to 40 ps early
+     - 0 to about 20 ps, mostly none
+     - well under 150 um2
+   * - Balanced
+     - about 25 ps, one small cell
+     - about 1,900 x 0.08 = 150 um2
+   * - 80 ps late
+     - about 105 ps, three cells
+     - about 1,900 x 3 x 0.1 = 570 um2
+
+The limit is 10% of the cell area, about 580 um2 of about 5,800 um2, and scan
+adds its own hold buffers on shift paths on top of the macro inputs. A late
+macro clock would use up the whole limit on its own, and only the early case
+leaves real room. The
+macro outputs can take the early clock, because their clock to output (218 ps,
+196 ps with the early derate) less 40 ps early and 8 ps of uncertainty still
+leaves about 148 ps before the receiving flop's own hold requirement.
+
+**Port registers.** Port budgets count from the mean clock arrival at our
+registers, because the L1 and the load-store unit balance their trees to
+350 ps at their pins and the budgets assume we do the same. Sign-off only
+checks that port registers lie near our mean arrival, so a tree at 220 ps would
+pass it and still be wrong at the boundary. L1 return data launched at 350 ps
+by the L1 and given 550 ps outside reaches us at 900 ps, and a capture at
+1,220 ps leaves 290 ps inside (less 30 ps of uncertainty) instead of 420. On
+the store port, our outputs would change 130 ps before the L1's clock expects
+them and eat into its hold. So the port registers are placed and clocked to
+arrive just under 350 ps, and the port paths are also timed against outside
+clocks with 350 ps of insertion, in addition to the sign-off check. This
+needs the built clock tree, so it is not in place yet.
+
+.. list-table:: Port budgets in ``func``
+   :header-rows: 1
+
+   * - Ports
+     - Outside
+     - Left inside (1 ns less 30 ps)
+   * - Command and status (``cmd_*``, ``sts_*``)
+     - 450 ps in and out
+     - 520 ps
+   * - L1 return, ``fr_ready``, ``st_ready``
+     - 550 ps in
+     - 420 ps
+   * - Fetch request and store port outputs
+     - 500 ps out
+     - 470 ps
+   * - TLB (``tlb_*``)
+     - 400 ps in and out
+     - 570 ps
+   * - Register port (``reg_*``), on ``reg_clk``
+     - 1.6 ns in and out
+     - 2.37 ns
+   * - ``rst_n``, ``scan_*``
+     - 500 ps
+     - 470 ps
+
+In ``shift`` all ports have 4 ns. Minimum input and output delays are 0, so
+each port has a real hold check.
+
+Floorplan
+---------
+
+The outline is a rectangle about twice as tall as wide, sized at 48%
+utilization (cells and macros over the core) from the first synthesis and
+fixed at RTL freeze. With the estimates at ``LANES`` = 8:
+
+===============================================  ============
+Item                                             Area (um2)
+===============================================  ============
+Six 64x256 macros, 6 x 33.25 x 46.8 um           9,337
+Eight 256x32 macros, 8 x 8.36 x 42 um            2,809
+Cells, about 48,000 x 0.12 um2                   about 5,800
+Total                                            about 17,900
+Core at 48%                                      about 37,300
+===============================================  ============
+
+A 2:1 outline of 37,300 um2 is about 137 by 273 um. The floorplan script
+rounds the width to whole sites and the height to an even number of rows.
+Each further lane adds 351 um2 of macro and its lane logic, and the outline is
+sized again once ``LANES`` is set.
+
+The six 64x256 macros stand in two columns flush with the west and east core
+edges, three in each, in rows of operand 1 (north), operand 2 and store
+buffer, one macro of each pair per column. Their pins are all on one long
+edge, so the west column is mirrored and both columns face the central
+channel, which is about 70 um wide. The operand 2 row is centred on the
+outline, level with the clock pin. The aligner, merge and compare logic sit
+in the channel at the height of the operand 2 row, so each of the six read
+buses travels at most one row and half the channel. The table macros stand in
+a row under the store row with a pin channel on the west side of each, and the
+translate lanes sit above them. The sequencer, page-crossing unit and fetch
+unit sit in the north part of the channel near the TLB pins, and the register
+block at the south edge.
+
+Pins follow the neighbours: command, status, ``clk`` and ``rst_n`` on the west
+edge (431 pins), fetch request, L1 return and store port on the east edge
+(659), TLB on the north (99), and register port and scan on the south (112).
+West and east pins are on M6 and cross the macro columns, whose obstructions
+end at M4. North and south pins are on M7. The order and positions are listed
+in the integration notes, section Pins.
+
+Signals route on M1 to M7, and M8 and M9 carry power. The grid has M1 and M2
+rails, sparse M5 and M6 straps with denser M5 straps over the macros down to
+their M4 supply pins, and an M8 and M9 mesh that carries the block's supply
+pins. The static drop must stay within 3% on each rail. The macros are taken
+at 6 mW for each 64x256 and 2 mW for each 256x32, 52 mW at ``LANES`` = 8.
+The block is flat, so the 3% is not shared between levels inside it. The cell
+power comes from the workload run's activity and has not been measured yet.
+
+Sizes and margins
+-----------------
+
+**Cells and LANES.** About 48,000 cells at ``LANES`` = 8 is an estimate, to
+be counted at the first synthesis. ``LANES`` is then set within 8 to 12, the
+range the requirements accept, to come nearest that estimate. Each lane adds
+one byte per cycle of translate rate, which the per-lane goal holds, so no
+lane is there only to reach a size. The sign-off limit on cells is a ceiling
+of twice the estimate, and the count is reported against 48,000. The per-lane
+cell cost has not been measured yet.
+
+**Forward loop.** H1 and H2, rotator 2, the mask and pad merge, and back into
+H1 and H2 must close in one cycle. That is 1,000 ps less 30 ps of
+uncertainty, 970 ps, or about 920 ps of un-derated delay with the 5% late
+derate, clock to output and setup included. The loop holds a source select,
+five byte-mux levels of funnel and two of merge. The selects and masks are decoded
+into registers a cycle ahead, so the loop carries no decode and only the
+select fan-out to 256 bits. The history registers, rotator and merge all sit
+in the channel at the operand 2 row. The loop's slack is reported at
+placement and has not been measured yet.
+
+**SRAM paths (estimates).** A read launches at the macro clock and gives data
+218 ps later, 240 ps with the late derate, into the read register beside the
+macro, which leaves about 700 ps for the queue bypass mux, setup and
+uncertainty, plus the 20 to 40 ps that the early macro clock adds. A write
+path from a register beside the macro has 1,000 ps less up to 40 ps early
+clock, 55 ps of derated setup and 30 ps of uncertainty, about 875 ps. The
+longest write is a return crossing the channel from the east-edge return
+register to a west-column macro, about 100 um. The table lookup has the same
+read budget, spent on the ``tsel`` byte select and the placement mux into the
+output window.
+
+**First store.** 9 or 10 cycles against the limit of 12 (section Pipeline),
+so two cycles remain for a slow crossing of the outline.
+
+**Rates.** A 16 KB misaligned MVCL takes 513 store beats, or 31.9 bytes per
+cycle, with in-order returns and the store port always ready, provided page
+crossings cost nothing. A 256-byte CLC takes 8 compare steps at one per cycle,
+32 bytes per cycle. A 256-byte TR takes ceil(256/``LANES``) steps, which is
+8 bytes per cycle at 8 lanes and 0.97 bytes per cycle per lane at 12.
+
+Verification
+------------
+
+The reference model is a Python program that executes each instruction byte
+by byte on a sparse memory behind a TLB map and returns the status and the
+memory after. It is the testbench's scoreboard, through vectors generated
+from it into tests/cases/.
+
+The self-checking testbench (top ``tb``) drives the command link, takes the
+status, and models the L1 (tagged returns in order or reordered, at most one
+per cycle, store backpressure, a fetch ordered after earlier stores), the TLB
+(latency, faults, answers in request order) and the register port on its own
+clock. It checks each status and stored byte against the vectors and the
+protocol rules of the interface specification with assertions. Its runs are
+selected by ``+test=NAME``, and the test-case notes beside the vectors list
+what each run checks. The workload run prints these figures, which the
+sign-off limits hold as goals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Meaning
+     - Goal
+   * - ``FIGURE move_bytes_per_cycle X``
+     - Bytes stored per cycle from first to last store beat of a 16 KB
+       misaligned MVCL crossing at least three pages, in-order returns at one
+       per cycle, store port always ready
+     - at least 31.5
+   * - ``FIGURE compare_bytes_per_cycle X``
+     - Bytes compared per cycle from first to last compare step, over
+       256-byte CLCs with both operands misaligned
+     - at least 31.5
+   * - ``FIGURE translate_bytes_per_cycle X``
+     - Bytes translated per cycle from first to last lane step, over
+       256-byte TRs
+     - at least 7.5
+   * - ``FIGURE translate_lanes N``
+     - ``LANES`` of the design, read from the ``ID`` register
+     - bytes per cycle over lanes at least 0.94
+   * - ``FIGURE move_first_store_cycles N``
+     - Worst over the run's non-overlapping moves with in-order returns, in
+       cycles from the first return beat to the first store beat
+     - at most 12
+
+Two Murphi models check the memory-ordering rules before the aligner and merge
+RTL: one of the messages between engine, L1, TLB and issue stage (fetch
+returned once, no late response taken by the next instruction, stop and
+redrive), and one of the aligner, history registers, preload, pattern and
+read-back, cycle by cycle, at a small line size where requests collide. They
+run with ``make model`` outside CI. Their sizes, what they leave out and what
+they found are written up with the models, and each counterexample becomes a
+directed case of the testbench.
+
+Not verified, or not yet:
+
+- None of the figures above has been measured. The bench, the models and the
+  layout have not been run against this RTL at the time of writing.
+- All SRAM timing figures rest on the kit's typical-only model and are
+  estimates.
+- The port registers' arrival against outside clocks with 350 ps of insertion,
+  the clock report at each flop and SRAM clock pin and the hold-buffer area
+  need the clock tree, which is a later stage.
+- The bench tries only the ``reg_clk`` phases it is given against ``clk``. The
+  crossing's structure is checked by sign-off's crossing check, not by
+  simulation.
+- A return whose tag is not outstanding is an L1 protocol error, and its
+  effect is not specified or tested.
