@@ -1,0 +1,177 @@
+Apiary-MCE design review
+========================
+
+The plan was reviewed before design work by working concrete cases through it
+and recomputing its budgets, and each fault found is a row below with the case
+that shows it. Rows R1 to R12 come from the first pass over the plan and rows
+S1 to S4 from a second pass. Runs are testbench runs selected with
+``+test=NAME``, and the result column is updated as they are run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 31 14 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - R1
+     - MVC S = 8, D = 40, len 64 (d = 32). Line 64 must get the original bytes
+       32 to 39, but the merged line of line 32 holds rotator output in its
+       unstored bytes 0 to 7. Any 32 <= d < 64 with a misaligned destination
+       fails, and so does read-back at d >= 64 (d = 64, S = 8).
+     - high
+     - Load the original first destination line into BASE before the first
+       merge and keep its bytes outside the stored range
+       (specification, section Overlap).
+     - ``+test=overlap``, ``+test=directed``
+     - not run yet
+   * - R2
+     - MVC S = 0x1000, D = 0x1028, len 128. The beat at 0x1060 needs bytes
+       0x1038 to 0x103F, merged two beats earlier and gone from a single
+       merged-line register.
+     - high
+     - Two history registers, H1 and H2, one and two beats back, feed the
+       rotator.
+     - ``+test=overlap``
+     - not run yet
+   * - R3
+     - An MVCL stopped by ``cmd_irq`` with 20 fetches in flight sends its
+       status, and the next MVC reuses the slots and takes the late returns,
+       and a late TLB response as its own page. The same happens after a CLC
+       that ends early or a suppressed MVC.
+     - high
+     - An instruction ends only when no fetch and no TLB request is
+       outstanding. Late responses are taken, their slots freed and their data
+       dropped. The TLB answers in request order.
+     - ``+test=interrupt``, ``+test=faults``
+     - not run yet
+   * - R4
+     - MVCL ``addr1`` 0x2000, ``len1`` 64, ``len2`` 16 with ``cmd_irq`` in
+       the last line reports an interrupt instead of completion with CC 2. An
+       MVCL ending at 0x3000 faults on the next page, which it never touches.
+       An MVCL with ``len2`` = 0 faults on operand 2's page.
+     - high
+     - ``len1`` = 0 is completion and wins. A fault counts only when the next
+       byte lies in its page. No request is sent for a page that the remaining
+       length does not reach.
+     - ``+test=interrupt``, ``+test=faults``
+     - not run yet
+   * - R5
+     - A register-port reset during a table write held behind a TR clears
+       the held address and data while the core side still sees the request,
+       so word 0 of every table is written with 0. A core reset clears read
+       data that the register side is sampling.
+     - high
+     - Only the request, the acknowledge and their synchronizers are reset.
+       Holding registers load only while their side is idle, the core side
+       acts only while its synchronized request is high, and a new request
+       waits for the acknowledge to read low.
+     - ``+test=resets``
+     - not run yet
+   * - R6
+     - Returns in the order 0, 2, 1, 3 with writes winning over reads give
+       one line per two cycles, and five swapped pairs in a 16 KB move give
+       31.3 bytes per cycle against 31.5.
+     - high
+     - Reads win, and returns wait in a four-line return queue per pair that
+       also serves reads. Rates are stated for in-order returns.
+     - ``+test=reorder``, ``+test=workload``
+     - not run yet
+   * - R7
+     - Line 1 returned in cycle 0 and line 0 in cycle 3 put the first store in
+       cycle 13. An MVC that fetches before its last page is translated puts
+       TLB latency inside the 12 cycles.
+     - high
+     - The 12 cycles count from the first return beat with in-order returns,
+       and from the last needed line otherwise. MVC, CLC and TR fetch only
+       after all their pages are translated.
+     - ``+test=directed``, ``+test=workload``
+     - not run yet
+   * - R8
+     - TR of 256 bytes with ``LANES`` = 12 and line-aligned groups takes 24 to
+       27 steps (9.5 to 10.7 bytes per cycle). ``LANES`` = 8 with ``addr1``
+       mod 32 = 5 takes 40 steps (6.4 bytes per cycle, under 7.5).
+     - medium
+     - Lanes take consecutive stream bytes through a two-line window and fill
+       a two-line output window, so TR runs at ``LANES`` bytes per cycle. A
+       per-lane goal of 0.94 is added.
+     - ``+test=workload``, ``+test=translate``
+     - not run yet
+   * - R9
+     - A misaligned 256-byte CLC needs 18 return beats on one port, and
+       alternating the operands gives 17 to 18 bytes per cycle.
+     - medium
+     - CLC fetches all of operand 1, then operand 2, with a compare step after
+       each operand 2 line. The figure counts compare steps.
+     - ``+test=workload``
+     - not run yet
+   * - R10
+     - About 1,900 macro input pins need 55 ps of hold. With the macro clock
+       80 ps late each needs three delay cells, which alone take nearly all
+       of the limit of 10% of about 5,800 um2 before scan adds its own hold
+       buffers.
+     - medium
+     - SRAM clock pins arrive 20 to 40 ps before their input registers,
+       within the 80 ps skew (specification, section Clocks and modes).
+     - Clock report and hold-buffer area after the clock tree
+     - not built yet
+   * - R11
+     - The table macro has no write mask, so loading entry 0x41 of table 2
+       alone overwrites tables 0, 1 and 3.
+     - medium
+     - A register write carries entry i of all four tables, and a read from
+       replica 0 allows read, modify and write.
+     - ``+test=registers``
+     - not run yet
+   * - R12
+     - Setting ``LANES`` to reach 48,000 cells would add lanes that no goal
+       needs.
+     - medium
+     - Not adopted. The requirements accept 8 to 12 lanes after trial
+       synthesis, and each lane adds a byte per cycle of translate rate, which
+       the per-lane goal holds. The outline is sized after ``LANES`` is set.
+     - Cell count at the first synthesis
+     - not run yet
+   * - S1
+     - Port budgets assume our tree matches the neighbours' 350 ps, but
+       sign-off only checks against our own mean arrival. A tree at 220 ps
+       leaves 290 ps instead of 420 on L1 return data and risks hold at the L1
+       on the store-port outputs.
+     - high
+     - Port registers are built to arrive just under 350 ps, and port paths
+       are also timed against outside clocks with 350 ps of insertion
+       (specification, section Clocks and modes).
+     - Port-arrival check after the clock tree
+     - not built yet
+   * - S2
+     - The four-line return queue overflows under legal reordering, with
+       returns to even slots one per cycle while reads use that macro every
+       second cycle, and the return port cannot stall.
+     - high
+     - Reads of that buffer are held while three or more lines are queued, so
+       the queue drains and never exceeds four.
+     - ``+test=reorder`` (long runs of even slots)
+     - not run yet
+   * - S3
+     - MVCL S = 0x1FF8, D = 0x5000, both lengths 4096, with the second source
+       page translated 40 cycles late, waits for the TLB inside the 12-cycle
+       first-store window.
+     - high
+     - An MVCL's first fetch waits until all pages that its first destination
+       line needs are translated.
+     - ``+test=directed``
+     - not run yet
+   * - S4
+     - For 33 <= d <= 63 the second beat reads a line that the history
+       registers never held. MVC S = 0x1000, D = 0x1028, len 64 would store
+       the old bytes 0x1038 to 0x103F at 0x1040 to 0x1047 instead of 0x1018
+       to 0x101F.
+     - high
+     - Before the first merge, the history registers are preloaded with the
+       source lines below the first destination line, so the second beat
+       finds line 0x1000 in H2.
+     - ``+test=directed``, ``+test=overlap``
+     - not run yet
