@@ -33,10 +33,10 @@ come back on ``rt_*``. The engine relies on these rules:
 
 The rate figures hold for an L1 that returns in request order at one line per
 cycle, with the store port always ready. Moves and compares then run at about
-32 bytes per cycle, and a non-overlapping move takes at most 12 cycles (9 or 10
-by design) from its first return beat to its first store beat. Reordered returns give the
-same results at a lower rate, and the first-store count then starts at the
-return of the last source line that the first store needs. ``fr_ready`` and
+32 bytes per cycle, and a non-overlapping move takes at most 12 cycles (9 or
+10 by design) from its first return beat to its first store beat. Reordered
+returns give the same results at a lower rate, and the first-store count then
+starts at the return of the last source line that the first store needs. ``fr_ready`` and
 ``st_ready`` come from the L1 and take its 550 ps input budget.
 
 TLB
@@ -44,8 +44,8 @@ TLB
 
 The page-crossing unit asks for one 4 KB page at a time (``tlb_req_vpn`` is
 logical address bits 63:12) and sets ``tlb_req_store`` for pages that will be
-stored to. The TLB must answer each request once, in request order,
-no earlier than the cycle after the request, because the response carries no
+stored to. The TLB must answer each request once, in request order, no
+earlier than the cycle after the request, because the response carries no
 tag. ``tlb_rsp_fault`` is 0 for a good translation, and any other value is a
 fault whose code the engine passes unchanged into the status ``fault`` field.
 
