@@ -1,0 +1,54 @@
+# Layout settings of apiary_mce, by stage
+
+# kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set site_name asap7sc7p5t
+set site_width 0.054
+set row_height 0.270
+set threshold_flavours {R L SL}
+set sram_masters {fakeram7_64x256 fakeram7_256x32}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_*}
+set slvt_cells *_ASAP7_75t_SL
+set signal_layers M1-M7
+set clock_layers M4-M7
+
+# floorplan
+# Cells and macros fill 48% of the core at the start, in an outline twice as tall as wide.
+set utilization 0.48
+set aspect_ratio 2.0
+set core_margin 0.0
+set macro_halo {1.08 1.08}
+
+# pins
+set pin_order_file [file join [file dirname [info script]] pin_order.cfg]
+set pin_strap_clearance 0.2
+
+# taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set physical_cells {TAPCELL_ASAP7_75t_R}
+set tap_distance 25
+
+# power grid
+set rail_width 0.018
+set strap_m5 {width 0.120 spacing 0.072 pitch 21.6 offset 2.0}
+set strap_m6 {width 0.288 spacing 0.096 pitch 21.6 offset 2.0}
+set strap_m8 {width 1.600 spacing 0.400 pitch 27.0 offset 4.0}
+set strap_m9 {width 1.600 spacing 0.400 pitch 27.0 offset 4.0}
+set sram_strap_m5 {width 0.120 spacing 0.072 pitch 2.7 offset 1.5}
+set cut_pitch_upper {0.114 0.114}
+
+# scan
+set scan_chains 16
+set scan_register_chain 15
+set scan_masters {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
+set scan_out_buffer BUFx2_ASAP7_75t_R
+
+# global placement
+set place_density 0.62
+set place_seed 1
+
+# placement repair
+set setup_margin 0
+set slew_margin 10
+set cap_margin 10
+set forward_loop_registers {*merge*merged*}

@@ -1,0 +1,99 @@
+# Synthesis and layout through placement, by stage
+
+FLOW_DIR ?= build/flow
+DESIGN_JSON ?= design.json
+FLOW_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+FLOW_COMMON := flow/load.tcl flow/settings.tcl
+RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
+
+export FLOW_DIR
+export FLOW_NETLIST := $(FLOW_DIR)/1_synth.v
+export FLOW_SDC := constraints/func.sdc
+export FLOW_THREADS := $(THREADS)
+
+.PHONY: flow-synth flow-place flow-ci flow-check-floorplan flow-check-floorplan-test flow-picture flow-runtime
+
+# synthesis
+$(FLOW_DIR)/files.txt: $(DESIGN_JSON)
+	mkdir -p $(@D)
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(["include " + i for i in d.get("inc") or []] + d["files"]))' $< > $@
+
+$(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/files.txt $(RTL_FILES) tools/synth.tcl constraints/func.sdc
+	$(call run_synthesis,$@,$(FLOW_DIR)/files.txt,constraints/func.sdc)
+
+flow-synth: $(FLOW_DIR)/1_synth.v
+
+# floorplan, scan swap, pins, taps and power grid
+$(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON) constraints/func.sdc
+	$(call run_layout,flow/floorplan.tcl,$(FLOW_DIR)/2_1_floorplan.log)
+
+$(FLOW_DIR)/2_2_scan_swap.odb: $(FLOW_DIR)/2_1_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON)
+	$(call run_layout,flow/scan_swap.tcl,$(FLOW_DIR)/2_2_scan_swap.log)
+
+$(FLOW_DIR)/2_3_pins.odb: $(FLOW_DIR)/2_2_scan_swap.odb flow/pins.tcl flow/pin_order.cfg $(FLOW_COMMON)
+	$(call run_layout,flow/pins.tcl,$(FLOW_DIR)/2_3_pins.log)
+
+$(FLOW_DIR)/2_4_taps.odb: $(FLOW_DIR)/2_3_pins.odb flow/taps.tcl $(FLOW_COMMON)
+	$(call run_layout,flow/taps.tcl,$(FLOW_DIR)/2_4_taps.log)
+
+$(FLOW_DIR)/2_5_pdn.odb: $(FLOW_DIR)/2_4_taps.odb flow/pdn.tcl $(FLOW_COMMON)
+	$(call run_layout,flow/pdn.tcl,$(FLOW_DIR)/2_5_pdn.log)
+
+# placement
+$(FLOW_DIR)/3_1_global_place.odb: $(FLOW_DIR)/2_5_pdn.odb flow/global_place.tcl $(FLOW_COMMON)
+	$(call run_layout,flow/global_place.tcl,$(FLOW_DIR)/3_1_global_place.log)
+
+$(FLOW_DIR)/3_2_scan_stitch.odb: $(FLOW_DIR)/3_1_global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON)
+	$(call run_layout,flow/scan_stitch.tcl,$(FLOW_DIR)/3_2_scan_stitch.log)
+
+$(FLOW_DIR)/3_3_place.odb: $(FLOW_DIR)/3_2_scan_stitch.odb flow/place.tcl $(FLOW_COMMON)
+	$(call run_layout,flow/place.tcl,$(FLOW_DIR)/3_3_place.log)
+
+flow-place: $(FLOW_DIR)/3_3_place.odb
+
+# checks of the placed design: constraints in both modes, macros, supplies
+$(FLOW_DIR)/check_%.ok: $(FLOW_DIR)/3_2_scan_stitch.odb flow/check_design.tcl constraints/%.sdc $(FLOW_COMMON)
+	CHECK_STAGE=3_2_scan_stitch CHECK_MODE=$* FLOW_SDC=constraints/$*.sdc \
+	    $(call run_layout,flow/check_design.tcl,$(FLOW_DIR)/check_$*.log)
+	touch $@
+
+# equivalence of the stitched netlist with the RTL, scan held off
+$(FLOW_DIR)/equivalence.ok: $(FLOW_DIR)/3_2_scan_stitch.odb $(FLOW_DIR)/files.txt tools/eqcheck_job.py
+	$(call run_equivalence,$(FLOW_DIR)/equivalence,$(FLOW_DIR)/3_2_scan_stitch.v,$(FLOW_DIR)/files.txt,$(FLOW_DIR)/1_synth/stages)
+	touch $@
+
+# floorplan and scan targets
+FLOORPLAN_LEFS := $(foreach flavour,R L SL,--lef $(FLOW_LEF_DIR)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+    --lef $(FLOW_LEF_DIR)/fakeram7_64x256.lef --lef $(FLOW_LEF_DIR)/fakeram7_256x32.lef
+
+$(FLOW_DIR)/floorplan.ok: $(FLOW_DIR)/3_2_scan_stitch.odb scripts/check_floorplan.py flow/settings.tcl
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/3_2_scan_stitch.def --floorplan $(FLOW_DIR)/2_1_floorplan.def \
+	    --settings flow/settings.tcl $(FLOORPLAN_LEFS)
+	touch $@
+
+flow-check-floorplan: $(FLOW_DIR)/floorplan.ok
+
+# The faulty case must fail, and name each of its faults.
+flow-check-floorplan-test:
+	python3 tests/cases/make_floorplan_cases.py $(FLOW_DIR)
+	cmp $(FLOW_DIR)/floorplan_faults_placed.def tests/cases/floorplan_faults_placed.def
+	cmp $(FLOW_DIR)/floorplan_faults_start.def tests/cases/floorplan_faults_start.def
+	if python3 scripts/check_floorplan.py --def tests/cases/floorplan_faults_placed.def \
+	    --floorplan tests/cases/floorplan_faults_start.def --settings flow/settings.tcl $(FLOORPLAN_LEFS) \
+	    > $(FLOW_DIR)/floorplan_faults.log; then echo "the faulty floorplan passed"; exit 1; fi
+	for group in utilization keep-out pins orientation scan layers; do \
+	    grep -q "^FAIL $$group:" $(FLOW_DIR)/floorplan_faults.log || { echo "no $$group fault found"; exit 1; }; done
+	echo "faulty floorplan rejected"
+
+# continuous integration: synthesis to global placement, checks, equivalence and the placed DEF
+flow-ci: $(FLOW_DIR)/check_func.ok $(FLOW_DIR)/check_shift.ok $(FLOW_DIR)/equivalence.ok $(FLOW_DIR)/floorplan.ok \
+         flow-check-floorplan-test
+	cp $(FLOW_DIR)/3_2_scan_stitch.def $(FLOW_DIR)/apiary_mce.placed.def
+
+# layout picture
+flow-picture: $(FLOW_DIR)/3_3_place.odb scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+	python3 -c 'import os, sys; size = os.path.getsize("doc/layout.png"); print(f"doc/layout.png {size} bytes"); sys.exit(size >= 200000)'
+
+flow-runtime:
+	cat $(FLOW_DIR)/*.time
