@@ -427,6 +427,13 @@ Requests that meet
        same.
    * - Operand 1 and operand 2 both fault at the byte to be processed
      - Operand 1 is reported (end 2).
+   * - MVC, CLC or TR with faults in more than one page
+     - The fault of the lowest byte index is reported, operand 1 first at the
+       same index. The instruction is suppressed either way.
+   * - MVCL whose operands overlap
+     - Destructive overlap is 0 < d < min(``len1``, ``len2``) with
+       d = (``addr1`` - ``addr2``) mod 2^64. It gives CC 3 and moves nothing.
+       Any other overlap is moved byte by byte.
    * - A table access during a TR
      - The access waits until the TR has finished (after its status transfer
        is not required, only the end of its table reads), then is done. A TR
@@ -449,5 +456,8 @@ Requests that meet
    * - First cycle after a reset ends
      - The first cycle after ``rst_n`` rises, plus the two-cycle release, is
        the first in which ``cmd_ready`` can be high; a command offered then is
-       taken. The register port takes a request in the first ``reg_clk``
-       cycle after its release.
+       taken. The register port takes a request that is high in the first
+       ``reg_clk`` cycle after its release. The access starts once its
+       acknowledge synchroniser, which leaves reset showing the acknowledge
+       high, has read it low, two ``reg_clk`` cycles later, so an acknowledge
+       left over from an abandoned access can never be taken for the new one.
