@@ -22,11 +22,12 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# The fakeram views are typical only, so their arcs and checks get twice the cell derate.
+# The fakeram views are typical only, so their arcs get twice the cell derate, and their
+# setup and hold times grow by the same 10% (50 ps of hold counts as 55).
 set sram_cells [get_lib_cells */fakeram7_*]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
-set_timing_derate -early 0.90 -cell_check $sram_cells
+set_timing_derate -early 1.10 -cell_check $sram_cells
 set_timing_derate -late 1.10 -cell_check $sram_cells
 
 source /opt/signoff/sdc.tcl
