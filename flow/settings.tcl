@@ -51,4 +51,4 @@ set place_seed 1
 set setup_margin 0
 set slew_margin 10
 set cap_margin 10
-set forward_loop_registers {*merge*merged*}
+set forward_loop_registers {u_align.h1* u_align.h2* u_merge.merge_line*}

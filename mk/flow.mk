@@ -57,6 +57,16 @@ $(FLOW_DIR)/check_%.ok: $(FLOW_DIR)/3_2_scan_stitch.odb flow/check_design.tcl co
 	    $(call run_layout,flow/check_design.tcl,$(FLOW_DIR)/check_$*.log)
 	touch $@
 
+# The design check must fail on constraints that name a missing port and leave outputs
+# without a delay.
+$(FLOW_DIR)/check_design_test.ok: $(FLOW_DIR)/check_func.ok
+	sed -e 's/\$$north_outputs$$/[get_ports no_such_port]/' constraints/func.sdc > $(FLOW_DIR)/faulty_func.sdc
+	if CHECK_STAGE=3_2_scan_stitch CHECK_MODE=func FLOW_SDC=$(FLOW_DIR)/faulty_func.sdc \
+	    $(PNR) flow/check_design.tcl > $(FLOW_DIR)/check_design_test.log 2>&1; then echo "the faulty constraints passed"; exit 1; fi
+	grep -q "no_such_port matches nothing" $(FLOW_DIR)/check_design_test.log
+	grep -q "constraints leave paths out" $(FLOW_DIR)/check_design_test.log
+	touch $@
+
 # equivalence of the stitched netlist with the RTL, scan held off
 $(FLOW_DIR)/equivalence.ok: $(FLOW_DIR)/3_2_scan_stitch.odb $(FLOW_DIR)/files.txt tools/eqcheck_job.py
 	$(call run_equivalence,$(FLOW_DIR)/equivalence,$(FLOW_DIR)/3_2_scan_stitch.v,$(FLOW_DIR)/files.txt,$(FLOW_DIR)/1_synth/stages)
@@ -86,8 +96,8 @@ flow-check-floorplan-test:
 	echo "faulty floorplan rejected"
 
 # continuous integration: synthesis to global placement, checks, equivalence and the placed DEF
-flow-ci: $(FLOW_DIR)/check_func.ok $(FLOW_DIR)/check_shift.ok $(FLOW_DIR)/equivalence.ok $(FLOW_DIR)/floorplan.ok \
-         flow-check-floorplan-test
+flow-ci: $(FLOW_DIR)/check_func.ok $(FLOW_DIR)/check_shift.ok $(FLOW_DIR)/check_design_test.ok \
+         $(FLOW_DIR)/equivalence.ok $(FLOW_DIR)/floorplan.ok flow-check-floorplan-test
 	cp $(FLOW_DIR)/3_2_scan_stitch.def $(FLOW_DIR)/apiary_mce.placed.def
 
 # layout picture

@@ -6,11 +6,5 @@ read_lef $lef_dir/fakeram7_64x256.lef
 read_lef $lef_dir/fakeram7_256x32.lef
 read_def $::env(FLOW_DIR)/3_3_place.def
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M5" visible true
-gui::set_display_controls "Layers/M6" visible true
-gui::set_display_controls "Layers/M9" visible true
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-gui::set_display_controls "Instances/*" visible true
-save_image -resolution 0.25 doc/layout.png
+# About 0.4 um a pixel keeps the picture small enough to commit.
+save_image -resolution 0.4 doc/layout.png
