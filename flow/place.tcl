@@ -2,6 +2,8 @@
 source [file join [file dirname [info script]] load.tcl]
 open_stage 3_2_scan_stitch
 
+# Every switching port gets its own buffer, next to its pin.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
