@@ -11,7 +11,7 @@ export FLOW_NETLIST := $(FLOW_DIR)/1_synth.v
 export FLOW_SDC := constraints/func.sdc
 export FLOW_THREADS := $(THREADS)
 
-.PHONY: flow-synth flow-place flow-ci flow-check-floorplan flow-check-floorplan-test flow-picture flow-runtime
+.PHONY: flow-synth flow-place flow-ci flow-early flow-check-floorplan flow-check-floorplan-test flow-picture flow-runtime
 
 # synthesis
 $(FLOW_DIR)/files.txt: $(DESIGN_JSON)
@@ -99,6 +99,10 @@ flow-check-floorplan-test:
 flow-ci: $(FLOW_DIR)/check_func.ok $(FLOW_DIR)/check_shift.ok $(FLOW_DIR)/check_design_test.ok \
          $(FLOW_DIR)/equivalence.ok $(FLOW_DIR)/floorplan.ok flow-check-floorplan-test
 	cp $(FLOW_DIR)/3_2_scan_stitch.def $(FLOW_DIR)/apiary_mce.placed.def
+
+# sign-off's early checks of the constraints and taps on the placed DEF
+flow-early: flow-ci
+	signoff run signoff/apiary_mce.toml --early $(FLOW_DIR)/apiary_mce.placed.def
 
 # layout picture
 flow-picture: $(FLOW_DIR)/3_3_place.odb scripts/layout_picture.tcl

@@ -102,13 +102,18 @@ class Def:
         match = re.search(rf"^{name}\s+\d+\s*;(.*?)^END {name}", text, re.M | re.S)
         return match.group(1) if match else ""
 
-    def _components(self, body):
-        found = {}
+    @staticmethod
+    def _entries(body):
+        """Each '- NAME ...' statement of a section, as its name, words and text."""
         for entry in body.split(";"):
             words = entry.split()
-            if len(words) < 3 or words[0] != "-":
-                continue
-            name, master = unescape(words[1]), words[2]
+            if len(words) >= 2 and words[0] == "-":
+                yield unescape(words[1]), words, entry
+
+    def _components(self, body):
+        found = {}
+        for name, words, entry in self._entries(body):
+            master = words[2]
             place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry)
             if place:
                 found[name] = (master, int(place.group(2)) / self.units, int(place.group(3)) / self.units,
@@ -119,11 +124,7 @@ class Def:
 
     def _pins(self, body):
         found = {}
-        for entry in body.split(";"):
-            words = entry.split()
-            if len(words) < 2 or words[0] != "-":
-                continue
-            name = unescape(words[1])
+        for name, _, entry in self._entries(body):
             layer = re.search(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
             place = re.search(r"\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
             use = re.search(r"\+\s+USE\s+(\S+)", entry)
@@ -141,11 +142,7 @@ class Def:
 
     def _nets(self, body):
         found = {}
-        for entry in body.split(";"):
-            words = entry.split()
-            if len(words) < 2 or words[0] != "-":
-                continue
-            name = unescape(words[1])
+        for name, _, entry in self._entries(body):
             head = entry.split("+")[0]
             found[name] = [(unescape(c), p) for c, p in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
             routed = re.findall(r"(?:ROUTED|NEW)\s+(\S+)", entry)
