@@ -1,0 +1,247 @@
+// Store buffer: line FIFO in the store macro pair, store port and read-back
+//
+// Every merged line with st_write is written to slot w mod 32, with its address and
+// byte range in flops beside the macros, and the lines drain in order to the store
+// port register. A drain read leaves its line on the macro output, which holds it
+// until the port register takes it, so the two macros double as the output buffer.
+// When the buffer is empty and the port register is free, a line goes straight to
+// the port register. sb_rd reads a line back for the aligner with the latency of an
+// operand-buffer read.
+
+module mce_stbuf
+  import mce_pkg::*;
+(
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         scan_en,
+  input  logic         icfg_start,
+  input  logic         merge_write,
+  input  logic [255:0] merge_line,
+  input  logic [46:0]  merge_addr,
+  input  logic [4:0]   merge_lo,
+  input  logic [4:0]   merge_hi,
+  input  logic         sb_hold,
+  // verilator lint_off UNUSEDSIGNAL
+  input  mce_read_t    sb_rd,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic         sb_release,
+  output logic [255:0] sb_line,
+  output logic         sb_line_valid,
+  output logic [1:0]   sb_line_target,
+  output logic         st_valid,
+  input  logic         st_ready,
+  output logic [51:5]  st_addr,
+  output logic [255:0] st_data,
+  output logic [31:0]  st_mask,
+  output logic         st_buf0_ce,
+  output logic         st_buf0_we,
+  output logic [5:0]   st_buf0_addr,
+  output logic [255:0] st_buf0_wdata,
+  input  logic [255:0] st_buf0_rdata,
+  output logic         st_buf1_ce,
+  output logic         st_buf1_we,
+  output logic [5:0]   st_buf1_addr,
+  output logic [255:0] st_buf1_wdata,
+  input  logic [255:0] st_buf1_rdata
+);
+
+  // Pointers count lines modulo 64 and index slots with their low five bits:
+  // write_ptr for the next write, read_ptr for the next drain read and
+  // take_ptr for the next line into the port register. They restart at 0 with every
+  // instruction, which finds the buffer empty, so that line j of an overlapping move
+  // is always read back from slot j.
+  logic [5:0] write_ptr;
+  logic [5:0] read_ptr;
+  logic [5:0] take_ptr;
+
+  // read-back request register and select stage
+  logic       back_valid;
+  logic [4:0] back_slot;
+  logic [1:0] back_target;
+  logic       back_select_valid;
+  logic       back_select_bank;
+  logic [1:0] back_select_target;
+
+  always_ff @(posedge clk) begin
+    back_valid         <= sb_rd.valid;
+    back_slot          <= sb_rd.slot[4:0];
+    back_target        <= sb_rd.target;
+    back_select_valid  <= back_valid;
+    back_select_bank   <= back_slot[0];
+    back_select_target <= back_target;
+    if (reset) begin
+      back_valid        <= 1'b0;
+      back_select_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sb_line        <= back_select_bank ? st_buf1_rdata : st_buf0_rdata;
+    sb_line_valid  <= back_select_valid;
+    sb_line_target <= back_select_target;
+    if (reset) begin
+      sb_line_valid <= 1'b0;
+    end
+  end
+
+  // macro use: write, then read-back, then drain
+  // The merged line is written to its slot even when it bypasses to the port
+  // register, which keeps the macro inputs off st_ready. The write pointer then
+  // stays, and the next line takes the same slot.
+  logic       drain_valid;
+  logic [4:0] drain_slot;
+  logic [1:0] write_on;
+  logic [1:0] back_on;
+  logic [1:0] drain_on;
+  logic       drain_done;
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      write_on[m] = merge_write && write_ptr[0] == m[0];
+      back_on[m]  = back_valid && back_slot[0] == m[0] && !write_on[m];
+      drain_on[m] = drain_valid && drain_slot[0] == m[0] && !write_on[m] && !back_on[m];
+    end
+  end
+
+  assign drain_done = |drain_on;
+
+  assign st_buf0_ce    = write_on[0] || back_on[0] || drain_on[0];
+  assign st_buf0_we    = write_on[0];
+  assign st_buf0_addr  = {2'b00, write_on[0] ? write_ptr[4:1] : back_on[0] ? back_slot[4:1] : drain_slot[4:1]};
+  assign st_buf0_wdata = merge_line;
+  assign st_buf1_ce    = write_on[1] || back_on[1] || drain_on[1];
+  assign st_buf1_we    = write_on[1];
+  assign st_buf1_addr  = {2'b00, write_on[1] ? write_ptr[4:1] : back_on[1] ? back_slot[4:1] : drain_slot[4:1]};
+  assign st_buf1_wdata = merge_line;
+
+  // line address and byte range beside the macros
+  logic [46:0] meta_addr [SB_DEPTH];
+  logic [4:0]  meta_lo [SB_DEPTH];
+  logic [4:0]  meta_hi [SB_DEPTH];
+
+  for (genvar i = 0; i < SB_DEPTH; i++) begin : g_meta
+    logic        entry_clk;
+    logic [46:0] entry_addr;
+    logic [4:0]  entry_lo;
+    logic [4:0]  entry_hi;
+
+    mce_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (merge_write && write_ptr[4:0] == 5'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_addr <= merge_addr;
+      entry_lo   <= merge_lo;
+      entry_hi   <= merge_hi;
+    end
+
+    assign meta_addr[i] = entry_addr;
+    assign meta_lo[i]   = entry_lo;
+    assign meta_hi[i]   = entry_hi;
+  end
+
+  // macro output holding a drained line
+  logic [1:0] ready;
+
+  // port register loads
+  logic       port_free;
+  logic       take_bank;
+  logic       take_drain;
+  logic       empty;
+  logic       take_bypass;
+  logic       buffered;
+
+  assign port_free   = !st_valid || st_ready;
+  assign take_bank   = take_ptr[0];
+  assign take_drain  = port_free && ready[take_bank];
+  assign empty       = write_ptr == take_ptr;
+  assign take_bypass = port_free && empty && merge_write && !sb_hold;
+  assign buffered    = merge_write && !take_bypass;
+
+  // next drain read
+  // A read may start only when its macro output is free by the edge that starts it,
+  // since the read replaces the line that the output holds.
+  logic       drain_free;
+  logic       drain_avail;
+  logic       bank_free;
+  logic       drain_issue;
+
+  assign drain_free  = !drain_valid || drain_done;
+  assign drain_avail = write_ptr != read_ptr || buffered;
+  assign bank_free   = !ready[read_ptr[0]] || (take_drain && take_bank == read_ptr[0]);
+  assign drain_issue = drain_free && drain_avail && bank_free && !sb_hold;
+
+  always_ff @(posedge clk) begin
+    if (drain_issue) begin
+      drain_valid <= 1'b1;
+      drain_slot  <= read_ptr[4:0];
+      read_ptr    <= read_ptr + 6'd1;
+    end else if (drain_done) begin
+      drain_valid <= 1'b0;
+    end
+    for (int m = 0; m < 2; m++) begin
+      if (drain_on[m]) begin
+        ready[m] <= 1'b1;
+      end else if (take_drain && take_bank == m[0]) begin
+        ready[m] <= 1'b0;
+      end
+    end
+    if (buffered) begin
+      write_ptr <= write_ptr + 6'd1;
+    end
+    if (take_drain) begin
+      take_ptr <= take_ptr + 6'd1;
+    end
+    if (reset || icfg_start) begin
+      drain_valid <= 1'b0;
+      read_ptr    <= '0;
+      write_ptr   <= '0;
+      take_ptr    <= '0;
+      ready       <= '0;
+    end
+  end
+
+  // store port register
+  logic [4:0]  port_lo;
+  logic [4:0]  port_hi;
+  logic [31:0] port_mask;
+
+  assign port_lo = take_drain ? meta_lo[take_ptr[4:0]] : merge_lo;
+  assign port_hi = take_drain ? meta_hi[take_ptr[4:0]] : merge_hi;
+
+  always_comb begin
+    for (int b = 0; b < 32; b++) begin
+      port_mask[b] = 5'(b) >= port_lo && 5'(b) <= port_hi;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_drain) begin
+      st_addr <= meta_addr[take_ptr[4:0]];
+      st_data <= take_bank ? st_buf1_rdata : st_buf0_rdata;
+      st_mask <= port_mask;
+    end else if (take_bypass) begin
+      st_addr <= merge_addr;
+      st_data <= merge_line;
+      st_mask <= port_mask;
+    end
+    if (port_free) begin
+      st_valid <= take_drain || take_bypass;
+    end
+    sb_release <= st_valid && st_ready;
+    if (reset) begin
+      st_valid   <= 1'b0;
+      sb_release <= 1'b0;
+    end
+  end
+
+  // assertions
+  assert property (@(posedge clk) disable iff (reset) !(merge_write && write_ptr - take_ptr == 6'(SB_DEPTH)));
+  assert property (@(posedge clk) disable iff (reset) !(back_valid && write_on[back_slot[0]]));
+  assert property (@(posedge clk) disable iff (reset) !(back_valid && ready[back_slot[0]]));
+  assert property (@(posedge clk) disable iff (reset) !(icfg_start && (write_ptr != take_ptr || drain_valid || merge_write)));
+
+endmodule
