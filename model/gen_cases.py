@@ -657,7 +657,7 @@ def run_reorder(writer):
         if op == OP_MVCL:
             length = rng.choice([rng.randint(1, 500), rng.randint(4000, 9000)])
             a1, a2 = apart(rng, 10000)
-            writer.case(Command(a1, a2, length, length + rng.randint(-50, 50), 0x0F, OP_MVCL), env)
+            writer.case(Command(a1, a2, length, max(0, length + rng.randint(-50, 50)), 0x0F, OP_MVCL), env)
         elif op == OP_CLC:
             a1, a2 = apart(rng, 300)
             clc(writer, Command(a1, a2, 256, op=OP_CLC), [(rng.randrange(256), 1)], env=env)
@@ -686,13 +686,13 @@ def run_resets(writer):
     a1, a2 = apart(rng, 300)
     writer.case(Command(a1, a2, 256, op=OP_MVC))
     a1, a2 = apart(rng, 5000)
-    writer.case(Command(a1, a2, 4000, 4000, 0, OP_MVCL), noisy(rng), action=(ACT_CORE_RESET, 40 | (3 << 16)))
+    writer.case(Command(a1, a2, 4000, 4000, 0, OP_MVCL), noisy(rng), action=(ACT_CORE_RESET, 40 | (6 << 16)))
     writer.case(Command(a1 + 0x10000, 0, 256, op=OP_TR, tsel=2))
     writer.proc(PROC_REGISTERS)
 
     # register-port reset in mid-traffic: the engine keeps running
     a1, a2 = apart(rng, 9000)
-    writer.case(Command(a1, a2, 6000, 6000, 0, OP_MVCL), noisy(rng), action=(ACT_REG_RESET, 30))
+    writer.case(Command(a1, a2, 6000, 6000, 0, OP_MVCL), noisy(rng), action=(ACT_REG_RESET, 12))
     a1, a2 = apart(rng, 300)
     writer.case(Command(a1, a2, 256, op=OP_TR, tsel=0), action=(ACT_REG_RESET, 2))
 
