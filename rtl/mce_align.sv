@@ -35,22 +35,37 @@ module mce_align
 
   // Funnel rotator: out[b] = data[b + shift] for 32 output bytes of 64 input bytes,
   // largest shift first so that every level is as narrow as it can be. Input byte 63
-  // is never selected.
+  // is never selected. Byte i of every level takes its select from copy i / 8.
   // verilator lint_off UNUSEDSIGNAL
-  function automatic logic [255:0] funnel(input logic [511:0] data, input logic [4:0] shift);
+  function automatic logic [255:0] funnel(input logic [511:0] data, input logic [GROUPS-1:0][4:0] shift);
   // verilator lint_on UNUSEDSIGNAL
     logic [375:0] by16;
     logic [311:0] by8;
     logic [279:0] by4;
     logic [263:0] by2;
     logic [255:0] by1;
-    by16 = shift[4] ? data[128 +: 376] : data[0 +: 376];
-    by8  = shift[3] ? by16[64 +: 312] : by16[0 +: 312];
-    by4  = shift[2] ? by8[32 +: 280] : by8[0 +: 280];
-    by2  = shift[1] ? by4[16 +: 264] : by4[0 +: 264];
-    by1  = shift[0] ? by2[8 +: 256] : by2[0 +: 256];
+    for (int i = 0; i < 47; i++) begin
+      by16[8*i +: 8] = shift[i/8][4] ? data[8*(i+16) +: 8] : data[8*i +: 8];
+    end
+    for (int i = 0; i < 39; i++) begin
+      by8[8*i +: 8] = shift[i/8][3] ? by16[8*(i+8) +: 8] : by16[8*i +: 8];
+    end
+    for (int i = 0; i < 35; i++) begin
+      by4[8*i +: 8] = shift[i/8][2] ? by8[8*(i+4) +: 8] : by8[8*i +: 8];
+    end
+    for (int i = 0; i < 33; i++) begin
+      by2[8*i +: 8] = shift[i/8][1] ? by4[8*(i+2) +: 8] : by4[8*i +: 8];
+    end
+    for (int i = 0; i < 32; i++) begin
+      by1[8*i +: 8] = shift[i/8][0] ? by2[8*(i+1) +: 8] : by2[8*i +: 8];
+    end
     return by1;
   endfunction
+
+  // Every group of eight bytes gets its own copy of the rotator selects, so that no
+  // select register drives more than 64 mux inputs a level. The copies are meant to
+  // stay separate registers.
+  localparam int GROUPS = 8;
 
   // step delay
   mce_step_t step_d1;
@@ -109,12 +124,12 @@ module mce_align
     end
   end
 
-  logic        rot2_window;
-  logic        rot2_pattern;
-  logic        rot2_history;
-  logic [4:0]  rot2_shift;
-  logic        rot1_pattern;
-  logic [4:0]  rot1_shift;
+  logic [GROUPS-1:0]      rot2_window;
+  logic [GROUPS-1:0]      rot2_pattern;
+  logic [GROUPS-1:0]      rot2_history;
+  logic [GROUPS-1:0][4:0] rot2_shift;
+  logic [GROUPS-1:0]      rot1_pattern;
+  logic [GROUPS-1:0][4:0] rot1_shift;
   logic        pat_lo_enable;
   logic        pat_hi_enable;
   logic        pat_lo_from_rot1;
@@ -126,12 +141,14 @@ module mce_align
   logic        h2_from_merge;
 
   always_ff @(posedge clk) begin
-    rot2_window      <= next_rot2_window;
-    rot2_pattern     <= next_rot2_pattern;
-    rot2_history     <= next_rot2_history;
-    rot2_shift       <= is_double ? double_shift : step_d3.sh2;
-    rot1_pattern     <= is_double;
-    rot1_shift       <= is_double ? double_shift : step_d3.sh1;
+    for (int g = 0; g < GROUPS; g++) begin
+      rot2_window[g]  <= next_rot2_window;
+      rot2_pattern[g] <= next_rot2_pattern;
+      rot2_history[g] <= next_rot2_history;
+      rot2_shift[g]   <= is_double ? double_shift : step_d3.sh2;
+      rot1_pattern[g] <= is_double;
+      rot1_shift[g]   <= is_double ? double_shift : step_d3.sh1;
+    end
     pat_lo_from_rot1 <= is_double;
     pat_hi_from_rot2 <= double_small;
     pat_lo_keep      <= next_pat_lo_keep;
@@ -226,13 +243,27 @@ module mce_align
   // rotators
   logic [255:0] pat_lo;
   logic [255:0] pat_hi;
+  logic [511:0] window2;
+  logic [511:0] pattern;
+  logic [511:0] history;
   logic [511:0] rot2_in;
   logic [511:0] rot1_in;
 
-  assign rot2_in = ({512{rot2_window}} & {cur2, prev2})
-                 | ({512{rot2_pattern}} & {pat_hi, pat_lo})
-                 | ({512{rot2_history}} & {h1, h2});
-  assign rot1_in = {rot1_pattern ? pat_lo : cur1, prev1};
+  assign window2 = {cur2, prev2};
+  assign pattern = {pat_hi, pat_lo};
+  assign history = {h1, h2};
+
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      rot2_in[8*i +: 8] = ({8{rot2_window[i/8]}} & window2[8*i +: 8])
+                        | ({8{rot2_pattern[i/8]}} & pattern[8*i +: 8])
+                        | ({8{rot2_history[i/8]}} & history[8*i +: 8]);
+    end
+    rot1_in[255:0] = prev1;
+    for (int i = 0; i < 32; i++) begin
+      rot1_in[8*(i+32) +: 8] = rot1_pattern[4 + i/8] ? pat_lo[8*i +: 8] : cur1[8*i +: 8];
+    end
+  end
 
   assign align_rot1 = funnel(rot1_in, rot1_shift);
   assign align_rot2 = funnel(rot2_in, rot2_shift);

@@ -38,50 +38,31 @@ module mce_cmp
     end
   end
 
-  // byte compare
-  logic [31:0] differ;
-  logic [31:0] low;
+  // first difference
+  // The operands are compared as two 256-bit strings with byte 0 first and bit 7
+  // first within a byte, so that one tree of pairs finds the first unequal bit of
+  // the first unequal byte. At that bit, operand 1 is low when operand 2 has the one.
+  // That is eight levels after the XOR, against a byte compare and a byte tree.
+  logic [255:0] found;
+  logic [255:0] low;
+  logic         step_found;
+  logic         step_low;
 
   always_comb begin
     for (int b = 0; b < 32; b++) begin
-      differ[b] = mask[b] && align_rot1[8*b +: 8] != align_rot2[8*b +: 8];
-      low[b]    = align_rot1[8*b +: 8] < align_rot2[8*b +: 8];
+      for (int k = 0; k < 8; k++) begin
+        found[8*b + 7 - k] = mask[b] && align_rot1[8*b + k] != align_rot2[8*b + k];
+        low[8*b + 7 - k]   = align_rot2[8*b + k];
+      end
     end
-  end
-
-  // first difference
-  // A tree of pairs, the lower byte winning, keeps this to five levels after the
-  // byte compare instead of a 32-long priority chain.
-  logic [15:0] differ2;
-  logic [15:0] low2;
-  logic [7:0]  differ4;
-  logic [7:0]  low4;
-  logic [3:0]  differ8;
-  logic [3:0]  low8;
-  logic [1:0]  differ16;
-  logic [1:0]  low16;
-  logic        step_found;
-  logic        step_low;
-
-  always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      differ2[i] = differ[2*i] || differ[2*i+1];
-      low2[i]    = differ[2*i] ? low[2*i] : low[2*i+1];
+    for (int width = 128; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        low[i]   = found[2*i] ? low[2*i] : low[2*i+1];
+        found[i] = found[2*i] || found[2*i+1];
+      end
     end
-    for (int i = 0; i < 8; i++) begin
-      differ4[i] = differ2[2*i] || differ2[2*i+1];
-      low4[i]    = differ2[2*i] ? low2[2*i] : low2[2*i+1];
-    end
-    for (int i = 0; i < 4; i++) begin
-      differ8[i] = differ4[2*i] || differ4[2*i+1];
-      low8[i]    = differ4[2*i] ? low4[2*i] : low4[2*i+1];
-    end
-    for (int i = 0; i < 2; i++) begin
-      differ16[i] = differ8[2*i] || differ8[2*i+1];
-      low16[i]    = differ8[2*i] ? low8[2*i] : low8[2*i+1];
-    end
-    step_found = differ16[0] || differ16[1];
-    step_low   = differ16[0] ? low16[0] : low16[1];
+    step_found = found[0];
+    step_low   = low[0];
   end
 
   // result over the instruction
