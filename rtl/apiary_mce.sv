@@ -98,6 +98,40 @@ module apiary_mce
   logic       ev_status;
   logic [2:0] ev_end;
 
+  // page-crossing unit
+  logic             pcu_start;
+  logic             pcu_stop;
+  logic [51:0]      pcu_vpn1;
+  logic [51:0]      pcu_vpn2;
+  logic [20:0]      pcu_pages1;
+  logic [20:0]      pcu_pages2;
+  logic             pcu_store1;
+  logic             pcu_advance1;
+  logic [1:0]       pcu_valid1;
+  logic [1:0]       pcu_valid2;
+  logic [1:0][2:0]  pcu_code1;
+  logic [1:0][2:0]  pcu_code2;
+  logic [1:0][39:0] pcu_ppn1;
+  logic [1:0][39:0] pcu_ppn2;
+  logic             pcu_first_fault;
+  logic             pcu_first_op2;
+  logic [2:0]       pcu_first_code;
+  logic             pcu_idle;
+
+  // fetch unit
+  logic        fetch_start;
+  logic        fetch_stop;
+  logic [27:0] fetch_lines1;
+  logic [27:0] fetch_lines2;
+  logic [6:0]  fetch_line1;
+  logic [6:0]  fetch_line2;
+  logic        fetch_advance2;
+  logic        fetch_done;
+  logic        fetch_idle;
+  logic        fetch_fault2;
+  logic [6:0]  fetch_fault2_slot;
+  logic [2:0]  fetch_fault2_code;
+
   // buffer lines to the aligner
   logic [255:0] op1_line;
   logic         op1_line_valid;
