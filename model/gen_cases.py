@@ -143,12 +143,18 @@ class LazyTlb(Tlb):
 
 
 class LazyMemory(Memory):
-    """Fills a line with random bytes when it is first read or written."""
+    """Fills a line with random bytes when it is first read or written.
+
+    A line that is only ever written, in every byte, needs no initial value, so
+    written and read record which lines were.
+    """
 
     def __init__(self, rng):
         super().__init__()
         self.rng = rng
         self.created = {}
+        self.written = {}
+        self.read_lines = set()
 
     def touch(self, phys):
         line = phys // LINE
@@ -159,11 +165,16 @@ class LazyMemory(Memory):
 
     def read(self, phys):
         self.touch(phys)
+        self.read_lines.add(phys // LINE)
         return self.bytes[phys]
 
     def write(self, phys, value):
         self.touch(phys)
+        self.written.setdefault(phys // LINE, set()).add(phys % LINE)
         self.bytes[phys] = value & 0xFF
+
+    def needs_init(self, line):
+        return line in self.read_lines or len(self.written.get(line, ())) < LINE
 
     def copy(self):
         return Memory(dict(self.bytes))
@@ -231,6 +242,8 @@ class Writer:
             memory = LazyMemory(self.rng)
         tlb.faults = faults
         memory.created = {}
+        memory.written = {}
+        memory.read_lines = set()
         flags |= F_CONTINUE if cont else 0
 
         self.shape_memory(cmd, tlb, memory)
@@ -295,6 +308,8 @@ class Writer:
             self.word(REC_TLB, vpn | (ppn << 52) | ((fault & 7) << 92) | bits)
 
         for phys, data in init.items():
+            if not memory.needs_init(phys):
+                continue
             self.word(REC_INIT, phys)
             self.word(0, int.from_bytes(data, "little"))
 
@@ -563,6 +578,11 @@ def run_faults(writer):
                 if env is not FAST:
                     a1, a2 = apart(rng, 300)
                     writer.case(Command(a1, a2, 200, op=OP_MVC))
+
+    # a CLC that ends at its first byte, with slow returns
+    a1, a2 = apart(rng, 300)
+    clc(writer, Command(a1, a2, 256, op=OP_CLC), [(0, -1)], env=slow(rng))
+    writer.case(Command(a2, a1, 256, op=OP_MVC))
 
     # both operands fault at byte 0: operand 1 is reported
     a1, a2 = apart(rng, 300)
