@@ -126,10 +126,6 @@ module mce_regs
             table_state <= TABLE_IDLE;
           end
         end
-
-        default: begin
-          table_state <= TABLE_IDLE;
-        end
       endcase
     end
   end
