@@ -48,6 +48,9 @@ module mce_regs
   localparam logic [9:0]  ADDR_STORES       = 10'h005;
   localparam logic [31:0] ID_VALUE          = 32'h4D43_4500 + 32'(LANES);
 
+  localparam int COUNT_INSTRUCTIONS = 0;
+  localparam int COUNT_STORES       = 1;
+
   typedef enum logic [1:0] {
     TABLE_IDLE,
     TABLE_SETTLE,
@@ -55,17 +58,18 @@ module mce_regs
     TABLE_READ
   } table_state_t;
 
-  table_state_t table_state;
-  logic         control_enable;
-  logic [3:0]   errors;
-  logic [31:0]  instructions;
-  logic [31:0]  stores;
+  table_state_t     table_state;
+  logic             control_enable;
+  logic [3:0]       errors;
+  logic [1:0][31:0] counters;
+  logic [1:0]       counter_events;
+  logic [1:0]       counter_clears;
 
-  logic         table_access;
-  logic         register_access;
-  logic         register_write;
-  logic [3:0]   error_events;
-  logic [31:0]  register_value;
+  logic             table_access;
+  logic             register_access;
+  logic             register_write;
+  logic [3:0]       error_events;
+  logic [31:0]      register_value;
 
   assign table_access    = acc_addr[9:8] == 2'b01;
   assign register_access = acc_valid && table_state == TABLE_IDLE && !table_access;
@@ -141,8 +145,8 @@ module mce_regs
       ADDR_CONTROL:      register_value = {31'b0, control_enable};
       ADDR_STATE:        register_value = {31'b0, eng_busy};
       ADDR_ERRORS:       register_value = {28'b0, errors};
-      ADDR_INSTRUCTIONS: register_value = instructions;
-      ADDR_STORES:       register_value = stores;
+      ADDR_INSTRUCTIONS: register_value = counters[COUNT_INSTRUCTIONS];
+      ADDR_STORES:       register_value = counters[COUNT_STORES];
       default:           register_value = '0;
     endcase
   end
@@ -187,23 +191,20 @@ module mce_regs
 
   // counters
   // A write clears a counter, and an event in the same cycle still counts.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      instructions <= '0;
-    end else if (register_write && acc_addr == ADDR_INSTRUCTIONS) begin
-      instructions <= 32'(ev_status);
-    end else begin
-      instructions <= instructions + 32'(ev_status);
-    end
-  end
+  assign counter_events[COUNT_INSTRUCTIONS] = ev_status;
+  assign counter_events[COUNT_STORES]       = sb_release;
+  assign counter_clears[COUNT_INSTRUCTIONS] = register_write && acc_addr == ADDR_INSTRUCTIONS;
+  assign counter_clears[COUNT_STORES]       = register_write && acc_addr == ADDR_STORES;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      stores <= '0;
-    end else if (register_write && acc_addr == ADDR_STORES) begin
-      stores <= 32'(sb_release);
-    end else begin
-      stores <= stores + 32'(sb_release);
+    for (int index = 0; index < 2; index++) begin
+      if (reset) begin
+        counters[index] <= '0;
+      end else if (counter_clears[index]) begin
+        counters[index] <= 32'(counter_events[index]);
+      end else begin
+        counters[index] <= counters[index] + 32'(counter_events[index]);
+      end
     end
   end
 
