@@ -33,11 +33,18 @@ module mce_align
   output logic [255:0] align_base
 );
 
-  // Funnel rotator: out[b] = data[b + shift] for 32 output bytes of 64 input bytes,
-  // largest shift first so that every level is as narrow as it can be. Input byte 63
-  // is never selected. Byte i of every level takes its select from copy i / 8.
+  // Every group of eight bytes gets its own copy of the rotator selects, so that no
+  // select register drives more than 64 mux inputs a level. The copies must stay
+  // separate registers through synthesis.
+  localparam int SOURCE_GROUPS = 8;
+  localparam int SHIFT_GROUPS  = 6;
+  localparam int UPPER_GROUPS  = 4;
+
+  // funnel rotator
+  // out[b] = data[b + shift] for 32 of 64 bytes, largest shift first so that each
+  // level is as narrow as it can be. Input byte 63 is never selected.
   // verilator lint_off UNUSEDSIGNAL
-  function automatic logic [255:0] funnel(input logic [511:0] data, input logic [GROUPS-1:0][4:0] shift);
+  function automatic logic [255:0] funnel(input logic [511:0] data, input logic [SHIFT_GROUPS-1:0][4:0] shift);
   // verilator lint_on UNUSEDSIGNAL
     logic [375:0] by16;
     logic [311:0] by8;
@@ -61,11 +68,6 @@ module mce_align
     end
     return by1;
   endfunction
-
-  // Every group of eight bytes gets its own copy of the rotator selects, so that no
-  // select register drives more than 64 mux inputs a level. The copies are meant to
-  // stay separate registers.
-  localparam int GROUPS = 8;
 
   // step delay
   mce_step_t step_d1;
@@ -124,30 +126,34 @@ module mce_align
     end
   end
 
-  logic [GROUPS-1:0]      rot2_window;
-  logic [GROUPS-1:0]      rot2_pattern;
-  logic [GROUPS-1:0]      rot2_history;
-  logic [GROUPS-1:0][4:0] rot2_shift;
-  logic [GROUPS-1:0]      rot1_pattern;
-  logic [GROUPS-1:0][4:0] rot1_shift;
-  logic        pat_lo_enable;
-  logic        pat_hi_enable;
-  logic        pat_lo_from_rot1;
-  logic        pat_hi_from_rot2;
-  logic [31:0] pat_lo_keep;
-  logic [31:0] pat_hi_keep;
-  logic        h1_from_merge;
-  logic        h2_from_h1;
-  logic        h2_from_merge;
+  logic [SOURCE_GROUPS-1:0]     rot2_window;
+  logic [SOURCE_GROUPS-1:0]     rot2_pattern;
+  logic [SOURCE_GROUPS-1:0]     rot2_history;
+  logic [SHIFT_GROUPS-1:0][4:0] rot2_shift;
+  logic [UPPER_GROUPS-1:0]      rot1_pattern;
+  logic [SHIFT_GROUPS-1:0][4:0] rot1_shift;
+  logic                         pat_lo_enable;
+  logic                         pat_hi_enable;
+  logic                         pat_lo_from_rot1;
+  logic                         pat_hi_from_rot2;
+  logic [31:0]                  pat_lo_keep;
+  logic [31:0]                  pat_hi_keep;
+  logic                         h1_from_merge;
+  logic                         h2_from_h1;
+  logic                         h2_from_merge;
 
   always_ff @(posedge clk) begin
-    for (int g = 0; g < GROUPS; g++) begin
+    for (int g = 0; g < SOURCE_GROUPS; g++) begin
       rot2_window[g]  <= next_rot2_window;
       rot2_pattern[g] <= next_rot2_pattern;
       rot2_history[g] <= next_rot2_history;
-      rot2_shift[g]   <= is_double ? double_shift : step_d3.sh2;
+    end
+    for (int g = 0; g < SHIFT_GROUPS; g++) begin
+      rot2_shift[g] <= is_double ? double_shift : step_d3.sh2;
+      rot1_shift[g] <= is_double ? double_shift : step_d3.sh1;
+    end
+    for (int g = 0; g < UPPER_GROUPS; g++) begin
       rot1_pattern[g] <= is_double;
-      rot1_shift[g]   <= is_double ? double_shift : step_d3.sh1;
     end
     pat_lo_from_rot1 <= is_double;
     pat_hi_from_rot2 <= double_small;
@@ -261,7 +267,7 @@ module mce_align
     end
     rot1_in[255:0] = prev1;
     for (int i = 0; i < 32; i++) begin
-      rot1_in[8*(i+32) +: 8] = rot1_pattern[4 + i/8] ? pat_lo[8*i +: 8] : cur1[8*i +: 8];
+      rot1_in[8*(i+32) +: 8] = rot1_pattern[i/8] ? pat_lo[8*i +: 8] : cur1[8*i +: 8];
     end
   end
 

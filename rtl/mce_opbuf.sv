@@ -54,35 +54,17 @@ module mce_opbuf
     end
   end
 
-  // read request register, beside the macros
-  logic       access_valid;
-  logic [6:0] access_slot;
-  logic       access_free;
-  logic [1:0] access_target;
+  // read request register beside the macros, then the select stage in the cycle of
+  // the macro output
+  mce_read_t access;
+  mce_read_t select;
 
   always_ff @(posedge clk) begin
-    access_valid  <= rd.valid;
-    access_slot   <= rd.slot;
-    access_free   <= rd.free;
-    access_target <= rd.target;
+    access <= rd;
+    select <= access;
     if (reset) begin
-      access_valid <= 1'b0;
-    end
-  end
-
-  // read select stage, while the macro output is valid
-  logic       select_valid;
-  logic [6:0] select_slot;
-  logic       select_free;
-  logic [1:0] select_target;
-
-  always_ff @(posedge clk) begin
-    select_valid  <= access_valid;
-    select_slot   <= access_slot;
-    select_free   <= access_free;
-    select_target <= access_target;
-    if (reset) begin
-      select_valid <= 1'b0;
+      access.valid <= 1'b0;
+      select.valid <= 1'b0;
     end
   end
 
@@ -94,7 +76,7 @@ module mce_opbuf
 
   always_comb begin
     for (int m = 0; m < 2; m++) begin
-      read_on[m]   = access_valid && access_slot[0] == m[0];
+      read_on[m]   = access.valid && access.slot[0] == m[0];
       ret_on[m]    = ret_valid && ret_slot[0] == m[0];
       ret_write[m] = ret_on[m] && !read_on[m];
     end
@@ -117,7 +99,7 @@ module mce_opbuf
 
   always_comb begin
     for (int j = 0; j < QUEUE; j++) begin
-      queue_hit[j]       = select_valid && queue_valid[j] && queue_slot[j] == select_slot;
+      queue_hit[j]       = select.valid && queue_valid[j] && queue_slot[j] == select.slot;
       queue_can_write[j] = queue_valid[j] && !read_on[queue_slot[j][0]] && !ret_on[queue_slot[j][0]];
     end
   end
@@ -141,13 +123,17 @@ module mce_opbuf
   assign queue_out = queue_data[pick];
 
   // first free entry for a pushed return
+  logic [1:0] free_entry;
+
   always_comb begin
-    queue_load = '0;
+    free_entry = 2'd0;
     for (int j = QUEUE - 1; j >= 0; j--) begin
       if (!queue_valid[j]) begin
-        queue_load = '0;
-        queue_load[j] = push;
+        free_entry = 2'(j);
       end
+    end
+    for (int j = 0; j < QUEUE; j++) begin
+      queue_load[j] = push && free_entry == 2'(j);
     end
   end
 
@@ -159,7 +145,7 @@ module mce_opbuf
   always_comb begin
     queue_count_next = '0;
     for (int j = 0; j < QUEUE; j++) begin
-      queue_valid_next[j] = (queue_valid[j] && !(pop && pick == 2'(j)) && !(queue_hit[j] && select_free))
+      queue_valid_next[j] = (queue_valid[j] && !(pop && pick == 2'(j)) && !(queue_hit[j] && select.free))
                           || queue_load[j];
       queue_count_next    = queue_count_next + 3'(queue_valid_next[j]);
     end
@@ -198,24 +184,24 @@ module mce_opbuf
   // macro ports
   assign ram0_ce    = read_on[0] || ret_write[0] || queue_write[0];
   assign ram0_we    = ret_write[0] || queue_write[0];
-  assign ram0_addr  = read_on[0] ? access_slot[6:1] : ret_write[0] ? ret_slot[6:1] : queue_slot[pick][6:1];
+  assign ram0_addr  = read_on[0] ? access.slot[6:1] : ret_write[0] ? ret_slot[6:1] : queue_slot[pick][6:1];
   assign ram0_wdata = ret_write[0] ? ret_data : queue_out;
   assign ram1_ce    = read_on[1] || ret_write[1] || queue_write[1];
   assign ram1_we    = ret_write[1] || queue_write[1];
-  assign ram1_addr  = read_on[1] ? access_slot[6:1] : ret_write[1] ? ret_slot[6:1] : queue_slot[pick][6:1];
+  assign ram1_addr  = read_on[1] ? access.slot[6:1] : ret_write[1] ? ret_slot[6:1] : queue_slot[pick][6:1];
   assign ram1_wdata = ret_write[1] ? ret_data : queue_out;
 
   // read register
   always_ff @(posedge clk) begin
     if (hit) begin
       line <= queue_out;
-    end else if (select_slot[0]) begin
+    end else if (select.slot[0]) begin
       line <= ram1_rdata;
     end else begin
       line <= ram0_rdata;
     end
-    line_valid  <= select_valid;
-    line_target <= select_target;
+    line_valid  <= select.valid;
+    line_target <= select.target;
     if (reset) begin
       line_valid <= 1'b0;
     end
