@@ -667,6 +667,41 @@ def run_interrupt(writer):
     writer.proc(PROC_ERRORS)
 
 
+def run_mix(writer):
+    rng = writer.rng
+    writer.load_tables()
+    for _ in range(110):
+        op = rng.choice([OP_MVC, OP_MVC, OP_MVCL, OP_MVCL, OP_CLC, OP_TR])
+        env = noisy(rng)
+        faults = {}
+        irq = (IRQ_NONE, 0)
+        flags = 0
+        a1, a2 = apart(rng, 12000)
+        if op == OP_MVC and rng.random() < 0.3:
+            a2 = (a1 - rng.randint(1, 300)) & MASK64
+        if op == OP_MVCL:
+            len1 = rng.choice([0, rng.randint(1, 64), rng.randint(1, 5000)])
+            len2 = rng.choice([0, len1, rng.randint(0, 5000)])
+            cmd = Command(a1, a2, len1, len2, rng.getrandbits(8), OP_MVCL)
+            if rng.random() < 0.3:
+                flags, irq = F_IRQ, (IRQ_AFTER_CYCLES, rng.randint(1, 300))
+            reach = [pages(a1, len1), pages(a2, min(len1, len2))]
+        else:
+            length = rng.randint(1, 256)
+            cmd = Command(a1, a2, length, op=op, tsel=rng.randrange(4))
+            reach = [pages(a1, length), [] if op == OP_TR else pages(a2, length)]
+        candidates = [vpn for group in reach for vpn in group]
+        if candidates and rng.random() < 0.2:
+            faults[rng.choice(candidates)] = rng.randint(1, 7)
+        if op == OP_CLC and not faults:
+            clc(writer, cmd, [(rng.randrange(cmd.len1), rng.choice([1, -1]))] if rng.random() < 0.7 else [],
+                env=env, faults=faults)
+        else:
+            writer.case(cmd, env, flags=flags, irq=irq, faults=faults)
+    writer.proc(PROC_REGISTERS)
+    writer.proc(PROC_ERRORS)
+
+
 def run_reorder(writer):
     rng = writer.rng
     writer.load_tables()
@@ -809,6 +844,7 @@ RUNS = {
     "faults": run_faults,
     "interrupt": run_interrupt,
     "reorder": run_reorder,
+    "mix": run_mix,
     "resets": run_resets,
     "registers": run_registers,
 }

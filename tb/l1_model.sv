@@ -89,7 +89,11 @@ module l1_model
     if (current.op != OP_MVCL && pending_at(request_edge, response_edge, edge_number) != 0)
       fail($sformatf("fetch of %h before the last translation of the instruction", phys));
 
+    // operand k's line i goes to slot i mod 128
     line = logical_line(phys, found);
+    if (found && 7'(line - line_of(fr_tag[7] ? current.addr2 : current.addr1)) != fr_tag[6:0])
+      fail($sformatf("fetch of line %h with tag %h, not in slot %h", {line, 5'd0}, fr_tag,
+                     7'(line - line_of(fr_tag[7] ? current.addr2 : current.addr1))));
     if (!found) begin
       fail($sformatf("fetch of physical line %h in no page of the instruction", phys));
     end else if (pages[line[58:7]].fault != 0 || pages[line[58:7]].trap) begin

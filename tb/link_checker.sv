@@ -46,7 +46,8 @@ module link_checker
   logic         held_tlb;
   logic [52:0]  held_tlb_payload;
 
-  // An always block sees the engine's outputs as they were before the edge.
+  // The synchronized reset asserts without a clock and gates every output, so
+  // they are low from the first edge after rst_n falls. An always block sees the engine's outputs as they were before the edge.
   always @(posedge clk) begin
     longint edge_number;
     bit active;
@@ -58,7 +59,7 @@ module link_checker
       held_fr = 0;
       held_st = 0;
       held_tlb = 0;
-      if (in_reset >= 2 && (cmd_ready || sts_valid || fr_valid || st_valid || tlb_req_valid))
+      if (in_reset >= 1 && (cmd_ready || sts_valid || fr_valid || st_valid || tlb_req_valid))
         fail("an output valid or cmd_ready is high while rst_n is asserted");
       in_reset++;
       since_release = 0;

@@ -188,10 +188,14 @@ module tb;
   line_t vectors [0:65535];
   int next_word;
   string test;
+  bit verbose;
   int lanes;
   int case_number;
   realtime core_release_time;
   bit core_released;
+
+  // stores already taken when cmd_irq rose, or -1
+  int irq_stores = -1;
 
   // figures
   longint move_bytes;
@@ -317,8 +321,11 @@ module tb;
     repeat (gap) @(negedge clk);
     cmd_valid = 1;
     cmd_data = cmd;
-    if (irq_now)
+    irq_stores = -1;
+    if (irq_now) begin
       cmd_irq = 1;
+      irq_stores = 0;
+    end
     offered = longint'(cycle);
 
     while (!cmd_ready) begin
@@ -363,9 +370,11 @@ module tb;
       end
 
       // cmd_irq
-      if ((irq_kind == IRQ_AFTER_CYCLES && since == irq_param) ||
-          (irq_kind == IRQ_AT_STORE && stores_in_instruction >= irq_param && irq_param > 0))
+      if (!cmd_irq && ((irq_kind == IRQ_AFTER_CYCLES && since == irq_param) ||
+                       (irq_kind == IRQ_AT_STORE && stores_in_instruction >= irq_param && irq_param > 0))) begin
         cmd_irq = 1;
+        irq_stores = stores_in_instruction;
+      end
 
       // actions during the instruction
       if (since == 1)
@@ -600,6 +609,14 @@ module tb;
     if (reset_reads >= 0)
       check_reset_reads();
 
+    // The sequencer issues no step after the one in progress when it sees
+    // cmd_irq, and at most 32 steps are ahead of the store port (its credits),
+    // so no more than 35 lines may follow the stores taken when cmd_irq rose.
+    if (dynamic && irq_stores >= 0 && got.end_code inside {END_COMPLETE, END_INTERRUPTED} &&
+        64'(cmd.len1 - got.len1) > 64'(irq_stores + 35) * 32)
+      fail($sformatf("case %0d: %0d bytes moved after cmd_irq rose with %0d stores taken: %s",
+                     case_number, cmd.len1 - got.len1, irq_stores, describe(cmd)));
+
     if (dynamic && got.end_code == END_INTERRUPTED) begin
       check_stop(got, cmd, want);
       check_memory(original, 64'(cmd.len1 - got.len1), 64'(cmd.len1), "at the interrupt");
@@ -635,6 +652,8 @@ module tb;
       ACT_REG_RESET: begin
         reg_idle();
         id = reg_posted - 1;
+        if (verbose)
+          $display("register-port reset: access before it %s", reg_abandoned.exists(id - 1) ? "abandoned" : "done");
         if (reg_abandoned.exists(id))
           fail("the first register access after a register-port reset was lost");
         else if (reg_result[id] != tables[8'h33])
@@ -648,6 +667,8 @@ module tb;
 
     if (!dynamic)
       measure(flags, cmd);
+    if (verbose)
+      $display("case %0d at cycle %0d: %s: %s", case_number, cycle, describe(cmd), describe_status(got));
   endtask
 
   // procedures between cases
@@ -718,6 +739,7 @@ module tb;
     sts_ready = 0;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
+    verbose = $test$plusargs("verbose");
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
