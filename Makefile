@@ -1,0 +1,35 @@
+# Apiary-MCE: checks, flow and hand-off views
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+CONFIG := signoff/apiary_mce.toml
+
+include tools/tools.mk
+include mk/flow.mk
+-include mk/model.mk
+
+.PHONY: help ci bench mutants early signoff clean-signoff
+
+help:
+	@echo "make ci       checks run on every landing"
+	@echo "make bench    testbench on the RTL through sign-off"
+	@echo "make model    Murphi models (outside CI)"
+	@echo "make signoff  full rebuild to GDS and the whole sign-off"
+
+# testbench, lock and design description
+bench:
+	signoff run $(CONFIG) --only lock,design,bench
+
+mutants:
+	signoff run $(CONFIG) --only lock,design,bench,mutants
+
+# constraints and taps of the placed design
+early: flow-ci
+	signoff run $(CONFIG) --early $(FLOW_DIR)/apiary_mce.placed.def
+
+# every landing
+ci:
+	python3 scripts/ci_steps.py \
+	    "sign-off function checks=$(MAKE) --no-print-directory mutants" \
+	    "flow through global placement=$(MAKE) --no-print-directory flow-ci" \
+	    "early sign-off on the placed design=$(MAKE) --no-print-directory early"
