@@ -41,7 +41,9 @@ module mce_seq
   input  logic [1:0]       cmp_cc,
   input  logic             cmp_done,
   input  logic             ctl_enable,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic             table_hold,
+  // verilator lint_on UNUSEDSIGNAL
   output logic             eng_busy,
   output logic             xlate_busy,
   output logic             ev_status,
@@ -82,7 +84,6 @@ module mce_seq
   typedef enum logic [2:0] {
     STATE_IDLE,
     STATE_DECODE,
-    STATE_TABLE,
     STATE_TRANSLATE,
     STATE_RUN,
     STATE_DRAIN,
@@ -522,10 +523,12 @@ module mce_seq
   assign entry1_fault = pcu_code1[page_select1] != 3'd0;
 
   // Stop checks of an MVCL, in the order of the interface: completion (no step left to
-  // check), operand 1 fault, operand 2 fault at the first byte, interrupt.
+  // check), operand 1 fault, operand 2 fault at the first byte, interrupt. An interrupt
+  // waits for step 0, because the first line boundary after a misaligned start is the
+  // end of that step.
   assign stop_op1 = checks && entry1_valid && entry1_fault;
   assign stop_op2 = checks && entry1_valid && !entry1_fault && ((first && first_fault2) || window_fault);
-  assign stop_irq = checks && entry1_valid && !entry1_fault && !(first && first_fault2) && !window_fault && irq;
+  assign stop_irq = checks && entry1_valid && !entry1_fault && !first && !window_fault && irq;
   assign stop     = state == STATE_RUN && (stop_op1 || stop_op2 || stop_irq);
 
   assign ready = !blocked
@@ -920,23 +923,10 @@ module mce_seq
           state_count  <= '0;
           if (spec_error || (is_mvcl && (len1 == 32'd0 || mvcl_destructive))) begin
             state <= STATE_DRAIN;
-          end else if (is_tr) begin
-            state <= STATE_TABLE;
           end else begin
             state     <= STATE_TRANSLATE;
             pcu_start <= 1'b1;
           end
-        end
-      end
-
-      // The register block raises table_hold a cycle before it looks at xlate_busy,
-      // so a TR that finds table_hold low here can raise xlate_busy without a race.
-      STATE_TABLE: begin
-        if (!table_hold) begin
-          state       <= STATE_TRANSLATE;
-          state_count <= '0;
-          pcu_start   <= 1'b1;
-          xlate_busy  <= 1'b1;
         end
       end
 
@@ -966,7 +956,6 @@ module mce_seq
         if (drain_end) begin
           state      <= STATE_STATUS;
           op_flush   <= 1'b1;
-          xlate_busy <= 1'b0;
           sts_valid  <= 1'b1;
           sts_data   <= {fault_code, end_code, cc, len2_left, len1_left,
                          addr2_high, addr2_low[31:0], addr1_high, addr1_low[31:0]};
@@ -996,7 +985,27 @@ module mce_seq
       op_flush    <= 1'b0;
       sts_valid   <= 1'b0;
       ev_status   <= 1'b0;
-      xlate_busy  <= 1'b0;
+    end
+  end
+
+  // translate in progress
+  // xlate_busy rises one cycle after a TR is taken. A table access that arrived with
+  // the command passes the register block's check in that cycle and finishes during
+  // the decode, long before the first table read. A later access waits for the TR.
+  // Waiting on table_hold here instead would deadlock against an access that waits
+  // on xlate_busy, so table_hold is not used.
+  logic tr_taken;
+
+  always_ff @(posedge clk) begin
+    tr_taken <= accept && cmd_data[203:200] == OP_TR;
+    if (tr_taken) begin
+      xlate_busy <= 1'b1;
+    end else if (drain_end) begin
+      xlate_busy <= 1'b0;
+    end
+    if (reset) begin
+      tr_taken   <= 1'b0;
+      xlate_busy <= 1'b0;
     end
   end
 
