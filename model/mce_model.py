@@ -19,6 +19,16 @@ END_OP2_XLATE = 3
 END_SPEC = 4
 
 
+def pack_fields(*fields):
+    """Concatenate (value, width) pairs, the first at bit 0."""
+    word = 0
+    shift = 0
+    for value, width in fields:
+        word |= (value & ((1 << width) - 1)) << shift
+        shift += width
+    return word
+
+
 @dataclass
 class Command:
     addr1: int
@@ -31,15 +41,8 @@ class Command:
     reserved: int = 0
 
     def pack(self):
-        word = self.addr1 & MASK64
-        word |= (self.addr2 & MASK64) << 64
-        word |= (self.len1 & MASK32) << 128
-        word |= (self.len2 & MASK32) << 160
-        word |= (self.pad & 0xFF) << 192
-        word |= (self.op & 0xF) << 200
-        word |= (self.tsel & 0x3) << 204
-        word |= (self.reserved & 0x3FFFF) << 206
-        return word
+        return pack_fields((self.addr1, 64), (self.addr2, 64), (self.len1, 32), (self.len2, 32),
+                           (self.pad, 8), (self.op, 4), (self.tsel, 2), (self.reserved, 18))
 
 
 @dataclass
@@ -56,14 +59,8 @@ class Status:
     taken: int = 0
 
     def pack(self):
-        word = self.addr1 & MASK64
-        word |= (self.addr2 & MASK64) << 64
-        word |= (self.len1 & MASK32) << 128
-        word |= (self.len2 & MASK32) << 160
-        word |= (self.cc & 0x3) << 192
-        word |= (self.end & 0x7) << 194
-        word |= (self.fault & 0x7) << 197
-        return word
+        return pack_fields((self.addr1, 64), (self.addr2, 64), (self.len1, 32), (self.len2, 32),
+                           (self.cc, 2), (self.end, 3), (self.fault, 3))
 
     def link_fields(self):
         return (self.addr1, self.addr2, self.len1, self.len2, self.cc, self.end, self.fault)
