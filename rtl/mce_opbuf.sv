@@ -140,20 +140,22 @@ module mce_opbuf
   // A read with free that was served from the queue drops the entry, so that it
   // can't overwrite the refetched line of the slot later.
   logic [QUEUE-1:0] queue_valid_next;
-  logic [2:0]       queue_count_next;
+  logic             queue_nearly_full;
 
   always_comb begin
-    queue_count_next = '0;
     for (int j = 0; j < QUEUE; j++) begin
       queue_valid_next[j] = (queue_valid[j] && !(pop && pick == 2'(j)) && !(queue_hit[j] && select.free))
                           || queue_load[j];
-      queue_count_next    = queue_count_next + 3'(queue_valid_next[j]);
     end
   end
 
+  // three or more of the four entries
+  assign queue_nearly_full = (queue_valid_next[0] && queue_valid_next[1] && (queue_valid_next[2] || queue_valid_next[3]))
+                          || (queue_valid_next[2] && queue_valid_next[3] && (queue_valid_next[0] || queue_valid_next[1]));
+
   always_ff @(posedge clk) begin
     queue_valid <= queue_valid_next;
-    rd_ready    <= queue_count_next < 3'd3;
+    rd_ready    <= !queue_nearly_full;
     if (reset) begin
       queue_valid <= '0;
       rd_ready    <= 1'b1;
@@ -209,14 +211,17 @@ module mce_opbuf
 
   // slot valid bits
   // A flush wins over a return in the same cycle, so that no bit of the finished
-  // instruction is left set for the next one.
+  // instruction is left set for the next one. A read with free clears its bit from
+  // the request register, a cycle after the request, which keeps the late read
+  // request of the sequencer off the 128 bits. The refetched line of the slot can
+  // set the bit again no earlier than three cycles after that.
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       if (flush) begin
         slot_valid[s] <= 1'b0;
       end else if (ret_valid && ret_slot == 7'(s)) begin
         slot_valid[s] <= 1'b1;
-      end else if (rd.valid && rd.free && rd.slot == 7'(s)) begin
+      end else if (access.valid && access.free && access.slot == 7'(s)) begin
         slot_valid[s] <= 1'b0;
       end
     end

@@ -54,6 +54,10 @@ module mce_stbuf
   logic [5:0] read_ptr;
   logic [5:0] take_ptr;
 
+  // A one-hot copy of take_ptr selects the metadata of the next port line, so that
+  // no pointer bit fans out to the whole 32-entry mux.
+  logic [SB_DEPTH-1:0] take_select;
+
   // read-back request register and select stage
   logic       back_valid;
   logic [4:0] back_slot;
@@ -146,33 +150,48 @@ module mce_stbuf
   // macro output holding a drained line
   logic [1:0] ready;
 
-  // port register loads
-  logic       port_free;
-  logic       take_bank;
-  logic       take_drain;
-  logic       empty;
-  logic       take_bypass;
-  logic       buffered;
+  // port register sources
+  // The source of the next port line is chosen from registers alone. st_ready
+  // arrives late in the cycle, so it only decides whether the port register loads.
+  logic port_free;
+  logic take_bank;
+  logic drain_has;
+  logic empty;
+  logic bypass_has;
+  logic port_load;
+  logic take_drain;
+  logic take_bypass;
+  logic buffered;
 
   assign port_free   = !st_valid || st_ready;
   assign take_bank   = take_ptr[0];
-  assign take_drain  = port_free && ready[take_bank];
+  assign drain_has   = ready[take_bank];
   assign empty       = write_ptr == take_ptr;
-  assign take_bypass = port_free && empty && merge_write && !sb_hold;
+  assign bypass_has  = empty && merge_write && !sb_hold;
+  assign port_load   = port_free && (drain_has || bypass_has);
+  assign take_drain  = port_free && drain_has;
+  assign take_bypass = port_free && bypass_has;
   assign buffered    = merge_write && !take_bypass;
 
   // next drain read
   // A read may start only when its macro output is free by the edge that starts it,
-  // since the read replaces the line that the output holds.
-  logic       drain_free;
-  logic       drain_avail;
-  logic       bank_free;
-  logic       drain_issue;
+  // since the read replaces the line that the output holds. Both outcomes of the
+  // port are worked out first and st_ready picks one at the end.
+  logic drain_free;
+  logic read_bank;
+  logic issue_if_taken;
+  logic issue_if_held;
+  logic drain_issue;
 
-  assign drain_free  = !drain_valid || drain_done;
-  assign drain_avail = write_ptr != read_ptr || buffered;
-  assign bank_free   = !ready[read_ptr[0]] || (take_drain && take_bank == read_ptr[0]);
-  assign drain_issue = drain_free && drain_avail && bank_free && !sb_hold;
+  assign drain_free     = !drain_valid || drain_done;
+  assign read_bank      = read_ptr[0];
+  assign issue_if_taken = drain_free && !sb_hold
+                       && (write_ptr != read_ptr || (merge_write && !bypass_has))
+                       && (!ready[read_bank] || (drain_has && take_bank == read_bank));
+  assign issue_if_held  = drain_free && !sb_hold
+                       && (write_ptr != read_ptr || merge_write)
+                       && !ready[read_bank];
+  assign drain_issue    = port_free ? issue_if_taken : issue_if_held;
 
   always_ff @(posedge clk) begin
     if (drain_issue) begin
@@ -193,24 +212,49 @@ module mce_stbuf
       write_ptr <= write_ptr + 6'd1;
     end
     if (take_drain) begin
-      take_ptr <= take_ptr + 6'd1;
+      take_ptr    <= take_ptr + 6'd1;
+      take_select <= {take_select[SB_DEPTH-2:0], take_select[SB_DEPTH-1]};
     end
     if (reset || icfg_start) begin
       drain_valid <= 1'b0;
       read_ptr    <= '0;
       write_ptr   <= '0;
       take_ptr    <= '0;
+      take_select <= SB_DEPTH'(1);
       ready       <= '0;
     end
   end
 
   // store port register
-  logic [4:0]  port_lo;
-  logic [4:0]  port_hi;
-  logic [31:0] port_mask;
+  // It loads through a clock gate, so that st_ready drives one enable pin instead
+  // of the selects of 335 flops, and it holds its line without muxes while the L1
+  // stalls the port.
+  logic [4:0]   port_lo;
+  logic [4:0]   port_hi;
+  logic [31:0]  port_mask;
+  logic [46:0]  port_addr;
+  logic [255:0] port_data;
+  logic         port_clk;
 
-  assign port_lo = take_drain ? meta_lo[take_ptr[4:0]] : merge_lo;
-  assign port_hi = take_drain ? meta_hi[take_ptr[4:0]] : merge_hi;
+  logic [4:0]   head_lo;
+  logic [4:0]   head_hi;
+  logic [46:0]  head_addr;
+
+  always_comb begin
+    head_lo   = '0;
+    head_hi   = '0;
+    head_addr = '0;
+    for (int i = 0; i < SB_DEPTH; i++) begin
+      head_lo   = head_lo | ({5{take_select[i]}} & meta_lo[i]);
+      head_hi   = head_hi | ({5{take_select[i]}} & meta_hi[i]);
+      head_addr = head_addr | ({47{take_select[i]}} & meta_addr[i]);
+    end
+  end
+
+  assign port_lo   = drain_has ? head_lo : merge_lo;
+  assign port_hi   = drain_has ? head_hi : merge_hi;
+  assign port_addr = drain_has ? head_addr : merge_addr;
+  assign port_data = !drain_has ? merge_line : take_bank ? st_buf1_rdata : st_buf0_rdata;
 
   always_comb begin
     for (int b = 0; b < 32; b++) begin
@@ -218,18 +262,22 @@ module mce_stbuf
     end
   end
 
+  mce_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (port_load),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    st_addr <= port_addr;
+    st_data <= port_data;
+    st_mask <= port_mask;
+  end
+
   always_ff @(posedge clk) begin
-    if (take_drain) begin
-      st_addr <= meta_addr[take_ptr[4:0]];
-      st_data <= take_bank ? st_buf1_rdata : st_buf0_rdata;
-      st_mask <= port_mask;
-    end else if (take_bypass) begin
-      st_addr <= merge_addr;
-      st_data <= merge_line;
-      st_mask <= port_mask;
-    end
     if (port_free) begin
-      st_valid <= take_drain || take_bypass;
+      st_valid <= drain_has || bypass_has;
     end
     sb_release <= st_valid && st_ready;
     if (reset) begin

@@ -78,8 +78,12 @@ module mce_xlate
   end
 
   // placement registers, in the cycle of the table read
-  logic [63:0] place_mask;
-  logic [4:0]  place_xpos;
+  // Every group of eight window bytes has its own copy of xpos for the placement
+  // shifter, to keep the select fanout to one buffer stage.
+  localparam int PLACE_GROUPS = 8;
+
+  logic [63:0]                  place_mask;
+  logic [PLACE_GROUPS-1:0][4:0] place_xpos;
   logic        place_active;
   logic        place_release;
   logic        place_write;
@@ -91,7 +95,9 @@ module mce_xlate
     for (int p = 0; p < 64; p++) begin
       place_mask[p] <= lane_place && p >= int'(lane_xpos) && p < int'(lane_xpos) + int'(lane_xcount);
     end
-    place_xpos    <= lane_xpos;
+    for (int g = 0; g < PLACE_GROUPS; g++) begin
+      place_xpos[g] <= lane_xpos;
+    end
     place_active  <= lane_place || lane_flush;
     place_release <= lane_flush || (lane_place && lane_release);
     place_write   <= lane_write;
@@ -111,6 +117,11 @@ module mce_xlate
   logic [511:0] by4;
   logic [511:0] by2;
   logic [511:0] placed;
+  logic [511:0] up16;
+  logic [511:0] up8;
+  logic [511:0] up4;
+  logic [511:0] up2;
+  logic [511:0] up1;
   logic [511:0] window;
   logic [511:0] window_next;
 
@@ -119,11 +130,26 @@ module mce_xlate
     for (int n = 0; n < LANES; n++) begin
       result[8*n +: 8] = table_rdata[n][8*icfg.tsel +: 8];
     end
-    by16   = place_xpos[4] ? result << 128 : result;
-    by8    = place_xpos[3] ? by16 << 64 : by16;
-    by4    = place_xpos[2] ? by8 << 32 : by8;
-    by2    = place_xpos[1] ? by4 << 16 : by4;
-    placed = place_xpos[0] ? by2 << 8 : by2;
+    up16 = result << 128;
+    for (int p = 0; p < 64; p++) begin
+      by16[8*p +: 8] = place_xpos[p/8][4] ? up16[8*p +: 8] : result[8*p +: 8];
+    end
+    up8 = by16 << 64;
+    for (int p = 0; p < 64; p++) begin
+      by8[8*p +: 8] = place_xpos[p/8][3] ? up8[8*p +: 8] : by16[8*p +: 8];
+    end
+    up4 = by8 << 32;
+    for (int p = 0; p < 64; p++) begin
+      by4[8*p +: 8] = place_xpos[p/8][2] ? up4[8*p +: 8] : by8[8*p +: 8];
+    end
+    up2 = by4 << 16;
+    for (int p = 0; p < 64; p++) begin
+      by2[8*p +: 8] = place_xpos[p/8][1] ? up2[8*p +: 8] : by4[8*p +: 8];
+    end
+    up1 = by2 << 8;
+    for (int p = 0; p < 64; p++) begin
+      placed[8*p +: 8] = place_xpos[p/8][0] ? up1[8*p +: 8] : by2[8*p +: 8];
+    end
     for (int p = 0; p < 64; p++) begin
       window_next[8*p +: 8] = place_mask[p] ? placed[8*p +: 8] : window[8*p +: 8];
     end
