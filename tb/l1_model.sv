@@ -31,9 +31,8 @@ module l1_model
   longint      pending_due [256];
   int          pending_serial [256];
   logic [7:0]  order [$];
-  int serial;
-
-  int even_phase;
+  int serial = 0;
+  int even_phase = 0;
 
   function automatic bit contiguous(logic [31:0] mask);
     logic [32:0] low_bit;

@@ -32,18 +32,20 @@ module link_checker
   input logic         reg_ack
 );
 
-  // rising edges since rst_n fell, or since it rose
-  int in_reset;
-  int since_release;
+  // rising edges since rst_n fell, or since it rose; the first reset of a
+  // run is judged from its second edge, when a random start has been cleared
+  int in_reset = 0;
+  int since_release = 0;
+  bit released_once = 0;
 
   // what was offered and not taken at the last edge
-  logic         held_sts;
+  logic         held_sts = 0;
   logic [199:0] held_sts_data;
-  logic         held_fr;
+  logic         held_fr = 0;
   logic [54:0]  held_fr_payload;
-  logic         held_st;
+  logic         held_st = 0;
   logic [334:0] held_st_payload;
-  logic         held_tlb;
+  logic         held_tlb = 0;
   logic [52:0]  held_tlb_payload;
 
   // The synchronized reset asserts without a clock and gates every output, so
@@ -59,7 +61,7 @@ module link_checker
       held_fr = 0;
       held_st = 0;
       held_tlb = 0;
-      if (in_reset >= 1 && (cmd_ready || sts_valid || fr_valid || st_valid || tlb_req_valid))
+      if ((in_reset >= 1 || released_once) && (cmd_ready || sts_valid || fr_valid || st_valid || tlb_req_valid))
         fail("an output valid or cmd_ready is high while rst_n is asserted");
       in_reset++;
       since_release = 0;
@@ -103,12 +105,13 @@ module link_checker
       end
       in_reset = 0;
       since_release++;
+      released_once = 1;
     end
   end
 
   // register port: one acknowledge cycle for each request, none in reset
-  int reg_in_reset;
-  logic ack_before;
+  int reg_in_reset = 0;
+  logic ack_before = 0;
 
   always @(posedge reg_clk) begin
     if (!reg_rst_n) begin

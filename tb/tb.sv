@@ -189,21 +189,22 @@ module tb;
   int next_word;
   string test;
   bit verbose;
-  int lanes;
-  int case_number;
-  realtime core_release_time;
-  bit core_released;
+  int lanes = 0;
+  int case_number = 0;
+  int cases_run = 0;
+  realtime core_release_time = 0;
+  bit core_released = 0;
 
   // stores already taken when cmd_irq rose, or -1
   int irq_stores = -1;
 
   // figures
-  longint move_bytes;
-  longint move_cycles;
-  longint compare_bytes;
-  longint compare_cycles;
-  longint translate_bytes;
-  longint translate_cycles;
+  longint move_bytes = 0;
+  longint move_cycles = 0;
+  longint compare_bytes = 0;
+  longint compare_cycles = 0;
+  longint translate_bytes = 0;
+  longint translate_cycles = 0;
   longint first_store_worst = -1;
 
   task automatic finish_run();
@@ -220,7 +221,7 @@ module tb;
       $display("FIGURE move_first_store_cycles %0d", first_store_worst);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
-      $display("%0d cases of run %s checked", case_number, test);
+      $display("%0d cases of run %s checked", cases_run, test);
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL: %0d errors in run %s", errors, test);
@@ -542,6 +543,7 @@ module tb;
     int id;
 
     case_number = int'(head[15:0]);
+    cases_run++;
     env.l1_mode = head[51:48];
     env.l1_latency = head[63:56];
     env.l1_spread = head[71:64];

@@ -111,11 +111,11 @@ package tb_pkg;
     logic [7:0] sts_stall;
   } env_t;
 
-  // run state
-  longint unsigned cycle;
-  int errors;
-  bit finished;
-  env_t env;
+  // run state, set here because gate-level runs fill anything left unset
+  longint unsigned cycle = 0;
+  int errors = 0;
+  bit finished = 0;
+  env_t env = '0;
 
   // physical memory, the current case's TLB map and the lines it may store
   line_t memory [logic [46:0]];
@@ -129,17 +129,16 @@ package tb_pkg;
   command_t current;
   longint command_edge = -1;
   longint status_edge = -1;
-  bit suppressed;
-  bit check_first_store;
+  bit suppressed = 0;
 
   // per-instruction observations at the ports
-  longint first_return;
-  longint first_store_valid;
-  longint first_store;
-  longint last_store;
-  int first_store_bytes;
-  int stored_bytes;
-  int stores_in_instruction;
+  longint first_return = -1;
+  longint first_store_valid = -1;
+  longint first_store = -1;
+  longint last_store = -1;
+  int first_store_bytes = 0;
+  int stored_bytes = 0;
+  int stores_in_instruction = 0;
   longint operand2_return [logic [58:0]];
 
   // Fetches and translations in flight, by serial number: the rising edge that
@@ -170,9 +169,9 @@ package tb_pkg;
   endfunction
 
   // counts since the last core reset, for the registers
-  int statuses_seen;
-  int stores_seen;
-  logic [3:0] error_bits;
+  int statuses_seen = 0;
+  int stores_seen = 0;
+  logic [3:0] error_bits = 0;
 
   // translate tables as loaded through the register port
   logic [31:0] tables [256];
@@ -185,8 +184,8 @@ package tb_pkg;
   } reg_request_t;
 
   reg_request_t reg_requests [$];
-  int reg_posted;
-  int reg_finished;
+  int reg_posted = 0;
+  int reg_finished = 0;
   logic [31:0] reg_result [int];
   bit reg_abandoned [int];
   realtime reg_done_time [int];
@@ -196,8 +195,8 @@ package tb_pkg;
     return reg_posted++;
   endfunction
 
-  logic [63:0] last_store_offset;
-  bit any_store;
+  logic [63:0] last_store_offset = 0;
+  bit any_store = 0;
 
   function automatic bit active_at(longint edge_number);
     return edge_number > command_edge && edge_number <= status_edge;

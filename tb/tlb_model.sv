@@ -26,8 +26,8 @@ module tlb_model
   } response_t;
 
   response_t queue [$];
-  longint last_due;
-  int serial;
+  longint last_due = 0;
+  int serial = 0;
 
   // a request taken at the coming edge
   function automatic void take_request(longint edge_number);
