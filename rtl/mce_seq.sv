@@ -508,6 +508,38 @@ module mce_seq
     endcase
   end
 
+  // line presence, sampled a cycle ahead
+  // The 128-to-1 select of slot_valid is kept out of the issue decision. Each cycle we
+  // register the valid bit of the read slot and of the slot after it, and use the
+  // second when the pointer has just moved on by one. After any other change of the
+  // pointer the line counts as absent for one cycle. A line whose bit was set at the
+  // last edge is seen a cycle later, which puts the first store at 9 or 10 cycles.
+  logic present1_same;
+  logic present1_plus;
+  logic present2_same;
+  logic present2_plus;
+  logic moved1;
+  logic moved2;
+  logic jumped1;
+  logic jumped2;
+  logic present1;
+  logic present2;
+  logic go;
+
+  always_ff @(posedge clk) begin
+    present1_same <= op1_slot_valid[read1_slot];
+    present1_plus <= op1_slot_valid[read1_slot + 7'd1];
+    present2_same <= op2_slot_valid[read2_slot];
+    present2_plus <= op2_slot_valid[read2_slot + 7'd1];
+    moved1        <= go && want1;
+    moved2        <= go && want2 && streaming2;
+    jumped1       <= state != STATE_RUN;
+    jumped2       <= state != STATE_RUN || (go && (phase == PHASE_LOAD || phase == PHASE_FETCH_H2));
+  end
+
+  assign present1 = !jumped1 && (moved1 ? present1_plus : present1_same);
+  assign present2 = !jumped2 && (moved2 ? present2_plus : present2_same);
+
   // issue
   logic entry1_valid;
   logic entry1_fault;
@@ -516,7 +548,6 @@ module mce_seq
   logic stop_irq;
   logic stop;
   logic ready;
-  logic go;
   logic program_end;
 
   assign entry1_valid = pcu_valid1[page_select1];
@@ -532,8 +563,8 @@ module mce_seq
   assign stop     = state == STATE_RUN && (stop_op1 || stop_op2 || stop_irq);
 
   assign ready = !blocked
-              && (!want1 || (op1_slot_valid[read1_slot] && op1_rd_ready))
-              && (!want2 || (op2_slot_valid[read2_slot] && op2_rd_ready))
+              && (!want1 || (present1 && op1_rd_ready))
+              && (!want2 || (present2 && op2_rd_ready))
               && (!stores || credits != 6'd0)
               && (!checks || entry1_valid);
 
@@ -775,8 +806,15 @@ module mce_seq
   end
 
   // store-buffer credits
+  // Both outcomes are formed ahead of the issue decision, which only picks one.
+  logic [5:0] credits_keep;
+  logic [5:0] credits_take;
+
+  assign credits_keep = credits + 6'(sb_release);
+  assign credits_take = credits - 6'(!sb_release);
+
   always_ff @(posedge clk) begin
-    credits <= credits + 6'(sb_release) - 6'(go && stores);
+    credits <= go && stores ? credits_take : credits_keep;
     if (reset) begin
       credits <= 6'(SB_DEPTH);
     end
