@@ -46,17 +46,22 @@ module mce_stbuf
 );
 
   // Pointers count lines modulo 64 and index slots with their low five bits:
-  // write_ptr for the next write, read_ptr for the next drain read and
-  // take_ptr for the next line into the port register. They restart at 0 with every
-  // instruction, which finds the buffer empty, so that line j of an overlapping move
-  // is always read back from slot j.
+  // write_ptr for the next write and take_ptr for the next line into the port
+  // register (the drain control below also keeps the pointer of the next drain
+  // read). They restart at 0 with every instruction, which finds the buffer empty,
+  // so that line j of an overlapping move is always read back from slot j.
   logic [5:0] write_ptr;
-  logic [5:0] read_ptr;
   logic [5:0] take_ptr;
 
   // A one-hot copy of take_ptr selects the metadata of the next port line, so that
   // no pointer bit fans out to the whole 32-entry mux.
   logic [SB_DEPTH-1:0] take_select;
+
+  // A drain read that is waiting for its macro, and the macro outputs that hold a
+  // drained line for the port register
+  logic       drain_valid;
+  logic [4:0] drain_slot;
+  logic [1:0] ready;
 
   // read-back request register and select stage
   logic       back_valid;
@@ -92,12 +97,9 @@ module mce_stbuf
   // The merged line is written to its slot even when it bypasses to the port
   // register, which keeps the macro inputs off st_ready. The write pointer then
   // stays, and the next line takes the same slot.
-  logic       drain_valid;
-  logic [4:0] drain_slot;
   logic [1:0] write_on;
   logic [1:0] back_on;
   logic [1:0] drain_on;
-  logic       drain_done;
 
   always_comb begin
     for (int m = 0; m < 2; m++) begin
@@ -106,8 +108,6 @@ module mce_stbuf
       drain_on[m] = drain_valid && drain_slot[0] == m[0] && !write_on[m] && !back_on[m];
     end
   end
-
-  assign drain_done = |drain_on;
 
   assign st_buf0_ce    = write_on[0] || back_on[0] || drain_on[0];
   assign st_buf0_we    = write_on[0];
@@ -147,83 +147,112 @@ module mce_stbuf
     assign meta_hi[i]   = entry_hi;
   end
 
-  // macro output holding a drained line
-  logic [1:0] ready;
+  // drain control
+  // The next control state is worked out twice, for a port register that can load
+  // in this cycle and for one that holds its line, and st_ready picks one at the
+  // end. It arrives late in the cycle, so it passes only that mux and the clock gate
+  // of the port register.
+  typedef struct packed {
+    logic                drain_valid;
+    logic [4:0]          drain_slot;
+    logic [5:0]          read_ptr;
+    logic [5:0]          write_ptr;
+    logic [5:0]          take_ptr;
+    logic [SB_DEPTH-1:0] take_select;
+    logic [1:0]          ready;
+    logic                port_valid;
+  } control_t;
 
-  // port register sources
-  // The source of the next port line is chosen from registers alone. st_ready
-  // arrives late in the cycle, so it only decides whether the port register loads.
-  logic port_free;
-  logic take_bank;
-  logic drain_has;
-  logic empty;
-  logic bypass_has;
-  logic port_load;
-  logic take_drain;
-  logic take_bypass;
-  logic buffered;
+  // A drain read may start only when its macro output is free by the edge that
+  // starts it, since the read replaces the line that the output holds.
+  function automatic control_t advance(input control_t now, input logic port_free, input logic [1:0] read_done,
+                                       input logic line_in, input logic hold);
+    control_t next;
+    logic     drain_has;
+    logic     bypass_has;
+    logic     take_drain;
+    logic     buffered;
+    logic     bank_free;
+    logic     issue;
+    next       = now;
+    drain_has  = now.ready[now.take_ptr[0]];
+    bypass_has = now.write_ptr == now.take_ptr && line_in && !hold;
+    take_drain = port_free && drain_has;
+    buffered   = line_in && !(port_free && bypass_has);
+    bank_free  = !now.ready[now.read_ptr[0]] || (take_drain && now.take_ptr[0] == now.read_ptr[0]);
+    issue      = (!now.drain_valid || |read_done) && !hold && (now.write_ptr != now.read_ptr || buffered) && bank_free;
 
-  assign port_free   = !st_valid || st_ready;
-  assign take_bank   = take_ptr[0];
-  assign drain_has   = ready[take_bank];
-  assign empty       = write_ptr == take_ptr;
-  assign bypass_has  = empty && merge_write && !sb_hold;
-  assign port_load   = port_free && (drain_has || bypass_has);
-  assign take_drain  = port_free && drain_has;
-  assign take_bypass = port_free && bypass_has;
-  assign buffered    = merge_write && !take_bypass;
-
-  // next drain read
-  // A read may start only when its macro output is free by the edge that starts it,
-  // since the read replaces the line that the output holds. Both outcomes of the
-  // port are worked out first and st_ready picks one at the end.
-  logic drain_free;
-  logic read_bank;
-  logic issue_if_taken;
-  logic issue_if_held;
-  logic drain_issue;
-
-  assign drain_free     = !drain_valid || drain_done;
-  assign read_bank      = read_ptr[0];
-  assign issue_if_taken = drain_free && !sb_hold
-                       && (write_ptr != read_ptr || (merge_write && !bypass_has))
-                       && (!ready[read_bank] || (drain_has && take_bank == read_bank));
-  assign issue_if_held  = drain_free && !sb_hold
-                       && (write_ptr != read_ptr || merge_write)
-                       && !ready[read_bank];
-  assign drain_issue    = port_free ? issue_if_taken : issue_if_held;
-
-  always_ff @(posedge clk) begin
-    if (drain_issue) begin
-      drain_valid <= 1'b1;
-      drain_slot  <= read_ptr[4:0];
-      read_ptr    <= read_ptr + 6'd1;
-    end else if (drain_done) begin
-      drain_valid <= 1'b0;
+    if (issue) begin
+      next.drain_valid = 1'b1;
+      next.drain_slot  = now.read_ptr[4:0];
+      next.read_ptr    = now.read_ptr + 6'd1;
+    end else if (|read_done) begin
+      next.drain_valid = 1'b0;
     end
+
     for (int m = 0; m < 2; m++) begin
-      if (drain_on[m]) begin
-        ready[m] <= 1'b1;
-      end else if (take_drain && take_bank == m[0]) begin
-        ready[m] <= 1'b0;
+      if (read_done[m]) begin
+        next.ready[m] = 1'b1;
+      end else if (take_drain && now.take_ptr[0] == m[0]) begin
+        next.ready[m] = 1'b0;
       end
     end
+
     if (buffered) begin
-      write_ptr <= write_ptr + 6'd1;
+      next.write_ptr = now.write_ptr + 6'd1;
     end
     if (take_drain) begin
-      take_ptr    <= take_ptr + 6'd1;
-      take_select <= {take_select[SB_DEPTH-2:0], take_select[SB_DEPTH-1]};
+      next.take_ptr    = now.take_ptr + 6'd1;
+      next.take_select = {now.take_select[SB_DEPTH-2:0], now.take_select[SB_DEPTH-1]};
     end
+    if (port_free) begin
+      next.port_valid = drain_has || bypass_has;
+    end
+    return next;
+  endfunction
+
+  control_t control;
+  control_t if_free;
+  control_t if_held;
+  logic     port_free;
+
+  assign if_free   = advance(control, 1'b1, drain_on, merge_write, sb_hold);
+  assign if_held   = advance(control, 1'b0, drain_on, merge_write, sb_hold);
+  assign port_free = !control.port_valid || st_ready;
+
+  always_ff @(posedge clk) begin
+    control <= port_free ? if_free : if_held;
     if (reset || icfg_start) begin
-      drain_valid <= 1'b0;
-      read_ptr    <= '0;
-      write_ptr   <= '0;
-      take_ptr    <= '0;
-      take_select <= SB_DEPTH'(1);
-      ready       <= '0;
+      control.drain_valid <= 1'b0;
+      control.read_ptr    <= '0;
+      control.write_ptr   <= '0;
+      control.take_ptr    <= '0;
+      control.take_select <= SB_DEPTH'(1);
+      control.ready       <= '0;
+    end
+    if (reset) begin
+      control.port_valid <= 1'b0;
     end
   end
+
+  assign drain_valid = control.drain_valid;
+  assign drain_slot  = control.drain_slot;
+  assign write_ptr   = control.write_ptr;
+  assign take_ptr    = control.take_ptr;
+  assign take_select = control.take_select;
+  assign ready       = control.ready;
+  assign st_valid    = control.port_valid;
+
+  // port register sources
+  logic take_bank;
+  logic drain_has;
+  logic bypass_has;
+  logic port_load;
+
+  assign take_bank  = take_ptr[0];
+  assign drain_has  = ready[take_bank];
+  assign bypass_has = write_ptr == take_ptr && merge_write && !sb_hold;
+  assign port_load  = port_free && (drain_has || bypass_has);
 
   // store port register
   // It loads through a clock gate, so that st_ready drives one enable pin instead
@@ -276,12 +305,8 @@ module mce_stbuf
   end
 
   always_ff @(posedge clk) begin
-    if (port_free) begin
-      st_valid <= drain_has || bypass_has;
-    end
     sb_release <= st_valid && st_ready;
     if (reset) begin
-      st_valid   <= 1'b0;
       sb_release <= 1'b0;
     end
   end
