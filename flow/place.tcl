@@ -8,7 +8,9 @@ estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # SLVT only where setup repair needs it
+# Freeing the SLVT cells frees their barred sizes too, so the bar list is set again.
 unset_dont_use $slvt_cells
+set_dont_use $dont_use_cells
 repair_timing -setup -setup_margin $setup_margin
 set_dont_use $slvt_cells
 

@@ -25,15 +25,19 @@ proc clock_root {net} {
     return [clock_root [$iterm getNet]]
 }
 
-# The flop that drives a data pin, through buffers and inverters only.
-proc source_flop {net} {
+# The flops in the fan-in of a data pin, up to a few gates back.
+proc source_flops {net depth} {
     set driver [driver_of $net]
-    if {$driver eq ""} { return "" }
+    if {$driver eq ""} { return {} }
     set inst [$driver getInst]
-    if {[[$inst getMaster] isSequential]} { return $inst }
-    set input [$inst findITerm A]
-    if {$input eq "NULL" || [$input getNet] eq "NULL" || [llength [[$inst getMaster] getMTerms]] > 4} { return "" }
-    return [source_flop [$input getNet]]
+    if {[[$inst getMaster] isSequential]} { return [list $inst] }
+    if {$depth == 0} { return {} }
+    set found {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+        lappend found {*}[source_flops [$iterm getNet] [expr {$depth - 1}]]
+    }
+    return $found
 }
 
 proc centre {inst} {
@@ -52,15 +56,14 @@ foreach inst [$block getInsts] {
     lappend flops $inst
 }
 
-# A flop whose data comes straight from a flop of the other clock is a synchronizer's
-# first stage, which must not end a chain.
+# A flop that samples a flop of the other clock within a few gates is taken for a
+# synchronizer's first stage, or a crossing's capture register, and must not end a chain.
 set first_stage [dict create]
 foreach inst $flops {
-    set source [source_flop [[$inst findITerm D] getNet]]
-    if {$source eq ""} continue
-    set source_master [[$source getMaster] getName]
-    if {[dict exists $domain $source] && [dict get $domain $source] ne [dict get $domain $inst]} {
-        dict set first_stage $inst 1
+    foreach source [source_flops [[$inst findITerm D] getNet] $scan_crossing_depth] {
+        if {[dict exists $domain $source] && [dict get $domain $source] ne [dict get $domain $inst]} {
+            dict set first_stage $inst 1
+        }
     }
 }
 

@@ -377,17 +377,22 @@ class Netlist:
             return None
         return self.clock_root(self.net_of.get((component, source)), depth + 1)
 
-    def source_flop(self, net, depth=0):
+    def source_flops(self, net, depth):
+        """The flops in the fan-in of a net, up to depth gates back."""
         driver = self.driver.get(net)
-        if driver is None or driver[0] == "PIN" or depth > 64:
-            return None
-        component, _ = driver
-        kind = cell_kind(self.master(component))
-        if kind in ("scan", "flop"):
-            return component
-        if kind == "buffer":
-            return self.source_flop(self.net_of.get((component, "A")), depth + 1)
-        return None
+        if driver is None or driver[0] == "PIN":
+            return []
+        component = driver[0]
+        master = self.master(component)
+        if cell_kind(master) in ("scan", "flop"):
+            return [component]
+        if depth == 0:
+            return []
+        found = []
+        for pin, direction in self.lef.pins.get(master, {}).items():
+            if direction == "INPUT":
+                found += self.source_flops(self.net_of.get((component, pin)), depth - 1)
+        return found
 
     def scan_successor(self, net):
         """The scan inputs and scan outputs that a net reaches through buffers and inverters."""
@@ -420,11 +425,12 @@ def check_scan(check, layout, lef, settings):
     for flop, root in domain.items():
         if root not in CLOCK_PORTS:
             check.fail("scan", f"{flop} is clocked from {root}")
+    depth = int(settings["scan_crossing_depth"])
     first_stage = set()
     for flop in flops:
-        source = netlist.source_flop(netlist.net_of.get((flop, "D")))
-        if source in domain and domain[source] != domain[flop]:
-            first_stage.add(flop)
+        for source in netlist.source_flops(netlist.net_of.get((flop, "D")), depth):
+            if source in domain and domain[source] != domain[flop]:
+                first_stage.add(flop)
 
     in_chain = {}
     register_chains = 0
