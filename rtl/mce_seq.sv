@@ -349,17 +349,17 @@ module mce_seq
 
   assign streaming2 = mode == MODE_WINDOW || mode == MODE_COMPARE || mode == MODE_PATTERN;
 
-  // current micro-step
-  logic      want1;
-  logic      want2;
-  logic      want_back;
+  // micro-step offered this cycle
+  logic       want1;
+  logic       want2;
+  logic       want_back;
   logic [1:0] target2;
   logic [1:0] back_target;
-  logic      free;
-  logic      stores;
-  logic      checks;
-  logic      blocked;
-  mce_step_t micro;
+  logic       free;
+  logic       stores;
+  logic       checks;
+  logic       blocked;
+  mce_step_t  candidate;
 
   always_comb begin
     want1       = 1'b0;
@@ -372,20 +372,20 @@ module mce_seq
     checks      = 1'b0;
     blocked     = 1'b0;
 
-    micro          = '0;
-    micro.kind     = STEP_NONE;
-    micro.sh1      = shift1;
-    micro.sh2      = shift2;
-    micro.src      = SRC_WINDOW;
-    micro.fwd      = FWD_NONE;
-    micro.lo       = first ? offset1 : 5'd0;
-    micro.hi       = last ? hi_last : 5'd31;
-    micro.pad_from = pad_state == PAD_ALL ? 6'd32 : pad_state == PAD_PART ? 6'(pad_low) : 6'd0;
-    micro.pat_m    = pattern_size;
-    micro.xpos     = position;
-    micro.xcount   = tr_count;
-    micro.st_addr  = {pcu_ppn1[page_select1], page_line1};
-    micro.last     = last;
+    candidate          = '0;
+    candidate.kind     = STEP_NONE;
+    candidate.sh1      = shift1;
+    candidate.sh2      = shift2;
+    candidate.src      = SRC_WINDOW;
+    candidate.fwd      = FWD_NONE;
+    candidate.lo       = first ? offset1 : 5'd0;
+    candidate.hi       = last ? hi_last : 5'd31;
+    candidate.pad_from = pad_state == PAD_ALL ? 6'd32 : pad_state == PAD_PART ? 6'(pad_low) : 6'd0;
+    candidate.pat_m    = pattern_size;
+    candidate.xpos     = position;
+    candidate.xcount   = tr_count;
+    candidate.st_addr  = {pcu_ppn1[page_select1], page_line1};
+    candidate.last     = last;
 
     case (phase)
       PHASE_WAIT: begin
@@ -395,22 +395,22 @@ module mce_seq
       PHASE_PRIME: begin
         want1       = mode == MODE_COMPARE || mode == MODE_TRANSLATE;
         want2       = mode != MODE_TRANSLATE;
-        micro.adv1  = want1;
-        micro.adv2  = want2;
-        micro.last  = 1'b0;
+        candidate.adv1  = want1;
+        candidate.adv2  = want2;
+        candidate.last  = 1'b0;
         checks      = is_mvcl;
       end
 
       PHASE_PAT_LOAD: begin
         want2      = more2;
-        micro.kind = STEP_PAT_LOAD;
-        micro.adv2 = 1'b1;
-        micro.last = 1'b0;
+        candidate.kind = STEP_PAT_LOAD;
+        candidate.adv2 = 1'b1;
+        candidate.last = 1'b0;
       end
 
       PHASE_PAT_DOUBLE: begin
-        micro.kind = STEP_PAT_DOUBLE;
-        micro.last = 1'b0;
+        candidate.kind = STEP_PAT_DOUBLE;
+        candidate.last = 1'b0;
       end
 
       PHASE_LOAD: begin
@@ -430,49 +430,49 @@ module mce_seq
           MODE_COMPARE: begin
             want1      = more1;
             want2      = more2;
-            micro.kind = STEP_CMP;
-            micro.adv1 = 1'b1;
-            micro.adv2 = 1'b1;
-            micro.lo   = 5'd0;
-            micro.hi   = last ? compare_hi_last : 5'd31;
+            candidate.kind = STEP_CMP;
+            candidate.adv1 = 1'b1;
+            candidate.adv2 = 1'b1;
+            candidate.lo   = 5'd0;
+            candidate.hi   = last ? compare_hi_last : 5'd31;
           end
           MODE_TRANSLATE: begin
             want1          = advance_next && more1;
             stores         = tr_release;
-            micro.kind     = STEP_XLATE;
-            micro.adv1     = advance_next;
-            micro.sh1      = position;
-            micro.xrelease = tr_release;
-            micro.st_write = tr_release;
-            micro.hi       = lines_out == 4'd1 ? hi_last : 5'd31;
-            micro.last     = tr_last;
+            candidate.kind     = STEP_XLATE;
+            candidate.adv1     = advance_next;
+            candidate.sh1      = position;
+            candidate.xrelease = tr_release;
+            candidate.st_write = tr_release;
+            candidate.hi       = lines_out == 4'd1 ? hi_last : 5'd31;
+            candidate.last     = tr_last;
           end
           MODE_PATTERN: begin
             stores         = 1'b1;
-            micro.kind     = STEP_MOVE;
-            micro.src      = SRC_PATTERN;
-            micro.sh2      = pattern_phase;
-            micro.st_write = 1'b1;
+            candidate.kind     = STEP_MOVE;
+            candidate.src      = SRC_PATTERN;
+            candidate.sh2      = pattern_phase;
+            candidate.st_write = 1'b1;
           end
           MODE_HISTORY: begin
             want2          = first && !distance_32;
             target2        = TGT_H1;
             stores         = 1'b1;
-            micro.kind     = STEP_MOVE;
-            micro.src      = SRC_HISTORY;
-            micro.fwd      = distance_32 ? FWD_TO_H2 : FWD_SHIFT;
-            micro.use_base = first;
-            micro.st_write = 1'b1;
+            candidate.kind     = STEP_MOVE;
+            candidate.src      = SRC_HISTORY;
+            candidate.fwd      = distance_32 ? FWD_TO_H2 : FWD_SHIFT;
+            candidate.use_base = first;
+            candidate.st_write = 1'b1;
           end
           MODE_READBACK: begin
             want2          = h1_needed && history_below;
             want_back      = h1_needed && !history_below;
             target2        = TGT_H1;
             stores         = 1'b1;
-            micro.kind     = STEP_MOVE;
-            micro.src      = SRC_HISTORY;
-            micro.use_base = first;
-            micro.st_write = 1'b1;
+            candidate.kind     = STEP_MOVE;
+            candidate.src      = SRC_HISTORY;
+            candidate.use_base = first;
+            candidate.st_write = 1'b1;
           end
           default: begin
             // A cut step stores only the bytes that come from the line before the
@@ -480,11 +480,11 @@ module mce_seq
             want2          = more2 && !cut;
             stores         = 1'b1;
             checks         = is_mvcl;
-            micro.kind     = STEP_MOVE;
-            micro.adv2     = 1'b1;
-            micro.st_write = 1'b1;
+            candidate.kind     = STEP_MOVE;
+            candidate.adv2     = 1'b1;
+            candidate.st_write = 1'b1;
             if (cut_partial) begin
-              micro.hi = 5'd31 - shift2;
+              candidate.hi = 5'd31 - shift2;
             end
           end
         endcase
@@ -492,14 +492,14 @@ module mce_seq
 
       PHASE_XFLUSH: begin
         stores         = 1'b1;
-        micro.kind     = STEP_XFLUSH;
-        micro.st_write = 1'b1;
-        micro.hi       = hi_last;
-        micro.last     = 1'b0;
+        candidate.kind     = STEP_XFLUSH;
+        candidate.st_write = 1'b1;
+        candidate.hi       = hi_last;
+        candidate.last     = 1'b0;
       end
 
       PHASE_GAP: begin
-        micro.last = 1'b0;
+        candidate.last = 1'b0;
       end
 
       default: begin
@@ -553,10 +553,9 @@ module mce_seq
   assign entry1_valid = pcu_valid1[page_select1];
   assign entry1_fault = pcu_code1[page_select1] != 3'd0;
 
-  // Stop checks of an MVCL, in the order of the interface: completion (no step left to
-  // check), operand 1 fault, operand 2 fault at the first byte, interrupt. An interrupt
-  // waits for step 0, because the first line boundary after a misaligned start is the
-  // end of that step.
+  // Stop checks of an MVCL, highest first: completion (no step left to check), operand 1
+  // fault, operand 2 fault at the next byte, interrupt. An interrupt waits for step 0,
+  // because the first line boundary after a misaligned start is the end of that step.
   assign stop_op1 = checks && entry1_valid && entry1_fault;
   assign stop_op2 = checks && entry1_valid && !entry1_fault && ((first && first_fault2) || window_fault);
   assign stop_irq = checks && entry1_valid && !entry1_fault && !first && !window_fault && irq;
@@ -602,13 +601,13 @@ module mce_seq
     sb_rd.slot    = {2'b00, back_slot};
     sb_rd.target  = back_target;
 
-    step          = micro;
-    step.kind     = go ? micro.kind : STEP_NONE;
-    step.adv1     = go && micro.adv1;
-    step.adv2     = go && micro.adv2;
-    step.st_write = go && micro.st_write;
-    step.xrelease = go && micro.xrelease;
-    step.last     = go && micro.last;
+    step          = candidate;
+    step.kind     = go ? candidate.kind : STEP_NONE;
+    step.adv1     = go && candidate.adv1;
+    step.adv2     = go && candidate.adv2;
+    step.st_write = go && candidate.st_write;
+    step.xrelease = go && candidate.xrelease;
+    step.last     = go && candidate.last;
   end
 
   assign pcu_advance1 = go && stores && page_line1 == 7'd127;
