@@ -354,8 +354,14 @@ class Writer:
         for index, sign in diff:
             a1 = tlb.physical(cmd.addr1 + index)
             a2 = tlb.physical(cmd.addr2 + index)
-            low, high = sorted((self.rng.randrange(255), self.rng.randrange(255)))
-            high += 1 if low == high else 0
+            if self.rng.random() < 0.5:
+                # one bit apart, so the first unequal bit is anywhere in the byte
+                bit = 1 << self.rng.randrange(8)
+                low = self.rng.randrange(256) & ~bit
+                high = low | bit
+            else:
+                low, high = sorted((self.rng.randrange(255), self.rng.randrange(255)))
+                high += 1 if low == high else 0
             memory.write(a1, high if sign > 0 else low)
             memory.write(a2, low if sign > 0 else high)
 
@@ -471,6 +477,36 @@ def run_instructions(writer):
     a1 = address(rng, page_offset=0x811)
     clc(writer, Command(a1, a1 + 0x2000, 256, op=OP_CLC), [(0, 1), (255, -1)])
 
+    # CLC with many differences, where only the first may decide
+    for _ in range(40):
+        length = rng.choice([rng.randint(1, 64), rng.randint(1, 256), 256])
+        a1, a2 = apart(rng, 300)
+        count = rng.choice([2, 3, 8, 40])
+        where = sorted(rng.sample(range(length), min(count, length)))
+        clc(writer, Command(a1, a2, length, op=OP_CLC), [(index, rng.choice([1, -1])) for index in where],
+            env=rng.choice([FAST, noisy(rng)]))
+
+    # a CLC result must not reach the status of the next instruction
+    for follower in range(5):
+        a1, a2 = apart(rng, 300)
+        clc(writer, Command(a1, a2, 256, op=OP_CLC), [(rng.randrange(40), rng.choice([1, -1]))])
+        b1, b2 = apart(rng, 300)
+        if follower == 0:
+            writer.case(Command(b1, b2, 100, op=OP_CLC), faults={b2 >> 12: 3})
+        elif follower == 1:
+            clc(writer, Command(b1, b2, 100, op=OP_CLC))
+        elif follower == 2:
+            writer.case(Command(b1, b2, 100, op=OP_MVC))
+        elif follower == 3:
+            writer.case(Command(b1, b2, 300, op=OP_CLC))
+        else:
+            writer.case(Command(b1, 0, 100, op=OP_TR, tsel=1))
+
+    # short TRs at every alignment
+    for offset in range(32):
+        a1 = address(rng, page_offset=0x400 + offset)
+        writer.case(Command(a1, 0, rng.randint(1, 40), op=OP_TR, tsel=offset % 4))
+
     # specification exceptions
     a1, a2 = apart(rng, 300)
     for cmd in (Command(a1, a2, 257, op=OP_MVC), Command(a1, a2, 257, op=OP_CLC),
@@ -525,6 +561,26 @@ def run_overlap(writer):
         writer.case(Command((a2 + d) & MASK64, a2, len1, len2, 0xEE, OP_MVCL))
     writer.case(Command(a2, a2 + 37, 400, 400, 0, OP_MVCL))
     writer.case(Command(a2 + 5, a2, 4000, 4000, 0, OP_MVCL), noisy(rng))
+
+    # destructive overlap at longer distances, and just past it
+    for d, len1, len2 in ((600, 700, 700), (1000, 3000, 1001), (2048, 2049, 4000), (3000, 3000, 5000),
+                          (513, 513, 513), (1023, 1024, 1024)):
+        writer.case(Command((a2 + d) & MASK64, a2, len1, len2, 0x5D, OP_MVCL))
+
+    # operands 2^32 and more apart whose low address halves would overlap
+    for bit in range(32, 64):
+        a2 = address(rng)
+        a1 = (a2 + (1 << bit) + rng.randint(1, 100)) & MASK64
+        if bit % 4 == 0:
+            writer.case(Command(a1, a2, 300, 300, 0x11, OP_MVCL))
+        else:
+            writer.case(Command(a1, a2, 200))
+
+    # random overlapping MVCs
+    for _ in range(40):
+        d = rng.randint(1, 300)
+        a1 = address(rng)
+        writer.case(Command(a1, (a1 - d) & MASK64, rng.randint(1, 256)), rng.choice([FAST, noisy(rng)]))
 
 
 def run_translate(writer):
@@ -719,6 +775,17 @@ def run_reorder(writer):
         else:
             a1, a2 = apart(rng, 300)
             writer.case(Command(a1, a2, rng.randint(1, 256), op=op, tsel=index % 4), env)
+
+    # operand 1 reads against reordered returns
+    for index in range(40):
+        env = Env(l1_mode=[L1_RANDOM, L1_EVEN_RUNS][index % 2], l1_latency=rng.randint(1, 3),
+                  l1_spread=rng.randint(0, 12), st_stall=rng.choice([0, 30]))
+        a1, a2 = apart(rng, 300)
+        if index % 2:
+            writer.case(Command(a1, 0, rng.randint(200, 256), op=OP_TR, tsel=index % 4), env)
+        else:
+            clc(writer, Command(a1, a2, rng.randint(200, 256), op=OP_CLC),
+                [(rng.randrange(200), 1)] if index % 4 else [], env=env)
 
     # overlapping moves with reordered returns
     for d in (5, 40, 100):
