@@ -59,7 +59,7 @@ module l1_model
         return ready_now(order[0]) ? int'(order[0]) : -1;
       L1_RANDOM:
         return candidates[$urandom_range(candidates.size() - 1)];
-      default: begin
+      L1_EVEN_RUNS: begin
         // 48 cycles of even slots only, then 16 in order
         if (even_phase < 48) begin
           foreach (candidates[i])
@@ -69,6 +69,8 @@ module l1_model
         end
         return candidates[0];
       end
+      default:
+        return -1;
     endcase
   endfunction
 

@@ -782,10 +782,11 @@ module tb;
           next_word++;
         end
         REC_PROC: begin
-          if (word[7:0] == PROC_REGISTERS)
-            check_registers();
-          else
-            check_errors();
+          case (int'(word[7:0]))
+            PROC_REGISTERS: check_registers();
+            PROC_ERRORS: check_errors();
+            default: fail($sformatf("unknown procedure %0d", word[7:0]));
+          endcase
           next_word++;
         end
         default: begin

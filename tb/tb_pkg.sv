@@ -19,7 +19,6 @@ package tb_pkg;
   localparam logic [7:0] REC_END    = 8'hFF;
 
   // case flags
-  localparam int F_CONTINUE      = 0;
   localparam int F_IRQ           = 1;
   localparam int F_FIRST_STORE   = 2;
   localparam int F_LIMIT12       = 3;
@@ -49,9 +48,7 @@ package tb_pkg;
   localparam int PROC_ERRORS    = 2;
 
   // opcodes and end codes
-  localparam logic [3:0] OP_MVC  = 4'd1;
   localparam logic [3:0] OP_MVCL = 4'd2;
-  localparam logic [3:0] OP_CLC  = 4'd3;
   localparam logic [3:0] OP_TR   = 4'd4;
 
   localparam logic [2:0] END_COMPLETE    = 3'd0;
