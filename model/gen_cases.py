@@ -92,24 +92,22 @@ def slow(rng):
     return Env(l1_mode=L1_RANDOM, l1_latency=60, l1_spread=40, tlb_latency=50, st_stall=20)
 
 
-def pages(addr, count):
-    """Logical page numbers covering count bytes from addr."""
+def blocks(addr, count, shift):
+    """Numbers of the 2^shift-byte blocks covering count bytes from addr."""
     if count <= 0:
         return []
-    first = (addr & MASK64) >> 12
-    last = ((addr + count - 1) & MASK64) >> 12
-    span = ((last - first) & ((1 << 52) - 1)) + 1
-    return [(first + i) & ((1 << 52) - 1) for i in range(span)]
+    wrap = (1 << (64 - shift)) - 1
+    first = (addr & MASK64) >> shift
+    last = ((addr + count - 1) & MASK64) >> shift
+    return [(first + i) & wrap for i in range(((last - first) & wrap) + 1)]
+
+
+def pages(addr, count):
+    return blocks(addr, count, 12)
 
 
 def lines(addr, count):
-    """Logical line numbers covering count bytes from addr."""
-    if count <= 0:
-        return []
-    first = (addr & MASK64) >> 5
-    last = ((addr + count - 1) & MASK64) >> 5
-    span = ((last - first) & ((1 << 59) - 1)) + 1
-    return [(first + i) & ((1 << 59) - 1) for i in range(span)]
+    return blocks(addr, count, 5)
 
 
 VPN_MASK = (1 << 52) - 1
