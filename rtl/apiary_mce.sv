@@ -3,7 +3,7 @@
 module apiary_mce
   import mce_pkg::*;
 #(
-  parameter int LANES = 8
+  parameter int LANES = 12
 ) (
   // core clock and reset
   input  logic         clk,
