@@ -180,6 +180,9 @@ module mce_seq
   logic [4:0]  hi_last;
   logic [4:0]  compare_hi_last;
   logic [3:0]  compare_steps;
+  logic        distance_nonzero;
+  logic        distance_below_len1;
+  logic        distance_below_len2;
   logic        mvc_overlap;
   logic        mvcl_destructive;
   logic [27:0] move_steps;
@@ -205,8 +208,11 @@ module mce_seq
     bytes2_zero        <= bytes2 == 32'd0;
     lines2_sum         <= 28'(({1'b0, bytes2} + 33'(offset2) + 33'd31) >> 5);
     pages2_sum         <= 21'(({1'b0, bytes2} + 33'(addr2[11:0]) + 33'd4095) >> 12);
-    mvc_overlap        <= distance_high_zero && distance_low[31:0] != 32'd0 && distance_low[31:0] < len1;
-    mvcl_destructive   <= distance_high_zero && distance_low[31:0] != 32'd0 && distance_low[31:0] < min_len;
+    distance_nonzero    <= distance_low[31:0] != 32'd0;
+    distance_below_len1 <= distance_low[31:0] < len1;
+    distance_below_len2 <= distance_low[31:0] < len2;
+    mvc_overlap        <= distance_high_zero && distance_nonzero && distance_below_len1;
+    mvcl_destructive   <= distance_high_zero && distance_nonzero && distance_below_len1 && distance_below_len2;
     lines2             <= bytes2_zero ? 28'd0 : lines2_sum;
     pages2             <= bytes2_zero ? 21'd0 : pages2_sum;
   end
