@@ -428,8 +428,9 @@ Requests that meet
    * - Operand 1 and operand 2 both fault at the byte to be processed
      - Operand 1 is reported (end 2).
    * - MVC, CLC or TR with faults in more than one page
-     - The fault of the lowest byte index is reported, operand 1 first at the
-       same index. The instruction is suppressed either way.
+     - The first fault in request order is reported: operand 1's pages in
+       ascending order, then operand 2's. The instruction is suppressed either
+       way.
    * - MVCL whose operands overlap
      - Destructive overlap is 0 < d < min(``len1``, ``len2``) with
        d = (``addr1`` - ``addr2``) mod 2^64. It gives CC 3 and moves nothing.

@@ -256,9 +256,11 @@ outstanding request was for and counts them.
 MVC, CLC and TR touch at most two pages per operand. They translate all of
 them, operand 1 first, before their first fetch. Any fault suppresses the
 instruction with nothing fetched or stored and the fields as given. The fault
-reported is the one that byte-by-byte execution would meet first, which is at
-the lowest byte index i whose page faults for either operand. Operand 1 wins
-when both operands fault at the same i.
+reported is the first in request order: operand 1's pages in ascending order,
+then operand 2's. For example, an MVC whose operand 1 faults on its second page
+and whose operand 2 faults on its first reports operand 1 (end 2), although
+byte-by-byte execution would meet operand 2's fault first. Either way nothing
+is fetched or stored.
 
 MVCL translates as it goes, one page ahead of need, so that a long move does
 not stall at a boundary. Its first fetch is held until the TLB has answered

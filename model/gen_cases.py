@@ -644,6 +644,13 @@ def run_faults(writer):
     a1, a2 = address(rng, page_offset=0x10), address(rng, page_offset=0x10)
     writer.case(Command(a1, a2, 8192, 8192, 0, OP_MVCL), faults={a1 >> 12: 1, a2 >> 12: 6})
 
+    # operand 1 faults on its second page and operand 2 on its first: operand 1 is
+    # reported, because its pages are translated first
+    a1 = address(rng, page_offset=0xF40)
+    a2 = address(rng, page_offset=0x100)
+    writer.case(Command(a1, a2, 256, op=OP_MVC), faults={(a1 >> 12) + 1: 2, a2 >> 12: 7})
+    writer.case(Command(a1, a2, 256, op=OP_CLC), faults={(a1 >> 12) + 1: 4, a2 >> 12: 1})
+
     # MVCL stops on the first, a middle and the last page of operand 1 or 2
     for operand in (1, 2):
         for page in (0, 1, 3):

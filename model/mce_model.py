@@ -139,15 +139,15 @@ def as_given(cmd, cc=0, end=END_COMPLETE, fault=0):
 
 
 def first_fault(cmd, tlb, count, second):
-    """Fault seen in byte order over count bytes, operand 1 first at each byte."""
-    for i in range(count):
-        code = tlb.fault(cmd.addr1 + i)
-        if code:
-            return END_OP1_XLATE, code
-        if second:
-            code = tlb.fault(cmd.addr2 + i)
+    """Fault in request order: operand 1's pages in ascending order, then operand 2's."""
+    operands = [(END_OP1_XLATE, cmd.addr1)]
+    if second:
+        operands.append((END_OP2_XLATE, cmd.addr2))
+    for end, base in operands:
+        for i in range(count):
+            code = tlb.fault(base + i)
             if code:
-                return END_OP2_XLATE, code
+                return end, code
     return None
 
 
