@@ -1,0 +1,65 @@
+Runs
+====
+
+One row for each run that decided something. Stage is the last stage
+reached. Timing is func mode at SS with 5% derates and 30 ps uncertainty,
+ideal clocks before the tree. Area is standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - P1, 8 lanes
+     - 5f50054
+     - placement
+     - -8.76
+     - -8.76
+     - not run
+     - not run
+     - not run
+     - 46,519
+     - not kept
+     - ``p1_place_8_lanes.rst``
+   * - S1, 12 lanes
+     - fe2d48a
+     - synthesis
+     - -25 (estimate)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 41,771
+     - 6,421
+     - ``s1_lanes.rst``
+   * - P2, 12 lanes
+     - d8f3faa
+     - placement
+     - -0.10
+     - -0.10
+     - not run
+     - not run
+     - not run
+     - 47,120
+     - 8,097
+     - ``p2_place_12_lanes.rst``
+   * - M2, mutants
+     - 10364f8
+     - RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``mutants.rst``
