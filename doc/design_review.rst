@@ -27,7 +27,7 @@ S1 to S4 from a second pass. Runs are testbench runs selected with
        merge and keep its bytes outside the stored range
        (specification, section Overlap).
      - ``+test=overlap``, ``+test=directed``
-     - not run yet
+     - passes
    * - R2
      - MVC S = 0x1000, D = 0x1028, len 128. The beat at 0x1060 needs bytes
        0x1038 to 0x103F, merged two beats earlier and gone from a single
@@ -36,7 +36,7 @@ S1 to S4 from a second pass. Runs are testbench runs selected with
      - Two history registers, H1 and H2, one and two beats back, feed the
        rotator.
      - ``+test=overlap``
-     - not run yet
+     - passes
    * - R3
      - An MVCL stopped by ``cmd_irq`` with 20 fetches in flight sends its
        status, and the next MVC reuses the slots and takes the late returns,
@@ -47,7 +47,7 @@ S1 to S4 from a second pass. Runs are testbench runs selected with
        outstanding. Late responses are taken, their slots freed and their data
        dropped. The TLB answers in request order.
      - ``+test=interrupt``, ``+test=faults``
-     - not run yet
+     - passes
    * - R4
      - MVCL ``addr1`` 0x2000, ``len1`` 64, ``len2`` 16 with ``cmd_irq`` in
        the last line reports an interrupt instead of completion with CC 2. An
@@ -58,7 +58,7 @@ S1 to S4 from a second pass. Runs are testbench runs selected with
        byte lies in its page. No request is sent for a page that the remaining
        length does not reach.
      - ``+test=interrupt``, ``+test=faults``
-     - not run yet
+     - passes
    * - R5
      - A register-port reset during a table write held behind a TR clears
        the held address and data while the core side still sees the request,
@@ -70,7 +70,7 @@ S1 to S4 from a second pass. Runs are testbench runs selected with
        acts only while its synchronized request is high, and a new request
        waits for the acknowledge to read low.
      - ``+test=resets``
-     - not run yet
+     - passes
    * - R6
      - Returns in the order 0, 2, 1, 3 with writes winning over reads give
        one line per two cycles, and five swapped pairs in a 16 KB move give
@@ -79,7 +79,7 @@ S1 to S4 from a second pass. Runs are testbench runs selected with
      - Reads win, and returns wait in a four-line return queue per pair that
        also serves reads. Rates are stated for in-order returns.
      - ``+test=reorder``, ``+test=workload``
-     - not run yet
+     - passes
    * - R7
      - Line 1 returned in cycle 0 and line 0 in cycle 3 put the first store in
        cycle 13. An MVC that fetches before its last page is translated puts
@@ -89,7 +89,7 @@ S1 to S4 from a second pass. Runs are testbench runs selected with
        and from the last needed line otherwise. MVC, CLC and TR fetch only
        after all their pages are translated.
      - ``+test=directed``, ``+test=workload``
-     - not run yet
+     - passes
    * - R8
      - TR of 256 bytes with ``LANES`` = 12 and line-aligned groups takes 24 to
        27 steps (9.5 to 10.7 bytes per cycle). ``LANES`` = 8 with ``addr1``
@@ -99,7 +99,7 @@ S1 to S4 from a second pass. Runs are testbench runs selected with
        a two-line output window, so TR runs at ``LANES`` bytes per cycle. A
        per-lane goal of 0.94 is added.
      - ``+test=workload``, ``+test=translate``
-     - not run yet
+     - passes
    * - R9
      - A misaligned 256-byte CLC needs 18 return beats on one port, and
        alternating the operands gives 17 to 18 bytes per cycle.
@@ -107,7 +107,7 @@ S1 to S4 from a second pass. Runs are testbench runs selected with
      - CLC fetches all of operand 1, then operand 2, with a compare step after
        each operand 2 line. The figure counts compare steps.
      - ``+test=workload``
-     - not run yet
+     - passes
    * - R10
      - About 1,900 macro input pins need 55 ps of hold. With the macro clock
        80 ps late each needs three delay cells, which alone take nearly all
@@ -125,7 +125,7 @@ S1 to S4 from a second pass. Runs are testbench runs selected with
      - A register write carries entry i of all four tables, and a read from
        replica 0 allows read, modify and write.
      - ``+test=registers``
-     - not run yet
+     - passes
    * - R12
      - Setting ``LANES`` to reach 48,000 cells would add lanes that no goal
        needs.
@@ -134,7 +134,7 @@ S1 to S4 from a second pass. Runs are testbench runs selected with
        synthesis, and each lane adds a byte per cycle of translate rate, which
        the per-lane goal holds. The outline is sized after ``LANES`` is set.
      - Cell count at the first synthesis
-     - not run yet
+     - 12 lanes set (run L1 in ``runs/``)
    * - S1
      - Port budgets assume our tree matches the neighbours' 350 ps, but
        sign-off only checks against our own mean arrival. A tree at 220 ps
@@ -154,7 +154,7 @@ S1 to S4 from a second pass. Runs are testbench runs selected with
      - Reads of that buffer are held while three or more lines are queued, so
        the queue drains and never exceeds four.
      - ``+test=reorder`` (long runs of even slots)
-     - not run yet
+     - passes
    * - S3
      - MVCL S = 0x1FF8, D = 0x5000, both lengths 4096, with the second source
        page translated 40 cycles late, waits for the TLB inside the 12-cycle
@@ -163,7 +163,7 @@ S1 to S4 from a second pass. Runs are testbench runs selected with
      - An MVCL's first fetch waits until all pages that its first destination
        line needs are translated.
      - ``+test=directed``
-     - not run yet
+     - passes
    * - S4
      - For 33 <= d <= 63 the second beat reads a line that the history
        registers never held. MVC S = 0x1000, D = 0x1028, len 64 would store
@@ -174,4 +174,4 @@ S1 to S4 from a second pass. Runs are testbench runs selected with
        source lines below the first destination line, so the second beat
        finds line 0x1000 in H2.
      - ``+test=directed``, ``+test=overlap``
-     - not run yet
+     - passes

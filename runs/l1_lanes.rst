@@ -1,4 +1,4 @@
-S1: setting the lane count
+L1: setting the lane count
 ==========================
 
 The lane count is set from the first synthesis. At eight lanes (commit
