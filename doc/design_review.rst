@@ -134,7 +134,7 @@ S1 to S4 from a second pass. Runs are testbench runs selected with
        synthesis, and each lane adds a byte per cycle of translate rate, which
        the per-lane goal holds. The outline is sized after ``LANES`` is set.
      - Cell count at the first synthesis
-     - 12 lanes set (run L1 in ``runs/``)
+     - 12 lanes set (run C1 in ``runs/``)
    * - S1
      - Port budgets assume our tree matches the neighbours' 350 ps, but
        sign-off only checks against our own mean arrival. A tree at 220 ps

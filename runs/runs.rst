@@ -30,7 +30,7 @@ ideal clocks before the tree. Area is standard-cell area without macros.
      - 46,519
      - not kept
      - ``p1_place_8_lanes.rst``
-   * - L1, 12 lanes
+   * - C1, 12 lanes
      - fe2d48a
      - synthesis
      - -25 (estimate)
@@ -40,7 +40,7 @@ ideal clocks before the tree. Area is standard-cell area without macros.
      - not run
      - 41,771
      - 6,421
-     - ``l1_lanes.rst``
+     - ``c1_lanes.rst``
    * - P2, 12 lanes
      - d8f3faa
      - placement

@@ -1,4 +1,4 @@
-L1: setting the lane count
+C1: setting the lane count
 ==========================
 
 The lane count is set from the first synthesis. At eight lanes (commit
