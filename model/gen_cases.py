@@ -47,6 +47,7 @@ IRQ_HELD = 4
 L1_IN_ORDER = 0
 L1_RANDOM = 1
 L1_EVEN_RUNS = 2
+L1_LATE_OPERAND1 = 3
 
 # actions during a case
 ACT_NONE = 0
@@ -340,7 +341,10 @@ class Writer:
                 pages(cmd.addr2, min(cmd.len2, cmd.len1, ahead)))
 
     def shape_memory(self, cmd, tlb, memory):
-        """Make CLC operands equal, with the differences that the caller asked for."""
+        """Make CLC operands equal, with the differences that the caller asked for.
+
+        A difference is (byte index, sign) or (byte index, sign, bit number).
+        """
         if cmd.op != OP_CLC or getattr(self, "clc_diff", None) is None:
             return
         diff = self.clc_diff
@@ -349,12 +353,12 @@ class Writer:
             a1 = tlb.physical(cmd.addr1 + i)
             a2 = tlb.physical(cmd.addr2 + i)
             memory.write(a1, memory.read(a2))
-        for index, sign in diff:
+        for index, sign, *place in diff:
             a1 = tlb.physical(cmd.addr1 + index)
             a2 = tlb.physical(cmd.addr2 + index)
-            if self.rng.random() < 0.5:
+            if place or self.rng.random() < 0.5:
                 # one bit apart, so the first unequal bit is anywhere in the byte
-                bit = 1 << self.rng.randrange(8)
+                bit = 1 << (place[0] if place else self.rng.randrange(8))
                 low = self.rng.randrange(256) & ~bit
                 high = low | bit
             else:
@@ -521,6 +525,15 @@ def run_instructions(writer):
     clc(writer, Command(MASK64 - 100, 0x3021, 200, op=OP_CLC), [(150, 1)])
     writer.case(Command(MASK64 - 15, 0, 48, op=OP_TR, tsel=3))
     writer.case(Command(MASK64 - 0x1F3F, 0x40000, 0x3000, 0x2800, 0x5A, OP_MVCL), noisy(rng))
+
+    # one bit apart at every bit of every compare position, both ways
+    for position in range(32):
+        for bit in range(8):
+            for sign in (1, -1):
+                a1 = address(rng, page_offset=32 * rng.randrange(100) + rng.randrange(32))
+                a2 = address(rng, page_offset=32 * rng.randrange(100) + rng.randrange(32))
+                step = rng.randrange(3)
+                clc(writer, Command(a1, a2, 32 * step + 32, op=OP_CLC), [(32 * step + position, sign, bit)])
     writer.proc(PROC_REGISTERS)
 
 
@@ -801,6 +814,16 @@ def run_reorder(writer):
     env = Env(l1_mode=L1_EVEN_RUNS, l1_latency=3, st_stall=70, fr_stall=0)
     a1, a2 = apart(rng, 20000)
     writer.case(Command(a1, a2, 16000, 16000, 0, OP_MVCL), env)
+
+    # operand 1 line 2 read from the return queue, with a difference in it or none
+    late = Env(l1_mode=L1_LATE_OPERAND1, l1_latency=2)
+    for offset in range(0, 32, 3):
+        a1 = address(rng, page_offset=32 * rng.randrange(100) + offset)
+        a2 = address(rng, page_offset=32 * rng.randrange(100) + rng.randrange(32))
+        for sign in (1, -1, 0):
+            diff = [(64 - offset + rng.randrange(32), sign)] if sign else []
+            clc(writer, Command(a1, a2, rng.randint(200, 256), op=OP_CLC), diff, env=late)
+        writer.case(Command(a1, 0, rng.randint(200, 256), op=OP_TR, tsel=offset % 4), late)
 
 
 def run_resets(writer):

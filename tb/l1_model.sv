@@ -34,6 +34,13 @@ module l1_model
   int serial = 0;
   int even_phase = 0;
 
+  // operand 1 held back, then returned by slot from late_slots (-1 is a cycle
+  // with no return)
+  longint late_command = -1;
+  int fetched1 = 0;
+  int returned2 = 0;
+  int late_slots [$];
+
   function automatic bit contiguous(logic [31:0] mask);
     logic [32:0] low_bit;
     logic [32:0] sum;
@@ -44,6 +51,47 @@ module l1_model
 
   function automatic bit ready_now(logic [7:0] tag);
     return pending[tag] && pending_due[tag] <= longint'(cycle) + 1;
+  endfunction
+
+  function automatic void late_restart();
+    if (late_command == command_edge)
+      return;
+    late_command = command_edge;
+    fetched1 = 0;
+    returned2 = 0;
+    late_slots.delete();
+  endfunction
+
+  // Lines 0 and 1, a cycle with no return, the even lines from 2 up, then the odd
+  // lines. Line 2 then reaches the return register while line 0 is read, and its
+  // macro stays busy with lines 4 and 6 until line 2 is read in turn, so that read
+  // is served from the return queue.
+  function automatic void late_schedule(int count);
+    late_slots = {0, 1, -1};
+    for (int slot = 2; slot < count; slot += 2)
+      late_slots.push_back(slot);
+    for (int slot = 3; slot < count; slot += 2)
+      late_slots.push_back(slot);
+    if (count < 2)
+      late_slots = {0};
+  endfunction
+
+  function automatic int pick_late(const ref int candidates [$]);
+    int lines2;
+    late_restart();
+    foreach (candidates[i])
+      if (candidates[i] >= 128)
+        return candidates[i];
+    lines2 = current.op == OP_TR ? 0 : lines_in(current.addr2, current.len1);
+    if (returned2 < lines2 || fetched1 < lines_in(current.addr1, current.len1) || late_slots.size() == 0)
+      return -1;
+    if (late_slots[0] < 0) begin
+      void'(late_slots.pop_front());
+      return -1;
+    end
+    if (!ready_now(8'(late_slots[0])))
+      return -1;
+    return late_slots.pop_front();
   endfunction
 
   // next tag to return, or -1
@@ -69,6 +117,8 @@ module l1_model
         end
         return candidates[0];
       end
+      L1_LATE_OPERAND1:
+        return pick_late(candidates);
       default:
         return -1;
     endcase
@@ -119,6 +169,13 @@ module l1_model
     return_edge[serial] = -1;
     serial++;
     order.push_back(fr_tag);
+
+    late_restart();
+    if (!fr_tag[7]) begin
+      fetched1++;
+      if (fetched1 == lines_in(current.addr1, current.len1))
+        late_schedule(fetched1);
+    end
   endfunction
 
   // the return driven at the last falling edge was sampled at edge_number
@@ -134,6 +191,8 @@ module l1_model
       end
     if (first_return < 0)
       first_return = edge_number;
+    if (tag[7])
+      returned2++;
     if (tag[7]) begin
       line = logical_line(pending_addr[tag], found);
       if (found && !operand2_return.exists(line))

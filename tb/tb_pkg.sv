@@ -35,6 +35,7 @@ package tb_pkg;
   localparam int L1_IN_ORDER  = 0;
   localparam int L1_RANDOM    = 1;
   localparam int L1_EVEN_RUNS = 2;
+  localparam int L1_LATE_OPERAND1 = 3;
 
   localparam int ACT_NONE                 = 0;
   localparam int ACT_READ_BUSY            = 1;
@@ -214,6 +215,13 @@ package tb_pkg;
 
   function automatic logic [58:0] line_of(logic [63:0] addr);
     return addr[63:5];
+  endfunction
+
+  // lines that count bytes from start touch
+  function automatic int lines_in(logic [63:0] start, logic [31:0] count);
+    if (count == 0)
+      return 0;
+    return int'((64'(start[4:0]) + 64'(count) - 1) >> 5) + 1;
   endfunction
 
   // Byte offset of a logical line's first byte from an operand start, mod 2^64
