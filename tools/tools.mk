@@ -24,6 +24,11 @@ define run_simulation
 $(SIM) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1 || { tail -30 $(4); exit 1; }
 endef
 
+# simulation with timing off, for netlists from X: $(1) file list, $(2) top, $(3) log
+define run_untimed_simulation
+$(SIM) sim -nospecify -f $(1) --top $(2) > $(3) 2>&1 || { tail -30 $(3); exit 1; }
+endef
+
 # Equivalence of a netlist with the RTL: $(1) working folder, $(2) netlist, $(3) RTL file
 # list, $(4) synthesis stages. The checker refuses paths through links, so it runs in the
 # real folder, and only its exit code 0 is a pass.
