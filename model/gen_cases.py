@@ -854,6 +854,13 @@ def run_resets(writer):
     writer.case(Command(address(rng, page_offset=0x40), 0, 256, op=OP_TR, tsel=0))
     writer.proc(PROC_REGISTERS)
 
+    # core reset while translate steps are placed, then a TR at the same alignment
+    for since in (34, 37, 41):
+        a1 = address(rng, page_offset=0x105)
+        writer.case(Command(a1, 0, 256, op=OP_TR, tsel=1), action=(ACT_CORE_RESET, since | (5 << 16)))
+        writer.case(Command(a1 + 0x3000, 0, 256, op=OP_TR, tsel=1))
+    writer.proc(PROC_REGISTERS)
+
 
 def run_registers(writer):
     rng = writer.rng
