@@ -593,6 +593,11 @@ def run_overlap(writer):
         a1 = address(rng)
         writer.case(Command(a1, (a1 - d) & MASK64, rng.randint(1, 256)), rng.choice([FAST, noisy(rng)]))
 
+    # the pattern path at every distance below a line, where doubling past 32 matters
+    for d in range(1, 32):
+        a1 = address(rng, page_offset=0x600 + rng.randrange(32))
+        writer.case(Command(a1, (a1 - d) & MASK64, 256))
+
 
 def run_translate(writer):
     rng = writer.rng
@@ -814,6 +819,12 @@ def run_reorder(writer):
     env = Env(l1_mode=L1_EVEN_RUNS, l1_latency=3, st_stall=70, fr_stall=0)
     a1, a2 = apart(rng, 20000)
     writer.case(Command(a1, a2, 16000, 16000, 0, OP_MVCL), env)
+
+    # A fetch port that is busy 70% of the time brings lines slower than the
+    # sequencer takes them, so it waits at nearly every slot of the ring, and a slot
+    # must read empty until its line is in.
+    a1, a2 = apart(rng, 20000)
+    writer.case(Command(a1, a2, 16000, 16000, 0, OP_MVCL), Env(l1_latency=4, fr_stall=70))
 
     # operand 1 line 2 read from the return queue, with a difference in it or none
     late = Env(l1_mode=L1_LATE_OPERAND1, l1_latency=2)
