@@ -4,7 +4,7 @@ Apiary-MCE integration notes
 Each of the chip's eight cores carries one Apiary-MCE, placed between the
 core's load-store unit on the west and its L1 data cache on the east, with the
 TLB to the north and the register and scan network to the south. It is a hard
-block of one flat level, ``apiary_mce``, about 137 by 273 um at ``LANES`` = 8,
+block of one flat level, ``apiary_mce``, 145.368 by 290.520 um at ``LANES`` = 12,
 routed on M1 to M7 with its supply mesh on M8 and M9. This page lists what the
 block expects of its neighbours and what it hands over. Ports, fields and
 registers are in the interface specification, and the reasons behind the
@@ -176,7 +176,7 @@ Power
 
 The supply pins are on the M8 and M9 mesh. The block's static drop is held
 within 3% on each rail, measured from those pins, with the macros taken at
-6 mW for each 64x256 and 2 mW for each 256x32 (52 mW at ``LANES`` = 8). The
+6 mW for each 64x256 and 2 mW for each 256x32 (60 mW at ``LANES`` = 12). The
 chip's grid above the pins adds its own drop, which the chip budget must
 cover. The cell power has not been measured yet.
 

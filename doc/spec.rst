@@ -779,22 +779,23 @@ Floorplan
 
 The outline is a rectangle about twice as tall as wide, sized at 48%
 utilization (cells and macros over the core) from the first synthesis and
-fixed at RTL freeze. With the estimates at ``LANES`` = 8:
+fixed at RTL freeze. The plan's estimate at ``LANES`` = 8 and the first
+synthesis at ``LANES`` = 12 (run C1 in ``runs/``) give:
 
-===============================================  ============
-Item                                             Area (um2)
-===============================================  ============
-Six 64x256 macros, 6 x 33.25 x 46.8 um           9,337
-Eight 256x32 macros, 8 x 8.36 x 42 um            2,809
-Cells, about 48,000 x 0.12 um2                   about 5,800
-Total                                            about 17,900
-Core at 48%                                      about 37,300
-===============================================  ============
+===============================================  ==============  ============
+Item                                             Estimate (um2)  C1 (um2)
+===============================================  ==============  ============
+Six 64x256 macros, 6 x 33.25 x 46.8 um           9,337           9,337
+256x32 macros, 8.36 x 42 um each                 2,809 (8)       4,213 (12)
+Cells                                            about 5,800     6,738
+Total                                            about 17,900    20,288
+Core at 48%                                      about 37,300    42,232
+===============================================  ==============  ============
 
-A 2:1 outline of 37,300 um2 is about 137 by 273 um. The floorplan script
-rounds the width to whole sites and the height to an even number of rows.
-Each further lane adds 351 um2 of macro and its lane logic, and the outline is
-sized again once ``LANES`` is set.
+A 2:1 outline of 42,232 um2 is about 145 by 290 um, and the floorplan script
+rounds it to 145.368 by 290.520 um (whole sites in x, an even number of rows
+in y). The macro figure counts the halos that the script reserves, so it is a
+little above the bare macro area.
 
 The six 64x256 macros stand in two columns flush with the west and east core
 edges, three in each, in rows of operand 1 (north), operand 2 and store
@@ -820,7 +821,7 @@ Signals route on M1 to M7, and M8 and M9 carry power. The grid has M1 and M2
 rails, sparse M5 and M6 straps with denser M5 straps over the macros down to
 their M4 supply pins, and an M8 and M9 mesh that carries the block's supply
 pins. The static drop must stay within 3% on each rail. The macros are taken
-at 6 mW for each 64x256 and 2 mW for each 256x32, 52 mW at ``LANES`` = 8.
+at 6 mW for each 64x256 and 2 mW for each 256x32, 60 mW at ``LANES`` = 12.
 The block is flat, so the 3% is not shared between levels inside it. The cell
 power comes from the workload run's activity and has not been measured yet.
 
@@ -832,8 +833,10 @@ be counted at the first synthesis. ``LANES`` is then set within 8 to 12, the
 range the requirements accept, to come nearest that estimate. Each lane adds
 one byte per cycle of translate rate, which the per-lane goal holds, so no
 lane is there only to reach a size. The sign-off limit on cells is a ceiling
-of twice the estimate, and the count is reported against 48,000. The per-lane
-cell cost has not been measured yet.
+of twice the estimate, and the count is reported against 48,000. The first
+synthesis gave 41,445 cells at 8 lanes and 41,771 at 12, about 80 cells a lane
+besides its macro, so no lane count reaches 48,000 and ``LANES`` is 12 (run
+C1).
 
 **Forward loop.** H1 and H2, rotator 2, the mask and pad merge, and back into
 H1 and H2 must close in one cycle. That is 1,000 ps less 30 ps of
@@ -842,8 +845,8 @@ derate, clock to output and setup included. The loop holds a source select,
 five byte-mux levels of funnel and two of merge. The selects and masks are decoded
 into registers a cycle ahead, so the loop carries no decode and only the
 select fan-out to 256 bits. The history registers, rotator and merge all sit
-in the channel at the operand 2 row. The loop's slack is reported at
-placement and has not been measured yet.
+in the channel at the operand 2 row. At placement the loop had +155.7 ps of
+slack with ideal clocks (run P2).
 
 **SRAM paths (estimates).** A read launches at the macro clock and gives data
 218 ps later, 240 ps with the late derate, into the read register beside the
@@ -863,7 +866,9 @@ so two cycles remain for a slow crossing of the outline.
 cycle, with in-order returns and the store port always ready, provided page
 crossings cost nothing. A 256-byte CLC takes 8 compare steps at one per cycle,
 32 bytes per cycle. A 256-byte TR takes ceil(256/``LANES``) steps, which is
-8 bytes per cycle at 8 lanes and 0.97 bytes per cycle per lane at 12.
+8 bytes per cycle at 8 lanes and 12 at 12. The workload run measured 31.94,
+32.00 and 11.68 bytes per cycle, and a first store 10 cycles after the first
+return.
 
 Verification
 ------------
