@@ -13,11 +13,30 @@ module reset_tb;
   logic         rst_n = 1'bx;
   logic         reg_rst_n = 1'bx;
 
+  // inputs, idle apart from the command, the status ready and the register read
   logic         cmd_valid = 0;
-  logic         cmd_ready;
   logic [223:0] cmd_data = '0;
-  logic         sts_valid;
+  logic         cmd_irq = 0;
   logic         sts_ready = 0;
+  logic         fr_ready = 1;
+  logic         rt_valid = 0;
+  logic [7:0]   rt_tag = '0;
+  logic [255:0] rt_data = '0;
+  logic         st_ready = 1;
+  logic         tlb_req_ready = 0;
+  logic         tlb_rsp_valid = 0;
+  logic [39:0]  tlb_rsp_ppn = '0;
+  logic [2:0]   tlb_rsp_fault = '0;
+  logic         reg_req = 0;
+  logic         reg_we = 0;
+  logic [9:0]   reg_addr = '0;
+  logic [31:0]  reg_wdata = '0;
+  logic         scan_en = 0;
+  logic [15:0]  scan_in = '0;
+
+  // outputs
+  logic         cmd_ready;
+  logic         sts_valid;
   logic [199:0] sts_data;
   logic         fr_valid;
   logic [51:5]  fr_addr;
@@ -29,53 +48,11 @@ module reset_tb;
   logic         tlb_req_valid;
   logic [51:0]  tlb_req_vpn;
   logic         tlb_req_store;
-  logic         reg_req = 0;
-  logic [9:0]   reg_addr = '0;
   logic         reg_ack;
   logic [31:0]  reg_rdata;
   logic [15:0]  scan_out;
 
-  apiary_mce dut (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .reg_clk       (reg_clk),
-    .reg_rst_n     (reg_rst_n),
-    .cmd_valid     (cmd_valid),
-    .cmd_ready     (cmd_ready),
-    .cmd_data      (cmd_data),
-    .cmd_irq       (1'b0),
-    .sts_valid     (sts_valid),
-    .sts_ready     (sts_ready),
-    .sts_data      (sts_data),
-    .fr_valid      (fr_valid),
-    .fr_ready      (1'b1),
-    .fr_addr       (fr_addr),
-    .fr_tag        (fr_tag),
-    .rt_valid      (1'b0),
-    .rt_tag        (8'd0),
-    .rt_data       (256'd0),
-    .st_valid      (st_valid),
-    .st_ready      (1'b1),
-    .st_addr       (st_addr),
-    .st_data       (st_data),
-    .st_mask       (st_mask),
-    .tlb_req_valid (tlb_req_valid),
-    .tlb_req_ready (1'b0),
-    .tlb_req_vpn   (tlb_req_vpn),
-    .tlb_req_store (tlb_req_store),
-    .tlb_rsp_valid (1'b0),
-    .tlb_rsp_ppn   (40'd0),
-    .tlb_rsp_fault (3'd0),
-    .reg_req       (reg_req),
-    .reg_we        (1'b0),
-    .reg_addr      (reg_addr),
-    .reg_wdata     (32'd0),
-    .reg_ack       (reg_ack),
-    .reg_rdata     (reg_rdata),
-    .scan_en       (1'b0),
-    .scan_in       (16'd0),
-    .scan_out      (scan_out)
-  );
+  apiary_mce dut (.*);
 
   // clocks, reg_clk at an odd phase against clk
   always #(PERIOD / 2) clk = ~clk;
