@@ -101,7 +101,6 @@ module reset_tb;
 
   initial begin
     logic [31:0] id;
-    int waited;
 
     // both resets from an unknown level, clocks running
     #0.2;
@@ -121,18 +120,12 @@ module reset_tb;
     // brings every status field out without the L1 or the TLB.
     cmd_data = {20'd0, 4'd0, 8'h5A, 32'd16, 32'd16, 64'h2000, 64'h1000};
     cmd_valid = 1;
-    waited = 0;
-    while (cmd_ready !== 1'b1 && waited < 100) begin
+    for (int waited = 0; cmd_ready !== 1'b1 && waited < 100; waited++)
       @(negedge clk);
-      waited++;
-    end
     @(negedge clk);
     cmd_valid = 0;
-    waited = 0;
-    while (sts_valid !== 1'b1 && waited < 200) begin
+    for (int waited = 0; sts_valid !== 1'b1 && waited < 200; waited++)
       @(negedge clk);
-      waited++;
-    end
     if (sts_valid !== 1'b1) begin
       unknown++;
       $display("no status for the command after the release");
@@ -145,11 +138,8 @@ module reset_tb;
     @(negedge reg_clk);
     reg_req = 1;
     reg_addr = 10'h000;
-    waited = 0;
-    while (reg_ack !== 1'b1 && waited < 50) begin
+    for (int waited = 0; reg_ack !== 1'b1 && waited < 50; waited++)
       @(negedge reg_clk);
-      waited++;
-    end
     id = reg_rdata;
     reg_req = 0;
     if (reg_ack !== 1'b1 || id[31:8] !== 24'h4D4345) begin
