@@ -42,6 +42,7 @@ proc read_constraints {} {
     set ::scan_enable_free 1
     read_sdc $::env(FLOW_SDC)
     source $platform_dir/setRC.tcl
+    set_wire_rc -clock -layer $::clock_wire_layer
     set_dont_use $::dont_use_cells
     set_dont_use $::slvt_cells
 }

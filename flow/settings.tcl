@@ -9,7 +9,8 @@ set threshold_flavours {R L SL}
 set sram_masters {fakeram7_64x256 fakeram7_256x32}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_*}
 set slvt_cells *_ASAP7_75t_SL
-set signal_layers M1-M7
+# M1 is left to the cells' pins and rails, so signals route on M2 to M7.
+set signal_layers M2-M7
 set clock_layers M4-M7
 
 # floorplan
@@ -32,8 +33,9 @@ set tap_distance 25
 set rail_width 0.018
 set strap_m5 {width 0.120 spacing 0.072 pitch 21.6 offset 2.0}
 set strap_m6 {width 0.288 spacing 0.096 pitch 21.6 offset 2.0}
-set strap_m8 {width 1.600 spacing 0.400 pitch 27.0 offset 4.0}
-set strap_m9 {width 1.600 spacing 0.400 pitch 27.0 offset 4.0}
+# Straps over 1 um wide need 1 um of spacing on M8 and M9 (spacing table).
+set strap_m8 {width 1.600 spacing 1.000 pitch 27.0 offset 4.0}
+set strap_m9 {width 1.600 spacing 1.000 pitch 27.0 offset 4.0}
 set sram_strap_m5 {width 0.120 spacing 0.072 pitch 2.7 offset 1.5}
 set cut_pitch_upper {0.114 0.114}
 
@@ -53,3 +55,34 @@ set setup_margin 0
 set slew_margin 10
 set cap_margin 10
 set forward_loop_registers {u_align.h1* u_align.h2* u_merge.merge_line*}
+
+# clock tree
+# Clock wires are estimated as M5, where the trunk runs, in place of the kit's 51 ohm/um.
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 40
+set clock_gate_group 32
+set clock_gate_master ICGx4_ASAP7_75t_R
+set sram_clock_pin clk
+set sram_clock_buffers {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set sram_clock_lead {20 40}
+set sram_clock_fast_lead 10
+set sram_clock_reach 60
+set port_clock_target 335
+set clock_insertion_aim 345
+# Root delay cells, the one used for whole steps last. Port registers aim a little under
+# 350 ps, and the latest flop stays 5 ps inside the insertion limit.
+set clock_delay_cells {BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_R}
+set clock_delay_step 25
+set port_prefixes {cmd_ sts_ fr_ rt_ st_ tlb_}
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_margin 5
+
+# routing
+set routing_adjustment 0.25
+set route_slack_limit 20
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ECO on the routed design
+set eco_hold_margin 2

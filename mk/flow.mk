@@ -11,7 +11,7 @@ export FLOW_NETLIST := $(FLOW_DIR)/1_synth.v
 export FLOW_SDC := constraints/func.sdc
 export FLOW_THREADS := $(THREADS)
 
-.PHONY: flow-synth flow-place flow-ci flow-early flow-check-floorplan flow-check-floorplan-test flow-picture flow-runtime
+.PHONY: flow-synth flow-place flow-cts flow-route flow-final flow-targets flow-targets-test flow-ci flow-early flow-check-floorplan flow-check-floorplan-test flow-picture flow-runtime
 
 # synthesis
 $(FLOW_DIR)/files.txt: $(DESIGN_JSON)
@@ -50,6 +50,47 @@ $(FLOW_DIR)/3_3_place.odb: $(FLOW_DIR)/3_2_scan_stitch.odb flow/place.tcl $(FLOW
 	$(call run_layout,flow/place.tcl,$(FLOW_DIR)/3_3_place.log)
 
 flow-place: $(FLOW_DIR)/3_3_place.odb
+
+# clock tree, routing, ECO and GDS
+$(FLOW_DIR)/4_1_cts.odb: $(FLOW_DIR)/3_3_place.odb flow/cts.tcl $(FLOW_COMMON)
+	$(call run_layout,flow/cts.tcl,$(FLOW_DIR)/4_1_cts.log)
+
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/4_1_cts.odb flow/route.tcl $(FLOW_COMMON)
+	$(call run_layout,flow/route.tcl,$(FLOW_DIR)/5_2_route.log)
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_2_route.odb flow/eco.tcl $(FLOW_COMMON)
+	$(call run_layout,flow/eco.tcl,$(FLOW_DIR)/6_final.log)
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/gds.py
+	python3 flow/gds.py --def $(FLOW_DIR)/6_final.def --out $@ > $(FLOW_DIR)/6_final_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/6_final_gds.log; exit 1; }
+
+# clock report and port paths against the neighbours' clocks, one corner a session
+$(FLOW_DIR)/reports/clock_%.tsv: $(FLOW_DIR)/6_final.odb scripts/clock_report.tcl
+	CLOCK_CORNER=$* CLOCK_STAGE=6_final $(call run_layout,scripts/clock_report.tcl,$(FLOW_DIR)/clock_$*.log)
+
+$(FLOW_DIR)/reports/ports_%.txt: $(FLOW_DIR)/6_final.odb scripts/port_timing.tcl
+	PORT_CORNER=$* PORT_STAGE=6_final $(call run_layout,scripts/port_timing.tcl,$(FLOW_DIR)/ports_$*.log)
+
+FLOW_REPORTS := $(foreach corner,slow fast,$(FLOW_DIR)/reports/clock_$(corner).tsv $(FLOW_DIR)/reports/ports_$(corner).txt)
+TARGET_LEFS = $(FLOORPLAN_LEFS)
+
+# targets that sign-off does not measure
+flow-targets: $(FLOW_REPORTS) scripts/check_targets.py
+	python3 scripts/check_targets.py --def $(FLOW_DIR)/6_final.def $(TARGET_LEFS) \
+	    --floorplan-log $(FLOW_DIR)/2_1_floorplan.log --reports $(FLOW_DIR)/reports
+
+# The faulty case must fail, and name each of its faults.
+flow-targets-test:
+	if python3 scripts/check_targets.py --def tests/cases/targets/faulty.def $(TARGET_LEFS) \
+	    --floorplan-log tests/cases/targets/floorplan.log --reports tests/cases/targets > $(FLOW_DIR)/targets_faults.log; then \
+	    echo "the faulty targets passed"; exit 1; fi
+	for check in "hold buffers" slvt utilization "insertion clk slow" "skew clk slow" "sram lead slow" "sram lead fast" "ports slow" "ports fast"; do \
+	    grep -q "^FAIL $$check:" $(FLOW_DIR)/targets_faults.log || { echo "no $$check fault found"; exit 1; }; done
+	echo "faulty targets rejected"
+
+flow-cts: $(FLOW_DIR)/4_1_cts.odb
+flow-route: $(FLOW_DIR)/5_2_route.odb
+flow-final: $(FLOW_DIR)/6_final.gds
 
 # checks of the placed design: constraints in both modes, macros, supplies
 $(FLOW_DIR)/check_%.ok: $(FLOW_DIR)/3_2_scan_stitch.odb flow/check_design.tcl constraints/%.sdc $(FLOW_COMMON)

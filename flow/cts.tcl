@@ -1,0 +1,403 @@
+# Clock tree, SRAM clocks, root latency and repair with the tree built
+source [file join [file dirname [info script]] load.tcl]
+open_stage 3_3_place
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
+
+# SRAM clock pins off the tree
+# The tree builder would give the macros a tree of their own, clocked far ahead of their
+# registers, so their clock pins are taken off here and hung on the register tree below.
+set srams [concat [sram_instances fakeram7_64x256] [sram_instances fakeram7_256x32]]
+foreach inst $srams {
+    set iterm [$inst findITerm $sram_clock_pin]
+    if {[[$iterm getNet] getName] ne "clk"} { error "cts: [$inst getName] is not clocked by clk" }
+    $iterm disconnect
+}
+
+proc location {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# clock gate copies
+# A gate that drives a wide group of registers sits high in the tree, so its enable must
+# arrive about 150 ps ahead of the registers' clock (st_ready into the store-port gate
+# missed by 190 ps). Each such gate is copied for every group of nearby registers, so
+# that each copy stands by its group and drives it without a buffer, near the leaves.
+proc split_by_location {iterms size} {
+    if {[llength $iterms] <= $size} { return [list $iterms] }
+    set xs [lmap iterm $iterms { lindex [location $iterm] 0 }]
+    set ys [lmap iterm $iterms { lindex [location $iterm] 1 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set keyed [lmap iterm $iterms { list [lindex [location $iterm] $axis] $iterm }]
+    set sorted [lmap item [lsort -real -index 0 $keyed] { lindex $item 1 }]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $size] [split_by_location [lrange $sorted $half end] $size]
+}
+
+set gate_copies 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated_net [[$inst findITerm GCLK] getNet]
+    set sinks [lsearch -all -inline -not [$gated_net getITerms] [$inst findITerm GCLK]]
+    if {[llength $sinks] <= $clock_gate_group} continue
+    set groups [split_by_location $sinks $clock_gate_group]
+    $inst swapMaster [$db findMaster $clock_gate_master]
+    set index 0
+    foreach group [lrange $groups 1 end] {
+        incr index
+        set copy [odb::dbInst_create $block [$db findMaster $clock_gate_master] "[$inst getName]_copy$index"]
+        foreach pin {CLK ENA SE} { [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet] }
+        set copy_net [odb::dbNet_create $block "[$gated_net getName]_copy$index"]
+        $copy_net setSigType CLOCK
+        [$copy findITerm GCLK] connect $copy_net
+        set x 0
+        set y 0
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $copy_net
+            lassign [location $iterm] sink_x sink_y
+            set x [expr {$x + $sink_x}]
+            set y [expr {$y + $sink_y}]
+        }
+        $copy setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+        $copy setPlacementStatus PLACED
+        incr gate_copies
+    }
+    set x 0
+    set y 0
+    foreach iterm [lindex $groups 0] {
+        lassign [location $iterm] sink_x sink_y
+        set x [expr {$x + $sink_x}]
+        set y [expr {$y + $sink_y}]
+    }
+    $inst setLocation [expr {$x / [llength [lindex $groups 0]]}] [expr {$y / [llength [lindex $groups 0]]}]
+}
+puts "cts: $gate_copies clock gate copies"
+detailed_placement
+
+# tree
+file mkdir $flow_dir/reports
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+report_cts -out_file $flow_dir/reports/4_1_cts_tree.txt
+
+# The SRAM clocks and the root latency are set on the tree's own delays, at the slow and
+# the fast corner without derates, which is how the insertion limit is measured.
+set ::clock_tree_built 1
+read_constraints
+unset_timing_derate
+estimate_parasitics -placement
+
+proc late_arrival {pin} { get_property $pin arrival_max_rise }
+proc early_arrival {pin} { get_property $pin arrival_min_rise }
+
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins { set total [expr {$total + [late_arrival $pin]}] }
+    expr {$total / max(1, [llength $pins])}
+}
+
+proc sink_spread {what} {
+    set values [lsort -real [lmap pin [all_registers -clock clk -clock_pins] { late_arrival $pin }]]
+    set total 0.0
+    foreach value $values { set total [expr {$total + $value}] }
+    puts [format "cts: %s, clk sinks at the slow corner %.1f to %.1f ps, mean %.1f ps" $what \
+              [lindex $values 0] [lindex $values end] [expr {$total / [llength $values]}]]
+    lindex $values end
+}
+sink_spread "tree as built"
+
+# A long wire hung on a tree net delays the sinks below it, which shows at the inputs of
+# the tree's own cells.
+set tree_inputs {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential] && ![string match ICG* [$master getName]]} continue
+    set input [$inst findITerm [expr {[string match ICG* [$master getName]] ? "CLK" : "A"}]]
+    if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getSigType] ne "CLOCK"} continue
+    lappend tree_inputs [sta::db_to_sta_pin $input]
+}
+proc tree_arrivals {} { lmap pin $::tree_inputs { late_arrival $pin } }
+proc pushed {before} {
+    set most 0.0
+    foreach old $before new [tree_arrivals] { set most [expr {max($most, $new - $old)}] }
+    return $most
+}
+
+# The tree nets above a clock pin, leaf first, up to the clk port.
+proc tree_ancestors {iterm} {
+    set found {}
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        lappend found $net
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver $candidate }
+        }
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return $found
+}
+
+# A net behind a clock gate would gate the macro with an unrelated enable.
+proc gated {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
+
+# SRAM clocks on the register tree
+# Each macro gets a clock buffer of its own. Its input is hung on the tree net, above the
+# leaves of the registers that drive the macro's inputs, that gives the lead wanted over the
+# earliest of those registers. The lead buys hold on the macro inputs (55 ps).
+set lead_low [lindex $sram_clock_lead 0]
+set lead_high [lindex $sram_clock_lead 1]
+set lead_aim [expr {($lead_low + $lead_high) / 2.0}]
+set sram_report [open $flow_dir/reports/4_1_cts_sram_clocks.txt w]
+puts $sram_report [format "%-30s %5s %8s %8s %8s %6s %6s %6s  %s" macro regs reg_min reg_max sram lead ff_lead level from]
+foreach inst $srams {
+    set name [$inst getName]
+    set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+    set inputs [lsearch -all -inline -not -glob [lmap pin $inputs { get_full_name $pin }] */$sram_clock_pin]
+    set register_clocks {}
+    foreach pin [get_fanin -to [get_pins $inputs] -startpoints_only] {
+        if {[get_property $pin is_register_clock]} { lappend register_clocks $pin }
+    }
+    if {![llength $register_clocks]} { error "cts: no register drives $name" }
+    set arrivals [lsort -real [lmap pin $register_clocks { late_arrival $pin }]]
+    set register_low [lindex $arrivals 0]
+    set register_high [lindex $arrivals end]
+    set register_fast [tcl::mathfunc::min {*}[lmap pin $register_clocks { early_arrival $pin }]]
+
+    # Candidate nets: the ungated ancestors of the three leaves that clock most of the
+    # input registers.
+    set leaves [dict create]
+    foreach pin $register_clocks {
+        dict incr leaves [[[sta::sta_to_db_pin $pin] getNet] getName]
+    }
+    set busiest [lrange [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0 5]
+    set candidates [dict create]
+    foreach {leaf count} $busiest {
+        set level 0
+        foreach net [tree_ancestors [lindex [[$block findNet $leaf] getITerms] 0]] {
+            if {$level > 0 && ![gated $net]} { dict set candidates [$net getName] [list $net $level] }
+            incr level
+        }
+    }
+
+    # The buffer stands either at the candidate's pin nearest the macro, so that the tree
+    # net sees only its input, or beside the macro's clock pin, so that the long wire drives
+    # the buffer's input and not the 25 fF of the macro.
+    set clock_iterm [$inst findITerm $sram_clock_pin]
+    lassign [location $clock_iterm] pin_x pin_y
+    set macro_box [$inst getBBox]
+    set step [expr {int(3.0 * $dbu)}]
+    if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+        set beside [list [expr {[$macro_box xMin] - $step}] $pin_y]
+    } else {
+        set beside [list [expr {[$macro_box xMax] + $step}] $pin_y]
+    }
+    set safe_name [regsub -all {[^A-Za-z0-9_]} $name _]
+    set buffer [odb::dbInst_create $block [$db findMaster [lindex $sram_clock_buffers 0]] "sram_clock_buffer_$safe_name"]
+    set sram_net [odb::dbNet_create $block "sram_clock_$safe_name"]
+    $sram_net setSigType CLOCK
+    [$buffer findITerm Y] connect $sram_net
+    $clock_iterm connect $sram_net
+    $buffer setPlacementStatus PLACED
+    set input [$buffer findITerm A]
+
+    # Every candidate in reach and buffer size is timed at both corners. Wire and cells
+    # scale apart between the corners, so a lead that suits the slow corner alone can turn
+    # into a late clock at the fast one. Macros at the ends of the table row see no net in
+    # reach above their leaves, so the reach doubles once when the lead misses.
+    set best {}
+    set best_cost 1e9
+    set sram_pin [get_pins $name/$sram_clock_pin]
+    set tree_before [tree_arrivals]
+    foreach reach [list $sram_clock_reach [expr {2 * $sram_clock_reach}]] {
+        dict for {net_name entry} $candidates {
+            lassign $entry net level
+            set nearest 1e12
+            foreach iterm [$net getITerms] {
+                lassign [location $iterm] x y
+                set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+                if {$distance < $nearest} { set nearest $distance; set spot [list $x $y] }
+            }
+            if {$nearest > $reach * $dbu} continue
+            foreach place [list $spot $beside] {
+                $buffer setLocation {*}$place
+                foreach master_name $sram_clock_buffers {
+                    $buffer swapMaster [$db findMaster $master_name]
+                    $input connect $net
+                    estimate_parasitics -placement
+                    set arrival [late_arrival $sram_pin]
+                    set register_low [tcl::mathfunc::min {*}[lmap pin $register_clocks { late_arrival $pin }]]
+                    set register_fast [tcl::mathfunc::min {*}[lmap pin $register_clocks { early_arrival $pin }]]
+                    set lead [expr {$register_low - $arrival}]
+                    set fast_lead [expr {$register_fast - [early_arrival $sram_pin]}]
+                    set pushed [pushed $tree_before]
+                    set cost [expr {max(0, $lead_low - $lead) + max(0, $lead - $lead_high) + max(0, $sram_clock_fast_lead - $fast_lead) \
+                                        + max(0, $pushed - 2) + 0.05 * abs($lead - $lead_aim)}]
+                    if {$cost < $best_cost} {
+                        set best_cost $cost
+                        set best [list $net $master_name $arrival $level $place $fast_lead $register_low]
+                    }
+                    $input disconnect
+                }
+            }
+        }
+        if {$best_cost < 1} break
+    }
+    if {![llength $best]} { error "cts: no tree net above the input registers of $name" }
+    lassign $best net master_name arrival level spot fast_lead register_low
+    $buffer setLocation {*}$spot
+    $buffer swapMaster [$db findMaster $master_name]
+    $input connect $net
+    set_dont_touch [get_cells [$buffer getName]]
+    set lead [expr {$register_low - $arrival}]
+    puts $sram_report [format "%-30s %5d %8.1f %8.1f %8.1f %6.1f %6.1f %6d  %s %s" $name [llength $register_clocks] \
+                           $register_low $register_high $arrival $lead $fast_lead $level [$net getName] $master_name]
+    if {$lead < $lead_low || $lead > $lead_high || $fast_lead < 0} {
+        puts [format "cts: warning: %s leads its registers by %.1f ps (%.1f ps fast), outside %s ps" $name $lead $fast_lead $sram_clock_lead]
+    }
+}
+close $sram_report
+estimate_parasitics -placement
+
+# root latency
+# The L1 and the load-store unit balance their trees to 350 ps at their pins, so delay cells
+# at the root bring our port registers to about the same arrival. A tree that lands earlier
+# passes sign-off's mean-arrival check but loses setup on the L1 return data.
+set port_registers {}
+foreach prefix $port_prefixes {
+    foreach port [get_ports -quiet ${prefix}*] {
+        if {[get_property $port direction] eq "input"} {
+            set found [get_fanout -from $port -endpoints_only -only_cells]
+        } else {
+            set found [get_fanin -to $port -startpoints_only -only_cells]
+        }
+        foreach cell $found {
+            if {[get_full_name $cell] eq ""} continue
+            set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+            if {[llength $clock_pin]} { dict set port_registers [get_full_name $clock_pin] $clock_pin }
+        }
+    }
+}
+set port_clock_pins [dict values $port_registers]
+set port_mean [mean_arrival $port_clock_pins]
+puts [format "cts: %d port registers at %.1f ps before the root delay" [llength $port_clock_pins] $port_mean]
+
+# Each cell stands beside the one that the clock port drives, at the channel edge.
+proc root_spot {} {
+    set net [[[ord::get_db_block] findBTerm clk] getNet]
+    set load [lindex [$net getITerms] 0]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lmap value [location $load] { expr {double($value) / $dbu} }
+}
+
+# The cells are kept from repair once the chain is complete, since a dont_touch cell
+# cannot give up its input to the next one.
+set root_delays 0
+set delay_cells {}
+set step $clock_delay_step
+set latest [sink_spread "SRAM clocks hung"]
+while {$port_mean + $step <= $port_clock_target && $latest + $step <= $clock_insertion_aim} {
+    set root_net [[[$block findBTerm clk] getNet] getName]
+    set delay_cell [insert_buffer -buffer_cell [lindex $clock_delay_cells end] -net $root_net -location [root_spot] \
+                        -buffer_name clock_root_delay -net_name clock_root]
+    lappend delay_cells $delay_cell
+    incr root_delays
+    estimate_parasitics -placement
+    set shifted [mean_arrival $port_clock_pins]
+    set step [expr {$shifted - $port_mean}]
+    set port_mean $shifted
+    set latest [sink_spread "root delay cell $root_delays"]
+}
+
+# The last gap is closed by one more cell, of the size that comes nearest the target, or
+# by none if that is nearer.
+set root_net [[[$block findBTerm clk] getNet] getName]
+set delay_cell [insert_buffer -buffer_cell [lindex $clock_delay_cells end] -net $root_net -location [root_spot] \
+                    -buffer_name clock_root_delay -net_name clock_root]
+set delay_inst [$block findInst [get_full_name $delay_cell]]
+set best_master ""
+set best_error [expr {abs($port_mean - $port_clock_target)}]
+foreach master_name $clock_delay_cells {
+    $delay_inst swapMaster [$db findMaster $master_name]
+    estimate_parasitics -placement
+    set shifted [mean_arrival $port_clock_pins]
+    set latest [sink_spread "last root delay cell $master_name"]
+    puts [format "cts: last root delay cell %s puts the port registers at %.1f ps" $master_name $shifted]
+    if {abs($shifted - $port_clock_target) < $best_error && $latest <= $clock_insertion_aim} {
+        set best_error [expr {abs($shifted - $port_clock_target)}]
+        set best_master $master_name
+    }
+}
+if {$best_master ne ""} {
+    $delay_inst swapMaster [$db findMaster $best_master]
+    lappend delay_cells $delay_cell
+    incr root_delays
+} else {
+    set delay_output [[$delay_inst findITerm Y] getNet]
+    set delay_input [[$delay_inst findITerm A] getNet]
+    foreach iterm [$delay_output getITerms] {
+        if {[$iterm getInst] eq $delay_inst} continue
+        $iterm disconnect
+        $iterm connect $delay_input
+    }
+    odb::dbInst_destroy $delay_inst
+    odb::dbNet_destroy $delay_output
+}
+foreach delay_cell $delay_cells { set_dont_touch $delay_cell }
+estimate_parasitics -placement
+set port_mean [mean_arrival $port_clock_pins]
+puts [format "cts: %d root delay cells, port registers at %.1f ps" $root_delays $port_mean]
+
+detailed_placement
+estimate_parasitics -placement
+sink_spread "root delay placed"
+read_constraints
+estimate_parasitics -placement
+report_clock_latency > $flow_dir/reports/4_1_cts_latency.txt
+report_clock_skew >> $flow_dir/reports/4_1_cts_latency.txt
+
+# setup repair, SLVT only where needed
+unset_dont_use $slvt_cells
+set_dont_use $dont_use_cells
+repair_timing -setup -setup_margin $setup_margin
+set_dont_use $slvt_cells
+
+# hold repair at both corners, with delay cells
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $dont_use_cells
+
+detailed_placement
+check_placement -verbose
+connect_supplies
+estimate_parasitics -placement
+unset_timing_derate
+sink_spread "after repair"
+read_constraints
+estimate_parasitics -placement
+
+# reports in functional mode
+set_case_analysis 0 [get_ports scan_en]
+set reports $flow_dir/reports
+report_worst_slack -max > $reports/4_1_cts_wns.txt
+report_tns >> $reports/4_1_cts_wns.txt
+report_worst_slack -min >> $reports/4_1_cts_wns.txt
+report_checks -path_delay max -group_path_count 20 -format end > $reports/4_1_cts_ends.txt
+report_checks -path_delay min -group_path_count 20 -format end > $reports/4_1_cts_hold_ends.txt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $reports/4_1_cts_paths.txt
+report_clock_latency >> $reports/4_1_cts_latency.txt
+
+write_verilog -remove_cells $physical_cells $flow_dir/4_1_cts.v
+close_stage 4_1_cts 1

@@ -1,0 +1,172 @@
+#!/usr/bin/env python3
+"""Hold the routed design to the targets that sign-off does not measure."""
+
+import argparse
+import re
+import sys
+
+HOLD_AREA_SHARE = 0.10
+SLVT_SHARE = 0.28
+INSERTION_LIMIT_PS = 350.0
+SKEW_LIMIT_PS = 80.0
+SRAM_LEAD_PS = (20.0, 40.0)
+START_UTILIZATION = 0.48
+START_TOLERANCE = 0.01
+PHYSICAL = re.compile(r"(TAPCELL|FILLER|DECAP)")
+
+
+class Check:
+    def __init__(self):
+        self.failures = 0
+
+    def line(self, passed, name, text):
+        print(f"{'PASS' if passed else 'FAIL'} {name}: {text}")
+        if not passed:
+            self.failures += 1
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif macro and len(words) >= 4 and words[0] == "SIZE":
+                sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def read_def(path):
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(value) / units for value in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+    section = text[text.index("\nCOMPONENTS"):text.index("\nEND COMPONENTS")]
+    components = re.findall(r"^\s*- (\S+) (\S+)", section, re.M)
+    return die, components
+
+
+def check_cells(check, def_path, lef_paths):
+    sizes = read_lef_sizes(lef_paths)
+    (left, bottom, right, top), components = read_def(def_path)
+    core = (right - left) * (top - bottom)
+    cell_area = macro_area = hold_area = physical_area = 0.0
+    cells = slvt = hold = 0
+    for name, master in components:
+        if master not in sizes:
+            check.line(False, "cells", f"{master} of {name} has no LEF size")
+            return
+        width, height = sizes[master]
+        area = width * height
+        if master.startswith("fakeram"):
+            macro_area += area
+        elif PHYSICAL.match(master):
+            if master.startswith("TAPCELL"):
+                physical_area += area
+        else:
+            cells += 1
+            cell_area += area
+            if master.endswith("_SL"):
+                slvt += 1
+            if name.startswith("hold"):
+                hold += 1
+                hold_area += area
+    check.line(hold_area <= HOLD_AREA_SHARE * cell_area, "hold buffers",
+               f"{hold} cells, {hold_area:.1f} um2 of {cell_area:.1f} um2 ({100 * hold_area / cell_area:.2f}%, limit {100 * HOLD_AREA_SHARE:.0f}%)")
+    check.line(slvt <= SLVT_SHARE * cells, "slvt",
+               f"{slvt} of {cells} cells ({100 * slvt / cells:.1f}%, limit {100 * SLVT_SHARE:.0f}%)")
+    utilization = (cell_area + macro_area + physical_area) / core
+    print(f"INFO utilization: {100 * utilization:.1f}% of the {core:.0f} um2 core after routing "
+          f"(cells {cell_area:.0f}, taps {physical_area:.0f}, macros {macro_area:.0f} um2)")
+
+
+def check_start_utilization(check, floorplan_log):
+    found = re.search(r"utilization ([\d.]+)%", open(floorplan_log).read())
+    if not found:
+        check.line(False, "utilization", f"no utilization in {floorplan_log}")
+        return
+    start = float(found.group(1)) / 100
+    check.line(abs(start - START_UTILIZATION) <= START_TOLERANCE, "utilization",
+               f"{100 * start:.2f}% at the floorplan (target {100 * START_UTILIZATION:.0f}%)")
+
+
+def check_clocks(check, corner, table_path, summary_path):
+    arrivals = {}
+    with open(table_path) as table:
+        next(table)
+        for line in table:
+            clock, kind, pin, arrival = line.rstrip("\n").split("\t")
+            arrivals.setdefault(clock, []).append(float(arrival))
+    if not arrivals.get("clk"):
+        check.line(False, f"clock {corner}", f"no clk sinks in {table_path}")
+        return
+    for clock, values in sorted(arrivals.items()):
+        latest = max(values)
+        skew = latest - min(values)
+        check.line(latest <= INSERTION_LIMIT_PS, f"insertion {clock} {corner}",
+                   f"{latest:.1f} ps at the latest of {len(values)} sinks (limit {INSERTION_LIMIT_PS:.0f} ps)")
+        check.line(skew <= SKEW_LIMIT_PS, f"skew {clock} {corner}",
+                   f"{skew:.1f} ps over {len(values)} sinks (limit {SKEW_LIMIT_PS:.0f} ps)")
+
+    # SRAM clocks lead the registers that drive their inputs, never follow them.
+    leads = {}
+    for line in open(summary_path):
+        words = line.split()
+        if len(words) == 6 and "u_macro" in words[0]:
+            leads[words[0]] = float(words[5])
+    if not leads:
+        check.line(False, f"sram lead {corner}", f"no SRAM rows in {summary_path}")
+        return
+    low, high = SRAM_LEAD_PS
+    if corner == "slow":
+        outside = {name: lead for name, lead in leads.items() if not low <= lead <= high}
+        text = f"{len(leads)} macros lead by {min(leads.values()):.1f} to {max(leads.values()):.1f} ps (window {low:.0f} to {high:.0f} ps)"
+    else:
+        outside = {name: lead for name, lead in leads.items() if lead < 0}
+        text = f"{len(leads)} macros lead by {min(leads.values()):.1f} to {max(leads.values()):.1f} ps (never after)"
+    if outside:
+        text += "; outside: " + ", ".join(f"{name} {lead:.1f}" for name, lead in sorted(outside.items()))
+    check.line(not outside, f"sram lead {corner}", text)
+
+
+def check_ports(check, corner, path):
+    found = re.search(r"worst setup (-?[\d.]+) ps, worst hold (-?[\d.]+) ps", open(path).read())
+    if not found:
+        check.line(False, f"ports {corner}", f"no worst slack in {path}")
+        return
+    setup, hold = float(found.group(1)), float(found.group(2))
+    check.line(setup >= 0 and hold >= 0, f"ports {corner}",
+               f"against 350 ps outside clocks, setup {setup:.1f} ps, hold {hold:.1f} ps")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--floorplan-log", required=True)
+    parser.add_argument("--reports", required=True, help="folder of clock_CORNER.tsv/.txt and ports_CORNER.txt")
+    args = parser.parse_args()
+
+    check = Check()
+    for name, step in (("cells", lambda: check_cells(check, args.def_file, args.lef)),
+                       ("utilization", lambda: check_start_utilization(check, args.floorplan_log))):
+        try:
+            step()
+        except (OSError, ValueError, AttributeError) as error:
+            check.line(False, name, f"cannot read: {error}")
+    for corner in ("slow", "fast"):
+        try:
+            check_clocks(check, corner, f"{args.reports}/clock_{corner}.tsv", f"{args.reports}/clock_{corner}.txt")
+        except (OSError, ValueError, StopIteration) as error:
+            check.line(False, f"clock {corner}", f"cannot read: {error}")
+        try:
+            check_ports(check, corner, f"{args.reports}/ports_{corner}.txt")
+        except OSError as error:
+            check.line(False, f"ports {corner}", f"cannot read: {error}")
+    print(f"targets: {check.failures} failed")
+    return 1 if check.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
