@@ -1,5 +1,8 @@
-M2: mutants at twelve lanes
-===========================
+Mutants
+=======
+
+M2: first draw at twelve lanes
+------------------------------
 
 ``signoff run signoff/apiary_mce.toml --only coverage,mutants`` at commit
 10364f8 passed both checks: coverage 3 of 3 items, and 27 of 30 mutants caught
@@ -14,21 +17,143 @@ over all modules and 18 of 20 in control logic. Five survived:
        'hit ? queue_hit[j] : queue_can_write[j]', in the logic of u_op1.pick
    survivor 90 (control): rtl/mce_cmp.sv:61: 'found[2*i] || found[2*i+1]' stuck at 0
    survivor 96 (control): rtl/mce_seq.sv:845: u_cmp.cmp_done stuck at 1 as the
-       condition of 'if (cmp_done) begin'
+       condition of 'if (cmp_done) begin', in the logic of u_seq.compare_result
 
-What we read from the RTL, not yet proved:
+M3: tests for the survivors
+---------------------------
 
-- Survivor 24 is a real gap: a read of operand 1 that finds its line still in
-  return-queue entry 0 would take stale data from the macro. Operand 1 is read
-  only by CLC and TR, and no run makes such a read meet a queued line.
-- Survivor 90 drops a difference confined to one pair of bits of one byte. The
-  CLC cases differ in whole random bytes, so a single-bit difference at every
-  bit position is needed.
-- Survivors 3 and 23 widen the translate placement to bytes that a later step
-  overwrites or that the store mask leaves out, and survivor 96 takes the
-  compare result every cycle, which the seven-cycle drain hold after the last
-  step covers. These three look unable to change an output; no test has
-  shown otherwise.
+We added tests for each survivor and ran both draws again with
+``signoff run signoff/apiary_mce.toml --only coverage,mutants -j 4`` (and
+``--seed 2``), before the new tests at commit 52e42e5 and after them at
+commit 336fc20. The RTL is the same in both.
 
-Each survivor is open until a test catches it or a proof shows it changes no
-output.
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before, all
+     - Before, control
+     - After, all
+     - After, control
+   * - Seed 1
+     - 27 of 30
+     - 18 of 20
+     - 27 of 30
+     - 19 of 20
+   * - Seed 2
+     - 22 of 30
+     - 18 of 20
+     - 26 of 30
+     - 19 of 20
+
+The bars are 26 of 30 over all modules and 14 of 20 in control logic, so
+seed 2 failed before the new tests and passes after them. Coverage stayed at
+99.49% of lines and 99.20% of branches.
+
+Tests added
+~~~~~~~~~~~
+
+- ``instructions``: 512 CLCs whose operands differ in one bit only, at each
+  bit of each of the 32 compare positions, either way, in the first, second
+  or third compare step. This catches survivor 90, and seed 2's survivors 3,
+  27 and 105 in the same tree, its XOR leaves and its ``low`` select. The
+  mutated node is one OR of the first-difference tree, and every node of
+  that tree has a leaf under it, so a single-bit difference at every leaf
+  catches a stuck node anywhere in the tree.
+- ``reorder``: an L1 order that holds operand 1 back and then returns lines
+  0 and 1, a free cycle, the even lines and the odd lines (see the bench
+  notes). Line 2 then enters return-queue entry 0 while line 0 is read from
+  the same macro, lines 4 and 6 keep that macro busy, and the read of line 2
+  is served from the queue. A probe bound into ``mce_opbuf``
+  (``tests/probes/opbuf_queue_probe.sv``, in a separate build of the bench)
+  counts 41 operand 1 reads served from entry 0 in ``reorder``. There were
+  none in any run before.
+- ``resets``: core resets 34, 37 and 41 cycles into a TR, two of them with a
+  translate placement in flight at the reset edge, each followed by a TR.
+- ``overlap``: MVCs of 256 bytes at every distance from 1 to 31. For d from
+  17 to 30 the doubling step with m = 2d (past 32) writes bytes that the
+  stored window reads. This catches seed 2's survivor 2.
+- ``reorder``: a 16 KB MVCL against a fetch port busy 70% of the time, so the
+  sequencer waits for its line at nearly every slot of the ring. This catches
+  seed 2's survivor 1.
+
+Survivors left
+~~~~~~~~~~~~~~
+
+These were read from the RTL and checked against the new tests with the
+mutant switched on. Apart from survivor 15, we found no input on which they
+change an output that the specification defines. Each stays listed, and none
+has been proved by a tool.
+
+Survivor 24 (seed 1) leaves the pick unchanged whenever only one queue entry
+hits. The pick's default is entry 0, so a read that finds its line in entry 0
+alone still takes entry 0. The mutant differs only when entry 0 and another
+entry hold the same slot at once. That would take a second return for a slot
+whose first line is still queued. Operand 1 never reuses a slot within an
+instruction (nine lines at most), and the queue drains within four cycles of
+its last return while the next instruction is still decoding. The probe
+counted no read that hit two entries in any run.
+
+Survivor 3 (seed 1) keeps the output-window clock running when nothing is
+placed. The window then loads ``window_next``, which equals ``window`` unless
+``place_mask`` is set, and ``place_mask`` is set without ``place_active``
+only in the cycle after a core reset edge that caught a placement. Every
+instruction clears the window at ``icfg_start`` before its first placement,
+so those bytes are never stored. The new reset cases reach that cycle twice
+and still pass with the mutant.
+
+Survivor 23 (seed 1) widens the placement mask by 16 bytes when ``xpos`` is
+below 16, and fills the extra bytes with stale lane outputs or zeros. They
+always lie after the step's own bytes. A step with ``xpos`` below 16 places
+at most 12 bytes, so it cannot fill the lower line, and it releases that line
+only as the last step of the TR, when the extra bytes lie past the last byte
+and outside the store mask. Otherwise the following steps overwrite them
+before the line is released, and extra bytes in the upper line are written
+out only by a ``STEP_XFLUSH``, which follows a last step that spills past
+the line and so has an ``xpos`` of 21 or more.
+
+Survivor 96 (seed 1) loads ``compare_result`` in every cycle rather than at
+``cmp_done`` only. The status takes ``compare_result`` at the end of the
+drain, which comes at least 11 cycles after ``cmp_done`` (measured over all
+CLCs of all runs), and ``cmp_found`` and ``cmp_cc`` do not change between
+``cmp_done`` and the next ``icfg_start``.
+
+Survivor 104 (seed 2, control) never sets ``compare_wait``, so the drain no
+longer waits for ``cmp_done``. The CC is registered six cycles after the last
+compare step is issued, and the drain still needs ten more cycles after the
+last step, so the status carries the same values about five cycles sooner.
+The specification fixes no cycle for the status of a CLC.
+
+Survivor 28 (seed 2) holds bit 4 of operand 1's odd-macro row address at 0.
+That bit is slot bit 5, and operand 1 uses slots 0 to 8 only.
+
+Survivor 10 (seed 2) clocks the gate of store-buffer entry 2's address and
+mask on the falling edge. The entry then loads half a cycle early, with the
+same value, and nothing reads it before its valid bit is set at the next
+rising edge. In zero-delay simulation it cannot differ, and the timing of
+that path is sign-off's to check.
+
+Survivor 8 (seed 2) lets the core side start the same register access again
+in each cycle until it acknowledges. Reads, table accesses and most writes
+repeat harmlessly. A write that clears ``ERRORS``, ``INSTRUCTIONS`` or
+``STORES`` is applied for two more cycles and loses an event in those two
+cycles. The register port does not tell the bench in which core cycle a write
+takes effect, only that it is before ``reg_ack``, so an event lost there
+cannot be told from one that came before the write. The ``dropped`` flag that
+the mutant also disables matters only when a new request reaches the core
+side before an abandoned access has finished, and after a register-port
+reset the new request takes far longer than that.
+
+Survivor 15 (seed 2) releases the register-port reset one ``reg_clk`` edge
+early. No transfer can happen in that edge, because the first access after
+the release waits for the acknowledge synchronizer to read 0. The only
+effect is that the access completes one ``reg_clk`` cycle sooner. The
+specification gives the release as two edges after the pin rises, and a
+cycle-exact check of the crossing latency would catch this mutant. The bench
+does not make one, so this is a gap.
+
+Not run
+~~~~~~~
+
+Only the two draws above were run. The gate-level runs (``gatesim``) were not
+run with the new vectors.

@@ -63,3 +63,25 @@ ideal clocks before the tree. Area is standard-cell area without macros.
      - 
      - 
      - ``mutants.rst``
+   * - M3, mutants
+     - 336fc20
+     - RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``mutants.rst``
+   * - V1, scan shift and reset
+     - 95afba9
+     - placement and clock tree netlists
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``v1_scan_reset.rst``

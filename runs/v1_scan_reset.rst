@@ -2,11 +2,12 @@ V1: scan shift and four-state reset
 ===================================
 
 These are the first runs of ``make scan-shift``, ``make reset-xcheck`` and
-``make reset-xcheck-netlist`` (``mk/checks.mk``), with ``CPUS=8-14``, at commit
-95afba9. No final netlist exists yet, so the netlist runs used the placed
-netlist of the P2 flow (``3_3_place.v``, 47,164 instances) and the netlist
-after the first clock tree (``4_1_cts.v``, 49,479 instances), both copied out
-of ``build/flow`` first.
+``make reset-xcheck-netlist`` (``mk/checks.mk``), with ``CPUS=8-14``, at commits
+95afba9 and 9b860fb. The netlist runs used the placed netlist of the P2 flow
+(``3_3_place.v``, 47,164 instances), the netlist after the first clock tree
+(``4_1_cts.v``, 49,479 instances) and the first routed netlist (``6_final.v``,
+52,646 instances, 2,365 of them hold buffers, from the stages that commit
+98c9887 added), each copied out of ``build/flow`` first.
 
 Scan shift
 ----------
@@ -50,7 +51,9 @@ chain's length has been shifted, and then carry the sequence.
      - pass
 
 The 12,513 scan flops are all on the chains, which matches the stitching
-report. Both netlists passed, in about 1.5 s of simulation each.
+report. All three netlists gave the same chains and passed, in 1.5 to 3 s of
+simulation each. In the routed netlist the shift paths run through the hold
+buffers, which the trace follows like any other buffer.
 
 Reset check
 -----------
@@ -81,11 +84,16 @@ register is read through the register port.
    * - ``4_1_cts.v``
      - 265
      - pass
+   * - ``6_final.v``
+     - 265
+     - pass
 
 Faulty inputs
 -------------
 
 ``make scan-shift-test`` and ``make reset-xcheck-test`` must fail, and did.
+The scan faults were made from ``3_3_place.v`` and again from ``6_final.v``,
+with the same verdicts.
 
 .. list-table::
    :header-rows: 1
@@ -117,5 +125,3 @@ Not checked
   therefore not exercised, only their valids.
 - The L and SL cells are simulated with the kit's RVT models, which have the
   same function.
-- The routed netlist (``6_final.v``) does not exist yet. The make targets
-  take it by default once it does.
