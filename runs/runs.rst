@@ -76,7 +76,7 @@ ideal clocks before the tree. Area is standard-cell area without macros.
      - ``mutants.rst``
    * - V1, scan shift and reset
      - 95afba9
-     - placement and clock tree netlists
+     - placed, clock-tree and routed netlists
      - 
      - 
      - 
