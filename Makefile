@@ -7,6 +7,7 @@ CONFIG := signoff/apiary_mce.toml
 include tools/tools.mk
 include mk/flow.mk
 -include mk/model.mk
+include mk/checks.mk
 
 .PHONY: help ci bench mutants early signoff clean-signoff
 
