@@ -146,8 +146,10 @@ flow-early: flow-ci
 	signoff run signoff/apiary_mce.toml --early $(FLOW_DIR)/apiary_mce.placed.def
 
 # layout picture
-flow-picture: $(FLOW_DIR)/3_3_place.odb scripts/layout_picture.tcl
+# The full picture is cut to 16 colours, which keeps it small enough to commit.
+flow-picture: $(FLOW_DIR)/6_final.odb scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+	convert $(FLOW_DIR)/layout_full.png -colors 16 PNG8:doc/layout.png
 	python3 -c 'import os, sys; size = os.path.getsize("doc/layout.png"); print(f"doc/layout.png {size} bytes"); sys.exit(size >= 200000)'
 
 flow-runtime:
