@@ -368,16 +368,8 @@ estimate_parasitics -placement
 report_clock_latency > $flow_dir/reports/4_1_cts_latency.txt
 report_clock_skew >> $flow_dir/reports/4_1_cts_latency.txt
 
-# setup repair, SLVT only where needed
-unset_dont_use $slvt_cells
-set_dont_use $dont_use_cells
-repair_timing -setup -setup_margin $setup_margin
-set_dont_use $slvt_cells
-
-# hold repair at both corners, with delay cells
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $dont_use_cells
+# repair at both corners
+repair_setup_and_hold $hold_margin
 
 detailed_placement
 check_placement -verbose

@@ -42,15 +42,7 @@ puts [format "eco: setup %.2f ps, hold %.2f ps before the ECO" $setup_slack $hol
 if {$setup_slack < 0 || $hold_slack < 0} {
     remove_fillers
     global_route -start_incremental
-    if {$setup_slack < 0} {
-        unset_dont_use $slvt_cells
-        set_dont_use $dont_use_cells
-        repair_timing -setup -setup_margin $setup_margin
-        set_dont_use $slvt_cells
-    }
-    unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin $eco_hold_margin
-    set_dont_use $dont_use_cells
+    repair_setup_and_hold $eco_hold_margin
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $reports/6_1_eco_drc.rpt -verbose 1

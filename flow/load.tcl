@@ -47,6 +47,24 @@ proc read_constraints {} {
     set_dont_use $::slvt_cells
 }
 
+# One corner alone, for views and reports whose figures must not mix corners.
+proc open_corner {corner stage} {
+    define_corners $corner
+    foreach file [liberty_files [dict get {slow SS fast FF} $corner]] { read_liberty $file }
+    read_db $::flow_dir/$stage.odb
+}
+
+# Setup repair may use SLVT, and hold repair the delay cells, each only for its call.
+proc repair_setup_and_hold {hold_margin} {
+    unset_dont_use $::slvt_cells
+    set_dont_use $::dont_use_cells
+    repair_timing -setup -setup_margin $::setup_margin
+    set_dont_use $::slvt_cells
+    unset_dont_use $::hold_cells
+    repair_timing -hold -hold_margin $hold_margin
+    set_dont_use $::dont_use_cells
+}
+
 proc open_stage {previous} {
     read_libraries
     read_db $::flow_dir/$previous.odb

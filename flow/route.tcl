@@ -16,13 +16,7 @@ report_tns >> $reports/5_1_grt_wns.txt
 report_worst_slack -min >> $reports/5_1_grt_wns.txt
 
 # repair on the global routes
-unset_dont_use $slvt_cells
-set_dont_use $dont_use_cells
-repair_timing -setup -setup_margin $setup_margin
-set_dont_use $slvt_cells
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $dont_use_cells
+repair_setup_and_hold $hold_margin
 detailed_placement
 check_placement
 global_route -start_incremental

@@ -25,9 +25,7 @@ if {$view in {func shift}} {
 # One corner a session, so that the fast model keeps the fast clock to output, and
 # constraints without a driving cell, which would otherwise count into every arc.
 set tag [dict get {slow SS fast FF} $view]
-define_corners $view
-foreach file [liberty_files $tag] { read_liberty $file }
-read_db $flow_dir/6_final.odb
+open_corner $view 6_final
 read_sdc $handoff/apiary_mce_views.sdc
 read_spef $flow_dir/6_final.spef
 write_timing_model -library_name apiary_mce_$tag -cell_name apiary_mce $handoff/apiary_mce_$tag.lib

@@ -5,9 +5,7 @@ source [file join [file dirname [info script]] .. flow load.tcl]
 set corner $::env(CLOCK_CORNER)
 set stage $::env(CLOCK_STAGE)
 set tag [dict get {slow SS fast FF} $corner]
-define_corners $corner
-foreach file [liberty_files $tag] { read_liberty $file }
-read_db $flow_dir/$stage.odb
+open_corner $corner $stage
 set ::clock_tree_built 1
 read_constraints
 set_case_analysis 0 [get_ports scan_en]

@@ -8,9 +8,7 @@ set corner $::env(PORT_CORNER)
 set stage $::env(PORT_STAGE)
 set outside_latency 350
 set tag [dict get {slow SS fast FF} $corner]
-define_corners $corner
-foreach file [liberty_files $tag] { read_liberty $file }
-read_db $flow_dir/$stage.odb
+open_corner $corner $stage
 set ::clock_tree_built 1
 read_constraints
 set_case_analysis 0 [get_ports scan_en]
