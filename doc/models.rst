@@ -165,8 +165,8 @@ The model leaves out moves without overlap (d of at least the length, or D
 below S), MVCL, page crossing and translation, the fetch requests themselves,
 credits, and the drain to the store port, which is held during an overlapping
 MVC. With at most 7 source lines the return queue never holds more than two
-lines, so the bound that ``rd_ready`` keeps on long reordered moves is not
-reached here.
+lines, even without ``rd_ready``, so the bound that ``rd_ready`` keeps on long
+reordered moves is not reached here.
 
 Decisions
 ---------
