@@ -239,10 +239,18 @@ floor((L_j - d)/32)*32 and H1 with the line above it, then issues one
 ``STEP_MOVE`` with ``SRC_HISTORY``, sh2 = (-d) mod 32 and ``FWD_NONE``. A
 needed line below L_0 is read from the operand 2 buffer, and one at or above
 L_0 is read back from the store buffer (``sb_rd``). BASE and ``use_base`` work
-as above. A read-back must be issued at least 5 cycles after the step that
-wrote its line, because that line reaches the store-buffer macro at edge t+6
-and a read issued in cycle t' reads the macro at edge t'+2. These moves run at
-roughly one line every five or six cycles, which is fine for 256 bytes.
+as above, and BASE, like the pattern lines, always comes from the operand 2
+buffer: L_0 is not in the store buffer until step 0 has written it, so reading
+it back there would wait for itself. A read-back must be issued at least 5
+cycles after every earlier step that writes the store buffer, not only the one
+that wrote its line, because a line reaches the store-buffer macro at edge t+6,
+a read issued in cycle t' reads the macro at edge t'+2, and a write wins over
+a read of the same macro in the same cycle. The overlap model found the case:
+MVC S = 0x1000, D = 0x1080, length 160, with line 0x1060 returned late, where
+step 4's read-back of line 0x1080 meets step 2's write of line 0x10C0 in
+``u_st_buf0``. The sequencer waits four idle cycles after each read-back step,
+which keeps this rule. These moves run at roughly one line every five to seven
+cycles, which is fine for 256 bytes.
 
 Page crossing and translation
 -----------------------------
@@ -259,7 +267,9 @@ instruction with nothing fetched or stored and the fields as given. The fault
 reported is the first in request order: operand 1's pages in ascending order,
 then operand 2's. For example, an MVC whose operand 1 faults on its second page
 and whose operand 2 faults on its first reports operand 1 (end 2), although
-byte-by-byte execution would meet operand 2's fault first. Either way nothing
+byte-by-byte execution would meet operand 2's fault first. After the first
+fault answer no further TLB request is sent, and the answers still owed are
+taken and dropped before the status. Either way nothing
 is fetched or stored.
 
 MVCL translates as it goes, one page ahead of need, so that a long move does
@@ -292,7 +302,11 @@ sees it during an MVCL, it issues no further step after the one in progress,
 so the move stops at the next destination line boundary. The status then
 carries end 1, the CC as for completion, and ``addr1``, ``addr2``, ``len1``
 and ``len2`` updated to the first byte not processed. ``addr2`` and ``len2``
-count only bytes taken from operand 2. The issue stage redrives the move by
+count only bytes taken from operand 2. The interrupt is taken only after the
+first step of a drive has been issued, so every drive makes progress, and
+only once the TLB has answered for the page of the next destination byte, so
+that an operand 1 fault at the same point wins over the interrupt. It does not
+wait for operand 2's answer. The issue stage redrives the move by
 sending an MVCL with the four updated fields and the same pad, and the final
 memory equals that of an uninterrupted MVCL. The CC also comes out the same,
 because both lengths drop by the same count until ``len2`` reaches 0.
