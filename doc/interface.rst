@@ -423,8 +423,11 @@ Requests that meet
    * - ``cmd_irq`` and completion in the same cycle
      - Completion wins: end 0.
    * - ``cmd_irq`` and a translation exception at the same point
-     - The translation exception is reported, since the stop point is the
-       same.
+     - An operand 1 fault is reported (end 2). For an operand 2 fault the order
+       is free: end 1 or end 3 is reported, depending on whether the TLB has
+       answered for that page when the interrupt is taken. The stop point and
+       the four fields are the same either way, so a redrive gives the same
+       result.
    * - Operand 1 and operand 2 both fault at the byte to be processed
      - Operand 1 is reported (end 2).
    * - MVC, CLC or TR with faults in more than one page
