@@ -1,0 +1,84 @@
+# Apiary-MCE
+
+Apiary-MCE is the storage-to-storage move-character engine of one CPU core. It
+executes MVC, MVCL (move long with pad), CLC and TR at 32 bytes per cycle: it
+takes a decoded instruction on the command link, translates its pages through
+the core's TLB, fetches the operand lines from the L1 data cache, aligns and
+merges them, writes finished lines through the store port and returns the
+condition code and updated registers on the status link. It is one flat block,
+`apiary_mce`, in ASAP7 at 1.0 GHz, with six 64x256 operand and store buffers
+and twelve 256x32 translate-table replicas.
+
+<img src="doc/layout.png" alt="Placed layout" width="200">
+
+The picture is a first routed trial of the same RTL, drawn with its cells,
+macros and clock tree.
+
+## Targets and results
+
+Bench figures come from commit `a7e39cb` and were unchanged at `b2b5d3e`;
+placement figures from run P2 (`d8f3faa`), recorded in `runs/`. No full
+sign-off run has been made yet, so the design is **not signed off**.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Move rate, 16 KB misaligned MVCL | at least 31.5 B/cycle | 31.94 | bench `+test=workload` |
+| Compare rate, 256-byte CLC | at least 31.5 B/cycle | 32.00 | bench `+test=workload` |
+| Translate rate | at least 7.5 B/cycle | 11.68 at 12 lanes | bench `+test=workload` |
+| Translate rate per lane | at least 0.94 | 0.97 | bench `+test=workload` |
+| First store after first return | at most 12 cycles | 10 | bench `+test=workload` |
+| Cells | estimate 48,000, ceiling 96,000 | 41,712 after synthesis, 47,120 placed | `runs/` placement at 12 lanes |
+| Setup at SS, 1.0 GHz, func | WNS at least 0 at sign-off | -0.10 ps placed, no clock tree | `runs/` placement at 12 lanes |
+| Forward loop | one cycle | +155.7 ps slack placed | `runs/` placement at 12 lanes |
+| Start utilization | 48% | 48.04% (145.368 x 290.520 um core) | `runs/` placement at 12 lanes |
+| SLVT share | at most 28% of cells | 4.7% placed | `runs/` placement at 12 lanes |
+| Clock insertion, skew | 350 ps, 80 ps | not built yet | |
+| Hold buffers | under 10% of cell area | not built yet | |
+| Static IR drop | 3% per rail | not run yet | |
+| Coverage | 90% lines and branches | 99.5% lines, 99.2% branches | `runs/mutants.rst` |
+| Mutants | 26 of 30, 14 of 20 control | 27 and 19 (seed 1), 26 and 19 (seed 2) | `runs/mutants.rst` |
+
+## What is closed and what is open
+
+Closed: the specification (`doc/`), the reference model and vectors, the
+Murphi models (`make model`), the RTL at full size with twelve translate lanes,
+the self-checking testbench (eleven runs, all passing), the constraints for
+both modes, synthesis, and the flow through placement with scan swap and
+stitching, checked by the equivalence checker and the early sign-off.
+
+Open: the clock tree, routing, GDS and the full sign-off run; the clock report,
+hold-buffer and IR figures; the mutants that still survive, one of them a
+known gap in the bench (`runs/mutants.rst`). The RTL is not frozen yet.
+
+## Running
+
+The test command is `make ci` (what `.ci/run` calls): the sign-off function
+checks with mutants, the flow through global placement with the equivalence
+proof and the floorplan check, and the early sign-off on the placed design.
+`make bench` runs the testbench alone, `make model` and `make model-faults`
+the Murphi models and their broken variants (outside CI; they need the `rumur`
+package), `make scan-shift` and `make reset-xcheck` the scan shift and
+four-state reset simulations, and `make flow-place flow-picture` the placement
+and the picture.
+
+The project needs the installed sign-off command `signoff` (its verdict is the
+project's sign-off), ASAP7 in `$FLOW_HOME/platforms/asap7`, Verilator, OpenROAD
+and Python 3. The synthesis, layout, simulation and equivalence tools, their
+versions and which step each runs are in `tools/README.rst`.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog of the block, one module per file |
+| `sram/`, `sim/` | behavioural models of the macros and of the clock-gate cell |
+| `tb/`, `tests/cases/` | testbench and its vectors |
+| `model/` | byte-by-byte reference model and the vector generator |
+| `murphi/` | Murphi models of the link protocol and the overlap pipeline |
+| `constraints/` | SDC for the functional and scan shift modes |
+| `flow/` | floorplan, pins, grid, taps, scan, placement scripts and settings |
+| `scripts/` | floorplan check, layout picture, CI steps |
+| `signoff/` | sign-off configuration and the specification's limits |
+| `doc/` | specification, interface, integration notes, review table |
+| `runs/` | table of runs and their records |
+| `tools/` | tool-specific scripts, versions and log excerpts |
