@@ -16,7 +16,7 @@ macros and clock tree.
 
 ## Targets and results
 
-Bench figures come from commit `a7e39cb` and were unchanged at `b2b5d3e`;
+Bench figures come from commit `a7e39cb` and were unchanged at `3e9e2f1`;
 placement figures from run P2 (`d8f3faa`), recorded in `runs/`. No full
 sign-off run has been made yet, so the design is **not signed off**.
 
