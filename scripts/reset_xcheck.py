@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
 """Four-state reset check: no control output unknown after both resets.
 
-  reset_xcheck.py prepare FOLDER [--root DIR | --netlist NETLIST]
+  reset_xcheck.py prepare FOLDER [--root DIR | --netlist NETLIST] [--unknown page|address]
   reset_xcheck.py judge FOLDER
 
 prepare writes the file list of the RTL (read from DIR, the checkout by default)
 or of a netlist, and judge reads the simulation log and prints PASS or FAIL. The
-simulation runs between the two steps (mk/checks.mk).
+simulation runs between the two steps (mk/checks.mk). --unknown gives the
+harness a faulty input that must fail: an unknown page number from its TLB, or
+an unknown high byte of the MVC's destination address.
 """
 
 import argparse
@@ -19,7 +21,7 @@ from sim_files import ROOT, netlist_sources, rtl_sources, write_list
 HARNESS = os.path.join(ROOT, "tests", "reset", "reset_tb.sv")
 
 
-def prepare(folder, root, netlist):
+def prepare(folder, root, netlist, unknown):
     os.makedirs(folder, exist_ok=True)
     if netlist:
         text = open(netlist).read()
@@ -27,7 +29,8 @@ def prepare(folder, root, netlist):
         sources = netlist_sources(netlist, cells, folder)
     else:
         sources = rtl_sources(root)
-    write_list(os.path.join(folder, "files.f"), sources + [HARNESS])
+    plusargs = [f"+unknown={unknown}"] if unknown else []
+    write_list(os.path.join(folder, "files.f"), sources + [HARNESS] + plusargs)
     print(f"reset check of {netlist or os.path.join(root, 'rtl')}: {os.path.join(folder, 'files.f')}")
 
 
@@ -38,7 +41,8 @@ def judge(folder):
     if match and match.group(1) == "PASS":
         print(f"PASS reset check: {match.group(0)[len('RESET XCHECK PASS: '):]}")
         return 0
-    reasons = re.findall(r"^(cycle \d+ after the release: .*|no status.*|ID read.*)$", text, re.M)
+    reasons = re.findall(r"^(cycle \d+ after the release: .*|no status.*|MVC after the release.*|ID read.*)$",
+                         text, re.M)
     print(f"FAIL reset check: {reasons[0] if reasons else 'no verdict'}, see {log}")
     return 1
 
@@ -49,11 +53,12 @@ def main():
     parser.add_argument("folder")
     parser.add_argument("--root", default=ROOT)
     parser.add_argument("--netlist")
+    parser.add_argument("--unknown", choices=["page", "address"])
     options = parser.parse_args()
     if options.step == "judge":
         return judge(options.folder)
     try:
-        prepare(options.folder, options.root, options.netlist)
+        prepare(options.folder, options.root, options.netlist, options.unknown)
     except (ValueError, OSError) as error:
         print(f"FAIL reset check: {error}")
         return 1

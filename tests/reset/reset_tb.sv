@@ -13,7 +13,7 @@ module reset_tb;
   logic         rst_n = 1'bx;
   logic         reg_rst_n = 1'bx;
 
-  // inputs, idle apart from the command, the status ready and the register read
+  // inputs, idle apart from the commands, the responders and the register read
   logic         cmd_valid = 0;
   logic [223:0] cmd_data = '0;
   logic         cmd_irq = 0;
@@ -23,7 +23,7 @@ module reset_tb;
   logic [7:0]   rt_tag = '0;
   logic [255:0] rt_data = '0;
   logic         st_ready = 1;
-  logic         tlb_req_ready = 0;
+  logic         tlb_req_ready = 1;
   logic         tlb_rsp_valid = 0;
   logic [39:0]  tlb_rsp_ppn = '0;
   logic [2:0]   tlb_rsp_fault = '0;
@@ -54,6 +54,23 @@ module reset_tb;
 
   apiary_mce dut (.*);
 
+  // +unknown=page or +unknown=address make one input unknown, for the faulty runs
+  string unknown_input = "";
+
+  initial
+    void'($value$plusargs("unknown=%s", unknown_input));
+
+  // L1 and TLB that answer every request in the next cycle, with a known line
+  // and a page number taken from the request
+  always @(posedge clk) begin
+    rt_valid <= fr_valid === 1'b1;
+    rt_tag <= fr_tag;
+    rt_data <= {8{fr_addr[36:5]}};
+    tlb_rsp_valid <= tlb_req_valid === 1'b1;
+    tlb_rsp_ppn <= unknown_input == "page" ? 'x : {tlb_req_vpn[27:0], 12'h5A5};
+    tlb_rsp_fault <= '0;
+  end
+
   // clocks, reg_clk at an odd phase against clk
   always #(PERIOD / 2) clk = ~clk;
 
@@ -66,6 +83,9 @@ module reset_tb;
   bit checking = 0;
   int unknown = 0;
   int cycles = 0;
+  int fetches = 0;
+  int stores = 0;
+  int translations = 0;
 
   function automatic void expect_known(bit unknown_now, string what);
     if (unknown_now) begin
@@ -83,6 +103,9 @@ module reset_tb;
       expect_known($isunknown(fr_valid), "fr_valid");
       expect_known($isunknown(st_valid), "st_valid");
       expect_known($isunknown(tlb_req_valid), "tlb_req_valid");
+      fetches += int'(fr_valid === 1'b1);
+      stores += int'(st_valid === 1'b1);
+      translations += int'(tlb_req_valid === 1'b1);
       expect_known(sts_valid === 1'b1 && $isunknown(sts_data), "sts_data with sts_valid");
       expect_known(fr_valid === 1'b1 && $isunknown({fr_addr, fr_tag}), "fr_addr or fr_tag with fr_valid");
       expect_known(st_valid === 1'b1 && $isunknown({st_addr, st_data, st_mask}),
@@ -101,6 +124,7 @@ module reset_tb;
 
   initial begin
     logic [31:0] id;
+    logic [199:0] status;
 
     // both resets from an unknown level, clocks running
     #0.2;
@@ -134,6 +158,28 @@ module reset_tb;
     @(negedge clk);
     sts_ready = 0;
 
+    // A 40-byte MVC across two source and two destination lines, so that every
+    // fetch, store and TLB payload is checked under its valid.
+    cmd_data = {20'd0, 4'd1, 8'd0, 32'd0, 32'd40, 64'h3_4010, 64'h7_2068};
+    if (unknown_input == "address")
+      cmd_data[63:56] = 'x;
+    cmd_valid = 1;
+    for (int waited = 0; cmd_ready !== 1'b1 && waited < 100; waited++)
+      @(negedge clk);
+    @(negedge clk);
+    cmd_valid = 0;
+    sts_ready = 1;
+    for (int waited = 0; sts_valid !== 1'b1 && waited < 200; waited++)
+      @(negedge clk);
+    status = sts_data;
+    @(negedge clk);
+    sts_ready = 0;
+    if (status[196:194] !== 3'd0 || fetches == 0 || stores == 0 || translations == 0) begin
+      unknown++;
+      $display("MVC after the release: end code %0d, %0d cycles with fr_valid, %0d with st_valid, %0d with tlb_req_valid",
+               status[196:194], fetches, stores, translations);
+    end
+
     // ID through the register port
     @(negedge reg_clk);
     reg_req = 1;
@@ -149,7 +195,8 @@ module reset_tb;
 
     repeat (20) @(negedge clk);
     if (unknown == 0) begin
-      $display("RESET XCHECK PASS: %0d cycles checked", cycles);
+      $display("RESET XCHECK PASS: %0d cycles checked, %0d with fr_valid, %0d with st_valid, %0d with tlb_req_valid",
+               cycles, fetches, stores, translations);
       $finish;
     end
     $display("RESET XCHECK FAIL: %0d unknown samples or missing answers", unknown);
