@@ -24,6 +24,7 @@ REC_STATUS = 0x05
 REC_LINE = 0x06
 REC_TABLE = 0x07
 REC_RMW = 0x08
+REC_ORDER = 0x09
 REC_PROC = 0x0A
 REC_END = 0xFF
 
@@ -48,6 +49,7 @@ L1_IN_ORDER = 0
 L1_RANDOM = 1
 L1_EVEN_RUNS = 2
 L1_LATE_OPERAND1 = 3
+L1_LISTED = 4
 
 # actions during a case
 ACT_NONE = 0
@@ -226,12 +228,13 @@ class Writer:
                 return ppn
 
     def case(self, cmd, env=FAST, flags=0, faults=None, irq=(IRQ_NONE, 0), action=(ACT_NONE, 0),
-             late=None, forbid_faults=None, stop=None, tlb=None, memory=None):
+             late=None, forbid_faults=None, stop=None, tlb=None, memory=None, returns=None):
         """Run cmd on the model and write its case.
 
         faults maps a logical page to a fault code, late maps a page to extra TLB
         cycles, and forbid_faults gives the fault code of trap pages that must not
-        be requested. tlb and memory continue a previous case.
+        be requested. tlb and memory continue a previous case. returns is the
+        listed L1 order, as (tag, cycles with no return before it) pairs.
         """
         faults = dict(faults or {})
         late = late or {}
@@ -295,6 +298,13 @@ class Writer:
         payload |= (action[1] & ((1 << 56) - 1)) << 160
         self.word(REC_CASE, payload)
         self.word(REC_CMD, cmd.pack())
+        if returns:
+            if len(returns) > 15:
+                raise ValueError(f"more than 15 listed returns: {returns}")
+            order = len(returns)
+            for index, (tag, gap) in enumerate(returns):
+                order |= (tag | gap << 8) << (8 + 16 * index)
+            self.word(REC_ORDER, order)
 
         for vpn in sorted(set(allowed) | set(traps)):
             if vpn in allowed:
@@ -923,10 +933,34 @@ def run_directed(writer, murphi):
 
 
 MURPHI_FIELD = re.compile(r"(\w+)\s*=\s*(0x[0-9a-fA-F]+|\d+)")
+MURPHI_RETURNS = re.compile(r"\breturns\s*=\s*([-0-9a-fA-Fx,]+)")
+
+
+def listed_returns(cmd, items):
+    """Tags and gaps of a listed order of operand 2 lines, with - for a cycle
+    with no return."""
+    first = (cmd.addr2 & MASK64) >> 5
+    count = len(lines(cmd.addr2, cmd.len1))
+    returns = []
+    gap = 0
+    for item in items.split(","):
+        if item == "-":
+            gap += 1
+            continue
+        line = (((int(item, 0) & MASK64) >> 5) - first) & ((1 << 59) - 1)
+        if line >= count:
+            raise ValueError(f"listed return {item} is not an operand 2 line")
+        returns.append((0x80 | line % 128, gap))
+        gap = 0
+    if gap:
+        raise ValueError(f"listed returns end with a cycle with no return: {items}")
+    return returns
 
 
 def murphi_case(writer, text):
     """One counterexample line: op and its fields as name=value pairs."""
+    order = MURPHI_RETURNS.search(text)
+    text = MURPHI_RETURNS.sub("", text)
     fields = {name.lower(): int(value, 0) for name, value in MURPHI_FIELD.findall(text)}
     words = text.split()
     op = {"MVC": OP_MVC, "MVCL": OP_MVCL, "CLC": OP_CLC, "TR": OP_TR}.get(words[0].upper() if words else "")
@@ -939,7 +973,11 @@ def murphi_case(writer, text):
         faults[fields["fault_page"]] = fields.get("fault", 1)
     irq = (IRQ_AFTER_CYCLES, fields["irq"]) if "irq" in fields and op == OP_MVCL else (IRQ_NONE, 0)
     flags = F_IRQ if irq[0] else 0
-    writer.case(cmd, flags=flags, irq=irq, faults=faults)
+    if order:
+        writer.case(cmd, Env(l1_mode=L1_LISTED), flags=flags, irq=irq, faults=faults,
+                    returns=listed_returns(cmd, order.group(1)))
+    else:
+        writer.case(cmd, flags=flags, irq=irq, faults=faults)
 
 
 def read_murphi(path):

@@ -94,6 +94,29 @@ module l1_model
     return late_slots.pop_front();
   endfunction
 
+  // The listed order starts once every listed line is ready, so the gaps between
+  // returns are exactly those of the list. Lines not listed follow in request order.
+  bit listed_started = 0;
+
+  function automatic int pick_listed(const ref int candidates [$]);
+    if (listed_tags.size() == 0)
+      return candidates[0];
+    if (!listed_started) begin
+      foreach (listed_tags[i])
+        if (!ready_now(listed_tags[i]))
+          return -1;
+      listed_started = 1;
+    end
+    if (listed_gaps[0] > 0) begin
+      listed_gaps[0]--;
+      return -1;
+    end
+    void'(listed_gaps.pop_front());
+    if (listed_gaps.size() == 0)
+      listed_started = 0;
+    return int'(listed_tags.pop_front());
+  endfunction
+
   // next tag to return, or -1
   function automatic int pick_return();
     int candidates [$];
@@ -119,6 +142,8 @@ module l1_model
       end
       L1_LATE_OPERAND1:
         return pick_late(candidates);
+      L1_LISTED:
+        return pick_listed(candidates);
       default:
         return -1;
     endcase
@@ -253,6 +278,7 @@ module l1_model
       rt_tag = 0;
       rt_data = 0;
       even_phase = 0;
+      listed_started = 0;
     end else begin
       longint edge_number;
       int tag;

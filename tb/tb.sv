@@ -556,6 +556,17 @@ module tb;
     cmd = command_t'(vectors[next_word][223:0]);
     next_word++;
 
+    listed_tags.delete();
+    listed_gaps.delete();
+    if (vectors[next_word][255:248] == REC_ORDER) begin
+      line_t word = vectors[next_word];
+      for (int i = 0; i < int'(word[7:0]); i++) begin
+        listed_tags.push_back(word[8 + 16 * i +: 8]);
+        listed_gaps.push_back(int'(word[16 + 16 * i +: 8]));
+      end
+      next_word++;
+    end
+
     pages.delete();
     vpn_of.delete();
     while (vectors[next_word][255:248] == REC_TLB) begin
@@ -604,6 +615,9 @@ module tb;
     issue(cmd, gap, action == ACT_DISABLED ? 150 : 0,
           flags[F_IRQ] && (irq_kind == IRQ_AT_START || irq_kind == IRQ_HELD));
     await_status(got, flags[F_IRQ] ? irq_kind : IRQ_NONE, irq_param, action, param);
+
+    if (env.l1_mode == L1_LISTED && listed_tags.size() != 0)
+      fail($sformatf("case %0d: status with %0d listed returns not made", case_number, listed_tags.size()));
 
     // the reads across a core reset are checked after the next command
     if (action == ACT_CORE_RESET)

@@ -15,6 +15,7 @@ package tb_pkg;
   localparam logic [7:0] REC_LINE   = 8'h06;
   localparam logic [7:0] REC_TABLE  = 8'h07;
   localparam logic [7:0] REC_RMW    = 8'h08;
+  localparam logic [7:0] REC_ORDER  = 8'h09;
   localparam logic [7:0] REC_PROC   = 8'h0A;
   localparam logic [7:0] REC_END    = 8'hFF;
 
@@ -36,6 +37,7 @@ package tb_pkg;
   localparam int L1_RANDOM    = 1;
   localparam int L1_EVEN_RUNS = 2;
   localparam int L1_LATE_OPERAND1 = 3;
+  localparam int L1_LISTED    = 4;
 
   localparam int ACT_NONE                 = 0;
   localparam int ACT_READ_BUSY            = 1;
@@ -165,6 +167,11 @@ package tb_pkg;
       answered.delete(done[i]);
     end
   endfunction
+
+  // listed L1 order of the current case: the tags in return order, and the
+  // cycles with no return before each
+  logic [7:0] listed_tags [$];
+  int listed_gaps [$];
 
   // counts since the last core reset, for the registers
   int statuses_seen = 0;
