@@ -188,7 +188,7 @@ views: $(HANDOFF_DIR)/apiary_mce.lef $(HANDOFF_DIR)/apiary_mce_func.sdc $(HANDOF
 # Full sign-off from a clean checkout: the layout to GDS, the sign-off command and the
 # project's own checks. Other checks join by adding their targets to SIGNOFF_CHECKS.
 SIGNOFF_OUT ?= build/signoff/apiary_mce
-SIGNOFF_CHECKS += flow-targets flow-targets-test
+SIGNOFF_CHECKS += flow-targets flow-targets-test checks checks-test
 
 signoff: $(FLOW_DIR)/6_final.gds
 	status=0; \

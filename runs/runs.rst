@@ -85,3 +85,14 @@ ideal clocks before the tree. Area is standard-cell area without macros.
      - 
      - 
      - ``v1_scan_reset.rst``
+   * - R1, first sign-off
+     - a5536a7
+     - routed, sign-off
+     - +34.4
+     - 0
+     - +4.2
+     - 0
+     - 199 (DRC deck), 0 (router)
+     - 52,628
+     - 8,675
+     - ``r1_first_signoff.rst``
