@@ -323,7 +323,9 @@ and the port captures ``reg_we``, ``reg_addr`` and ``reg_wdata`` then. The
 requester must drop ``reg_req`` in the cycle after ``reg_ack``, or keep it high
 to start the next access. An access takes about 8 ``reg_clk`` cycles, because
 the request and the acknowledge each cross through a two-flop synchroniser
-(a four-phase handshake). A table access waits while a TR runs. Unmapped
+(a four-phase handshake). For a request held high from the release of
+``reg_rst_n``, ``reg_ack`` rises at the eighth rising ``reg_clk`` edge after
+the release at the earliest. A table access waits while a TR runs. Unmapped
 addresses read 0 and ignore writes, and are acknowledged like any other.
 
 .. list-table:: Registers (word addresses)

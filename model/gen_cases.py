@@ -63,6 +63,7 @@ ACT_DISABLED = 6
 # bench procedures
 PROC_REGISTERS = 1
 PROC_ERRORS = 2
+PROC_REG_RELEASE = 3
 
 PAGES_AHEAD = 3
 
@@ -866,6 +867,12 @@ def run_resets(writer):
     writer.case(Command(a1, a2, 6000, 6000, 0, OP_MVCL), noisy(rng), action=(ACT_REG_RESET, 12))
     a1, a2 = apart(rng, 300)
     writer.case(Command(a1, a2, 256, op=OP_TR, tsel=0), action=(ACT_REG_RESET, 2))
+
+    # A register-port release with a read waiting, its first reg_clk edge at each
+    # odd offset up to 15 ps before a clk edge, where the acknowledge comes back
+    # soonest, and at three offsets across the rest of the clk cycle
+    for offset in list(range(1, 16, 2)) + [251, 501, 751]:
+        writer.proc(PROC_REG_RELEASE, offset)
 
     # a held table write abandoned by a register-port reset
     entry = 0x5A

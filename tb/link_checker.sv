@@ -110,20 +110,32 @@ module link_checker
   end
 
   // register port: one acknowledge cycle for each request, none in reset
+  localparam int ACK_FIRST_EDGE = 8;
   int reg_in_reset = 0;
+  int reg_edges = 0;
   logic ack_before = 0;
 
+  // Edge k after the release samples the reg_ack that edge k-1 loaded.
   always @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       if (reg_in_reset >= 2 && reg_ack)
         fail("reg_ack high while reg_rst_n is asserted");
       reg_in_reset++;
+      reg_edges = 0;
+      reg_ack_edge = 0;
       ack_before = 0;
     end else begin
+      reg_edges++;
       if (reg_ack && ack_before)
         fail("reg_ack high for more than one reg_clk cycle");
       if (reg_ack && !reg_req)
         fail("reg_ack without a request");
+      if (reg_ack && reg_ack_edge == 0) begin
+        reg_ack_edge = reg_edges - 1;
+        if (reg_ack_edge < ACK_FIRST_EDGE)
+          fail($sformatf("reg_ack rose at reg_clk edge %0d after the release of reg_rst_n, before edge %0d",
+                         reg_ack_edge, ACK_FIRST_EDGE));
+      end
       reg_in_reset = 0;
       ack_before = reg_ack;
     end

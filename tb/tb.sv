@@ -171,9 +171,18 @@ module tb;
     forever #(period_ns / 2) clk = ~clk;
   end
 
+  // reg_stretch_ns lengthens the next low phase of reg_clk once
+  realtime reg_stretch_ns = 0;
+
   initial begin
     #(reg_phase_ns);
-    forever #(reg_period_ns / 2) reg_clk = ~reg_clk;
+    forever begin
+      #(reg_period_ns / 2) reg_clk = ~reg_clk;
+      if (!reg_clk && reg_stretch_ns > 0) begin
+        #(reg_stretch_ns);
+        reg_stretch_ns = 0;
+      end
+    end
   end
 
   always @(posedge clk) begin
@@ -294,6 +303,44 @@ module tb;
     repeat (3) @(posedge reg_clk);
     #(reg_period_ns * 0.29);
     reg_rst_n = 1;
+  endtask
+
+  // A register-port reset with a read posted from the release on. The first
+  // reg_clk edge after the release falls offset_ps before a clk edge, set by one
+  // stretched reg_clk cycle in the reset. Each later edge comes 2 ps closer to
+  // the clk edge before it, because reg_clk runs at 4.002 ns.
+  task automatic reg_release(int offset_ps);
+    realtime now_ns;
+    longint now_ps;
+    longint clock_ps = longint'(period_ns * 1000.0);
+    longint reg_ps = longint'(reg_period_ns * 1000.0);
+    longint first_ps;
+    int id;
+
+    reg_idle();
+    @(posedge reg_clk);
+    #(reg_period_ns * 0.29);
+    reg_rst_n = 0;
+    repeat (3) @(posedge reg_clk);
+
+    // clk rises at half a period and then every period. Verilator cast
+    // $realtime * 1000.0 to whole nanoseconds, so the time goes through now_ns.
+    now_ns = $realtime;
+    now_ps = longint'(now_ns * 1000.0);
+    first_ps = now_ps + 2 * reg_ps;
+    reg_stretch_ns = real'((((clock_ps / 2 - longint'(offset_ps) - first_ps) % clock_ps) + clock_ps) % clock_ps) / 1000.0;
+    @(posedge reg_clk);
+    id = reg_post(0, REG_ID, 0);
+    #(reg_period_ns * 0.29);
+    reg_rst_n = 1;
+
+    reg_wait(id);
+    if (reg_abandoned.exists(id) || reg_result[id] != 32'h4D43_4500 + 32'(lanes))
+      fail($sformatf("ID read after a register-port release %0d ps before a clk edge returned %h",
+                     offset_ps, reg_result[id]));
+    if (verbose)
+      $display("register-port release %0d ps before a clk edge: reg_ack at reg_clk edge %0d",
+               offset_ps, reg_ack_edge);
   endtask
 
   // command and status links
@@ -799,6 +846,7 @@ module tb;
           case (int'(word[7:0]))
             PROC_REGISTERS: check_registers();
             PROC_ERRORS: check_errors();
+            PROC_REG_RELEASE: reg_release(int'(word[23:8]));
             default: fail($sformatf("unknown procedure %0d", word[7:0]));
           endcase
           next_word++;

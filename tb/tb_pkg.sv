@@ -49,6 +49,7 @@ package tb_pkg;
 
   localparam int PROC_REGISTERS = 1;
   localparam int PROC_ERRORS    = 2;
+  localparam int PROC_REG_RELEASE = 3;
 
   // opcodes and end codes
   localparam logic [3:0] OP_MVCL = 4'd2;
@@ -172,6 +173,9 @@ package tb_pkg;
   // cycles with no return before each
   logic [7:0] listed_tags [$];
   int listed_gaps [$];
+
+  // reg_clk edge after the last release of reg_rst_n at which reg_ack rose, or 0
+  int reg_ack_edge = 0;
 
   // counts since the last core reset, for the registers
   int statuses_seen = 0;
