@@ -157,3 +157,61 @@ Not run
 
 Only the two draws above were run. The gate-level runs (``gatesim``) were not
 run with the new vectors.
+
+M4: the register-port release
+-----------------------------
+
+Survivor 15 of seed 2 holds ``u_reg_rst_sync.stage1`` at 0, so the register
+port leaves reset one ``reg_clk`` edge early and the first access after a
+release is acknowledged one edge sooner. The interface now bounds that
+acknowledge: for a request held from the release, ``reg_ack`` rises at the
+eighth ``reg_clk`` edge after ``reg_rst_n`` rises at the earliest. The link
+checker applies the bound after every release in every run, and the resets
+run adds eleven releases with a read waiting, each at a set phase against
+``clk`` (bench notes, section Register-port release).
+
+The bound holds at any phase, but the RTL meets it only when its request
+edge, edge 5, falls within 2 ps before a ``clk`` edge, and the mutant breaks
+it only when its own request edge, edge 4, falls there. Elsewhere the RTL
+acknowledges at edge 9 and the mutant at edge 8. The sweep puts edge 5 there
+for the release at 9 ps (the RTL gives edge 8) and edge 4 for the release at
+7 ps, where the mutant fails:
+
+::
+
+   15,all,caught,test=resets,rtl/mce_reset_sync.sv:13: u_reg_rst_sync.stage1 stuck at 0
+   ERROR cycle 8931: reg_ack rose at reg_clk edge 7 after the release of reg_rst_n, before edge 8
+
+Both draws were run with ``signoff run signoff/apiary_mce.toml --only
+coverage,mutants -j 4`` (and ``--seed 2``), before the change at commit
+70598cd and after it at commit 6b2c926. The RTL is the same in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before, all
+     - Before, control
+     - After, all
+     - After, control
+   * - Seed 1
+     - 27 of 30
+     - 19 of 20
+     - 27 of 30
+     - 19 of 20
+   * - Seed 2
+     - 26 of 30
+     - 19 of 20
+     - 27 of 30
+     - 19 of 20
+
+Only survivor 15 changed verdict. Seed 1 keeps survivors 3, 23, 24 and 96,
+and seed 2 keeps survivors 8, 10, 28 and 104, as written up under M3.
+Coverage stayed at 99.49% of lines and 99.20% of branches.
+
+The resets run is the only one that reaches the tight phase, and the tight
+phase rests on ``reg_clk`` running 2 ps a cycle slower than four ``clk``
+cycles. A bench with other clock periods keeps the bound but may lose the
+phase that catches this mutant. The gate-level runs (``gatesim``) were not
+run with the new vectors.
+
