@@ -372,6 +372,8 @@ form of the case of the design review, finding R4. L6 moves operand 2 to its
 own faulting page in the test, so that a wrong request also faults.
 
 The cases of P3, P4, P9 to P12 depend on the order and timing of the L1
-returns given in the case file, which the testbench sets only through its
-return modes, so at full size they show the hazard only when a run happens to
-produce that timing.
+returns given in the case file. The testbench now returns their lines in the
+listed order (the ``returns=`` field of each case). In the current RTL an
+overlapping MVC starts its first step only after its last source line is in,
+so these orders reach the ports exactly but cannot reach the hazard inside;
+the cases guard a sequencer that would start earlier.

@@ -5,7 +5,7 @@ CHECKS_DIR ?= build/verif
 SCAN_NETLIST ?= $(firstword $(wildcard $(FLOW_DIR)/6_final.v) $(FLOW_DIR)/3_3_place.v)
 RESET_NETLIST ?= $(SCAN_NETLIST)
 
-.PHONY: scan-shift scan-shift-test reset-xcheck reset-xcheck-netlist reset-xcheck-test checks checks-test
+.PHONY: scan-shift scan-shift-test reset-xcheck reset-xcheck-netlist reset-xcheck-test reset-xcheck-payload-test checks checks-test
 
 # The simulation recipe exits on a failure, so it runs in a subshell and the judge
 # step gives the verdict, also when the simulation never ran.
@@ -56,6 +56,18 @@ reset-xcheck-test:
 	grep -q "sts_valid unknown" $(CHECKS_DIR)/reset_bad/verdict.txt
 	echo "missing reset found"
 
+# An unknown page number from the harness's TLB must show on fr_addr and st_addr, and
+# an unknown destination address byte on tlb_req_vpn.
+reset-xcheck-payload-test:
+	for fault in page address; do \
+	    folder=$(CHECKS_DIR)/reset_unknown_$$fault; rm -rf $$folder; \
+	    python3 scripts/reset_xcheck.py prepare $$folder --unknown $$fault || exit 1; \
+	    ( $(call run_untimed_simulation,$$folder/files.f,reset_tb,$$folder/reset.log) ) > /dev/null || true; \
+	    if python3 scripts/reset_xcheck.py judge $$folder > $$folder/verdict.txt; then \
+	        echo "the unknown $$fault passed"; exit 1; fi; \
+	    echo "unknown $$fault found"; \
+	done
+
 checks: scan-shift reset-xcheck reset-xcheck-netlist
 
-checks-test: scan-shift-test reset-xcheck-test
+checks-test: scan-shift-test reset-xcheck-test reset-xcheck-payload-test

@@ -120,8 +120,10 @@ Not checked
 - Capture (``scan_en`` low for a cycle between shifts) is not simulated.
 - The two clocks run in phase in the scan shift. No chain crosses a domain,
   so their phase does not matter to the shift.
-- The reset check never sees a fetch, a store or a TLB request, because the
-  only command it sends is suppressed. The payload checks of those links were
-  therefore not exercised, only their valids.
+- In this run the reset check saw no fetch, store or TLB request, because the
+  only command it sent was suppressed. The harness has since sent a 40-byte MVC
+  after that command (commit 7ed3d6c), so each of those valids rises and its
+  payload is checked, and ``make reset-xcheck-payload-test`` shows that an
+  unknown page number or address byte fails it.
 - The L and SL cells are simulated with the kit's RVT models, which have the
   same function.
