@@ -21,8 +21,9 @@ help:
 bench:
 	signoff run $(CONFIG) --only lock,design,bench
 
+# coverage joins at RTL freeze
 mutants:
-	signoff run $(CONFIG) --only lock,design,bench,mutants
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 
 # constraints and taps of the placed design
 early: flow-ci

@@ -808,7 +808,13 @@ Core at 48%                                      about 37,300    42,232
 
 A 2:1 outline of 42,232 um2 is about 145 by 290 um, and the floorplan script
 rounds it to 145.368 by 290.520 um (whole sites in x, an even number of rows
-in y). The macro figure counts the halos that the script reserves, so it is a
+in y).
+
+The RTL is frozen at commit d8f3faa, and with it the outline: a die and core of
+145.368 by 290.520 um, as the 48% starting utilization gave it. The first
+routed run on that RTL met setup and hold at both corners and needed no RTL
+change (run R1 in ``runs/``). A later change to ``rtl/`` needs a reason from a
+report, a review or a failing test, written in its commit. The macro figure counts the halos that the script reserves, so it is a
 little above the bare macro area.
 
 The six 64x256 macros stand in two columns flush with the west and east core

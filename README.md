@@ -47,13 +47,16 @@ both modes, synthesis, and the flow through placement with scan swap and
 stitching, checked by the equivalence checker and the early sign-off.
 
 Open: the clock tree, routing, GDS and the full sign-off run; the clock report,
-hold-buffer and IR figures; the mutants that still survive, one of them a
-known gap in the bench (`runs/mutants.rst`). The RTL is not frozen yet.
+hold-buffer and IR figures; the mutants that still survive (`runs/mutants.rst`).
+
+The RTL is frozen at commit `d8f3faa`, with a die of 145.368 by 290.520 um from
+the 48% starting utilization; later RTL changes need a reason from a report, a
+review or a failing test.
 
 ## Running
 
 The test command is `make ci` (what `.ci/run` calls): the sign-off function
-checks with mutants, the flow through global placement with the equivalence
+checks with coverage and mutants, the flow through global placement with the equivalence
 proof and the floorplan check, and the early sign-off on the placed design.
 `make bench` runs the testbench alone, `make model` and `make model-faults`
 the Murphi models and their broken variants (outside CI; they need the `rumur`
