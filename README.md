@@ -11,14 +11,16 @@ and twelve 256x32 translate-table replicas.
 
 <img src="doc/layout.png" alt="Placed layout" width="200">
 
-The picture is a first routed trial of the same RTL, drawn with its cells,
-macros and clock tree.
+The picture is the routed layout of run R1, drawn with its cells, macros and
+clock tree.
 
 ## Targets and results
 
-Bench figures come from commit `a7e39cb` and were unchanged at `3e9e2f1`;
-placement figures from run P2 (`d8f3faa`), recorded in `runs/`. No full
-sign-off run has been made yet, so the design is **not signed off**.
+Bench figures come from commit `a7e39cb` and were unchanged at `3e9e2f1`. Layout
+figures come from run R1 (layout of `98c9887`, RTL `d8f3faa`), the first full
+sign-off, recorded in `runs/r1_first_signoff.rst`. Its verdict was SIGNOFF
+FAIL on `ir`, `drc` and `record`, so the design is **not signed off**; every
+miss is listed in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -27,16 +29,20 @@ sign-off run has been made yet, so the design is **not signed off**.
 | Translate rate | at least 7.5 B/cycle | 11.68 at 12 lanes | bench `+test=workload` |
 | Translate rate per lane | at least 0.94 | 0.97 | bench `+test=workload` |
 | First store after first return | at most 12 cycles | 10 | bench `+test=workload` |
-| Cells | estimate 48,000, ceiling 96,000 | 41,712 after synthesis, 47,120 placed | `runs/` placement at 12 lanes |
-| Setup at SS, 1.0 GHz, func | WNS at least 0 at sign-off | -0.10 ps placed, no clock tree | `runs/` placement at 12 lanes |
-| Forward loop | one cycle | +155.7 ps slack placed | `runs/` placement at 12 lanes |
-| Start utilization | 48% | 48.04% (145.368 x 290.520 um core) | `runs/` placement at 12 lanes |
-| SLVT share | at most 28% of cells | 4.7% placed | `runs/` placement at 12 lanes |
-| Clock insertion, skew | 350 ps, 80 ps | not built yet | |
-| Hold buffers | under 10% of cell area | not built yet | |
-| Static IR drop | 3% per rail | not run yet | |
-| Coverage | 90% lines and branches | 99.5% lines, 99.2% branches | `runs/mutants.rst` |
-| Mutants | 26 of 30, 14 of 20 control | 27 and 19 (seed 1), 26 and 19 (seed 2) | `runs/mutants.rst` |
+| Cells | estimate 48,000, ceiling 96,000 | 41,694 synthesized, 52,628 placed | R1 |
+| Setup, 1.0 GHz, func and shift, SS/FF | slack at least 0 | +34.4 ps (SS) | R1 |
+| Hold, SS/FF | slack at least 0 | +4.2 ps (FF) | R1 |
+| Clock insertion, every flop and SRAM clock pin | at most 350 ps | 308.1 ps SS, 183.5 ps FF | R1 |
+| Clock skew, flops and SRAM clock pins | at most 80 ps | **106.9 ps SS**, 77.5 ps FF | R1 |
+| Port paths against 350 ps outside clocks | slack at least 0 | **-16.7 ps** (`fr_ready`, SS) | R1 |
+| Hold buffers | under 10% of cell area | 1.75% (152 um2) | R1 |
+| SLVT share | at most 28% of cells | 3.3% | R1 |
+| Utilization | 48% at the start | 48.04% start, 53.1% routed | R1 |
+| Static IR drop | 3% per rail | **VDD 98.1%, VSS 13.6%** | R1 |
+| DRC | no marker beyond a stock block's | **199** (M7.W.2, V6.S) | R1 |
+| Power, workload | | 127.2 mW (110.8 mW macros, estimate) | R1 |
+| Coverage | 90% lines and branches | 99.5% lines, 99.2% branches | R1 |
+| Mutants | 26 of 30, 14 of 20 control | 27 and 19 (seeds 1 and 2) | `runs/mutants.rst` |
 
 ## What is closed and what is open
 
@@ -46,8 +52,14 @@ the self-checking testbench (eleven runs, all passing), the constraints for
 both modes, synthesis, and the flow through placement with scan swap and
 stitching, checked by the equivalence checker and the early sign-off.
 
-Open: the clock tree, routing, GDS and the full sign-off run; the clock report,
-hold-buffer and IR figures; the mutants that still survive (`runs/mutants.rst`).
+Also closed: scan chains, the clock tree, routing, GDS, the hand-off views
+(`make views`), the clock report, and a full sign-off run with the project's
+own checks (`make signoff`).
+
+Open: the power grid (IR drop and the DRC markers it causes), the clock skew
+and the port-register arrival against the neighbours' 350 ps trees, the
+baseline of `runs/signoff.csv`, and the mutants that still survive
+(`runs/mutants.rst`).
 
 The RTL is frozen at commit `d8f3faa`, with a die of 145.368 by 290.520 um from
 the 48% starting utilization; later RTL changes need a reason from a report, a
