@@ -837,13 +837,30 @@ West and east pins are on M6 and cross the macro columns, whose obstructions
 end at M4. North and south pins are on M7. The order and positions are listed
 in the integration notes, section Pins.
 
-Signals route on M1 to M7, and M8 and M9 carry power. The grid has M1 and M2
-rails, sparse M5 and M6 straps with denser M5 straps over the macros down to
-their M4 supply pins, and an M8 and M9 mesh that carries the block's supply
-pins. The static drop must stay within 3% on each rail. The macros are taken
-at 6 mW for each 64x256 and 2 mW for each 256x32, 60 mW at ``LANES`` = 12.
-The block is flat, so the 3% is not shared between levels inside it. The cell
-power comes from the workload run's activity and has not been measured yet.
+Signals route on M1 to M7, and M8 and M9 carry power. The static drop must
+stay within 3% of 0.7 V, 21 mV, on each rail. Run R1 put the block at 127 mW,
+which is 182 mA on each rail, and the macros draw most of it: 8.8 mW for each
+64x256 (6 mW estimated on top of its Liberty power) and 4.8 mW for each
+256x32. The twelve table macros alone take 83 mA in a row 42 um tall that
+spans the whole width. Each rail has a bump every 50 um, and a bump feeds one
+M9 strap of its net at a point. The grid is sized from the top down with the
+sheet resistances that sign-off uses (0.40 ohm per square on M7 to M9, 0.38 on
+M6, 0.46 on M5). A 1.6 um M8 strap has 0.25 ohm/um. The ground bump at (100,
+50) feeds the three east table macros, 21 mA, over about 42 um of M8. With
+straps of each net every 5.4 um, eight of them run through the row, 0.031
+ohm/um together, and a current that falls to zero along 42 um drops 21 mA x
+0.031 ohm/um x 21 um, about 14 mV. That is two thirds of the budget, and the 1
+um spacing of wide M8 and M9 straps allows a pair no closer than 5.2 um, so M8
+and M9 repeat every 5.4 um. The rest of the path is kept to a few mV by straps
+of their own on every layer at the same pitch: M7 straps of 0.544 um, M6 of
+0.288 um and M5 of 0.12 um. A 5.4 x 5.4 um tile over a table macro draws 0.57
+mA, which an M6 strap (1.3 ohm/um) carries to the next M7 strap with about 0.5
+mV of drop. Over each macro, 0.216 um M5 straps every 2.16 um cross all of its
+M4 supply pins, so that a 256x32 has over a hundred M4 to M5 vias a rail. Each
+pair of neighbouring layers has its own vias, with cut pitches of 0.078 um on
+V6 and V7 and 0.114 um on V8. The router's own analysis of this grid, with the
+power of run R1 and the bump points, gave 1.5% on VDD and 2.4% on VSS, worst
+at the east end of the table row (run R2).
 
 Sizes and margins
 -----------------

@@ -24,17 +24,28 @@ proc expand_ports {word} {
     return $names
 }
 
-# Side pins keep clear of the horizontal straps on their own layer.
+# Pins keep clear of the straps on their own layer: side pins of the M6 straps, top and
+# bottom pins of the M7 straps. The ground strap of each pair is centred on the offset,
+# and the M7 straps are snapped to a track, which may move them by half a track.
 proc strap_bands {layer} {
     set bands {}
-    if {$layer ne "M6"} { return $bands }
+    set settings [dict create M6 $::strap_m6 M7 $::strap_m7]
+    if {![dict exists $settings $layer]} { return $bands }
     set core [[ord::get_db_block] getCoreArea]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set core_bottom [expr {double([$core yMin]) / $dbu}]
-    set core_top [expr {double([$core yMax]) / $dbu}]
-    dict with ::strap_m6 {
-        for {set y [expr {$core_bottom + $offset}]} {$y < $core_top} {set y [expr {$y + $pitch}]} {
-            lappend bands [list [expr {$y - $::pin_strap_clearance}] [expr {$y + 2 * $width + $spacing + $::pin_strap_clearance}]]
+    if {$layer eq "M6"} {
+        set low [expr {double([$core yMin]) / $dbu}]
+        set high [expr {double([$core yMax]) / $dbu}]
+        set slack 0.0
+    } else {
+        set low [expr {double([$core xMin]) / $dbu}]
+        set high [expr {double([$core xMax]) / $dbu}]
+        set slack 0.032
+    }
+    dict with settings $layer {
+        set margin [expr {$::pin_strap_clearance + $slack}]
+        for {set centre [expr {$low + $offset}]} {$centre < $high} {set centre [expr {$centre + $pitch}]} {
+            lappend bands [list [expr {$centre - $width / 2 - $margin}] [expr {$centre + 1.5 * $width + $spacing + $margin}]]
         }
     }
     return $bands

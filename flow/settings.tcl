@@ -30,14 +30,24 @@ set physical_cells {TAPCELL_ASAP7_75t_R}
 set tap_distance 25
 
 # power grid
+# Straps of both nets repeat every 5.4 um on M5 to M9, which holds the drop of the
+# 182 mA a rail under 3% (derivation in doc/spec.rst, Floorplan). The M5 offset puts a
+# pair just east of the west macro column's halo, where the clock root buffers stand.
 set rail_width 0.018
-set strap_m5 {width 0.120 spacing 0.072 pitch 21.6 offset 2.0}
-set strap_m6 {width 0.288 spacing 0.096 pitch 21.6 offset 2.0}
+set strap_m5 {width 0.120 spacing 0.072 pitch 5.4 offset 2.1}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 2.0}
+set strap_m7 {width 0.544 spacing 0.096 pitch 5.4 offset 2.0}
 # Straps over 1 um wide need 1 um of spacing on M8 and M9 (spacing table).
-set strap_m8 {width 1.600 spacing 1.000 pitch 27.0 offset 4.0}
-set strap_m9 {width 1.600 spacing 1.000 pitch 27.0 offset 4.0}
-set sram_strap_m5 {width 0.120 spacing 0.072 pitch 2.7 offset 1.5}
-set cut_pitch_upper {0.114 0.114}
+set strap_m8 {width 1.600 spacing 1.100 pitch 5.4 offset 2.0}
+set strap_m9 {width 1.600 spacing 1.100 pitch 5.4 offset 2.0}
+set sram_strap_m5 {width 0.216 spacing 0.072 pitch 2.16 offset 1.0}
+# Cut pitches at the via spacing of V6 and V7 (45 and 46 nm) and wider than V8's.
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m7_m8 0.078
+set cut_pitch_m8_m9 0.114
+# drop analysis: typical supply, and the macros' estimated power on top of their Liberty's
+set supply_volts 0.7
+set sram_power {fakeram7_64x256 0.006 fakeram7_256x32 0.002}
 
 # scan
 set scan_chains 16

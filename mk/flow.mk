@@ -11,7 +11,7 @@ export FLOW_NETLIST := $(FLOW_DIR)/1_synth.v
 export FLOW_SDC := constraints/func.sdc
 export FLOW_THREADS := $(THREADS)
 
-.PHONY: flow-synth flow-place flow-cts flow-route flow-final flow-targets flow-targets-test views signoff flow-ci flow-early flow-check-floorplan flow-check-floorplan-test flow-picture flow-runtime
+.PHONY: flow-drop flow-synth flow-place flow-cts flow-route flow-final flow-targets flow-targets-test views signoff flow-ci flow-early flow-check-floorplan flow-check-floorplan-test flow-picture flow-runtime
 
 # synthesis
 $(FLOW_DIR)/files.txt: $(DESIGN_JSON)
@@ -144,6 +144,19 @@ flow-ci: $(FLOW_DIR)/check_func.ok $(FLOW_DIR)/check_shift.ok $(FLOW_DIR)/check_
 # sign-off's early checks of the constraints and taps on the placed DEF
 flow-early: flow-ci
 	signoff run signoff/apiary_mce.toml --early $(FLOW_DIR)/apiary_mce.placed.def
+
+# static drop with the router's own analysis, fed at the bump points, from the instance
+# power of the last sign-off run
+DROP_POWER ?= $(SIGNOFF_OUT)/power/instances.tsv
+export DROP_POWER
+
+$(FLOW_DIR)/reports/drop.txt: $(FLOW_DIR)/6_final.odb flow/drop.tcl scripts/bump_sources.py
+	mkdir -p $(@D)
+	python3 scripts/bump_sources.py $(FLOW_DIR)/6_final.def --vsrc $(@D) > $(@D)/bump_sources.toml
+	$(call run_layout,flow/drop.tcl,$(FLOW_DIR)/drop.log)
+	cat $@
+
+flow-drop: $(FLOW_DIR)/reports/drop.txt
 
 # layout picture
 # The full picture is cut to 16 colours, which keeps it small enough to commit.

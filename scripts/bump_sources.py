@@ -9,6 +9,8 @@ import sys
 # apart in x and y. A bump feeds the M9 strap of its net nearest to it.
 PITCH = 50.0
 BUMP_ORIGIN = {"VDD": (25.0, 25.0), "VSS": (0.0, 0.0)}
+SUPPLY_VOLTS = {"VDD": 0.7, "VSS": 0.0}
+SOURCE_SIZE = 1.6
 
 
 def read_def(path):
@@ -28,6 +30,7 @@ def read_def(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
+    parser.add_argument("--vsrc", metavar="FOLDER", help="also write NET.vsrc source files for the router's drop analysis")
     args = parser.parse_args()
     (left, bottom, right, top), straps = read_def(args.def_file)
     for net, (x_origin, y_origin) in BUMP_ORIGIN.items():
@@ -39,10 +42,15 @@ def main():
             x = left + x_origin
             while x <= right:
                 strap = min(straps[net], key=lambda position: abs(position - x))
-                points.append(f'["M9", {strap:.3f}, {y:.3f}]')
+                points.append((strap, y))
                 x += PITCH
             y += PITCH
-        print(f"sources.{net} = [{', '.join(points)}]")
+        entries = ", ".join(f'["M9", {px:.3f}, {py:.3f}]' for px, py in points)
+        print(f"sources.{net} = [{entries}]")
+        if args.vsrc:
+            with open(f"{args.vsrc}/{net}.vsrc", "w") as handle:
+                for px, py in points:
+                    handle.write(f"{px:.3f}, {py:.3f}, {SOURCE_SIZE}, {SUPPLY_VOLTS[net]}\n")
 
 
 if __name__ == "__main__":

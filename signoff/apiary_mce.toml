@@ -71,5 +71,5 @@ reason = "register-port reset, asserted asynchronously and released through u_re
 # and each bump feeds the M9 strap of its net nearest to it (scripts/bump_sources.py).
 [power]
 mode = "func"
-sources.VDD = [["M9", 33.600, 25.000], ["M9", 87.600, 25.000], ["M9", 114.600, 25.000], ["M9", 33.600, 75.000], ["M9", 87.600, 75.000], ["M9", 114.600, 75.000], ["M9", 33.600, 125.000], ["M9", 87.600, 125.000], ["M9", 114.600, 125.000], ["M9", 33.600, 175.000], ["M9", 87.600, 175.000], ["M9", 114.600, 175.000], ["M9", 33.600, 225.000], ["M9", 87.600, 225.000], ["M9", 114.600, 225.000], ["M9", 33.600, 275.000], ["M9", 87.600, 275.000], ["M9", 114.600, 275.000]]
-sources.VSS = [["M9", 4.000, 0.000], ["M9", 58.000, 0.000], ["M9", 112.000, 0.000], ["M9", 4.000, 50.000], ["M9", 58.000, 50.000], ["M9", 112.000, 50.000], ["M9", 4.000, 100.000], ["M9", 58.000, 100.000], ["M9", 112.000, 100.000], ["M9", 4.000, 150.000], ["M9", 58.000, 150.000], ["M9", 112.000, 150.000], ["M9", 4.000, 200.000], ["M9", 58.000, 200.000], ["M9", 112.000, 200.000], ["M9", 4.000, 250.000], ["M9", 58.000, 250.000], ["M9", 112.000, 250.000]]
+sources.VDD = [["M9", 26.300, 25.000], ["M9", 74.900, 25.000], ["M9", 123.500, 25.000], ["M9", 26.300, 75.000], ["M9", 74.900, 75.000], ["M9", 123.500, 75.000], ["M9", 26.300, 125.000], ["M9", 74.900, 125.000], ["M9", 123.500, 125.000], ["M9", 26.300, 175.000], ["M9", 74.900, 175.000], ["M9", 123.500, 175.000], ["M9", 26.300, 225.000], ["M9", 74.900, 225.000], ["M9", 123.500, 225.000], ["M9", 26.300, 275.000], ["M9", 74.900, 275.000], ["M9", 123.500, 275.000]]
+sources.VSS = [["M9", 2.000, 0.000], ["M9", 50.600, 0.000], ["M9", 99.200, 0.000], ["M9", 2.000, 50.000], ["M9", 50.600, 50.000], ["M9", 99.200, 50.000], ["M9", 2.000, 100.000], ["M9", 50.600, 100.000], ["M9", 99.200, 100.000], ["M9", 2.000, 150.000], ["M9", 50.600, 150.000], ["M9", 99.200, 150.000], ["M9", 2.000, 200.000], ["M9", 50.600, 200.000], ["M9", 99.200, 200.000], ["M9", 2.000, 250.000], ["M9", 50.600, 250.000], ["M9", 99.200, 250.000]]
