@@ -243,8 +243,11 @@ foreach inst $srams {
                     set lead [expr {$register_low - $arrival}]
                     set fast_lead [expr {$register_fast - [early_arrival $sram_pin]}]
                     set pushed [pushed $tree_before]
+                    lassign $place place_x place_y
+                    lassign $spot spot_x spot_y
+                    set wire [expr {double(abs($place_x - $spot_x) + abs($place_y - $spot_y) + abs($place_x - $pin_x) + abs($place_y - $pin_y)) / $dbu}]
                     set cost [expr {max(0, $lead_low - $lead) + max(0, $lead - $lead_high) + max(0, $sram_clock_fast_lead - $fast_lead) \
-                                        + max(0, $pushed - 2) + 0.05 * abs($lead - $lead_aim)}]
+                                        + 2 * max(0, $pushed - 2) + 0.05 * abs($lead - $lead_aim) + $sram_clock_wire_cost * $wire}]
                     if {$cost < $best_cost} {
                         set best_cost $cost
                         set best [list $net $master_name $arrival $level $place $fast_lead $register_low]
@@ -270,6 +273,49 @@ foreach inst $srams {
 }
 close $sram_report
 estimate_parasitics -placement
+
+# gated groups
+# The SRAM buffers load the trunk nets, and the groups behind the clock gate copies come
+# out late, by 25 ps in run R1. A gate whose group arrives over 8 ps after the ungated
+# registers is moved to the tree net one level up, where that brings it nearer.
+proc gate_lateness {inst mean} {
+    set pins {}
+    set output [$inst findITerm GCLK]
+    foreach iterm [[$output getNet] getITerms] {
+        if {$iterm ne $output} { lappend pins [sta::db_to_sta_pin $iterm] }
+    }
+    expr {[mean_arrival $pins] - $mean}
+}
+
+set ungated {}
+foreach pin [all_registers -clock clk -clock_pins] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {![gated $net]} { lappend ungated $pin }
+}
+set ungated_mean [mean_arrival $ungated]
+set gates_moved 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set late [gate_lateness $inst $ungated_mean]
+    if {$late < $gate_balance_threshold} continue
+    set clock_input [$inst findITerm CLK]
+    set ancestors [tree_ancestors $clock_input]
+    if {[llength $ancestors] < 2} continue
+    set leaf [lindex $ancestors 0]
+    $clock_input disconnect
+    $clock_input connect [lindex $ancestors 1]
+    estimate_parasitics -placement
+    set moved [gate_lateness $inst $ungated_mean]
+    if {abs($moved) < abs($late)} {
+        incr gates_moved
+    } else {
+        $clock_input disconnect
+        $clock_input connect $leaf
+    }
+}
+estimate_parasitics -placement
+puts [format "cts: %d clock gates moved up a level, ungated registers at %.1f ps" $gates_moved [mean_arrival $ungated]]
+sink_spread "gated groups balanced"
 
 # root latency
 # The L1 and the load-store unit balance their trees to 350 ps at their pins, so delay cells

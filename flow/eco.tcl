@@ -33,6 +33,52 @@ proc report_stage {name} {
 extract 5_2_route
 report_stage 5_3_routed
 
+# SRAM clock buffers on extracted leads
+# The placement estimate that chose the SRAM clock taps strays by up to 13 ps on a lead.
+# A buffer whose extracted lead lies outside the window takes the threshold flavour that
+# brings it nearest the middle and keeps it ahead at the fast corner. The flavours share
+# one footprint, so no wire changes.
+unset_timing_derate
+set_case_analysis 0 [get_ports scan_en]
+set lead_low [lindex $sram_clock_lead 0]
+set lead_high [lindex $sram_clock_lead 1]
+set lead_aim [expr {($lead_low + $lead_high) / 2.0}]
+set db [ord::get_db]
+set swaps 0
+set lead_report [open $reports/6_1_sram_leads.txt w]
+puts $lead_report [format "%-30s %-22s %-22s %7s %7s" macro before after lead ff_lead]
+foreach inst [concat [sram_instances fakeram7_64x256] [sram_instances fakeram7_256x32]] {
+    set name [$inst getName]
+    set sram_pin [get_pins $name/$sram_clock_pin]
+    set buffer [[lindex [lsearch -all -inline -not [[[$inst findITerm $sram_clock_pin] getNet] getITerms] [$inst findITerm $sram_clock_pin]] 0] getInst]
+    set inputs [lsearch -all -inline -not -glob [lmap pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] { get_full_name $pin }] */$sram_clock_pin]
+    set register_clocks {}
+    foreach pin [get_fanin -to [get_pins $inputs] -startpoints_only] {
+        if {[get_property $pin is_register_clock]} { lappend register_clocks $pin }
+    }
+    set original [[$buffer getMaster] getName]
+    $buffer setDoNotTouch 0
+    regexp {^(.*_ASAP7_75t_)[A-Z]+$} $original -> stem
+    set best $original
+    set best_cost 1e9
+    foreach flavour [concat [string range $original [string length $stem] end] $threshold_flavours] {
+        $buffer swapMaster [$db findMaster $stem$flavour]
+        set lead [expr {[tcl::mathfunc::min {*}[lmap pin $register_clocks { get_property $pin arrival_max_rise }]] - [get_property $sram_pin arrival_max_rise]}]
+        set fast_lead [expr {[tcl::mathfunc::min {*}[lmap pin $register_clocks { get_property $pin arrival_min_rise }]] - [get_property $sram_pin arrival_min_rise]}]
+        set cost [expr {max(0, $lead_low - $lead) + max(0, $lead - $lead_high) + max(0, -$fast_lead) + 0.01 * abs($lead - $lead_aim)}]
+        if {$cost < $best_cost} { set best_cost $cost; set best $stem$flavour; set best_leads [list $lead $fast_lead] }
+        if {$flavour eq [string range $original [string length $stem] end] && $cost < 0.2} break
+    }
+    $buffer swapMaster [$db findMaster $best]
+    $buffer setDoNotTouch 1
+    if {$best ne $original} { incr swaps }
+    puts $lead_report [format "%-30s %-22s %-22s %7.1f %7.1f" [string map {\\ {}} $name] $original $best {*}$best_leads]
+}
+close $lead_report
+puts "eco: $swaps SRAM clock buffers changed flavour"
+read_constraints
+unset_case_analysis [get_ports scan_en]
+
 # ECO
 # Only what still misses on the extracted wires is repaired: the fillers make way, the
 # changed nets are routed again from their old guides, and the fillers come back.

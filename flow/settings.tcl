@@ -67,8 +67,10 @@ set cap_margin 10
 set forward_loop_registers {u_align.h1* u_align.h2* u_merge.merge_line*}
 
 # clock tree
-# Clock wires are estimated as M5, where the trunk runs, in place of the kit's 51 ohm/um.
-set clock_wire_layer M5
+# Clock wires are estimated as M7. Against the extracted tree of run R1 that estimate was
+# 6 ps late on average (4.7 ps deviation), where M5 had been 24 ps late, up to 41 ps on
+# long trunks, and the kit's 51 ohm/um later still.
+set clock_wire_layer M7
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 40
@@ -79,10 +81,14 @@ set sram_clock_buffers {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set sram_clock_lead {20 40}
 set sram_clock_fast_lead 10
 set sram_clock_reach 60
-set port_clock_target 335
+# A long tap wire is where the estimate strays most, so each um of it costs 0.2 ps of lead.
+set sram_clock_wire_cost 0.2
+set gate_balance_threshold 8
+set port_clock_target 312
 set clock_insertion_aim 345
-# Root delay cells, the one used for whole steps last. Port registers aim a little under
-# 350 ps, and the latest flop stays 5 ps inside the insertion limit.
+# Root delay cells, the one used for whole steps last. The port registers aim at 312 ps
+# on the estimate, about 306 ps extracted, which clears the input paths from the
+# neighbours' 350 ps clocks (R1 missed at 275 ps), and the latest flop stays under 345 ps.
 set clock_delay_cells {BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_R}
 set clock_delay_step 25
 set port_prefixes {cmd_ sts_ fr_ rt_ st_ tlb_}
