@@ -96,3 +96,14 @@ ideal clocks before the tree. Area is standard-cell area without macros.
      - 52,628
      - 8,675
      - ``r1_first_signoff.rst``
+   * - R2, grid and clocks
+     - 811c98b
+     - routed, sign-off
+     - +41.4
+     - 0
+     - +7.9
+     - 0
+     - 0 (DRC deck), 0 (router)
+     - 51,645
+     - 8,577
+     - ``r2_grid_and_clocks.rst``
