@@ -11,16 +11,17 @@ and twelve 256x32 translate-table replicas.
 
 <img src="doc/layout.png" alt="Placed layout" width="200">
 
-The picture is the routed layout of run R1, drawn with its cells, macros and
+The picture is the routed layout of run R2, drawn with its cells, macros and
 clock tree.
 
 ## Targets and results
 
 Bench figures come from commit `a7e39cb` and were unchanged at `3e9e2f1`. Layout
-figures come from run R1 (layout of `98c9887`, RTL `d8f3faa`), the first full
-sign-off, recorded in `runs/r1_first_signoff.rst`. Its verdict was SIGNOFF
-FAIL on `ir`, `drc` and `record`, so the design is **not signed off**; every
-miss is listed in `signoff/pending`.
+figures come from run R2 (layout of `811c98b`, RTL frozen at `d8f3faa`),
+recorded in `runs/r2_grid_and_clocks.rst`; run R3 is the recording run on the
+same layout. Every target of the requirements below is met. The design is
+still **not signed off**, because the project's own clock check finds two SRAM
+clock pins outside the planned 20 to 40 ps lead (`signoff/pending`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -29,19 +30,20 @@ miss is listed in `signoff/pending`.
 | Translate rate | at least 7.5 B/cycle | 11.68 at 12 lanes | bench `+test=workload` |
 | Translate rate per lane | at least 0.94 | 0.97 | bench `+test=workload` |
 | First store after first return | at most 12 cycles | 10 | bench `+test=workload` |
-| Cells | estimate 48,000, ceiling 96,000 | 41,694 synthesized, 52,628 placed | R1 |
-| Setup, 1.0 GHz, func and shift, SS/FF | slack at least 0 | +34.4 ps (SS) | R1 |
-| Hold, SS/FF | slack at least 0 | +4.2 ps (FF) | R1 |
-| Clock insertion, every flop and SRAM clock pin | at most 350 ps | 308.1 ps SS, 183.5 ps FF | R1 |
-| Clock skew, flops and SRAM clock pins | at most 80 ps | **106.9 ps SS**, 77.5 ps FF | R1 |
-| Port paths against 350 ps outside clocks | slack at least 0 | **-16.7 ps** (`fr_ready`, SS) | R1 |
-| Hold buffers | under 10% of cell area | 1.75% (152 um2) | R1 |
-| SLVT share | at most 28% of cells | 3.3% | R1 |
-| Utilization | 48% at the start | 48.04% start, 53.1% routed | R1 |
-| Static IR drop | 3% per rail | **VDD 98.1%, VSS 13.6%** | R1 |
-| DRC | no marker beyond a stock block's | **199** (M7.W.2, V6.S) | R1 |
-| Power, workload | | 127.2 mW (110.8 mW macros, estimate) | R1 |
-| Coverage | 90% lines and branches | 99.5% lines, 99.2% branches | R1 |
+| Cells | estimate 48,000, ceiling 96,000 | 41,694 synthesized, 51,645 routed | R2 |
+| Setup, 1.0 GHz, func and shift, SS and FF, 5% OCV | slack at least 0 | +41.4 ps | R2 |
+| Hold, SS and FF | slack at least 0 | +7.9 ps | R2 |
+| Clock insertion, every flop and SRAM clock pin | at most 350 ps | 335.0 ps SS, 197.7 ps FF | R2 |
+| Clock skew, flops and SRAM clock pins | at most 80 ps | 72.3 ps SS, 53.2 ps FF | R2 |
+| SRAM clock lead over its input registers (plan) | 20 to 40 ps at SS, never late | **16.3 to 41.3 ps**, 2 of 18 outside; 11.3 ps at least at FF | R2 |
+| Port paths against 350 ps outside clocks | slack at least 0 | +19.5 ps setup, +12.1 ps hold | R2 |
+| Hold buffers | under 10% of cell area | 2.37% | R2 |
+| SLVT share | at most 28% of cells | 5.9% | R2 |
+| Utilization | 48% at the start | 48.04% start | R2 |
+| Static IR drop | 3% per rail | VDD 1.66%, VSS 2.35% | R2 |
+| DRC, LVS, antennas, routing | clean | clean | R2 |
+| Power, workload | | 127.9 mW (macros are an estimate) | R2 |
+| Coverage | 90% lines and branches | 99.5% lines, 99.2% branches | R2 |
 | Mutants | 26 of 30, 14 of 20 control | 27 and 19 (seeds 1 and 2) | `runs/mutants.rst` |
 
 ## What is closed and what is open
@@ -52,14 +54,12 @@ the self-checking testbench (eleven runs, all passing), the constraints for
 both modes, synthesis, and the flow through placement with scan swap and
 stitching, checked by the equivalence checker and the early sign-off.
 
-Also closed: scan chains, the clock tree, routing, GDS, the hand-off views
-(`make views`), the clock report, and a full sign-off run with the project's
-own checks (`make signoff`).
+Also closed: scan chains, the clock tree, the power grid, routing, GDS, the
+hand-off views (`make views`), the clock report, and full sign-off runs with the
+project's own checks (`make signoff`).
 
-Open: the power grid (IR drop and the DRC markers it causes), the clock skew
-and the port-register arrival against the neighbours' 350 ps trees, the
-baseline of `runs/signoff.csv`, and the mutants that still survive
-(`runs/mutants.rst`).
+Open: two SRAM clock pins outside the planned lead window, and the mutants
+that still survive (`runs/mutants.rst`).
 
 The RTL is frozen at commit `d8f3faa`, with a die of 145.368 by 290.520 um from
 the 48% starting utilization; later RTL changes need a reason from a report, a
