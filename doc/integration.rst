@@ -189,7 +189,10 @@ Hand-off views
    * - View
      - Contents
    * - GDS
-     - The routed block with the kit's cells and the macro layouts merged in
+     - The routed block with the kit's cells merged in as instances. The kit
+       has no layout for the fakeram macros, so they stay black boxes with
+       their LEF pins, to be replaced by the real macros' layouts at the chip
+       level
    * - LEF abstract
      - Outline, signal pins as in the pin order file, supply pins on M8 and
        M9, obstructions on M1 to M9
@@ -212,8 +215,6 @@ Hand-off views
 The timing of the macros in the Liberty views rests on the kit's typical-only
 SRAM model, so the views are estimates there.
 
-The Makefile is to build all of these from a clean checkout, after sign-off,
-into ``build/handoff/``. None of them exists yet. The flow ends at placement,
-so there is no routed database, no clock tree and no extracted parasitics, and
-the Makefile has no hand-off target yet. The pin order file is the only one of
-these inputs that is in the repository today.
+``make views`` builds all of these from the routed database into
+``build/handoff/`` (run R2 in ``runs/`` was the last layout they were written
+from). ``make signoff`` rebuilds the layout from a clean checkout to GDS first.
