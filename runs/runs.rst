@@ -107,3 +107,14 @@ ideal clocks before the tree. Area is standard-cell area without macros.
      - 51,645
      - 8,577
      - ``r2_grid_and_clocks.rst``
+   * - R3, recording run
+     - 811c98b
+     - routed, sign-off (SIGNOFF PASS)
+     - +41.4
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 51,645
+     - 8,577
+     - ``r3_record.rst``
