@@ -18,10 +18,12 @@ clock tree.
 
 Bench figures come from commit `a7e39cb` and were unchanged at `3e9e2f1`. Layout
 figures come from run R2 (layout of `811c98b`, RTL frozen at `d8f3faa`),
-recorded in `runs/r2_grid_and_clocks.rst`; run R3 is the recording run on the
-same layout. Every target of the requirements below is met. The design is
-still **not signed off**, because the project's own clock check finds two SRAM
-clock pins outside the planned 20 to 40 ps lead (`signoff/pending`).
+recorded in `runs/r2_grid_and_clocks.rst`. Run R3, the whole sign-off on that
+layout, gave **SIGNOFF PASS** (`runs/r3_record.rst`), and every target of the
+requirements below is met. The design is still **not signed off**, because
+the project's own clock check finds two SRAM clock pins outside the planned
+20 to 40 ps lead (`signoff/pending`), and no `make signoff` from a clean
+checkout has yet been run on the final commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -33,6 +35,7 @@ clock pins outside the planned 20 to 40 ps lead (`signoff/pending`).
 | Cells | estimate 48,000, ceiling 96,000 | 41,694 synthesized, 51,645 routed | R2 |
 | Setup, 1.0 GHz, func and shift, SS and FF, 5% OCV | slack at least 0 | +41.4 ps | R2 |
 | Hold, SS and FF | slack at least 0 | +7.9 ps | R2 |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 28 checks | R3 |
 | Clock insertion, every flop and SRAM clock pin | at most 350 ps | 335.0 ps SS, 197.7 ps FF | R2 |
 | Clock skew, flops and SRAM clock pins | at most 80 ps | 72.3 ps SS, 53.2 ps FF | R2 |
 | SRAM clock lead over its input registers (plan) | 20 to 40 ps at SS, never late | **16.3 to 41.3 ps**, 2 of 18 outside; 11.3 ps at least at FF | R2 |
