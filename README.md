@@ -9,7 +9,7 @@ condition code and updated registers on the status link. It is one flat block,
 `apiary_mce`, in ASAP7 at 1.0 GHz, with six 64x256 operand and store buffers
 and twelve 256x32 translate-table replicas.
 
-<img src="doc/layout.png" alt="Placed layout" width="200">
+<img src="doc/layout.png" alt="Routed layout" width="200">
 
 The picture is the routed layout of run R2, drawn with its cells, macros and
 clock tree.
@@ -44,7 +44,8 @@ checkout has yet been run on the final commit.
 | SLVT share | at most 28% of cells | 5.9% | R2 |
 | Utilization | 48% at the start | 48.04% start | R2 |
 | Static IR drop | 3% per rail | VDD 1.66%, VSS 2.35% | R2 |
-| DRC, LVS, antennas, routing | clean | clean | R2 |
+| DRC, LVS, routing | clean | clean (DRC deck on 90 of 450 windows) | R3 |
+| Antennas | clean | not judged: the kit has no antenna rules | R3 |
 | Power, workload | | 127.9 mW (macros are an estimate) | R2 |
 | Coverage | 90% lines and branches | 99.5% lines, 99.2% branches | R2 |
 | Mutants | 26 of 30, 14 of 20 control | 27 and 19 (seeds 1 and 2) | `runs/mutants.rst` |
