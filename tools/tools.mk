@@ -32,6 +32,8 @@ endef
 # Equivalence of a netlist with the RTL: $(1) working folder, $(2) netlist, $(3) RTL file
 # list, $(4) synthesis stages. The checker refuses paths through links, so it runs in the
 # real folder, and only its exit code 0 is a pass.
+EQUIVALENCE_SCRIPTS := tools/eqcheck_job.py
+
 define run_equivalence
 mkdir -p $(1)
 python3 tools/eqcheck_job.py --work $(1) --netlist $(2) --files $(3) --stages $(4) --threads $(THREADS) > $(1)/job.log 2>&1 || { tail -20 $(1)/job.log; exit 1; }
