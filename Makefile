@@ -8,6 +8,7 @@ include tools/tools.mk
 include mk/flow.mk
 -include mk/model.mk
 include mk/checks.mk
+include mk/views.mk
 
 .PHONY: help ci bench mutants early signoff clean-signoff
 

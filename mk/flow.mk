@@ -11,7 +11,7 @@ export FLOW_NETLIST := $(FLOW_DIR)/1_synth.v
 export FLOW_SDC := constraints/func.sdc
 export FLOW_THREADS := $(THREADS)
 
-.PHONY: flow-drop flow-synth flow-place flow-cts flow-route flow-final flow-targets flow-targets-test views signoff flow-ci flow-early flow-check-floorplan flow-check-floorplan-test flow-picture flow-runtime
+.PHONY: flow-drop flow-synth flow-place flow-cts flow-route flow-final flow-targets flow-targets-test signoff flow-ci flow-early flow-check-floorplan flow-check-floorplan-test flow-picture flow-runtime
 
 # synthesis
 $(FLOW_DIR)/files.txt: $(DESIGN_JSON)
@@ -109,7 +109,7 @@ $(FLOW_DIR)/check_design_test.ok: $(FLOW_DIR)/check_func.ok
 	touch $@
 
 # equivalence of the stitched netlist with the RTL, scan held off
-$(FLOW_DIR)/equivalence.ok: $(FLOW_DIR)/3_2_scan_stitch.odb $(FLOW_DIR)/files.txt tools/eqcheck_job.py
+$(FLOW_DIR)/equivalence.ok: $(FLOW_DIR)/3_2_scan_stitch.odb $(FLOW_DIR)/files.txt $(EQUIVALENCE_SCRIPTS)
 	$(call run_equivalence,$(FLOW_DIR)/equivalence,$(FLOW_DIR)/3_2_scan_stitch.v,$(FLOW_DIR)/files.txt,$(FLOW_DIR)/1_synth/stages)
 	touch $@
 
@@ -167,36 +167,6 @@ flow-picture: $(FLOW_DIR)/6_final.odb scripts/layout_picture.tcl
 
 flow-runtime:
 	cat $(FLOW_DIR)/*.time
-
-# hand-off views
-HANDOFF_DIR ?= build/handoff
-export HANDOFF_DIR
-
-$(HANDOFF_DIR)/apiary_mce_views.sdc: constraints/func.sdc
-	mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
-
-$(HANDOFF_DIR)/apiary_mce.lef: $(FLOW_DIR)/6_final.odb flow/views.tcl
-	VIEW=abstract $(call run_layout,flow/views.tcl,$(FLOW_DIR)/views_abstract.log)
-
-$(HANDOFF_DIR)/apiary_mce_%.sdc: $(FLOW_DIR)/6_final.odb flow/views.tcl constraints/%.sdc
-	VIEW=$* $(call run_layout,flow/views.tcl,$(FLOW_DIR)/views_$*.log)
-
-$(HANDOFF_DIR)/apiary_mce_SS.lib: $(FLOW_DIR)/6_final.odb flow/views.tcl $(HANDOFF_DIR)/apiary_mce_views.sdc
-	VIEW=slow $(call run_layout,flow/views.tcl,$(FLOW_DIR)/views_slow.log)
-
-$(HANDOFF_DIR)/apiary_mce_FF.lib: $(FLOW_DIR)/6_final.odb flow/views.tcl $(HANDOFF_DIR)/apiary_mce_views.sdc
-	VIEW=fast $(call run_layout,flow/views.tcl,$(FLOW_DIR)/views_fast.log)
-
-views: $(HANDOFF_DIR)/apiary_mce.lef $(HANDOFF_DIR)/apiary_mce_func.sdc $(HANDOFF_DIR)/apiary_mce_shift.sdc \
-       $(HANDOFF_DIR)/apiary_mce_SS.lib $(HANDOFF_DIR)/apiary_mce_FF.lib $(FLOW_REPORTS)
-	cp $(FLOW_DIR)/6_final.gds $(HANDOFF_DIR)/apiary_mce.gds
-	cp $(FLOW_DIR)/6_final.v $(HANDOFF_DIR)/apiary_mce.v
-	cp $(FLOW_DIR)/6_final.spef $(HANDOFF_DIR)/apiary_mce.spef
-	cp $(FLOW_DIR)/pins.txt $(HANDOFF_DIR)/apiary_mce_pins.txt
-	cp flow/pin_order.cfg $(HANDOFF_DIR)/apiary_mce_pin_order.cfg
-	cp $(foreach corner,slow fast,$(FLOW_DIR)/reports/clock_$(corner).txt $(FLOW_DIR)/reports/clock_$(corner).tsv) $(HANDOFF_DIR)/
-	ls -l $(HANDOFF_DIR)
 
 # Full sign-off from a clean checkout: the layout to GDS, the sign-off command and the
 # project's own checks. Other checks join by adding their targets to SIGNOFF_CHECKS.
