@@ -806,9 +806,12 @@ Total                                            about 17,900    20,288
 Core at 48%                                      about 37,300    42,232
 ===============================================  ==============  ============
 
-A 2:1 outline of 42,232 um2 is about 145 by 290 um, and the floorplan script
-rounds it to 145.368 by 290.520 um (whole sites in x, an even number of rows
-in y).
+A 2:1 outline of 42,232 um2 is about 145 by 290 um, rounded to 145.368 by
+290.520 um (2,692 sites of 0.054 um in x, 1,076 rows of 0.270 um in y, an even
+number so that the first and last rows' rails match). These two figures are
+now fixed in the layout settings, the floorplan takes them as they are, and
+the floorplan check fails on any other die. A later netlist moves only the
+starting utilization, which the check holds within one point of 48%.
 
 The RTL is frozen at commit d8f3faa, and with it the outline: a die and core of
 145.368 by 290.520 um, as the 48% starting utilization gave it. The first

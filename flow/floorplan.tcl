@@ -10,7 +10,7 @@ read_constraints
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# area of the netlist
+# utilization of the frozen outline
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -20,15 +20,8 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# The width is a whole number of sites and the height an even number of rows, so that
-# the supply rails of the first and last rows match.
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set sites [expr {int(round(sqrt($core_area / $aspect_ratio) / $site_width))}]
-set core_width [expr {$sites * $site_width}]
-set row_pairs [expr {int(round($core_area / $core_width / (2 * $row_height)))}]
-set core_height [expr {$row_pairs * 2 * $row_height}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.2f%%" \
           $cell_area $macro_area $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 

@@ -14,10 +14,14 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 
 # floorplan
-# Cells and macros fill 48% of the core at the start, in an outline twice as tall as wide.
+# The outline was frozen with the RTL. Cells and macros of the first synthesis at twelve
+# lanes filled 48% of it, in a core twice as tall as wide, so a later netlist keeps the
+# outline and only its utilization moves.
+set die_width 145.368
+set die_height 290.520
+set core_margin 0.0
 set utilization 0.48
 set aspect_ratio 2.0
-set core_margin 0.0
 set macro_halo {1.08 1.08}
 
 # pins

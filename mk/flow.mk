@@ -132,7 +132,7 @@ flow-check-floorplan-test:
 	if python3 scripts/check_floorplan.py --def tests/cases/floorplan_faults_placed.def \
 	    --floorplan tests/cases/floorplan_faults_start.def --settings flow/settings.tcl $(FLOORPLAN_LEFS) \
 	    > $(FLOW_DIR)/floorplan_faults.log; then echo "the faulty floorplan passed"; exit 1; fi
-	for group in utilization keep-out pins orientation scan layers; do \
+	for group in outline utilization keep-out pins orientation scan layers; do \
 	    grep -q "^FAIL $$group:" $(FLOW_DIR)/floorplan_faults.log || { echo "no $$group fault found"; exit 1; }; done
 	echo "faulty floorplan rejected"
 

@@ -193,6 +193,15 @@ def overlaps(a, b):
     return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
 
 
+def check_outline(check, layout, settings):
+    width, height = float(settings["die_width"]), float(settings["die_height"])
+    for name, die in (("floorplan", layout[0].die), ("placed layout", layout[1].die)):
+        size = (die[2] - die[0], die[3] - die[1])
+        if die[0] != 0 or die[1] != 0 or abs(size[0] - width) > 0.0005 or abs(size[1] - height) > 0.0005:
+            check.fail("outline", f"{name} die is {size[0]:.3f} x {size[1]:.3f} um at ({die[0]:g}, {die[1]:g}), frozen at {width:.3f} x {height:.3f} um")
+    check.note("outline", f"die {width:.3f} x {height:.3f} um, {width * height:.1f} um2")
+
+
 def check_start(check, floorplan, lef, settings):
     target = float(settings["utilization"])
     tolerance = UTILIZATION_TOLERANCE
@@ -516,6 +525,7 @@ def main():
         settings = read_settings(args.settings)
         layout = Def(args.layout)
         floorplan = Def(args.floorplan)
+        check_outline(check, (floorplan, layout), settings)
         check_start(check, floorplan, lef, settings)
         check_keepouts(check, layout, lef, settings)
         check_pins(check, layout)
