@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling: twice the 48,000-cell estimate
-cells = 96000
+# size: twice the 42,000 cells of the first synthesis at twelve lanes, since synthesis settings alone move the count by half
+cells = 84000
 
 [limits]
 ir_drop_pct = 3
@@ -111,3 +111,9 @@ min = 0.94
 [[goal]]
 figure = "bench_move_first_store_cycles"
 max = 12
+
+# outline frozen with the RTL: 145.368 x 290.520 um from the 48% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 42231
+max = 42233
