@@ -8,7 +8,10 @@ lines from the L1 data cache, aligns and merges them 32 bytes a cycle, and
 writes the finished lines back through the store port. When the instruction
 ends, the condition code and the updated addresses and lengths go back to the
 issue stage. The block is one flat level, ``apiary_mce``, in ASAP7 at 1.0 GHz,
-with about 48,000 cells and all of its 14 to 18 SRAM macros inside it.
+with all of its SRAM macros inside it. Its planned size is the first synthesis
+of the frozen RTL at twelve translate lanes, 41,694 cells and 18 macros,
+against an original estimate of 48,000 cells at eight lanes (section Sizes and
+margins).
 
 Ports, command and status fields, registers and the outcome of requests that
 meet are given in the interface specification. This page describes how the
@@ -868,15 +871,23 @@ at the east end of the table row (run R2).
 Sizes and margins
 -----------------
 
-**Cells and LANES.** About 48,000 cells at ``LANES`` = 8 is an estimate, to
-be counted at the first synthesis. ``LANES`` is then set within 8 to 12, the
-range the requirements accept, to come nearest that estimate. Each lane adds
-one byte per cycle of translate rate, which the per-lane goal holds, so no
-lane is there only to reach a size. The sign-off limit on cells is a ceiling
-of twice the estimate, and the count is reported against 48,000. The first
-synthesis gave 41,445 cells at 8 lanes and 41,771 at 12, about 80 cells a lane
-besides its macro, so no lane count reaches 48,000 and ``LANES`` is 12 (run
-C1).
+**Cells and LANES.** The plan estimated about 48,000 cells at ``LANES`` = 8,
+to be counted at the first synthesis, and ``LANES`` was then to be set within
+8 to 12, the range the requirements accept, to come nearest that estimate. The
+first synthesis gave 41,445 cells at 8 lanes and 41,771 at 12 (run C1, macros
+included), about 80 cells a lane besides its macro, so no lane count reaches
+48,000 and ``LANES`` is 12. The planned size is the first synthesis of the
+frozen RTL at twelve lanes (run P2): 41,694 cells and 18 macros. Synthesis
+counts them together as 41,712, and sign-off recorded the 41,694 cells in run
+R3. That is 13% under the estimate in count, but not in area. The
+estimate's 5,800 um2 of cells (section Floorplan) allowed about 0.12 um2 a
+cell, and the design holds more cell area than that in fewer, larger cells,
+6,738 um2 at about 0.16 um2 each. Nothing was padded to reach 48,000 and
+nothing was cut to stay under it. Each lane adds one byte per cycle of
+translate rate, which the per-lane goal holds, and lanes added only to reach a
+size were not adopted (design review, row R12). The sign-off ceiling is 84,000
+cells, twice the planned size rounded to 42,000, and the count is still
+reported against the estimate.
 
 **Forward loop.** H1 and H2, rotator 2, the mask and pad merge, and back into
 H1 and H2 must close in one cycle. That is 1,000 ps less 30 ps of
