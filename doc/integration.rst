@@ -4,11 +4,459 @@ Apiary-MCE integration notes
 Each of the chip's eight cores carries one Apiary-MCE, placed between the
 core's load-store unit on the west and its L1 data cache on the east, with the
 TLB to the north and the register and scan network to the south. It is a hard
-block of one flat level, ``apiary_mce``, 145.368 by 290.520 um at ``LANES`` = 12,
-routed on M1 to M7 with its supply mesh on M8 and M9. This page lists what the
-block expects of its neighbours and what it hands over. Ports, fields and
-registers are in the interface specification, and the reasons behind the
-figures here are in the specification.
+block of one flat level, ``apiary_mce``, in ASAP7 at 1.0 GHz with
+``LANES`` = 12, and its 18 SRAM macros are inside it. These notes give what the
+chip team needs to place, connect and time it. Ports, fields and registers are
+in the interface specification, and the reasons behind the sizes and budgets
+are in the specification.
+
+Figures measured on a layout name the run that made them (the run records are
+in ``runs/``). Each such figure stands once, in a table, so a later run only
+changes the tables. Rules and budgets come from the constraints and the layout
+settings and do not change from run to run.
+
+Outline and layers
+------------------
+
+The outline was frozen with the RTL. The core margin is 0, so the core is the
+whole die, and the macros stand against its edges (section Boundary
+clearance).
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die and core
+     - 145.368 x 290.520 um, 42,232.3 um2
+   * - Rows and sites
+     - 1,076 rows of 0.270 um, 2,692 sites of 0.054 um
+   * - Signal routing
+     - M2 to M7. M1 carries only the cells' pins and rails.
+   * - Signal pins
+     - M6 on the west and east edges, M7 on the north and south edges
+   * - Supply grid
+     - Straps of both nets every 5.4 um on M5 to M9, supply pins on M8 and M9
+   * - Macro obstructions
+     - M1 to M4, so the M6 side pins and the M5 to M7 routes cross the macro
+       columns
+   * - Abstract obstructions
+     - M1 to M9, one rectangle over the whole outline on each layer
+
+Pins
+----
+
+The pin order file of the layout flow gives each interface a stretch of one
+edge, as fractions of its length from the south end of a side edge or from the
+west end of the top and bottom edges. The pins of a stretch are spread evenly
+over it in the listed order, each bus from bit 0 upwards, on every other free
+routing track at least. Tracks within 0.2 um of the supply straps on the pin
+layer are left free. Every pin is a 0.032 x 0.070 um rectangle that
+touches the edge.
+
+.. list-table:: Pins (stretches and order from the pin order file, centres from run R2)
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Stretch
+     - Ports, in order
+     - Pins
+     - First and last centre (um)
+   * - West
+     - M6
+     - 0.300 to 0.488
+     - ``sts_valid``, ``sts_ready``, ``sts_data``
+     - 202
+     - y 87.184 to 141.712
+   * - West
+     - M6
+     - 0.494 to 0.506
+     - ``clk``, ``rst_n``
+     - 2
+     - y 143.568 and 146.960
+   * - West
+     - M6
+     - 0.512 to 0.700
+     - ``cmd_valid``, ``cmd_ready``, ``cmd_irq``, ``cmd_data``
+     - 227
+     - y 148.752 to 203.344
+   * - East
+     - M6
+     - 0.150 to 0.470
+     - ``st_valid``, ``st_ready``, ``st_mask``, ``st_addr``, ``st_data``
+     - 337
+     - y 43.600 to 136.528
+   * - East
+     - M6
+     - 0.490 to 0.770
+     - ``rt_valid``, ``rt_tag``, ``rt_data``
+     - 265
+     - y 143.184 to 223.056
+   * - East
+     - M6
+     - 0.790 to 0.900
+     - ``fr_valid``, ``fr_ready``, ``fr_tag``, ``fr_addr``
+     - 57
+     - y 229.584 to 260.816
+   * - North
+     - M7
+     - 0.250 to 0.750
+     - ``tlb_req_valid``, ``tlb_req_ready``, ``tlb_req_store``,
+       ``tlb_req_vpn``, ``tlb_rsp_valid``, ``tlb_rsp_fault``, ``tlb_rsp_ppn``
+     - 99
+     - x 36.368 to 109.008
+   * - South
+     - M7
+     - 0.080 to 0.420
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 33
+     - x 11.664 to 60.880
+   * - South
+     - M7
+     - 0.500 to 0.920
+     - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_ack``,
+       ``reg_addr``, ``reg_wdata``, ``reg_rdata``
+     - 79
+     - x 73.360 to 133.712
+
+That is 431 pins on the west edge, 659 on the east, 99 on the north and 112 on
+the south, 1,301 in all. The pin list handed over with the views gives the
+layer and centre of every pin, and the LEF abstract has the same shapes.
+
+Boundary clearance
+------------------
+
+The three 64x256 macros of each column stand flush with the west and east
+edges, and the last table macro stands flush with the east edge. Their
+obstructions fill M1 to M4 right up to the edges that the load-store unit and
+the L1 abut. The cell rails and the M6 and M8 straps also run to both side
+edges. On the north and south edges a few supply shapes reach slightly past
+the outline, and the abstract's obstructions include them.
+
+.. list-table:: Shapes at the edges (run R2)
+   :header-rows: 1
+
+   * - Edge
+     - Shapes
+     - Layers
+     - Where
+   * - West
+     - Obstructions of ``u_st_buf0``, ``u_op2_buf0``, ``u_op1_buf0``
+     - M1 to M4
+     - y 73.440 to 120.240, 120.960 to 167.760, 168.480 to 215.280
+   * - East
+     - Obstructions of ``u_st_buf1``, ``u_op2_buf1``, ``u_op1_buf1``
+     - M1 to M4
+     - the same heights as on the west
+   * - East
+     - Obstruction of ``u_table[11]``
+     - M1 to M4
+     - y 29.280 to 71.280
+   * - West and east
+     - Cell rails, in the rows beside the macros
+     - M1, M2
+     - at the edge
+   * - West and east
+     - Supply straps
+     - M6, M8
+     - at the edge
+   * - North and south
+     - Cell rails and M9 straps
+     - M1, M2, M9
+     - 0.009 um past the outline
+   * - North and south
+     - Fill shapes of the supply nets
+     - M3
+     - 0.017 um past the outline
+   * - North and south
+     - M5 straps
+     - M5
+     - 0.023 um past the outline
+   * - All
+     - Abstract obstructions
+     - M1 to M9
+     - x 0 to 145.368, y -0.023 to 290.543
+
+The parent keeps its own M1 to M4 shapes at least 0.072 um from the block's
+west and east edges. That is the M4 spacing for shapes wider than 0.025 um in
+the kit's technology LEF, and a macro obstruction is such a shape. M1 to M3
+need less (0.018 um, and 0.020 um at the convex corners of M2 and M3), so the
+one figure covers all four layers. The LEF abstract carries the obstructions to
+the edge, so a router that reads it keeps this spacing by itself. A hard block
+that abuts on the west or east with metal of its own at its edge must leave
+the same gap. On the north and south the spacing counts from the abstract's
+obstructions, not from the outline.
+
+We keep the macros where they are, inside the frozen outline. Moving them in by
+their 1.08 um halo would shift both columns into the channels beside them and
+mean placing the design again, for a rule that the parent keeps anyway.
+
+Power
+-----
+
+The supply pins are the M8 and M9 straps of the block's grid. M8 runs across
+the whole width and M9 over the whole height, each 1.6 um wide, with a strap
+of each net every 5.4 um. The chip's supply must land on the M9 straps from
+above. The abstract also lists the ends of the rails and of the M6 straps at
+the side edges as supply shapes, but the drop analysis assumed no supply
+there.
+
+.. list-table:: Supply pins (abstract of run R2)
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Pitch per net (um)
+     - First VDD, VSS centre (um)
+     - VDD, VSS straps
+   * - M8
+     - east to west, full width
+     - 5.4
+     - y 4.7, 2.0
+     - 53, 54
+   * - M9
+     - south to north, full height
+     - 5.4
+     - x 4.7, 2.0
+     - 26, 27
+
+The static-drop analysis took each rail as fed from a bump every 50 um in both
+directions, the two rails half a pitch apart, and each bump at one point of
+the M9 strap of its net nearest to it. Sign-off reads these points from the
+power section of its configuration, and ``scripts/bump_sources.py`` writes
+them from the routed DEF. The supply at each point is taken as ideal.
+
+.. list-table:: Feed points of the drop analysis (straps of run R2)
+   :header-rows: 1
+
+   * - Rail
+     - Bump grid
+     - Strap x (um)
+     - y (um)
+     - Points
+   * - VDD
+     - every 50 um from (25, 25)
+     - 26.3, 74.9, 123.5
+     - 25 to 275
+     - 18
+   * - VSS
+     - every 50 um from (0, 0)
+     - 2.0, 50.6, 99.2
+     - 0 to 250
+     - 18
+
+The block's own drop, from these points to the cells and macros, must stay
+within 3% of 0.7 V on each rail. The parent must:
+
+- connect to the M9 straps of each net at least every 50 um in both
+  directions, as the table assumes, or run the drop analysis again with its
+  own feed points,
+- budget the drop from its bumps to those points in the chip's grid, because
+  the block's figure leaves it out, and
+- deliver the current in the table below on each rail.
+
+.. list-table:: Power and static drop (run R3, sign-off of the R2 layout)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Power on the workload run, TT
+     - 127.9 mW, about 183 mA a rail at 0.7 V
+   * - Of it, macros (an estimate, section Macros)
+     - 110.8 mW
+   * - Of it, standard cells
+     - 17.1 mW
+   * - Static drop, VDD
+     - 1.66% (11.6 mV), worst at the clock buffer of ``u_table[0]``
+       (1.107, 71.010)
+   * - Static drop, VSS
+     - 2.35% (16.4 mV), worst at ``u_table[11]`` (141.188, 50.064)
+
+Clocks and port timing
+----------------------
+
+``clk`` enters in the middle of the west edge, and ``reg_clk`` on the south
+edge. The block builds its own trees. At every flop and SRAM clock pin the
+insertion delay of ``clk`` must be at most 350 ps and its skew at most 80 ps.
+The L1 and the load-store unit balance their trees to 350 ps at their pins,
+and our port budgets assume that we do the same. So the port registers are
+built to arrive just under 350 ps, and sign-off checks that they lie within
+50 ps of the mean arrival at our registers, from which it counts the port
+budgets.
+
+The clock reports give the arrival at every flop and SRAM clock pin
+(``.tsv``) and a summary (``.txt``) at SS and FF, on extracted parasitics and
+without derates.
+
+.. list-table:: Clock insertion (ps)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+     - Run
+   * - ``clk``, earliest, mean and latest of 12,454 flops and SRAM clock
+       pins
+     - 262.7, 314.6, 335.0
+     - 144.5, 182.2, 197.7
+     - R2
+   * - ``clk`` skew
+     - 72.3
+     - 53.2
+     - R2
+   * - ``reg_clk``, earliest, mean and latest of 81 pins
+     - 68.4, 69.3, 70.2
+     - 39.1, 39.7, 40.6
+     - R2
+   * - ``reg_clk`` skew
+     - 1.8
+     - 1.5
+     - R2
+   * - Mean ``clk`` arrival at the registers, as sign-off counts port
+       budgets from it
+     - 304.8
+     - 177.6
+     - R3
+   * - The one of the 1,981 ``clk`` port registers farthest from that mean,
+       and its distance (both late)
+     - 323.0, 18.2
+     - 191.5, 13.9
+     - R3
+
+The port budgets below are the outside part of each path, with 0 as the
+minimum, so every port has a hold check. Inputs are driven by a
+``BUFx4_ASAP7_75t_R`` and outputs drive 10 fF. In ``shift`` every port has
+4 ns (section Scan).
+
+.. list-table:: Port budgets in ``func`` (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input
+     - Output
+   * - ``cmd_*``, ``sts_*``
+     - ``clk``
+     - 450
+     - 450
+   * - ``fr_ready``, ``rt_*``, ``st_ready``
+     - ``clk``
+     - 550
+     -
+   * - ``fr_valid``, ``fr_addr``, ``fr_tag``, ``st_valid``, ``st_addr``,
+       ``st_data``, ``st_mask``
+     - ``clk``
+     -
+     - 500
+   * - ``tlb_*``
+     - ``clk``
+     - 400
+     - 400
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_rst_n``
+       in, ``reg_ack``, ``reg_rdata`` out
+     - ``reg_clk``
+     - 1,600
+     - 1,600
+   * - ``rst_n``, ``scan_en``, ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``clk``
+     - 500
+     - 500
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``reg_clk``
+     - 500
+     - 500
+
+Both resets also have a bound from the pin to their synchronizer (section
+Resets), and the crossings between ``clk`` and ``reg_clk`` are bounded by one
+``clk`` period on their wire, with no hold check.
+
+Because sign-off counts from our own mean arrival, a tree built early would
+pass it and still be wrong at the boundary. So the port paths are also timed
+against the neighbours' clock by ``scripts/port_timing.tcl``. It moves the
+``func`` port delays of ``clk`` and its uncertainty onto an outside clock of
+the same period with 350 ps of source latency, keeps the derates, reads the
+extracted parasitics and reports the worst setup and hold slack of each
+interface at one corner. The same 350 ps is used at both corners. The
+register port, the resets and the scan ports are not in this check. The
+parent's own timing, with the neighbours' real insertion at each corner,
+replaces it.
+
+.. list-table:: Port paths against outside clocks at 350 ps (run R2, slack in ps)
+   :header-rows: 1
+
+   * - Ports
+     - Side
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - ``cmd_*``
+     - in
+     - 60.2
+     - 47.8
+     - 129.8
+     - 12.1
+   * - ``cmd_*``
+     - out
+     - 172.3
+     - 212.6
+     - 333.8
+     - 92.5
+   * - ``sts_*``
+     - in
+     - 117.5
+     - 122.2
+     - 152.0
+     - 67.1
+   * - ``sts_*``
+     - out
+     - 128.9
+     - 125.7
+     - 308.7
+     - 51.4
+   * - ``fr_*``
+     - in
+     - 19.5
+     - 35.7
+     - 47.4
+     - 16.9
+   * - ``fr_*``
+     - out
+     - 132.9
+     - 122.2
+     - 281.3
+     - 56.3
+   * - ``rt_*``
+     - in
+     - 84.1
+     - 30.0
+     - 81.1
+     - 15.2
+   * - ``st_*``
+     - in
+     - 70.4
+     - 72.3
+     - 59.4
+     - 48.3
+   * - ``st_*``
+     - out
+     - 118.6
+     - 126.1
+     - 281.3
+     - 48.2
+   * - ``tlb_*``
+     - in
+     - 126.3
+     - 49.7
+     - 173.7
+     - 15.6
+   * - ``tlb_*``
+     - out
+     - 211.2
+     - 140.5
+     - 368.3
+     - 61.1
 
 L1 data cache
 -------------
@@ -36,8 +484,9 @@ cycle, with the store port always ready. Moves and compares then run at about
 32 bytes per cycle, and a non-overlapping move takes at most 12 cycles (9 or
 10 by design) from its first return beat to its first store beat. Reordered
 returns give the same results at a lower rate, and the first-store count then
-starts at the return of the last source line that the first store needs. ``fr_ready`` and
-``st_ready`` come from the L1 and take its 550 ps input budget.
+starts at the return of the last source line that the first store needs.
+``fr_ready`` and ``st_ready`` come from the L1 and take the L1 return budget
+(section Clocks and port timing).
 
 TLB
 ---
@@ -75,17 +524,6 @@ until the status arrives. Completion in the same cycle wins, and a
 translation exception at the same stop point is reported instead of the
 interrupt.
 
-Resets
-------
-
-``rst_n`` must be the reset that the L1, the TLB and the issue stage share
-with the core, so that no return or TLB response from before a reset arrives
-after it. It is asserted asynchronously and released inside the block after
-two ``clk`` edges. ``reg_rst_n`` resets only the register-port side and can be
-asserted alone. What each reset does to each port and register is tabled in
-the specification, section Resets. The translate tables are not reset, so
-software must load them after power-up.
-
 Register port
 -------------
 
@@ -96,125 +534,181 @@ section Register port, and an access takes about 8 ``reg_clk`` cycles.
 ``reg_clk`` must run whenever a register access is made, and an access made
 while the core is in reset waits until the core leaves reset.
 
-Scan
-----
+Resets
+------
 
-The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``.
-Chain 15 holds the ``reg_clk`` flops and is shifted by ``reg_clk``, and chains
-0 to 14 are shifted by ``clk``. In shift mode ``scan_en`` is high and both
-clocks run at 100 MHz, with 4 ns of budget on each port. ``scan_en`` must be
-low in functional mode. It also enables the internal clock gates, so the
-whole block shifts. The chain lengths and order come with the routed netlist,
-because the chains are stitched by location after placement.
-
-Pins
-----
+Each reset is asserted asynchronously and released inside the block through a
+two-flop synchronizer on its own clock. Only those four flops have an
+asynchronous set. Every other flop resets synchronously from the synchronizer's
+output, so both clocks must run while their resets are asserted.
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Interface
-     - Pins
-     - Layer
-   * - West
-     - Status (``sts_*``)
-     - 202
-     - M6
-   * - West
-     - Core clock and reset (``clk``, ``rst_n``), in the middle of the edge
-     - 2
-     - M6
-   * - West
-     - Command (``cmd_*``)
-     - 227
-     - M6
-   * - East
-     - Store port (``st_*``)
-     - 337
-     - M6
-   * - East
-     - L1 return (``rt_*``)
-     - 265
-     - M6
-   * - East
-     - Fetch request (``fr_*``)
-     - 57
-     - M6
-   * - North
-     - TLB (``tlb_*``)
-     - 99
-     - M7
-   * - South
-     - Scan (``scan_*``)
-     - 33
-     - M7
-   * - South
-     - Register port (``reg_*``)
+   * - Reset
+     - Resets
+     - Release
+     - Pin to synchronizer
+   * - ``rst_n``
+     - The engine and the core-side registers. ``cmd_ready``, ``sts_valid``,
+       ``fr_valid``, ``st_valid`` and ``tlb_req_valid`` drop as soon as it is
+       asserted.
+     - Two ``clk`` edges after the pin rises (``u_rst_sync``)
+     - At most 1 ns, no hold check
+   * - ``reg_rst_n``
+     - The ``reg_clk`` side of the register port. An access in flight is
+       abandoned without ``reg_ack``.
+     - Two ``reg_clk`` edges after the pin rises (``u_reg_rst_sync``)
+     - At most 4 ns, no hold check
+
+``rst_n`` must be the reset that the L1, the TLB and the issue stage share
+with the core, so that no return or TLB response from before a reset arrives
+after it. A command offered in the first cycle after the release is taken.
+``reg_rst_n`` can be asserted alone. After its release the first access waits
+until the acknowledge synchronizer, which leaves reset reading high, reads
+low, so ``reg_ack`` comes at the eighth rising ``reg_clk`` edge after the
+release at the earliest. What each reset does to each port and register is
+tabled in the specification, section Resets. The translate tables are not
+reset, so software must load them after power-up.
+
+.. list-table:: Reset checks
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Recovery slack, ``rst_n`` to ``u_rst_sync``, SS
+     - 135.1 ps
+     - R3
+   * - Both resets held low in the four-state reset simulation, clocks
+       running
+     - about 20 ``clk`` cycles (five ``reg_clk`` cycles)
+     - V1
+
+A shorter reset than the one simulated has not been checked.
+
+Scan
+----
+
+The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``. The
+flops are swapped for scan flops after the floorplan and stitched by location
+after global placement, so the chain order comes with the routed netlist.
+Chains 0 to 14 hold the ``clk`` flops. Chain 15 holds every ``reg_clk`` flop
+and is shifted by ``reg_clk``, and its ports ``scan_in[15]`` and
+``scan_out[15]`` are timed on ``reg_clk`` in both modes. No chain crosses
+between the clocks, and none ends on the first flop of a synchronizer.
+
+In shift mode ``scan_en`` is high and both clocks run at 100 MHz, and every
+port has 4 ns in and out on its own clock, with 0 as the minimum. ``scan_en``
+must be low in functional mode. It is also the test enable of the clock gates,
+so the whole block shifts. The constraints of both modes hold ``scan_en``
+constant by case analysis, so its own transitions are not timed, and a capture cycle between
+shifts has been neither timed nor simulated.
+
+The kit's scan flops have only an inverted output, so a chain of odd length
+returns the complement of what was shifted in.
+
+.. list-table:: Scan chains (run R2)
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length
+     - Inverts
+   * - 0
+     - ``clk``
+     - 828
+     - no
+   * - 1 to 14
+     - ``clk``
+     - 829 each
+     - yes
+   * - 15
+     - ``reg_clk``
      - 79
-     - M7
+     - yes
+   * - All
+     -
+     - 12,513
+     -
 
-That is 431 pins on the west edge, 659 on the east, 99 on the north and 112 on
-the south. Each edge lists its interfaces from the south end (west and east)
-or the west end (north and south). The exact positions are in the pin order
-file that is handed over with the block, and the LEF abstract follows it.
+The four flops of the two reset synchronizers have no scan equivalent in the
+kit and stay off the chains. The shift simulation of run V1 checked lengths
+and polarity on earlier netlists with the same chain lengths.
 
-Clock
------
+Timing models
+-------------
 
-``clk`` enters in the middle of the west edge. Inside the block its insertion
-delay is at most 350 ps and its skew at most 80 ps, at each flop and each SRAM
-clock pin. The L1 and the load-store unit balance their trees to 350 ps, and
-our port budgets assume the same, so the registers on port paths are built to
-arrive just under 350 ps. The port budgets and the margins they leave inside
-are tabled in the specification, section Clocks and modes. The clock report
-handed over gives the insertion delay and skew at each flop and SRAM clock
-pin.
+The Liberty views are of functional mode at one corner each, written from the
+routed netlist and its extracted parasitics. ``scan_en`` is held at 0 while
+they are written, so it has no timing arc in them, and shift mode can only be
+timed flat, from the netlist, the SPEF and the ``shift`` SDC.
 
-Power
------
+.. note:: Derates and uncertainty in the Liberty views
 
-The supply pins are on the M8 and M9 mesh. The block's static drop is held
-within 3% on each rail, measured from those pins, with the macros taken at
-6 mW for each 64x256 and 2 mW for each 256x32 (60 mW at ``LANES`` = 12). The
-chip's grid above the pins adds its own drop, which the chip budget must
-cover. The cell power has not been measured yet.
+   The views are written from the ``func`` constraints with their
+   ``set_driving_cell`` line removed, so no driving cell counts into the
+   arcs. Those constraints set 30 ps of setup and 8 ps of hold uncertainty on
+   both clocks, derates of 0.95 early and 1.05 late on cell and net delays,
+   and for the SRAM macros 0.90 early and 1.10 late on their delays and 1.10
+   on their setup and hold checks. Which of these the views' arcs already
+   contain has not been measured yet.
+
+Macros
+------
+
+The 18 macros are the kit's fakeram7 models (six ``fakeram7_64x256`` and
+twelve ``fakeram7_256x32``), and they are black boxes in the hand-off. The kit
+has no layout for them, so the GDS keeps them as instances with their LEF pins
+only, to be replaced by the real macros' layouts at the chip level. Their
+Liberty is typical only (0.7 V, 25 C, setup and hold 50 ps, clock to output
+218 ps) and is read unchanged at both corners, which is why the constraints
+give them a wider derate. Their power is taken as their Liberty power plus an
+estimated 6 mW for each 64x256 and 2 mW for each 256x32, 60 mW in all. So
+every timing figure on a path through a macro, the power and the static drop
+are estimates, and the real macros' views will change them.
 
 Hand-off views
 --------------
+
+``make views`` builds every view from the routed database of the flow folder
+(``build/flow``) into ``build/handoff/``. The text views are committed under
+``handoff/``, and the layout, netlist and parasitics are built and never
+committed. The views are written from run R2's layout. ``make signoff``
+rebuilds the layout from a clean checkout to GDS first.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Contents
-   * - GDS
-     - The routed block with the kit's cells merged in as instances. The kit
-       has no layout for the fakeram macros, so they stay black boxes with
-       their LEF pins, to be replaced by the real macros' layouts at the chip
-       level
-   * - LEF abstract
-     - Outline, signal pins as in the pin order file, supply pins on M8 and
-       M9, obstructions on M1 to M9
-   * - Liberty, slow and fast
-     - Timing models at SS (0.63 V, 100 C) and FF, each written with one
-       corner loaded and without a driving cell on the clock, so that the fast
-       view keeps the fast clock to output
-   * - Netlist
-     - The routed Verilog netlist with scan and clock tree
+     - Kept
+   * - LEF abstract, ``apiary_mce.lef``
+     - Outline, signal pins, supply pins on M8 and M9, obstructions on M1 to
+       M9
+     - committed
+   * - Liberty, ``apiary_mce_SS.lib`` and ``apiary_mce_FF.lib``
+     - Timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), one corner
+       a session (section Timing models)
+     - committed
+   * - SDC, ``apiary_mce_func.sdc`` and ``apiary_mce_shift.sdc``
+     - Both modes as the timer resolved them, with plain numbers and each
+       port delay taken from the register whose clock arrival is nearest the
+       mean, so that they read without the project's scripts
+     - committed
+   * - Pin list, ``apiary_mce_pins.txt``
+     - Layer and centre of every pin
+     - committed
+   * - Clock reports, SS and FF
+     - Arrival at every flop and SRAM clock pin, and the summary
+     - committed
+   * - GDS, ``apiary_mce.gds``
+     - The routed block with the kit's cells as instances and the macros as
+       black boxes
+     - built only
+   * - Netlist, ``apiary_mce.v``
+     - The routed netlist with scan chains and clock tree
+     - built only
    * - SPEF
      - Parasitics of the routed block
-   * - SDC
-     - The ``func`` and ``shift`` constraints, with port delays written as
-       plain numbers so that they read without the project's scripts
-   * - Pin order
-     - Edge, layer and position of each pin
-   * - Clock report
-     - Insertion delay and skew at each flop and SRAM clock pin
-
-The timing of the macros in the Liberty views rests on the kit's typical-only
-SRAM model, so the views are estimates there.
-
-``make views`` builds all of these from the routed database into
-``build/handoff/`` (run R2 in ``runs/`` was the last layout they were written
-from). ``make signoff`` rebuilds the layout from a clean checkout to GDS first.
+     - built only
