@@ -154,47 +154,68 @@ proc gated {net} {
 }
 
 # SRAM clocks on the register tree
-# Each macro gets a clock buffer of its own. Its input is hung on the tree net, above the
-# leaves of the registers that drive the macro's inputs, that gives the lead wanted over the
-# earliest of those registers. The lead buys hold on the macro inputs (55 ps).
+# Each macro gets a clock buffer of its own, hung on an ungated tree net near its clock
+# pin, that gives the lead wanted over the earliest of the registers that drive the
+# macro's inputs. The lead buys hold on the macro inputs (55 ps).
 set lead_low [lindex $sram_clock_lead 0]
 set lead_high [lindex $sram_clock_lead 1]
 set lead_aim [expr {($lead_low + $lead_high) / 2.0}]
-set sram_report [open $flow_dir/reports/4_1_cts_sram_clocks.txt w]
-puts $sram_report [format "%-30s %5s %8s %8s %8s %6s %6s %6s  %s" macro regs reg_min reg_max sram lead ff_lead level from]
-foreach inst $srams {
-    set name [$inst getName]
-    set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
-    set inputs [lsearch -all -inline -not -glob [lmap pin $inputs { get_full_name $pin }] */$sram_clock_pin]
-    set register_clocks {}
-    foreach pin [get_fanin -to [get_pins $inputs] -startpoints_only] {
-        if {[get_property $pin is_register_clock]} { lappend register_clocks $pin }
-    }
-    if {![llength $register_clocks]} { error "cts: no register drives $name" }
-    set arrivals [lsort -real [lmap pin $register_clocks { late_arrival $pin }]]
-    set register_low [lindex $arrivals 0]
-    set register_high [lindex $arrivals end]
-    set register_fast [tcl::mathfunc::min {*}[lmap pin $register_clocks { early_arrival $pin }]]
 
-    # Candidate nets: the ungated ancestors of the three leaves that clock most of the
-    # input registers.
-    set leaves [dict create]
-    foreach pin $register_clocks {
-        dict incr leaves [[[sta::sta_to_db_pin $pin] getNet] getName]
-    }
-    set busiest [lrange [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0 5]
-    set candidates [dict create]
-    foreach {leaf count} $busiest {
-        set level 0
-        foreach net [tree_ancestors [lindex [[$block findNet $leaf] getITerms] 0]] {
-            if {$level > 0 && ![gated $net]} { dict set candidates [$net getName] [list $net $level] }
-            incr level
+# Ungated tree nets, from the clock port down through the tree's buffers. In run R2 only
+# the branches above the input registers were tried, and the east operand macros, whose
+# registers sit in the middle, took a trunk net 100 um away and a slow stage whose
+# extracted lead missed the estimate by 13 ps. A net near the pin keeps the stage short.
+set tree_nets {}
+set frontier [list [[$block findBTerm clk] getNet]]
+while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            set output [[$inst findITerm Y] getNet]
+            if {$output eq "NULL"} continue
+            lappend tree_nets $output
+            lappend next $output
         }
     }
+    set frontier $next
+}
+puts "cts: [llength $tree_nets] ungated tree nets"
 
-    # The buffer stands either at the candidate's pin nearest the macro, so that the tree
-    # net sees only its input, or beside the macro's clock pin, so that the long wire drives
-    # the buffer's input and not the 25 fF of the macro.
+proc sram_registers {name} {
+    set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+    set inputs [lsearch -all -inline -not -glob [lmap pin $inputs { get_full_name $pin }] */$::sram_clock_pin]
+    set found {}
+    foreach pin [get_fanin -to [get_pins $inputs] -startpoints_only] {
+        if {[get_property $pin is_register_clock]} { lappend found $pin }
+    }
+    if {![llength $found]} { error "cts: no register drives $name" }
+    return $found
+}
+
+proc driver_arrival {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [late_arrival [sta::db_to_sta_pin $iterm]] }
+    }
+    return 0
+}
+
+# Each candidate net in reach, beside the macro or at the net's nearest pin, and each
+# buffer is timed at both corners. Wire and cells scale apart between the corners, so a
+# lead that suits the slow corner alone can turn into a late clock at the fast one.
+proc choose_sram_buffer {inst buffer} {
+    global block db dbu tree_nets sram_clock_pin sram_clock_buffers sram_clock_reach sram_clock_candidates
+    global sram_clock_fast_lead sram_clock_wire_cost sram_clock_stage_error lead_low lead_high lead_aim
+    set name [$inst getName]
+    set register_clocks [sram_registers $name]
+    set sram_pin [get_pins $name/$sram_clock_pin]
+    set input [$buffer findITerm A]
+    set buffer_input [get_pins [$buffer getName]/A]
+    if {[$input getNet] ne "NULL"} { $input disconnect; estimate_parasitics -placement }
+    set target [expr {[tcl::mathfunc::min {*}[lmap pin $register_clocks { late_arrival $pin }]] - $lead_aim}]
+
     set clock_iterm [$inst findITerm $sram_clock_pin]
     lassign [location $clock_iterm] pin_x pin_y
     set macro_box [$inst getBBox]
@@ -204,69 +225,107 @@ foreach inst $srams {
     } else {
         set beside [list [expr {[$macro_box xMax] + $step}] $pin_y]
     }
-    set safe_name [regsub -all {[^A-Za-z0-9_]} $name _]
-    set buffer [odb::dbInst_create $block [$db findMaster [lindex $sram_clock_buffers 0]] "sram_clock_buffer_$safe_name"]
-    set sram_net [odb::dbNet_create $block "sram_clock_$safe_name"]
-    $sram_net setSigType CLOCK
-    [$buffer findITerm Y] connect $sram_net
-    $clock_iterm connect $sram_net
-    $buffer setPlacementStatus PLACED
-    set input [$buffer findITerm A]
 
-    # Every candidate in reach and buffer size is timed at both corners. Wire and cells
-    # scale apart between the corners, so a lead that suits the slow corner alone can turn
-    # into a late clock at the fast one. Macros at the ends of the table row see no net in
-    # reach above their leaves, so the reach doubles once when the lead misses.
-    set best {}
-    set best_cost 1e9
-    set sram_pin [get_pins $name/$sram_clock_pin]
-    set tree_before [tree_arrivals]
+    # nearest nets whose driver arrives early enough for one buffer stage
     foreach reach [list $sram_clock_reach [expr {2 * $sram_clock_reach}]] {
-        dict for {net_name entry} $candidates {
-            lassign $entry net level
+        set nearby {}
+        foreach net $tree_nets {
+            set arrival [driver_arrival $net]
+            if {$arrival > $target - 10 || $arrival < $target - 90} continue
             set nearest 1e12
             foreach iterm [$net getITerms] {
                 lassign [location $iterm] x y
                 set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
                 if {$distance < $nearest} { set nearest $distance; set spot [list $x $y] }
             }
-            if {$nearest > $reach * $dbu} continue
-            foreach place [list $spot $beside] {
-                $buffer setLocation {*}$place
-                foreach master_name $sram_clock_buffers {
-                    $buffer swapMaster [$db findMaster $master_name]
-                    $input connect $net
-                    estimate_parasitics -placement
-                    set arrival [late_arrival $sram_pin]
-                    set register_low [tcl::mathfunc::min {*}[lmap pin $register_clocks { late_arrival $pin }]]
-                    set register_fast [tcl::mathfunc::min {*}[lmap pin $register_clocks { early_arrival $pin }]]
-                    set lead [expr {$register_low - $arrival}]
-                    set fast_lead [expr {$register_fast - [early_arrival $sram_pin]}]
-                    set pushed [pushed $tree_before]
-                    lassign $place place_x place_y
-                    lassign $spot spot_x spot_y
-                    set wire [expr {double(abs($place_x - $spot_x) + abs($place_y - $spot_y) + abs($place_x - $pin_x) + abs($place_y - $pin_y)) / $dbu}]
-                    set cost [expr {max(0, $lead_low - $lead) + max(0, $lead - $lead_high) + max(0, $sram_clock_fast_lead - $fast_lead) \
-                                        + 2 * max(0, $pushed - 2) + 0.05 * abs($lead - $lead_aim) + $sram_clock_wire_cost * $wire}]
-                    if {$cost < $best_cost} {
-                        set best_cost $cost
-                        set best [list $net $master_name $arrival $level $place $fast_lead $register_low]
-                    }
-                    $input disconnect
+            if {$nearest <= $reach * $dbu} { lappend nearby [list $nearest $net $spot] }
+        }
+        if {[llength $nearby]} break
+    }
+    set nearby [lrange [lsort -real -index 0 $nearby] 0 [expr {$sram_clock_candidates - 1}]]
+    if {![llength $nearby]} { error "cts: no tree net in reach of $name" }
+
+    set tree_before [tree_arrivals]
+    set best {}
+    set best_cost 1e9
+    foreach entry $nearby {
+        lassign $entry nearest net spot
+        foreach place [list $spot $beside] {
+            $buffer setLocation {*}$place
+            foreach master_name $sram_clock_buffers {
+                $buffer swapMaster [$db findMaster $master_name]
+                $input connect $net
+                estimate_parasitics -placement
+                set arrival [late_arrival $sram_pin]
+                set margin [expr {$sram_clock_stage_error * ($arrival - [late_arrival $buffer_input])}]
+                set register_low [tcl::mathfunc::min {*}[lmap pin $register_clocks { late_arrival $pin }]]
+                set register_fast [tcl::mathfunc::min {*}[lmap pin $register_clocks { early_arrival $pin }]]
+                set lead [expr {$register_low - $arrival}]
+                set fast_lead [expr {$register_fast - [early_arrival $sram_pin]}]
+                set pushed [pushed $tree_before]
+                lassign $place place_x place_y
+                lassign $spot spot_x spot_y
+                set wire [expr {double(abs($place_x - $spot_x) + abs($place_y - $spot_y) + abs($place_x - $pin_x) + abs($place_y - $pin_y)) / $dbu}]
+                set miss [expr {max(0, $lead_low + $margin - $lead) + max(0, $lead - $lead_high + $margin) + max(0, $sram_clock_fast_lead - $fast_lead)}]
+                set cost [expr {4 * $miss + 2 * max(0, $pushed - 2) + 0.05 * abs($lead - $lead_aim) + $sram_clock_wire_cost * $wire}]
+                if {$cost < $best_cost} {
+                    set best_cost $cost
+                    set best [list $net $master_name $place]
                 }
+                $input disconnect
             }
         }
-        if {$best_cost < 1} break
     }
-    if {![llength $best]} { error "cts: no tree net above the input registers of $name" }
-    lassign $best net master_name arrival level spot fast_lead register_low
-    $buffer setLocation {*}$spot
+    lassign $best net master_name place
+    $buffer setLocation {*}$place
     $buffer swapMaster [$db findMaster $master_name]
     $input connect $net
+    estimate_parasitics -placement
+    return $best_cost
+}
+
+proc sram_lead {inst} {
+    set name [$inst getName]
+    set register_clocks [sram_registers $name]
+    set sram_pin [get_pins $name/$::sram_clock_pin]
+    list [expr {[tcl::mathfunc::min {*}[lmap pin $register_clocks { late_arrival $pin }]] - [late_arrival $sram_pin]}] \
+         [expr {[tcl::mathfunc::min {*}[lmap pin $register_clocks { early_arrival $pin }]] - [early_arrival $sram_pin]}]
+}
+
+set sram_buffers [dict create]
+foreach inst $srams {
+    set safe_name [regsub -all {[^A-Za-z0-9_]} [$inst getName] _]
+    set buffer [odb::dbInst_create $block [$db findMaster [lindex $sram_clock_buffers 0]] "sram_clock_buffer_$safe_name"]
+    set sram_net [odb::dbNet_create $block "sram_clock_$safe_name"]
+    $sram_net setSigType CLOCK
+    [$buffer findITerm Y] connect $sram_net
+    [$inst findITerm $sram_clock_pin] connect $sram_net
+    $buffer setPlacementStatus PLACED
+    dict set sram_buffers $inst $buffer
+    choose_sram_buffer $inst $buffer
+}
+
+# Buffers hung later load the tree and move the leads of the earlier ones, so each macro
+# that left the window is chosen once more with all the others in place.
+set second 0
+foreach inst $srams {
+    lassign [sram_lead $inst] lead fast_lead
+    if {$lead >= $lead_low + 2 && $lead <= $lead_high - 2 && $fast_lead >= $sram_clock_fast_lead} continue
+    choose_sram_buffer $inst [dict get $sram_buffers $inst]
+    incr second
+}
+puts "cts: $second SRAM clock buffers chosen again"
+
+set sram_report [open $flow_dir/reports/4_1_cts_sram_clocks.txt w]
+puts $sram_report [format "%-30s %8s %8s %6s %6s  %s" macro reg_min sram lead ff_lead from]
+foreach inst $srams {
+    set name [$inst getName]
+    set buffer [dict get $sram_buffers $inst]
     set_dont_touch [get_cells [$buffer getName]]
-    set lead [expr {$register_low - $arrival}]
-    puts $sram_report [format "%-30s %5d %8.1f %8.1f %8.1f %6.1f %6.1f %6d  %s %s" $name [llength $register_clocks] \
-                           $register_low $register_high $arrival $lead $fast_lead $level [$net getName] $master_name]
+    lassign [sram_lead $inst] lead fast_lead
+    set arrival [late_arrival [get_pins $name/$sram_clock_pin]]
+    puts $sram_report [format "%-30s %8.1f %8.1f %6.1f %6.1f  %s %s" [string map {\\ {}} $name] [expr {$arrival + $lead}] $arrival \
+                           $lead $fast_lead [[[$buffer findITerm A] getNet] getName] [[$buffer getMaster] getName]]
     if {$lead < $lead_low || $lead > $lead_high || $fast_lead < 0} {
         puts [format "cts: warning: %s leads its registers by %.1f ps (%.1f ps fast), outside %s ps" $name $lead $fast_lead $sram_clock_lead]
     }

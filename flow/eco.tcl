@@ -34,62 +34,98 @@ extract 5_2_route
 report_stage 5_3_routed
 
 # SRAM clock buffers on extracted leads
-# The placement estimate that chose the SRAM clock taps strays by up to 13 ps on a lead.
-# A buffer whose extracted lead lies outside the window takes the threshold flavour that
-# brings it nearest the middle and keeps it ahead at the fast corner. The flavours share
-# one footprint, so no wire changes.
+# The placement estimate that chose the SRAM clock buffers strays by up to 18 ps on a long
+# tap wire (run C2). A buffer whose extracted lead lies outside the window takes the size
+# and threshold flavour that bring it nearest the middle and keep it ahead at the fast
+# corner. A flavour keeps the footprint; a new size is legalized and routed below.
 unset_timing_derate
 set_case_analysis 0 [get_ports scan_en]
 set lead_low [lindex $sram_clock_lead 0]
 set lead_high [lindex $sram_clock_lead 1]
 set lead_aim [expr {($lead_low + $lead_high) / 2.0}]
 set db [ord::get_db]
-set swaps 0
-set lead_report [open $reports/6_1_sram_leads.txt w]
-puts $lead_report [format "%-30s %-22s %-22s %7s %7s" macro before after lead ff_lead]
-foreach inst [concat [sram_instances fakeram7_64x256] [sram_instances fakeram7_256x32]] {
+
+proc sram_clock_state {inst} {
     set name [$inst getName]
-    set sram_pin [get_pins $name/$sram_clock_pin]
-    set buffer [[lindex [lsearch -all -inline -not [[[$inst findITerm $sram_clock_pin] getNet] getITerms] [$inst findITerm $sram_clock_pin]] 0] getInst]
-    set inputs [lsearch -all -inline -not -glob [lmap pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] { get_full_name $pin }] */$sram_clock_pin]
-    set register_clocks {}
+    set sram_pin [get_pins $name/$::sram_clock_pin]
+    set clock_iterm [$inst findITerm $::sram_clock_pin]
+    set buffer [[lindex [lsearch -all -inline -not [[$clock_iterm getNet] getITerms] $clock_iterm] 0] getInst]
+    set inputs [lsearch -all -inline -not -glob [lmap pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] { get_full_name $pin }] */$::sram_clock_pin]
+    set registers {}
     foreach pin [get_fanin -to [get_pins $inputs] -startpoints_only] {
-        if {[get_property $pin is_register_clock]} { lappend register_clocks $pin }
+        if {[get_property $pin is_register_clock]} { lappend registers $pin }
     }
-    set original [[$buffer getMaster] getName]
-    $buffer setDoNotTouch 0
-    regexp {^(.*_ASAP7_75t_)[A-Z]+$} $original -> stem
-    set best $original
-    set best_cost 1e9
-    foreach flavour [concat [string range $original [string length $stem] end] $threshold_flavours] {
-        $buffer swapMaster [$db findMaster $stem$flavour]
-        set lead [expr {[tcl::mathfunc::min {*}[lmap pin $register_clocks { get_property $pin arrival_max_rise }]] - [get_property $sram_pin arrival_max_rise]}]
-        set fast_lead [expr {[tcl::mathfunc::min {*}[lmap pin $register_clocks { get_property $pin arrival_min_rise }]] - [get_property $sram_pin arrival_min_rise]}]
-        set cost [expr {max(0, $lead_low - $lead) + max(0, $lead - $lead_high) + max(0, -$fast_lead) + 0.01 * abs($lead - $lead_aim)}]
-        if {$cost < $best_cost} { set best_cost $cost; set best $stem$flavour; set best_leads [list $lead $fast_lead] }
-        if {$flavour eq [string range $original [string length $stem] end] && $cost < 0.2} break
-    }
-    $buffer swapMaster [$db findMaster $best]
-    $buffer setDoNotTouch 1
-    if {$best ne $original} { incr swaps }
-    puts $lead_report [format "%-30s %-22s %-22s %7.1f %7.1f" [string map {\\ {}} $name] $original $best {*}$best_leads]
+    set lead [expr {[tcl::mathfunc::min {*}[lmap pin $registers { get_property $pin arrival_max_rise }]] - [get_property $sram_pin arrival_max_rise]}]
+    set fast_lead [expr {[tcl::mathfunc::min {*}[lmap pin $registers { get_property $pin arrival_min_rise }]] - [get_property $sram_pin arrival_min_rise]}]
+    list $buffer $lead $fast_lead
 }
-close $lead_report
-puts "eco: $swaps SRAM clock buffers changed flavour"
+
+proc lead_cost {lead fast_lead} {
+    expr {max(0, $::lead_low - $lead) + max(0, $lead - $::lead_high) + max(0, -$fast_lead) + 0.01 * abs($lead - $::lead_aim)}
+}
+
+set srams [concat [sram_instances fakeram7_64x256] [sram_instances fakeram7_256x32]]
+set swaps 0
+set resized {}
+set lead_changes {}
+foreach inst $srams {
+    lassign [sram_clock_state $inst] buffer lead fast_lead
+    set original [[$buffer getMaster] getName]
+    set best $original
+    set best_cost [lead_cost $lead $fast_lead]
+    set best_leads [list $lead $fast_lead]
+    if {$best_cost >= 0.2} {
+        $buffer setDoNotTouch 0
+        foreach master_name $sram_eco_buffers {
+            $buffer swapMaster [$db findMaster $master_name]
+            lassign [sram_clock_state $inst] - lead fast_lead
+            set cost [lead_cost $lead $fast_lead]
+            if {$cost < $best_cost} { set best_cost $cost; set best $master_name; set best_leads [list $lead $fast_lead] }
+        }
+        $buffer swapMaster [$db findMaster $best]
+        $buffer setDoNotTouch 1
+    }
+    if {$best ne $original} {
+        incr swaps
+        regsub {_ASAP7_75t_[A-Z]+$} $original {} original_size
+        regsub {_ASAP7_75t_[A-Z]+$} $best {} best_size
+        if {$original_size ne $best_size} { lappend resized $buffer }
+    }
+    dict set lead_changes [$inst getName] [list $original $best {*}$best_leads]
+}
+puts "eco: $swaps SRAM clock buffers changed, [llength $resized] of them in size"
 read_constraints
 unset_case_analysis [get_ports scan_en]
 
 # ECO
-# Only what still misses on the extracted wires is repaired: the fillers make way, the
-# changed nets are routed again from their old guides, and the fillers come back.
+# Only what still misses on the extracted wires is repaired, and the SRAM clock buffers
+# that changed size are legalized: the fillers make way, the nets of every cell that was
+# changed or moved are routed again from their old guides, and the fillers come back.
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 puts [format "eco: setup %.2f ps, hold %.2f ps before the ECO" $setup_slack $hold_slack]
-if {$setup_slack < 0 || $hold_slack < 0} {
+if {$setup_slack < 0 || $hold_slack < 0 || [llength $resized]} {
     remove_fillers
+    set block [ord::get_db_block]
+    set before [dict create]
+    foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getLocation] }
     global_route -start_incremental
-    repair_setup_and_hold $eco_hold_margin
+    if {$setup_slack < 0 || $hold_slack < 0} { repair_setup_and_hold $eco_hold_margin }
     detailed_placement
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation] && $inst ni $resized} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "eco: [dict size $touched] nets routed again"
     global_route -end_incremental
     detailed_route -output_drc $reports/6_1_eco_drc.rpt -verbose 1
     filler_placement $fill_cells
@@ -100,6 +136,19 @@ if {$setup_slack < 0 || $hold_slack < 0} {
 } else {
     write_spef $flow_dir/6_final.spef
 }
+
+# SRAM clock leads as routed
+unset_timing_derate
+set_case_analysis 0 [get_ports scan_en]
+set lead_report [open $reports/6_1_sram_leads.txt w]
+puts $lead_report [format "%-30s %-22s %-22s %7s %7s %7s %7s" macro before after eco_lead eco_ff lead ff_lead]
+foreach inst $srams {
+    lassign [sram_clock_state $inst] buffer lead fast_lead
+    puts $lead_report [format "%-30s %-22s %-22s %7.1f %7.1f %7.1f %7.1f" [string map {\\ {}} [$inst getName]] {*}[dict get $lead_changes [$inst getName]] $lead $fast_lead]
+}
+close $lead_report
+read_constraints
+unset_case_analysis [get_ports scan_en]
 report_stage 6_final
 
 write_verilog -remove_cells [concat $physical_cells $fill_cells] $flow_dir/6_final.v

@@ -81,10 +81,17 @@ set clock_max_skew 40
 set clock_gate_group 32
 set clock_gate_master ICGx4_ASAP7_75t_R
 set sram_clock_pin clk
-set sram_clock_buffers {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+# Two flavours of each size give lead steps of about 10 ps. BUFx2 is left out: on a long
+# wire its stage took 110 to 150 ps, and the extracted lead then strayed by up to 13 ps
+# from the estimate (run R2, u_op2_buf1 and u_op1_buf1).
+set sram_clock_buffers {BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_R BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_L}
+# The estimate strays by about a tenth of the buffer stage's delay, so the lead must
+# clear both ends of the window by that much.
+set sram_clock_stage_error 0.1
 set sram_clock_lead {20 40}
 set sram_clock_fast_lead 10
 set sram_clock_reach 60
+set sram_clock_candidates 8
 # A long tap wire is where the estimate strays most, so each um of it costs 0.2 ps of lead.
 set sram_clock_wire_cost 0.2
 set gate_balance_threshold 8
@@ -106,3 +113,7 @@ set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILL
 
 # ECO on the routed design
 set eco_hold_margin 2
+set sram_eco_buffers {}
+foreach size {BUFx4 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f} {
+    foreach flavour $threshold_flavours { lappend sram_eco_buffers ${size}_ASAP7_75t_$flavour }
+}

@@ -71,7 +71,13 @@ $(FLOW_DIR)/reports/clock_%.tsv: $(FLOW_DIR)/6_final.odb scripts/clock_report.tc
 $(FLOW_DIR)/reports/ports_%.txt: $(FLOW_DIR)/6_final.odb scripts/port_timing.tcl
 	PORT_CORNER=$* PORT_STAGE=6_final $(call run_layout,scripts/port_timing.tcl,$(FLOW_DIR)/ports_$*.log)
 
-FLOW_REPORTS := $(foreach corner,slow fast,$(FLOW_DIR)/reports/clock_$(corner).tsv $(FLOW_DIR)/reports/ports_$(corner).txt)
+# worst paths of the forwarding loop and out of the SRAMs
+$(FLOW_DIR)/reports/named_paths_%.txt: $(FLOW_DIR)/6_final.odb scripts/named_paths.tcl
+	PATHS_CORNER=$* PATHS_STAGE=6_final $(call run_layout,scripts/named_paths.tcl,$(FLOW_DIR)/named_paths_$*.log)
+	head -2 $@
+
+FLOW_REPORTS := $(foreach corner,slow fast,$(FLOW_DIR)/reports/clock_$(corner).tsv $(FLOW_DIR)/reports/ports_$(corner).txt \
+    $(FLOW_DIR)/reports/named_paths_$(corner).txt)
 TARGET_LEFS = $(FLOORPLAN_LEFS)
 
 # targets that sign-off does not measure
