@@ -35,7 +35,7 @@ report_stage 5_3_routed
 
 # SRAM clock buffers on extracted leads
 # The placement estimate that chose the SRAM clock buffers strays by up to 18 ps on a long
-# tap wire (run C2). A buffer whose extracted lead lies outside the window takes the size
+# tap wire (run K2). A buffer whose extracted lead lies outside the window takes the size
 # and threshold flavour that bring it nearest the middle and keep it ahead at the fast
 # corner. A flavour keeps the footprint; a new size is legalized and routed below.
 unset_timing_derate

@@ -176,11 +176,13 @@ flow-runtime:
 
 # Full sign-off from a clean checkout: the layout to GDS, the sign-off command and the
 # project's own checks. Other checks join by adding their targets to SIGNOFF_CHECKS.
+# SIGNOFF_FLAGS passes --release or --record to the command.
 SIGNOFF_OUT ?= build/signoff/apiary_mce
+SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS += flow-targets flow-targets-test checks checks-test
 
 signoff: $(FLOW_DIR)/6_final.gds
 	status=0; \
-	$(PINNED) signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	$(PINNED) signoff run $(CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || status=1; \
 	exit $$status
