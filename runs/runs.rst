@@ -118,3 +118,36 @@ ideal clocks before the tree. Area is standard-cell area without macros.
      - 51,645
      - 8,577
      - ``r3_record.rst``
+   * - K1, SRAM clock buffers without BUFx2
+     - eec7756 and trial settings
+     - routed
+     - +31.9
+     - not read
+     - +6.7
+     - 0
+     - not run
+     - 50,462 (no taps)
+     - 8,532
+     - ``k_sram_clock_taps.rst``
+   * - K2, SRAM clock taps near the pin
+     - eec7756 and trial settings
+     - routed
+     - +34.7
+     - not read
+     - +4.7
+     - 0
+     - not run
+     - 51,339 (no taps)
+     - 8,543
+     - ``k_sram_clock_taps.rst``
+   * - K3, SRAM clock taps, misses weighed
+     - 7ac9c88
+     - routed
+     - +27.9
+     - not read
+     - +9.3
+     - 0
+     - not run
+     - 50,467 (no taps)
+     - 8,473
+     - ``k_sram_clock_taps.rst``
