@@ -651,8 +651,18 @@ timed flat, from the netlist, the SPEF and the ``shift`` SDC.
    arcs. Those constraints set 30 ps of setup and 8 ps of hold uncertainty on
    both clocks, derates of 0.95 early and 1.05 late on cell and net delays,
    and for the SRAM macros 0.90 early and 1.10 late on their delays and 1.10
-   on their setup and hold checks. Which of these the views' arcs already
-   contain has not been measured yet.
+   on their setup and hold checks. The setup and hold arcs of the views
+   contain the derates (late data, early capture clock) but no uncertainty,
+   and the clock-to-output arcs contain neither. So the parent applies its
+   own clock uncertainty to every arc and its own cell derate to the
+   clock-to-output arcs, and does not derate the setup and hold arcs again.
+   This was measured by the read-back check against flat timing (section
+   Hand-off views): with the derates left out, flat setup differs from the
+   model by 7 to 24 ps, and flat clock to output with derates reads 5%
+   above the model. The SRAM derates were not separately checked, since no
+   compared path reaches a macro. The views must be timed with propagated
+   clocks, because the clock-tree delay inside the block is part of every
+   arc.
 
 Macros
 ------
@@ -674,7 +684,7 @@ Hand-off views
 ``make views`` builds every view from the routed database of the flow folder
 (``build/flow``) into ``build/handoff/``. The text views are committed under
 ``handoff/``, and the layout, netlist and parasitics are built and never
-committed. The views are written from run R2's layout. ``make signoff``
+committed. The views are written from run K3's layout. ``make signoff``
 rebuilds the layout from a clean checkout to GDS first.
 
 .. list-table::
@@ -709,6 +719,17 @@ rebuilds the layout from a clean checkout to GDS first.
    * - Netlist, ``apiary_mce.v``
      - The routed netlist with scan chains and clock tree
      - built only
-   * - SPEF
-     - Parasitics of the routed block
+   * - SPEF, ``apiary_mce_SS.spef`` and ``apiary_mce_FF.spef``
+     - Parasitics of the routed block. The kit's extraction rules hold one RC
+       corner, so both files hold the same extraction
      - built only
+
+Sign-off compares each committed text view with a fresh build, Liberty
+figures within 1%. ``make views-check`` then reads the views back. The LEF
+abstract and both models must load in the timer, and at each corner the
+models' setup at three bits of ``cmd_data``, ``rt_data``, ``tlb_rsp_ppn`` and
+``reg_wdata``, and their clock to output at three bits of ``sts_data``,
+``fr_addr``, ``st_data``, ``tlb_req_vpn`` and ``reg_rdata``, must agree with
+flat timing of the routed netlist within 5 ps or 2% of the arc, under 20 ps
+of input slew and 10 fF of load. ``make views-check-test`` shows that the FF
+model fails against SS flat timing.
