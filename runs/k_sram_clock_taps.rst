@@ -96,3 +96,13 @@ the neighbours' 350 ps clocks fell from +19.5 ps to +4.1 ps, because the root
 delay chain now ends on a different cell (port registers at 308.9 ps on the
 estimate); it still passes. Sign-off figures of this layout are in the
 closing run's record.
+
+The resize branch was then tried once on the routed K3 database, with the
+lead window narrowed to 27 to 31 ps in a scratch copy of the settings (not
+committed). It resized five buffers and changed the flavour of a sixth,
+legalised them, routed eight nets again and extracted, in 23 s on 8 threads,
+with setup unchanged at +27.9 ps and hold down from +9.3 to +5.6 ps. Three
+macros then ended outside the narrowed window (20.2 to 22.4 ps), because
+rerouting a shared tree net moved the leads of the macros hung on it, and the
+branch chooses each buffer once without timing the others again. It is a
+fallback for a few small misses, not a way to close many.
