@@ -54,7 +54,7 @@ routing track at least. Tracks within 0.2 um of the supply straps on the pin
 layer are left free. Every pin is a 0.032 x 0.070 um rectangle that
 touches the edge.
 
-.. list-table:: Pins (stretches and order from the pin order file, centres from run R2)
+.. list-table:: Pins (stretches and order from the pin order file, centres from runs R2 and R4)
    :header-rows: 1
 
    * - Edge
@@ -134,7 +134,7 @@ the L1 abut. The cell rails and the M6 and M8 straps also run to both side
 edges. On the north and south edges a few supply shapes reach slightly past
 the outline, and the abstract's obstructions include them.
 
-.. list-table:: Shapes at the edges (run R2)
+.. list-table:: Shapes at the edges (runs R2 and R4)
    :header-rows: 1
 
    * - Edge
@@ -202,7 +202,7 @@ above. The abstract also lists the ends of the rails and of the M6 straps at
 the side edges as supply shapes, but the drop analysis assumed no supply
 there.
 
-.. list-table:: Supply pins (abstract of run R2)
+.. list-table:: Supply pins (abstract of runs R2 and R4)
    :header-rows: 1
 
    * - Layer
@@ -227,7 +227,7 @@ the M9 strap of its net nearest to it. Sign-off reads these points from the
 power section of its configuration, and ``scripts/bump_sources.py`` writes
 them from the routed DEF. The supply at each point is taken as ideal.
 
-.. list-table:: Feed points of the drop analysis (straps of run R2)
+.. list-table:: Feed points of the drop analysis (straps of runs R2 and R4)
    :header-rows: 1
 
    * - Rail
@@ -256,20 +256,20 @@ within 3% of 0.7 V on each rail. The parent must:
   the block's figure leaves it out, and
 - deliver the current in the table below on each rail.
 
-.. list-table:: Power and static drop (run R3, sign-off of the R2 layout)
+.. list-table:: Power and static drop (run R4)
    :header-rows: 1
 
    * - Figure
      - Value
    * - Power on the workload run, TT
-     - 127.9 mW, about 183 mA a rail at 0.7 V
+     - 127.8 mW, about 183 mA a rail at 0.7 V
    * - Of it, macros (an estimate, section Macros)
      - 110.8 mW
    * - Of it, standard cells
-     - 17.1 mW
+     - 17.0 mW
    * - Static drop, VDD
-     - 1.66% (11.6 mV), worst at the clock buffer of ``u_table[0]``
-       (1.107, 71.010)
+     - 1.57% (11.0 mV), worst at the clock buffer of ``u_table[0]``
+       (13.824, 71.010)
    * - Static drop, VSS
      - 2.35% (16.4 mV), worst at ``u_table[11]`` (141.188, 50.064)
 
@@ -298,31 +298,35 @@ without derates.
      - Run
    * - ``clk``, earliest, mean and latest of 12,454 flops and SRAM clock
        pins
-     - 262.7, 314.6, 335.0
-     - 144.5, 182.2, 197.7
-     - R2
+     - 267.8, 309.7, 331.5
+     - 150.3, 178.0, 189.4
+     - R4
    * - ``clk`` skew
-     - 72.3
-     - 53.2
-     - R2
+     - 63.7
+     - 39.1
+     - R4
+   * - SRAM clock pins ahead of their earliest input register
+     - 21.9 to 33.0
+     - 8.4 to 21.6
+     - R4
    * - ``reg_clk``, earliest, mean and latest of 81 pins
-     - 68.4, 69.3, 70.2
-     - 39.1, 39.7, 40.6
-     - R2
+     - 68.1, 69.1, 70.2
+     - 38.7, 39.6, 40.7
+     - R4
    * - ``reg_clk`` skew
-     - 1.8
-     - 1.5
-     - R2
+     - 2.1
+     - 2.0
+     - R4
    * - Mean ``clk`` arrival at the registers, as sign-off counts port
        budgets from it
-     - 304.8
-     - 177.6
-     - R3
+     - 300.5
+     - 174.0
+     - R4
    * - The one of the 1,981 ``clk`` port registers farthest from that mean,
-       and its distance (both late)
-     - 323.0, 18.2
-     - 191.5, 13.9
-     - R3
+       and its distance
+     - 289.5, 11.0 early
+     - 181.4, 7.4 late
+     - R4
 
 The port budgets below are the outside part of each path, with 0 as the
 minimum, so every port has a hold check. Inputs are driven by a
@@ -382,7 +386,7 @@ register port, the resets and the scan ports are not in this check. The
 parent's own timing, with the neighbours' real insertion at each corner,
 replaces it.
 
-.. list-table:: Port paths against outside clocks at 350 ps (run R2, slack in ps)
+.. list-table:: Port paths against outside clocks at 350 ps (run R4, slack in ps)
    :header-rows: 1
 
    * - Ports
@@ -393,70 +397,74 @@ replaces it.
      - Hold FF
    * - ``cmd_*``
      - in
-     - 60.2
-     - 47.8
-     - 129.8
-     - 12.1
+     - 72.9
+     - 42.4
+     - 133.5
+     - 11.4
    * - ``cmd_*``
      - out
-     - 172.3
-     - 212.6
-     - 333.8
-     - 92.5
+     - 114.4
+     - 236.2
+     - 312.9
+     - 102.3
    * - ``sts_*``
      - in
-     - 117.5
-     - 122.2
-     - 152.0
-     - 67.1
+     - 113.9
+     - 124.4
+     - 145.0
+     - 65.6
    * - ``sts_*``
      - out
-     - 128.9
-     - 125.7
-     - 308.7
-     - 51.4
+     - 115.8
+     - 144.0
+     - 303.7
+     - 65.4
    * - ``fr_*``
      - in
-     - 19.5
-     - 35.7
-     - 47.4
-     - 16.9
+     - 4.1
+     - 31.1
+     - 38.9
+     - 14.7
    * - ``fr_*``
      - out
-     - 132.9
-     - 122.2
-     - 281.3
-     - 56.3
+     - 120.5
+     - 131.8
+     - 272.2
+     - 59.4
    * - ``rt_*``
      - in
-     - 84.1
-     - 30.0
-     - 81.1
-     - 15.2
+     - 81.0
+     - 15.7
+     - 65.6
+     - 8.2
    * - ``st_*``
      - in
-     - 70.4
-     - 72.3
-     - 59.4
-     - 48.3
+     - 8.5
+     - 77.7
+     - 41.8
+     - 40.7
    * - ``st_*``
      - out
-     - 118.6
-     - 126.1
-     - 281.3
-     - 48.2
+     - 91.0
+     - 130.0
+     - 260.0
+     - 52.1
    * - ``tlb_*``
      - in
-     - 126.3
-     - 49.7
-     - 173.7
-     - 15.6
+     - 97.6
+     - 43.0
+     - 167.6
+     - 8.6
    * - ``tlb_*``
      - out
-     - 211.2
-     - 140.5
-     - 368.3
-     - 61.1
+     - 194.0
+     - 144.9
+     - 360.5
+     - 65.9
+
+The thinnest margins are the inputs ``fr_ready`` (+4.1 ps) and ``st_ready``
+(+8.5 ps) at SS, which take the L1's 550 ps budget into the fetch slot
+counters and the store-port clock gate.
 
 L1 data cache
 -------------
@@ -578,8 +586,8 @@ reset, so software must load them after power-up.
      - Value
      - Run
    * - Recovery slack, ``rst_n`` to ``u_rst_sync``, SS
-     - 135.1 ps
-     - R3
+     - 124.7 ps
+     - R4
    * - Both resets held low in the four-state reset simulation, clocks
        running
      - about 20 ``clk`` cycles (five ``reg_clk`` cycles)
@@ -608,7 +616,7 @@ shifts has been neither timed nor simulated.
 The kit's scan flops have only an inverted output, so a chain of odd length
 returns the complement of what was shifted in.
 
-.. list-table:: Scan chains (run R2)
+.. list-table:: Scan chains (runs R2 and R4)
    :header-rows: 1
 
    * - Chains
