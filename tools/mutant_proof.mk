@@ -5,7 +5,7 @@ include tools/tools.mk
 
 PROOF_DIR ?= build/mutant_proofs
 PROOF_WALL ?= 900
-SURVIVORS ?= s1_3 s1_23 s1_24 s1_96 s2_28 s2_104
+SURVIVORS ?= s1_3 s1_23 s1_24 s1_96 s2_8 s2_10 s2_28 s2_104
 
 .PHONY: mutant-proofs mutant-proof-test $(addprefix mutant-proof-,$(SURVIVORS))
 

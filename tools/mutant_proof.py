@@ -32,10 +32,18 @@ MUTANTS = {
               "      compare_wait   <= 1'b0;\n"
               "    end\n"
               "    compare_result <= cmp_found ? cmp_cc : 2'd0;\n"),
+    "s2_10": ("rtl/mce_stbuf.sv",
+              "    mce_clock_gate u_gate (\n      .clk         (clk),\n      .enable      (merge_write",
+              "    mce_clock_gate u_gate (\n      .clk         (i == 2 ? ~clk : clk),\n      .enable      (merge_write"),
     "s2_28": ("rtl/mce_opbuf.sv",
               "  assign ram1_addr  = read_on[1] ? access.slot[6:1] : ret_write[1] ? ret_slot[6:1] : queue_slot[pick][6:1];",
               "  assign ram1_addr  = (read_on[1] ? access.slot[6:1] : ret_write[1] ? ret_slot[6:1] : queue_slot[pick][6:1])\n"
               "                    & (OPERAND == 1 ? 6'b101111 : 6'b111111);"),
+    "s2_8": ("rtl/mce_regport.sv",
+             ["  assign core_start = request_seen && !acknowledge && !in_flight;",
+              "      end else if (in_flight && !request_seen) begin"],
+             ["  assign core_start = request_seen && !acknowledge && !1'b0;",
+              "      end else if (1'b0 && !request_seen) begin"]),
     "s2_104": ("rtl/mce_seq.sv",
                "      compare_wait <= is_clc;\n",
                "      compare_wait <= is_clc && 1'b0;\n"),
@@ -55,10 +63,14 @@ TOP = "apiary_mce"
 
 
 def mutate(name, root, source):
-    path, text, replacement = MUTANTS[name]
+    path, texts, replacements = MUTANTS[name]
+    if isinstance(texts, str):
+        texts, replacements = [texts], [replacements]
     target = os.path.join(source, path)
     content = open(os.path.join(root, path)).read()
-    if text:
+    for text, replacement in zip(texts, replacements):
+        if not text:
+            continue
         if content.count(text) != 1:
             sys.exit(f"mutant_proof: the text of {name} is not found exactly once in {path}")
         content = content.replace(text, replacement)
