@@ -215,3 +215,139 @@ cycles. A bench with other clock periods keeps the bound but may lose the
 phase that catches this mutant. The gate-level runs (``gatesim``) were not
 run with the new vectors.
 
+
+M5: equivalence proofs of the survivors
+---------------------------------------
+
+We went over seed 1's survivors 3, 23, 24 and 96 and seed 2's survivors 8,
+10, 28 and 104 again, looking for an input that the interface allows and an
+output that it defines which the mutant changes. We found none beyond what
+M3 says, so nothing was added to the bench, the case generator or the link
+checker. A check that only holds on our RTL, such as zero bytes outside
+``st_mask`` or a fixed cycle for a CLC status, would not follow from the
+specification. Instead we tried to prove each survivor equal to the RTL.
+
+The proof (``make -f tools/mutant_proof.mk mutant-proofs``) copies the RTL,
+makes the survivor's change in the source, synthesizes the copy with the
+project's synthesis script and compares it with the reference of the
+unmutated RTL at the ports of ``apiary_mce``, with ``scan_en`` held at 0 and
+the macros compared at their pins. Both resets are applied at the start, and
+a register that no reset sets may hold any value after them. Only a pass of
+the equivalence checker counts. The unmutated copy is proved in 26 s, and a
+copy whose ``cmd_ready`` stays high in the cycle after a command transfer is
+found to differ at ``cmd_ready`` (``mutant-proof-test``). The verdict lines
+are kept in ``tools/logs/mutant_proofs.txt``.
+
+No survivor was proved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Budget
+     - Verdict
+   * - 3 (seed 1)
+     - 1500 s
+     - No answer
+   * - 23 (seed 1)
+     - 600 s
+     - No answer
+   * - 24 (seed 1)
+     - 600 s
+     - No answer
+   * - 96 (seed 1)
+     - 1500 s
+     - No answer, also in two earlier runs of 900 s, one without the resets
+   * - 8 (seed 2)
+     - 600 s
+     - Differs at the write enable of a table macro
+   * - 28 (seed 2)
+     - 600 s
+     - Differs at bit 4 of an operand 1 macro address, within 13 clock
+       edges of reset
+   * - 10 (seed 2)
+     - 600 s
+     - No answer
+   * - 104 (seed 2)
+     - 600 s
+     - No answer
+
+Every "no answer" ended the same way: the checker saw the mutated registers
+part from the original ones, found no port that showed it within its search,
+and found no relation between the registers that would prove the ports
+equal. That relation is not one between registers. Survivor 3's window
+differs only from a core reset to the next ``icfg_start``, and the ports stay
+equal because every placement after a reset follows an ``icfg_start``.
+Survivor 96's ``compare_result`` differs from ``icfg_start`` until
+``cmp_done``, and the ports stay equal because the drain waits for
+``cmp_done`` before the status is formed. Survivor 24 needs the fact that two
+queue entries never hold the same slot. Within 600 s the checker also found
+no difference in a copy that flips the CC of every CLC status, so its search
+does not reach a CLC status from reset, and a "no answer" says nothing either
+way about survivors whose difference lies that deep.
+
+Survivors 23 and 104 cannot be proved in any case, because each changes a
+port. Survivor 23 changes ``st_data`` outside ``st_mask``, and survivor 104
+sends a CLC status with the same fields a few cycles sooner. The interface
+gives neither the bytes outside the mask nor the cycle of a CLC status, so
+no check that it backs can catch them.
+
+Survivor 8 starts a held access again in each cycle until the acknowledge,
+so a table write can be made a second time with the same word. The proof
+compares the macros at their pins and found its difference at a table
+macro's write enable, which fits such a second write. No read can tell the
+two tables apart.
+
+Survivors 24 and 28 hold only for an L1 that keeps the interface's return
+rule, which the proof has no way to state. A fetch cannot be sent within 13
+``clk`` edges of reset, since decode alone takes 12, so the difference found for
+survivor 28 comes either from a return that was never fetched or from the
+address pin of an idle macro, which the proof compares like any other pin.
+Neither changes an output in operation. Survivor 10 loads store-buffer
+entry 2's address and mask on the falling edge, with the same value, and the
+proof neither found a difference nor a relation for it.
+
+Both draws were run with ``signoff run signoff/apiary_mce.toml --only
+coverage,mutants -j 4`` (and ``--seed 2``). Seed 1 was run before the proof
+at commit 7bf506a, and the seed 2 figures before it are M4's, at commit
+6b2c926. Both draws were run after it at commit cdf649b. The RTL, the bench
+and the vectors are the same at all three commits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before, all
+     - Before, control
+     - After, all
+     - After, control
+   * - Seed 1
+     - 27 of 30
+     - 19 of 20
+     - 27 of 30
+     - 19 of 20
+   * - Seed 2
+     - 27 of 30
+     - 19 of 20
+     - 27 of 30
+     - 19 of 20
+
+::
+
+   PASS  mutants      2 of 2 items passed, 257 s
+           note: survivor 3 (all): rtl/mce_xlate.sv:94: u_xlate.place_active stuck at 1
+           note: survivor 23 (all): rtl/mce_xlate.sv:96: u_xlate.lane_xpos[4] stuck at 1 in ...
+           note: survivor 24 (all): rtl/mce_opbuf.sv:113: u_op1.queue_hit[0] stuck at 0 in ...
+           note: survivor 96 (control): rtl/mce_seq.sv:845: u_cmp.cmp_done stuck at 1 as ...
+
+Seed 1 keeps survivors 3, 23, 24 and 96, and seed 2 keeps 8, 10, 28 and 104,
+for the reasons given under M3 and above. Each stays a weakness of the bench
+that neither a test nor a proof has closed. Coverage stayed at 99.49% of
+lines and 99.20% of branches. ``signoff run signoff/apiary_mce.toml --only
+lock,design,bench`` passed at commit cdf649b with the figures unchanged (9898
+cycles in the workload run). Seed 1's draw took 3 min 39 s before and 4 min
+20 s after, the second with a proof running on the same cores.
+
+Not run: a proof that states the L1's return rule or the sequencer facts
+above, longer budgets than those in the table, and the gate-level runs
+(``gatesim``).
