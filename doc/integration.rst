@@ -307,7 +307,7 @@ without derates.
      - R4
    * - SRAM clock pins ahead of their earliest input register
      - 21.9 to 33.0
-     - 8.4 to 21.6
+     - 9.3 to 23.8
      - R4
    * - ``reg_clk``, earliest, mean and latest of 81 pins
      - 68.1, 69.1, 70.2

@@ -151,3 +151,14 @@ ideal clocks before the tree. Area is standard-cell area without macros.
      - 50,467 (no taps)
      - 8,473
      - ``k_sram_clock_taps.rst``
+   * - R4, release 1.0 from a clean checkout
+     - 24cc72c
+     - routed, sign-off with ``--release`` (SIGNOFF PASS)
+     - +29.9
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 50,467 (no taps)
+     - 8,473
+     - ``r4_release.rst``

@@ -1,0 +1,125 @@
+Apiary-MCE release 1.0
+======================
+
+Release 1.0 of Apiary-MCE is the design at commit 24cc72c: the RTL frozen at
+d8f3faa with twelve translate lanes, and the layout of the flow at that
+commit, 145.368 by 290.520 um with 18 macros. It is signed off by run R4
+(section R4 of the run records). From a clean checkout with an empty build
+folder, ``make signoff SIGNOFF_FLAGS=--release`` rebuilt the design from the
+RTL to GDS and built the hand-off views. The sign-off command then gave
+SIGNOFF PASS with ``--release``, with nothing on the pending list, and every
+project check passed in the same run. Later commits change documents and run
+records only.
+
+Views
+-----
+
+The text views are committed in ``handoff/`` and sign-off holds them equal to
+a fresh build. The others are built by ``make views`` into
+``build/handoff/``. The checksums below are those of run R4's build (SHA-256).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - SHA-256
+   * - LEF abstract
+     - ``apiary_mce.lef``
+     - ``ec3aa17b9c0dcb17810979313d09c142f08020f4ad9b4c3fbcf0093316927032``
+   * - Liberty, SS (0.63 V, 100 C)
+     - ``apiary_mce_SS.lib``
+     - ``32bd476f4ec80c6f1e08bd008c33ab36ede3d9aff782d57bb2c0d28146178a01``
+   * - Liberty, FF (0.77 V, 0 C)
+     - ``apiary_mce_FF.lib``
+     - ``57954c381d73df143ca689ea7963bf588387b43c2476aaab7be07e9524cf7f9d``
+   * - SDC, func
+     - ``apiary_mce_func.sdc``
+     - ``846754788bf734794960ef748403b4b9ba9d37131294384e5076a8d5e83c9a89``
+   * - SDC, shift
+     - ``apiary_mce_shift.sdc``
+     - ``9fc3531cf4f00c34fee7bf86e7834c1404a06688fe97917508be8cf97950bcda``
+   * - Pin list
+     - ``apiary_mce_pins.txt``
+     - ``161e65a138a673e8008af7e5906201d145f4425e4b624b6b68d68eefd5a854b4``
+   * - Clock report, SS
+     - ``apiary_mce_clock_SS.txt``, ``.tsv``
+     - ``5eda07e0587f6c3263ab5c06bfca575e08f80bd8578e7788e379a7c4a1847c28``,
+       ``09c274ab0c3de4b3926fdedfc5dd7cbaec3aeaf5672151cd20a15b4e67699044``
+   * - Clock report, FF
+     - ``apiary_mce_clock_FF.txt``, ``.tsv``
+     - ``a96b5facd7ece72f698cd62707291483cb57edffd2f4e29f560145054fda9213``,
+       ``46cbac0448e2bbcaf801359b8286e90ec4609896227099e70a485ead1f351387``
+   * - GDS, macros as black boxes (built)
+     - ``apiary_mce.gds``
+     - ``1359e4ad690bb164f1fa389630bee0a6ac16bf07870317cb4873b4b5468817e1``
+   * - Final netlist (built)
+     - ``apiary_mce.v``
+     - ``ff2aaf7851215feb67c1ab6468a4f09835aa52f16694f257fb1c773a877556e4``
+   * - SPEF, SS and FF (built)
+     - ``apiary_mce_SS.spef``, ``apiary_mce_FF.spef``
+     - ``cba2ff795ea4b763fe1978e30b5ed5565b8111f18382d66c4713a07bb4a1200a``
+       (both)
+
+The GDS header holds the date it was written, so a rebuild gives the same
+layout under another checksum. The routed DEF of R4 equals that of run K3
+byte for byte. The two SPEF files hold the same extraction, because the kit's
+extraction rules have one RC corner.
+
+The read-back of the views passed at both corners: the LEF abstract and both
+models load in the timer, and the models' setup and clock to output at 27
+pins a corner agree with flat timing of the routed block within 1.4 ps at
+both corners, against a bound of 5 ps or 2%. How to place, connect and
+time the block, and what the models contain, is in the integration notes.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - R4
+   * - Setup slack, func and shift, SS and FF
+     - at least 0
+     - +29.9 ps
+   * - Hold slack
+     - at least 0
+     - +9.0 ps
+   * - Clock insertion, SS and FF
+     - at most 350 ps
+     - 331.5 and 189.4 ps
+   * - Clock skew, SS and FF
+     - at most 80 ps
+     - 63.7 and 39.1 ps
+   * - SRAM clock lead, SS (FF)
+     - 20 to 40 ps (never late)
+     - 21.9 to 33.0 ps (9.3 ps at least)
+   * - Static drop, VDD and VSS
+     - 3%
+     - 1.57% and 2.35%
+   * - Cells, synthesized and placed
+     - at most 84,000
+     - 41,694 and 50,467
+   * - Move, compare and translate rate
+     - 31.5, 31.5 and 7.5 B/cycle
+     - 31.94, 32.00 and 11.68 B/cycle
+
+What was not checked
+--------------------
+
+- The kit's DRC deck ran on 90 of the die's 450 windows, about a fifth of the
+  die.
+- The kit has no antenna rules, so antennas were not judged.
+- The kit has no LVS deck. LVS traced the GDS's metal and vias to the cells'
+  pins and extracted no devices.
+- The macros are the kit's fakeram models, black boxes in the GDS with
+  typical-only timing views and an estimated power (6 mW for each 64x256,
+  2 mW for each 256x32, on top of their Liberty). Every timing figure on a
+  path through a macro, the power (127.8 mW) and the static drop are
+  estimates.
+- Eight mutants of the two draws survive the testbench and could not be
+  proved equivalent (mutant records, section M5).
+- The port paths against the neighbours' 350 ps clocks leave +4.1 ps of setup
+  at SS (``fr_ready``), the thinnest margin of the block.
