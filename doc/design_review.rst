@@ -117,8 +117,8 @@ S1 to S4 from a second pass. Runs are testbench runs selected with
      - SRAM clock pins arrive 20 to 40 ps before their input registers,
        within the 80 ps skew (specification, section Clocks and modes).
      - Clock report and hold-buffer area after the clock tree
-     - hold buffers 2.37% of cell area; 16 of 18 SRAM clocks within 20 to
-       40 ps, none late (run R2)
+     - hold buffers 1.70% of cell area; all 18 SRAM clocks 21.9 to 33.0 ps
+       ahead at SS, none late at FF (run R4)
    * - R11
      - The table macro has no write mask, so loading entry 0x41 of table 2
        alone overwrites tables 0, 1 and 3.
@@ -146,7 +146,7 @@ S1 to S4 from a second pass. Runs are testbench runs selected with
        are also timed against outside clocks with 350 ps of insertion
        (specification, section Clocks and modes).
      - Port-arrival check after the clock tree
-     - passes, +19.5 ps setup and +12.1 ps hold (run R2)
+     - passes, +4.1 ps setup and +8.2 ps hold (run R4)
    * - S2
      - The four-line return queue overflows under legal reordering, with
        returns to even slots one per cycle while reads use that macro every
