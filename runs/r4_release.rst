@@ -140,3 +140,13 @@ typical-only timing and an estimated power, so every path through them, the
 power and the static drop are estimates. The kit's extraction rules hold one
 RC corner. The eight surviving mutants of both draws stay listed in
 ``runs/mutants.rst``.
+
+Recorded figures
+----------------
+
+R4 passed the record check against R3's figures, within 2%, but setup slack
+(+41.4 to +29.9 ps), hold, cell area, power and wire length had moved. A
+second whole run on R4's build with ``--record`` (``signoff run
+signoff/apiary_mce.toml --record -j 8``, 29 checks passed, record not
+applicable while it writes) renewed ``runs/signoff.csv`` with R4's figures,
+which later runs are now held to.

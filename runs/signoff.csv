@@ -5,17 +5,17 @@ apiary_mce,bench_move_bytes_per_cycle,31.94
 apiary_mce,bench_move_first_store_cycles,10
 apiary_mce,bench_translate_bytes_per_cycle,11.68
 apiary_mce,bench_translate_lanes,12
-apiary_mce,cell_area_um2,8577.18
+apiary_mce,cell_area_um2,8473.28
 apiary_mce,core_area_um2,42232.3
 apiary_mce,die_area_um2,42232.3
 apiary_mce,excepted_endpoints,324
 apiary_mce,exceptions,15
-apiary_mce,hold_slack_ns,0.007917
+apiary_mce,hold_slack_ns,0.008994
 apiary_mce,max_delays_ns,15
 apiary_mce,period_ns,1
-apiary_mce,power_mw,127.858
-apiary_mce,setup_slack_ns,0.041409
+apiary_mce,power_mw,127.761
+apiary_mce,setup_slack_ns,0.029922
 apiary_mce,synth_cells,41694
 apiary_mce,timed_endpoints,56054
 apiary_mce,translate_bytes_per_lane,0.973333
-apiary_mce,wire_length_um,602804
+apiary_mce,wire_length_um,594833
