@@ -9,6 +9,7 @@ include mk/flow.mk
 -include mk/model.mk
 include mk/checks.mk
 include mk/views.mk
+include mk/eco1.mk
 
 .PHONY: help ci bench mutants early signoff clean-signoff
 
