@@ -57,7 +57,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/eco1/src/tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
@@ -71,7 +71,8 @@
       "+test=mix",
       "+test=resets",
       "+test=registers",
-      "+test=directed"
+      "+test=directed",
+      "+test=replicas +replica_entry=c5"
     ]
   },
   "spec": "doc/spec.rst",
