@@ -7,6 +7,10 @@ the scan ports. This page gives every port, field and register, and the outcome
 wherever two requests can meet on one address or resource. The behaviour of the
 instructions themselves is in the specification, section Instructions.
 
+The page describes release 1.1. Release 1.1 differs from release 1.0 only in
+the ``table_lane`` field of ``CONTROL`` and the ``TABLE[i]`` read, and both are
+marked where they appear.
+
 Clocks and resets
 -----------------
 
@@ -346,7 +350,10 @@ addresses read 0 and ignore writes, and are acknowledged like any other.
      - RW
      - 0x0000_0001
      - Bit 0 ``enable``: when 0, ``cmd_ready`` stays low after the current
-       instruction. Other bits read 0.
+       instruction. Bits 7:4 ``table_lane`` (release 1.1): the replica that a
+       ``TABLE[i]`` read comes from (section Table replicas). Release 1.0 has
+       no field and reads 0 in bits 7:4. Other bits read 0, so a write of
+       0xFFFF_FFFF reads back as 0x0000_00F1.
    * - 0x002
      - ``STATE``
      - RO
@@ -375,10 +382,69 @@ addresses read 0 and ignore writes, and are acknowledged like any other.
      - none
      - Entry i of all four translate tables: bits 7:0 table 0, 15:8 table 1,
        23:16 table 2, 31:24 table 3. A write goes to every lane's replica in
-       one cycle. A read comes from replica 0.
+       one cycle. A read returns entry i of replica ``table_lane``, or 0 when
+       ``table_lane`` is ``LANES`` or more (release 1.1). In release 1.0 a
+       read comes from replica 0.
 
 Counters wrap at 2^32. The core-side registers are reset by ``rst_n``; the
 tables are not reset and keep their contents over both resets.
+
+Table replicas
+~~~~~~~~~~~~~~
+
+Each translate lane looks up its bytes in its own replica of the tables, so a
+replica that differs from the others (a write that one macro missed, or a
+macro fault found in production test) gives wrong TR bytes on that lane only.
+From release 1.1 every replica can be read. ``table_lane`` selects the replica
+for ``TABLE[i]`` reads and changes nothing else: writes still go to every
+replica, TR is unchanged, and ``ID`` still gives ``LANES`` in bits 7:0.
+
+The field holds the value last written on the core side. A register-port
+reset can hide whether a ``CONTROL`` write took effect, and a core reset can
+set the field back to 0 between two reads, so software checks the field after
+each replica's reads:
+
+#. Write ``CONTROL`` with ``table_lane`` = n and bit 0 as ``enable`` should be
+   (normally 1), since the write sets both.
+#. Read the wanted entries ``TABLE[i]``.
+#. Read ``CONTROL``. If ``table_lane`` is not n, go back to step 1 for the same
+   replica.
+#. Repeat for n = 0 to ``LANES`` - 1.
+
+An entry found to differ is repaired by writing it again, which rewrites every
+replica. The register block takes one access at a time and takes no register
+write while a table access is in progress, so a ``CONTROL`` write and a table
+read never overlap. A read uses the value that the field had when the read
+started, including a read that waits behind a TR.
+
+.. list-table:: Table replica reads
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``table_lane`` 0 to ``LANES`` - 1 (0 to 11)
+     - ``TABLE[i]`` returns entry i of that replica.
+   * - ``table_lane`` ``LANES`` to 15 (12 to 15)
+     - ``CONTROL`` reads the value back as written, and ``TABLE[i]`` returns 0.
+       No replica is read. All 16 values are kept.
+   * - Core reset (``rst_n``)
+     - ``table_lane`` becomes 0, together with ``enable`` becoming 1.
+   * - Register-port reset (``reg_rst_n``)
+     - ``table_lane`` keeps its value.
+   * - ``CONTROL`` write abandoned by a register-port reset
+     - No ``reg_ack``. If the core side had performed the write, the field
+       holds the written value, otherwise the old one. A read of ``CONTROL``
+       shows which.
+   * - Core reset between a replica's ``CONTROL`` write and the last of its
+       reads
+     - The reads after the reset come from replica 0 and return its entries
+       without any error. The ``CONTROL`` read of step 3 shows 0 instead of n,
+       and the replica is read again (for n = 0 the reads were right).
+   * - First ``TABLE[i]`` read after a core reset
+     - Entry i of replica 0, also when the read waited during the reset.
+   * - First ``TABLE[i]`` read after a register-port reset
+     - Entry i of the replica that ``table_lane`` held before the reset, or 0
+       when it held 12 to 15.
 
 Scan ports (south)
 ------------------
