@@ -579,7 +579,8 @@ Each 256x32 table macro holds four 256-byte tables, one per byte of its word,
 and ``tsel`` picks the byte. All ``LANES`` macros hold the same contents. The
 macro has no write mask, so a write of ``TABLE[i]`` carries entry i of all
 four tables and goes to all replicas in one cycle. A read comes from replica
-0. To change one table, software reads the word, replaces its byte and writes
+0 in release 1.0 and from the replica that ``CONTROL`` selects in release 1.1
+(section Release 1.1). To change one table, software reads the word, replaces its byte and writes
 it back. Setting entry 0x41 of table 2 alone, for example, takes a read of
 word 0x141 and a write of the same word with bits 23:16 replaced.
 
@@ -920,6 +921,152 @@ crossings cost nothing. A 256-byte CLC takes 8 compare steps at one per cycle,
 8 bytes per cycle at 8 lanes and 12 at 12. The workload run measured 31.94,
 32.00 and 11.68 bytes per cycle, and a first store 10 cycles after the first
 return.
+
+Release 1.1
+-----------
+
+Release 1.1 makes every table replica readable through the register port.
+Release 1.0 writes a ``TABLE[i]`` entry into all twelve replicas at once but
+reads it back from replica 0 alone. A replica that differs from the others,
+because one macro missed a write or has a fault found in production test,
+then gives wrong TR bytes on its lane and cannot be seen. Nothing else in the
+function changes. The field, the read rule and their outcomes across resets
+are in the interface specification, section Table replicas.
+
+Replica read
+~~~~~~~~~~~~
+
+``u_regs`` holds the 4-bit ``table_lane`` beside the ``enable`` bit of
+``CONTROL``, reset by the core reset, and sends it to the translate unit as
+``tbl_lane``. There it is registered with the access, as ``access_lane``
+beside ``access_re`` and ``access_index``. The chip enable of replica n on a
+read is ``access_re && access_lane == n``, where release 1.0 enabled replica 0
+alone, and writes still enable every replica. One cycle later the read data
+comes back, and a 12-to-1 select driven by ``access_lane`` loads
+``tbl_rdata``. Lane numbers 12 to 15 enable no replica and select nothing, so
+the read returns 0.
+
+======  ==============================================================
+Edge    Stage (the register block raises ``tbl_re`` in cycle t)
+======  ==============================================================
+t+1     ``access_re``, ``access_index`` and ``access_lane`` registered
+t+2     Replica ``access_lane`` read, the only one enabled
+t+3     ``tbl_rdata`` loaded through the replica select
+======  ==============================================================
+
+``access_lane`` is loaded from the field every cycle, but it still holds the
+read's lane at edge t+3, because the register block takes no register write
+while a table access is in progress. For the same reason a ``CONTROL`` write
+and a table read never overlap.
+
+The ECO adds these cells to the 1.0 netlist:
+
+.. list-table:: Cells of release 1.1
+   :header-rows: 1
+
+   * - Cells
+     - Placed
+     - Job
+   * - Four ``table_lane`` scan flops, with load and read-back gates
+     - Beside ``CONTROL``, on its clock, which is not gated
+     - The field
+   * - Four ``access_lane`` scan flops
+     - Beside ``access_re``, on its clock leaf
+     - The read's lane
+   * - Twelve 4-input ANDs
+     - Under the select groups
+     - Lane decode
+   * - One AND-OR gate for each replica
+     - At the macro's chip enable pin
+     - Chip enable. Lanes 1 to 11 add the decoded read to the 1.0 enable, and
+       lane 0 masks the read out of its 1.0 enable unless it is selected. The
+       1.0 enable paths keep their hold buffers.
+   * - 128 AO222, one for each bit and group of three replicas
+     - In the free rows under the group's middle macro
+     - Read select within a group
+   * - 32 OR4, one for each bit
+     - Beside the read-data register, which stays beside replica 0
+     - Read select across the four groups
+
+The lane is registered in the access stage rather than taken straight from
+``CONTROL`` because of the SRAM clock taps. Driving the chip enables from the
+field flops would make them input registers of all twelve table macros, on
+the ``CONTROL`` leaf, which the taps were never tuned against. A leaf only
+2 ps earlier than the earliest input register of run R4 would bring the lead
+to 19.9 ps, outside the 20 to 40 ps window, and the ECO moves no tap. The
+leaf of ``access_re`` and ``access_index`` already drives table inputs, so
+the taps lead it, and the lead check runs again on the ECO database.
+
+Timing of release 1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+**Select path.** A table read gives data 218 ps after the macro clock, about
+240 ps with the 10% derate. From the farthest table macro, about 130 um from
+the read-data register, the wire adds about 70 ps, the four levels of select
+about 150 ps and the register's setup about 60 ps, about 520 ps in all. The
+cycle leaves 970 ps after uncertainty, and the 5% derate on the 280 ps of
+gates and wire takes about 15 ps of that, so over 400 ps remain before the
+20 to 40 ps that the early macro clock adds. The select adds one load to each
+of the 384 replica output bits (12 replicas of 32 bits), which the translate
+lookup also reads, so the lookup path is timed again on the ECO database.
+
+**Hold into the table macros.** The changed chip enables drive macro inputs
+whose clock arrives 20 to 40 ps early, against 55 ps of derated hold and 8 ps
+of uncertainty. The new read terms start at flops on the ``access_re`` leaf
+and pass through an inverter, the lane decode and the enable gate, which with
+a scan flop's 35 to 45 ps of clock to output at FF should need few hold
+buffers or none. The ECO repairs hold on its own nets only. The 1.0 enable
+paths keep their hold buffers and gain the delay of the new gate.
+
+**Scan.** Each group of four new flops joins the end of the nearest ``clk``
+chain, ahead of the chain's ``scan_out`` buffer. Chains 13 and 14 grow from
+829 to 833 flops, an odd length as before, so they still invert. The scan
+shift simulation and the integration notes, section Scan, take the new
+lengths.
+
+Building release 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is an ECO on the routed database of release 1.0, so the 1.0
+layout keeps its placement, its clock tree and its timing outside the change.
+``rtl/`` and the 1.0 layout scripts stay as they are, and ``make`` still
+rebuilds release 1.0 from them. The RTL and testbench changes are patches in
+``eco/``, which ``make`` applies to a copy of the sources under
+``build/eco1/src``. The patched RTL is synthesized as the reference for the
+equivalence check of the ECO netlist.
+
+The ECO runs in three stages, which share one settings file:
+
+#. Logic. The cells above are added to the 1.0 database and connected, and
+   the new flops join their scan chains.
+#. Placement and routing. Only the ECO's cells and nets are repaired, with
+   every 1.0 cell and net held. The routed 1.0 database has a filler in every
+   free site, so the fillers are taken out, the new cells are legalized with
+   every 1.0 cell locked, the fillers that no new cell covers are put back
+   under their own names, and the gaps are filled with new fillers. The router
+   then routes only the new and changed nets.
+#. Final. Extraction, timing at both corners, and the netlist and parasitics
+   of release 1.1.
+
+Release 1.1 has its own sign-off configuration,
+``signoff/apiary_mce_eco1.toml``. ``make signoff`` runs it after the sign-off
+of release 1.0, once it has checked that the rebuilt 1.0 DEF, the ECO's start,
+has the checksum of the released one. The configuration holds the hand-off
+views of 1.1 equal to a fresh build, and its ``[frozen]`` table compares the
+ECO layout with the routed 1.0 DEF and keeps the ports, pins, pin order,
+outline and placement, so no 1.0 cell may move or be removed. The fillers
+replaced under the new cells are excepted there by name, with the reason, and
+every other start cell counts. The project's own checks (SRAM clock lead,
+port timing, hold-buffer area, scan shift and the four-state reset check) run
+on the ECO database as well.
+
+The testbench run ``+test=replicas`` covers the new function. It needs
+``+replica_entry=c5``, with which the behavioural model of replica n stores
+every word written to entry 0xC5 XOR n+1, so that each replica holds its own
+value there. The run reads both that entry and an unmarked one with all 16
+values of ``table_lane``, sends TRs in which every lane meets entry 0xC5
+while the field is 13, and tries each reset case of the interface specification, section Table
+replicas.
 
 Verification
 ------------
