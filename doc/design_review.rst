@@ -176,3 +176,77 @@ S1 to S4 from a second pass. Runs are testbench runs selected with
        finds line 0x1000 in H2.
      - ``+test=directed``, ``+test=overlap``
      - passes
+
+Release 1.1
+-----------
+
+The plan of release 1.1, which makes every table replica readable through
+``CONTROL.table_lane``, was reviewed the same way, and rows E1 to E4 are what
+it found. The review also checked these and found them sound: the field's
+width and its values 12 to 15, the select path at SS (about 240 + 70 + 150 +
+60 ps), the load that the select adds on the translate path, the
+serialization of a ``CONTROL`` write and a table read, the ungated
+``CONTROL`` clock, scan chain parity with four more flops, the field's reset
+value against the four-state check, and the rebuild of release 1.0 with the
+patches applied to a copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 31 14 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - E1
+     - The tests cannot tell most replicas apart. With one word changed in
+       replica 5 only, a design that selects with ``table_lane[2:0]`` reads
+       replicas 0 to 3 for the values 8 to 11, which hold the written word,
+       and every check passes. With select bits 0 and 1 swapped, every check
+       passes whenever the changed replica is 0, 3, 4, 7, 8 or 11.
+     - high
+     - In the behavioural SRAM models every replica gets its own change to
+       the same entry (the word XOR n+1 in replica n). The test reads all 16
+       field values, and one TR meets that entry on every lane
+       (specification, section Release 1.1).
+     - ``+test=replicas``
+     - not yet recorded
+   * - E2
+     - The routed 1.0 database has a filler in every free site, so the new
+       cells find no room, and removing fillers counts as removing start
+       cells in the ``[frozen]`` placement comparison.
+     - medium
+     - Fillers are removed only where the ECO's cells go, and the gaps are
+       filled again after. The ``[frozen]`` table of the 1.1 sign-off
+       configuration excepts them by name, with the reason, and the
+       no-removal goal counts the other cells.
+     - The ECO's placement stage and sign-off's frozen check on the 1.1
+       configuration (the 1.1 ECO run record)
+     - not yet recorded
+   * - E3
+     - Driving the chip enables from the field flops would make them input
+       registers of all 12 table macros, on the ``CONTROL`` leaf, which the
+       SRAM clock taps were never tuned against. A leaf 2 ps earlier than
+       the earliest input register of run R4 takes the lead to 19.9 ps,
+       outside the 20 to 40 ps window, and no tap may move.
+     - medium
+     - The lane is registered in the translate unit's access stage, on the
+       leaf of ``access_re`` and ``access_index``, which the taps already
+       lead. The lead check runs on the ECO database.
+     - Clock check (SRAM lead) on the ECO database
+     - not yet recorded
+   * - E4
+     - "The read uses the last acknowledged write" is false across resets. A
+       ``CONTROL`` write that the core side performed and a register-port
+       reset abandoned stays in effect. A core reset in the middle of a
+       replica's reads sends the rest of them to replica 0, which reads
+       clean.
+     - medium
+     - The field is the value last written on the core side, and 0 after a
+       core reset. Software reads ``CONTROL`` back after each replica's reads
+       and repeats the replica if the field changed (interface
+       specification, section Table replicas). Both cases are tested.
+     - ``+test=replicas``
+     - not yet recorded
