@@ -30,3 +30,89 @@ eco1-mutants: eco1-sources
 
 $(ECO1_SRC)/rtl/%.sv: $(ECO1_SRC)/applied.txt
 	@test -f $@
+
+# synthesis of the patched RTL: the reference of the equivalence check
+ECO1_FLOW := $(ECO1_DIR)/flow
+ECO1_COMMON := flow/eco1_settings.tcl $(FLOW_COMMON)
+
+$(ECO1_FLOW)/files.txt: eco/design.json
+	mkdir -p $(@D)
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"]))' $< > $@
+
+$(ECO1_FLOW)/1_synth.v: $(ECO1_FLOW)/files.txt $(ECO1_SRC)/applied.txt tools/synth.tcl constraints/func.sdc
+	$(call run_synthesis,$@,$(ECO1_FLOW)/files.txt,constraints/func.sdc)
+
+# ECO stages on the routed 1.0 database
+$(ECO1_FLOW)/e1_1_logic.odb: $(FLOW_DIR)/6_final.odb flow/eco1_logic.tcl $(ECO1_COMMON)
+	mkdir -p $(@D)
+	ECO_START=$(FLOW_DIR) FLOW_DIR=$(ECO1_FLOW) $(call run_layout,flow/eco1_logic.tcl,$(ECO1_FLOW)/e1_1_logic.log)
+
+$(ECO1_FLOW)/e1_2_route.odb: $(ECO1_FLOW)/e1_1_logic.odb flow/eco1_route.tcl $(ECO1_COMMON)
+	FLOW_DIR=$(ECO1_FLOW) $(call run_layout,flow/eco1_route.tcl,$(ECO1_FLOW)/e1_2_route.log)
+
+$(ECO1_FLOW)/6_final.odb: $(ECO1_FLOW)/e1_2_route.odb flow/eco1_final.tcl $(ECO1_COMMON)
+	FLOW_DIR=$(ECO1_FLOW) $(call run_layout,flow/eco1_final.tcl,$(ECO1_FLOW)/6_final.log)
+
+$(ECO1_FLOW)/6_final.gds: $(ECO1_FLOW)/6_final.odb flow/gds.py
+	python3 flow/gds.py --def $(ECO1_FLOW)/6_final.def --out $@ > $(ECO1_FLOW)/6_final_gds.log 2>&1 || { tail -20 $(ECO1_FLOW)/6_final_gds.log; exit 1; }
+
+# The targets check reads the starting utilization from the floorplan log, which the
+# ECO keeps from 1.0.
+$(ECO1_FLOW)/2_1_floorplan.log: $(FLOW_DIR)/2_1_floorplan.log
+	mkdir -p $(@D)
+	cp $< $@
+
+eco1-flow: $(ECO1_FLOW)/6_final.gds $(ECO1_FLOW)/1_synth.v $(ECO1_FLOW)/2_1_floorplan.log
+
+# The project's checks on the ECO database, with the 1.0 rules pointed at the ECO's
+# folders. The ECO's own results are marked old, so no 1.0 stage is run there.
+ECO1_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO1_FLOW) HANDOFF_DIR=$(ECO1_DIR)/handoff \
+    CHECKS_DIR=$(ECO1_DIR)/verif DESIGN_JSON=eco/design.json \
+    $(foreach file,6_final.odb 6_final.gds 6_final.def 6_final.v 6_final.spef 1_synth.v 2_1_floorplan.log,-o $(ECO1_FLOW)/$(file))
+
+.PHONY: eco1-flow eco1-views eco1-targets eco1-checks eco1-signoff eco1-reset-xcheck
+
+eco1-views: eco1-flow
+	$(ECO1_MAKE) views
+
+eco1-targets: eco1-flow
+	$(ECO1_MAKE) flow-targets
+
+# four-state reset simulation of the patched RTL
+eco1-reset-xcheck: eco1-sources
+	python3 scripts/reset_xcheck.py prepare $(ECO1_DIR)/verif/reset_rtl --root $(ECO1_SRC)
+	( $(call run_untimed_simulation,$(ECO1_DIR)/verif/reset_rtl/files.f,reset_tb,$(ECO1_DIR)/verif/reset_rtl/reset.log) ) || true
+	python3 scripts/reset_xcheck.py judge $(ECO1_DIR)/verif/reset_rtl
+
+eco1-checks: eco1-flow eco1-sources
+	status=0; \
+	$(ECO1_MAKE) -k flow-targets views-check scan-shift reset-xcheck-netlist || status=1; \
+	$(MAKE) --no-print-directory eco1-reset-xcheck || status=1; \
+	exit $$status
+
+# The ECO starts from the routed 1.0 database of release 1.0, so the rebuilt 1.0 DEF must
+# have the released checksum.
+ECO1_START_SHA256 := $(shell cat eco/start.sha256)
+
+.PHONY: eco1-start-check eco1-start-check-test
+
+eco1-start-check: $(FLOW_DIR)/6_final.odb
+	echo "$(ECO1_START_SHA256)  $(FLOW_DIR)/6_final.def" | sha256sum --check --strict
+
+# The ECO's own DEF must fail the comparison.
+eco1-start-check-test: $(ECO1_FLOW)/6_final.odb
+	if echo "$(ECO1_START_SHA256)  $(ECO1_FLOW)/6_final.def" | sha256sum --check --strict; then \
+	    echo "a DEF other than the released one passed"; exit 1; fi
+	echo "other DEF rejected"
+
+# Sign-off of release 1.1, run by make signoff after the sign-off of 1.0
+ECO1_SIGNOFF_OUT ?= build/signoff/apiary_mce_eco1
+
+eco1-signoff: eco1-views
+	status=0; \
+	$(MAKE) --no-print-directory eco1-start-check eco1-start-check-test || status=1; \
+	$(PINNED) signoff run $(ECO1_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(ECO1_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -k eco1-checks || status=1; \
+	exit $$status
+
+SIGNOFF_CHECKS += eco1-signoff

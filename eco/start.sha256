@@ -1,0 +1,1 @@
+7deeb0a0b01b882d975baaa0d2643b926f629a041a72e6e34436a37a0c4ab31a
