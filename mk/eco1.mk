@@ -31,10 +31,14 @@ eco1-mutants: eco1-sources
 $(ECO1_SRC)/rtl/%.sv: $(ECO1_SRC)/applied.txt
 	@test -f $@
 
-# synthesis of the patched RTL: the reference of the equivalence check
 ECO1_FLOW := $(ECO1_DIR)/flow
 ECO1_COMMON := flow/eco1_settings.tcl $(FLOW_COMMON)
 
+# The checks below run make again with FLOW_DIR set to the ECO's folder, where these rules
+# would stand in for the 1.0 stages of the same names.
+ifneq ($(abspath $(FLOW_DIR)),$(abspath $(ECO1_FLOW)))
+
+# synthesis of the patched RTL: the reference of the equivalence check
 $(ECO1_FLOW)/files.txt: eco/design.json
 	mkdir -p $(@D)
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"]))' $< > $@
@@ -61,6 +65,8 @@ $(ECO1_FLOW)/6_final.gds: $(ECO1_FLOW)/6_final.odb flow/gds.py
 $(ECO1_FLOW)/2_1_floorplan.log: $(FLOW_DIR)/2_1_floorplan.log
 	mkdir -p $(@D)
 	cp $< $@
+
+endif
 
 eco1-flow: $(ECO1_FLOW)/6_final.gds $(ECO1_FLOW)/1_synth.v $(ECO1_FLOW)/2_1_floorplan.log
 
