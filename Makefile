@@ -35,5 +35,6 @@ early: flow-ci
 ci:
 	python3 scripts/ci_steps.py \
 	    "sign-off function checks=$(MAKE) --no-print-directory mutants" \
+	    "release 1.1 function checks=$(MAKE) --no-print-directory eco1-mutants" \
 	    "flow through global placement=$(MAKE) --no-print-directory flow-ci" \
 	    "early sign-off on the placed design=$(MAKE) --no-print-directory early"

@@ -116,9 +116,24 @@ ECO1_SIGNOFF_OUT ?= build/signoff/apiary_mce_eco1
 
 eco1-signoff: eco1-views
 	status=0; \
-	$(MAKE) --no-print-directory eco1-start-check eco1-start-check-test || status=1; \
+	$(MAKE) --no-print-directory eco1-start-check eco1-start-check-test eco1-frozen-check eco1-frozen-check-test || status=1; \
 	$(PINNED) signoff run $(ECO1_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(ECO1_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k eco1-checks || status=1; \
 	exit $$status
 
 SIGNOFF_CHECKS += eco1-signoff
+
+# The [frozen] table lists the fillers that this ECO run replaced, so it must match them.
+.PHONY: eco1-frozen-check eco1-frozen-check-test
+
+eco1-frozen-check: $(ECO1_FLOW)/6_final.odb scripts/eco1_frozen.py
+	python3 scripts/eco1_frozen.py $(ECO1_FLOW)/reports/e1_fillers.txt $(ECO1_DIR)/frozen.toml
+	diff -q signoff/apiary_mce_eco1_frozen.toml $(ECO1_DIR)/frozen.toml
+
+# A list with one replaced filler left out must not match.
+eco1-frozen-check-test: $(ECO1_FLOW)/6_final.odb scripts/eco1_frozen.py
+	sed 1d $(ECO1_FLOW)/reports/e1_fillers.txt > $(ECO1_DIR)/fillers_short.txt
+	python3 scripts/eco1_frozen.py $(ECO1_DIR)/fillers_short.txt $(ECO1_DIR)/frozen_short.toml
+	if diff -q signoff/apiary_mce_eco1_frozen.toml $(ECO1_DIR)/frozen_short.toml; then \
+	    echo "a filler list with one name missing matched"; exit 1; fi
+	echo "short filler list rejected"
