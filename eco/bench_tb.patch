@@ -8,7 +8,12 @@
    localparam logic [7:0] REC_END    = 8'hFF;
  
    // case flags
-@@ -50,6 +51,9 @@
+@@ -46,10 +47,14 @@
+   localparam int ACT_CORE_RESET           = 4;
+   localparam int ACT_REG_RESET            = 5;
+   localparam int ACT_DISABLED             = 6;
++  localparam int ACT_CONTROL_WRITE        = 7;
+ 
    localparam int PROC_REGISTERS = 1;
    localparam int PROC_ERRORS    = 2;
    localparam int PROC_REG_RELEASE = 3;
@@ -18,7 +23,7 @@
  
    // opcodes and end codes
    localparam logic [3:0] OP_MVCL = 4'd2;
-@@ -182,8 +186,10 @@
+@@ -182,8 +187,10 @@
    int stores_seen = 0;
    logic [3:0] error_bits = 0;
  
@@ -114,7 +119,16 @@
    // command and status links
  
    function automatic void clear_observations();
-@@ -656,6 +717,7 @@
+@@ -433,6 +494,8 @@
+             void'(reg_post(1, REG_TABLE + 10'(param[7:0]), param[39:8]));
+           ACT_REG_RESET:
+             void'(reg_post(0, REG_ID, 0));
++          ACT_CONTROL_WRITE:
++            void'(reg_post(1, REG_CONTROL, param[31:0]));
+           default: ;
+         endcase
+       if (action == ACT_HELD_WRITE_REG_RESET && since == 20)
+@@ -656,6 +719,7 @@
  
      if (action == ACT_DISABLED) begin
        reg_write(REG_CONTROL, 32'd0);
@@ -122,7 +136,21 @@
        reg_expect(REG_CONTROL, 32'd0, "CONTROL");
      end
  
-@@ -736,12 +798,16 @@
+@@ -706,6 +770,13 @@
+         reg_idle();
+         tables[param[7:0]] = param[39:8];
+       end
++      ACT_CONTROL_WRITE: begin
++        id = reg_posted - 1;
++        if (reg_finished <= id)
++          fail($sformatf("case %0d: CONTROL write still waiting at the status of the TR", case_number));
++        reg_idle();
++        table_lane = param[7:4];
++      end
+       ACT_HELD_WRITE_REG_RESET: begin
+         reg_idle();
+         foreach (tables[entry])
+@@ -736,12 +807,16 @@
  
    // procedures between cases
  
@@ -140,7 +168,7 @@
      reg_expect(REG_STATE, 32'd0, "STATE");
      reg_expect(REG_INSTRUCTIONS, 32'(statuses_seen), "INSTRUCTIONS");
      reg_expect(REG_STORES, 32'(stores_seen), "STORES");
-@@ -752,7 +818,7 @@
+@@ -752,7 +827,7 @@
      reg_expect(10'h0FF, 32'd0, "unmapped");
      foreach (tables[entry])
        if (entry % 51 == 0 || entry == 8'h41)
@@ -149,7 +177,7 @@
      reg_write(REG_INSTRUCTIONS, 32'd0);
      reg_write(REG_STORES, 32'd0);
      statuses_seen = 0;
-@@ -760,7 +826,15 @@
+@@ -760,7 +835,15 @@
      reg_expect(REG_INSTRUCTIONS, 32'd0, "INSTRUCTIONS after a write");
      reg_expect(REG_STORES, 32'd0, "STORES after a write");
      reg_write(REG_CONTROL, 32'hFFFF_FFFF);
@@ -166,7 +194,7 @@
    endtask
  
    task automatic check_errors();
-@@ -807,7 +881,7 @@
+@@ -807,7 +890,7 @@
      void'($value$plusargs("seed=%d", seed));
      void'($urandom(seed));
      reg_phase_ns = 0.37 + 0.29 * (seed % 7);
@@ -175,7 +203,7 @@
      foreach (vectors[i])
        vectors[i] = {REC_END, 248'd0};
      $readmemh(path, vectors);
-@@ -842,11 +916,26 @@
+@@ -842,11 +925,26 @@
            table_rmw(word);
            next_word++;
          end
