@@ -100,13 +100,17 @@ foreach inst [$block getInsts] {
 if {[llength $moved]} { error "eco: legalization moved 1.0 cells: [lrange $moved 0 9]" }
 
 set eco_boxes [dict create]
-set eco_count 0
+set eco_names {}
 foreach inst [$block getInsts] {
     if {[dict exists $start_cells [$inst getName]]} continue
     set box [$inst getBBox]
     dict lappend eco_boxes [$box yMin] [list [$box xMin] [$box xMax]]
-    incr eco_count
+    lappend eco_names [$inst getName]
 }
+set eco_count [llength $eco_names]
+set added_handle [open $reports/e1_added.txt w]
+puts $added_handle [join [lsort -dictionary $eco_names] "\n"]
+close $added_handle
 set restored 0
 set replaced {}
 foreach filler $fillers {

@@ -39,9 +39,12 @@ ECO1_COMMON := flow/eco1_settings.tcl $(FLOW_COMMON)
 ifneq ($(abspath $(FLOW_DIR)),$(abspath $(ECO1_FLOW)))
 
 # synthesis of the patched RTL: the reference of the equivalence check
+# The list is only rewritten when the RTL files change, so that a bench change in the
+# design description does not run synthesis again.
 $(ECO1_FLOW)/files.txt: eco/design.json
 	mkdir -p $(@D)
-	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"]))' $< > $@
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"]))' $< > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO1_FLOW)/1_synth.v: $(ECO1_FLOW)/files.txt $(ECO1_SRC)/applied.txt tools/synth.tcl constraints/func.sdc
 	$(call run_synthesis,$@,$(ECO1_FLOW)/files.txt,constraints/func.sdc)
@@ -116,24 +119,16 @@ ECO1_SIGNOFF_OUT ?= build/signoff/apiary_mce_eco1
 
 eco1-signoff: eco1-views
 	status=0; \
-	$(MAKE) --no-print-directory eco1-start-check eco1-start-check-test eco1-frozen-check eco1-frozen-check-test || status=1; \
+	$(MAKE) --no-print-directory eco1-start-check eco1-start-check-test || status=1; \
 	$(PINNED) signoff run $(ECO1_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(ECO1_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k eco1-checks || status=1; \
 	exit $$status
 
 SIGNOFF_CHECKS += eco1-signoff
 
-# The [frozen] table lists the fillers that this ECO run replaced, so it must match them.
-.PHONY: eco1-frozen-check eco1-frozen-check-test
+# picture of the ECO's cells under and over the table row, for the documents
+.PHONY: eco1-picture
 
-eco1-frozen-check: $(ECO1_FLOW)/6_final.odb scripts/eco1_frozen.py
-	python3 scripts/eco1_frozen.py $(ECO1_FLOW)/reports/e1_fillers.txt $(ECO1_DIR)/frozen.toml
-	diff -q signoff/apiary_mce_eco1_frozen.toml $(ECO1_DIR)/frozen.toml
-
-# A list with one replaced filler left out must not match.
-eco1-frozen-check-test: $(ECO1_FLOW)/6_final.odb scripts/eco1_frozen.py
-	sed 1d $(ECO1_FLOW)/reports/e1_fillers.txt > $(ECO1_DIR)/fillers_short.txt
-	python3 scripts/eco1_frozen.py $(ECO1_DIR)/fillers_short.txt $(ECO1_DIR)/frozen_short.toml
-	if diff -q signoff/apiary_mce_eco1_frozen.toml $(ECO1_DIR)/frozen_short.toml; then \
-	    echo "a filler list with one name missing matched"; exit 1; fi
-	echo "short filler list rejected"
+eco1-picture: $(ECO1_FLOW)/6_final.odb scripts/eco1_picture.py
+	python3 scripts/eco1_picture.py --def $(ECO1_FLOW)/6_final.def --cells $(ECO1_FLOW)/reports/e1_added.txt \
+	    $(subst --lef ,--lef=,$(FLOORPLAN_LEFS)) --window 0 18 145.368 78 --scale 6 --out doc/eco1_cells.png

@@ -1,4 +1,4 @@
-include = ["signoff/apiary_mce.limits.toml", "signoff/apiary_mce_eco1_frozen.toml"]
+include = "signoff/apiary_mce.limits.toml"
 design = "eco/design.json"
 
 # Release 1.1: the table replica read-back as an ECO on the routed database of 1.0.
@@ -75,6 +75,30 @@ reason = "register-port reset, asserted asynchronously and released through u_re
 mode = "func"
 sources.VDD = [["M9", 26.300, 25.000], ["M9", 74.900, 25.000], ["M9", 123.500, 25.000], ["M9", 26.300, 75.000], ["M9", 74.900, 75.000], ["M9", 123.500, 75.000], ["M9", 26.300, 125.000], ["M9", 74.900, 125.000], ["M9", 123.500, 125.000], ["M9", 26.300, 175.000], ["M9", 74.900, 175.000], ["M9", 123.500, 175.000], ["M9", 26.300, 225.000], ["M9", 74.900, 225.000], ["M9", 123.500, 225.000], ["M9", 26.300, 275.000], ["M9", 74.900, 275.000], ["M9", 123.500, 275.000]]
 sources.VSS = [["M9", 2.000, 0.000], ["M9", 50.600, 0.000], ["M9", 99.200, 0.000], ["M9", 2.000, 50.000], ["M9", 50.600, 50.000], ["M9", 99.200, 50.000], ["M9", 2.000, 100.000], ["M9", 50.600, 100.000], ["M9", 99.200, 100.000], ["M9", 2.000, 150.000], ["M9", 50.600, 150.000], ["M9", 99.200, 150.000], ["M9", 2.000, 200.000], ["M9", 50.600, 200.000], ["M9", 99.200, 200.000], ["M9", 2.000, 250.000], ["M9", 50.600, 250.000], ["M9", 99.200, 250.000]]
+
+# comparison with the routed 1.0 database
+# The comparison leaves fillers out, so the fillers that the ECO replaced under its own
+# cells need no exception: run EC1 listed all 1,285 of them under except, and each was
+# refused as matching no change.
+[frozen]
+start = "$start/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+
+# The ECO's own figures: no 1.0 cell moves or goes, and it adds the 227 cells of its
+# logic and at most the 21 that repair put on its nets in run EC1 (20 buffers and one
+# rebuilt gate).
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+min = 227
+max = 248
 
 # hand-off views of 1.1, rebuilt from the ECO database by make eco1-views
 [[rebuilt]]
