@@ -212,19 +212,23 @@ patches applied to a copy.
        field values, and one TR meets that entry on every lane
        (specification, section Release 1.1).
      - ``+test=replicas``
-     - not yet recorded
+     - Passes on the RTL and on both 1.1 netlists (run EC2). It fails with
+       the select cut to ``table_lane[2:0]`` or reading replica 0 (mutant
+       records, M6).
    * - E2
      - The routed 1.0 database has a filler in every free site, so the new
        cells find no room, and removing fillers counts as removing start
        cells in the ``[frozen]`` placement comparison.
      - medium
      - Fillers are removed only where the ECO's cells go, and the gaps are
-       filled again after. The ``[frozen]`` table of the 1.1 sign-off
-       configuration excepts them by name, with the reason, and the
-       no-removal goal counts the other cells.
+       filled again after. Sign-off's placement comparison turned out to leave
+       fillers out: it refused the 1,285 replaced fillers as exceptions that
+       match no change, so the ``[frozen]`` table has none, and goals hold
+       the cells moved and removed at 0.
      - The ECO's placement stage and sign-off's frozen check on the 1.1
-       configuration (the 1.1 ECO run record)
-     - not yet recorded
+       configuration (ECO run records, EC1 and EC2)
+     - Passed in EC2: placement, ports, pins, pin order and outline
+       unchanged, 0 cells moved or removed, 248 added.
    * - E3
      - Driving the chip enables from the field flops would make them input
        registers of all 12 table macros, on the ``CONTROL`` leaf, which the
@@ -236,7 +240,8 @@ patches applied to a copy.
        leaf of ``access_re`` and ``access_index``, which the taps already
        lead. The lead check runs on the ECO database.
      - Clock check (SRAM lead) on the ECO database
-     - not yet recorded
+     - Passed in EC2: the table macros lead by 23.3 to 34.5 ps at SS and 14.1
+       ps or more at FF, each 1.4 ps more than in R4.
    * - E4
      - "The read uses the last acknowledged write" is false across resets. A
        ``CONTROL`` write that the core side performed and a register-port
@@ -249,4 +254,5 @@ patches applied to a copy.
        and repeats the replica if the field changed (interface
        specification, section Table replicas). Both cases are tested.
      - ``+test=replicas``
-     - not yet recorded
+     - Passes (run EC2). It fails with the field cleared by the
+       register-port reset or kept over a core reset (mutant records, M6).

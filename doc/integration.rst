@@ -741,3 +741,55 @@ models' setup at three bits of ``cmd_data``, ``rt_data``, ``tlb_rsp_ppn`` and
 flat timing of the routed netlist within 5 ps or 2% of the arc, under 20 ps
 of input slew and 10 fF of load. ``make views-check-test`` shows that the FF
 model fails against SS flat timing.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the table replica read-back (``CONTROL.table_lane``, in the
+interface specification) as an ECO on the routed database of release 1.0. No
+1.0 cell moved or was removed, and the ECO added 248 cells under and over the
+row of table macros, so the block looks the same from outside except for the
+items below. The picture shows the ECO's cells in red, over the table row and
+the rows below it.
+
+.. image:: eco1_cells.png
+   :alt: Cells of the release 1.1 ECO around the table macros
+
+.. list-table:: What release 1.1 changes for the parent (run EC2)
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - Outline, pins, pin order, LEF abstract, pin list
+     - as above
+     - unchanged (the abstract and the pin list are equal files)
+   * - Supply pins, grid and feed points
+     - as above
+     - unchanged
+   * - Func and shift SDC of the views
+     - as above
+     - unchanged (equal files)
+   * - Scan chains 13 and 14
+     - 829 flops each, inverting
+     - 833 flops each, inverting
+   * - Scan flops in all
+     - 12,513
+     - 12,521
+   * - ``clk`` sinks, insertion and skew at SS
+     - 12,454, 331.5 ps, 63.7 ps
+     - 12,462, 331.5 ps, 63.7 ps
+   * - Timing models at the 27 read-back pins
+     - ``handoff/``
+     - ``handoff/eco1/``, every arc within 2.1 ps of 1.0 (the largest is the
+       setup of ``reg_wdata[31]`` at SS, 58.7 to 60.8 ps)
+   * - Static drop on VDD and VSS, power on the workload
+     - 1.57% and 2.35%, 127.8 mW
+     - 1.57% and 2.35%, 127.8 mW
+
+The four new flops of each of chains 13 and 14 stand at the end of the chain,
+just ahead of its ``scan_out`` buffer, so a test program that shifts those
+chains needs four more shift cycles for them. The 1.1 views are built by
+``make eco1-views`` into ``build/eco1/handoff/`` from the ECO database, and the
+committed text views of 1.1 are in ``handoff/eco1/``. The GDS, netlist and
+SPEF of 1.1 come from the same target.

@@ -60,9 +60,14 @@ a fresh build. The others are built by ``make views`` into
      - ``apiary_mce_SS.spef``, ``apiary_mce_FF.spef``
      - ``cba2ff795ea4b763fe1978e30b5ed5565b8111f18382d66c4713a07bb4a1200a``
        (both)
+   * - Routed DEF (built, ``build/flow/6_final.def``)
+     - ``6_final.def``
+     - ``7deeb0a0b01b882d975baaa0d2643b926f629a041a72e6e34436a37a0c4ab31a``
 
 The GDS header holds the date it was written, so a rebuild gives the same
-layout under another checksum. The routed DEF of R4 equals that of run K3
+layout under another checksum. The routed DEF is the start of the release 1.1
+ECO, and every rebuild of 1.0 must give it again: ``make eco1-start-check``
+compares it with the checksum above before the ECO's sign-off. The routed DEF of R4 equals that of run K3
 byte for byte. The two SPEF files hold the same extraction, because the kit's
 extraction rules have one RC corner.
 

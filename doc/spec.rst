@@ -976,7 +976,8 @@ The ECO adds these cells to the 1.0 netlist:
    * - Twelve 4-input ANDs
      - Under the select groups
      - Lane decode
-   * - One AND-OR gate for each replica
+   * - An AO21 for each of replicas 1 to 11, and an OR4 with an AND2 and an
+       inverter for replica 0
      - At the macro's chip enable pin
      - Chip enable. Lanes 1 to 11 add the decoded read to the 1.0 enable, and
        lane 0 masks the read out of its 1.0 enable unless it is selected. The
@@ -1054,9 +1055,12 @@ of release 1.0, once it has checked that the rebuilt 1.0 DEF, the ECO's start,
 has the checksum of the released one. The configuration holds the hand-off
 views of 1.1 equal to a fresh build, and its ``[frozen]`` table compares the
 ECO layout with the routed 1.0 DEF and keeps the ports, pins, pin order,
-outline and placement, so no 1.0 cell may move or be removed. The fillers
-replaced under the new cells are excepted there by name, with the reason, and
-every other start cell counts. The project's own checks (SRAM clock lead,
+outline and placement, so no 1.0 cell may move or be removed. Its goals
+bound the ECO's own figures: no cell moved or removed, and between 227 and
+248 cells added (the logic, and the buffers that repair may add on its nets).
+The comparison leaves fillers out, so the fillers replaced under the new cells
+need no exception, and the sign-off command refuses an exception that matches
+no change (run EC1). The project's own checks (SRAM clock lead,
 port timing, hold-buffer area, scan shift and the four-state reset check) run
 on the ECO database as well.
 

@@ -162,3 +162,25 @@ ideal clocks before the tree. Area is standard-cell area without macros.
      - 50,467 (no taps)
      - 8,473
      - ``r4_release.rst``
+   * - EC1, release 1.1 ECO, first sign-off
+     - f53e162
+     - ECO routed, sign-off (three checks failed, none on the layout)
+     - +31.0
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 50,715 (no taps)
+     - 8,509
+     - ``ec1_eco.rst``
+   * - EC2, release 1.1 ECO, recording run
+     - 408ebab
+     - ECO routed, sign-off (SIGNOFF PASS)
+     - +31.0
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 50,715 (no taps)
+     - 8,509
+     - ``ec1_eco.rst``

@@ -19,3 +19,23 @@ apiary_mce,synth_cells,41694
 apiary_mce,timed_endpoints,56054
 apiary_mce,translate_bytes_per_lane,0.973333
 apiary_mce,wire_length_um,594833
+apiary_mce_eco1,bench_compare_bytes_per_cycle,32
+apiary_mce_eco1,bench_cycles,10018
+apiary_mce_eco1,bench_move_bytes_per_cycle,31.94
+apiary_mce_eco1,bench_move_first_store_cycles,10
+apiary_mce_eco1,bench_translate_bytes_per_cycle,11.68
+apiary_mce_eco1,bench_translate_lanes,12
+apiary_mce_eco1,cell_area_um2,8508.84
+apiary_mce_eco1,core_area_um2,42232.3
+apiary_mce_eco1,die_area_um2,42232.3
+apiary_mce_eco1,excepted_endpoints,324
+apiary_mce_eco1,exceptions,15
+apiary_mce_eco1,hold_slack_ns,0.00858
+apiary_mce_eco1,max_delays_ns,15
+apiary_mce_eco1,period_ns,1
+apiary_mce_eco1,power_mw,127.758
+apiary_mce_eco1,setup_slack_ns,0.030993
+apiary_mce_eco1,synth_cells,42366
+apiary_mce_eco1,timed_endpoints,56086
+apiary_mce_eco1,translate_bytes_per_lane,0.973333
+apiary_mce_eco1,wire_length_um,606863
