@@ -1,5 +1,8 @@
-Apiary-MCE release 1.0
-======================
+Apiary-MCE releases
+===================
+
+Release 1.0
+-----------
 
 Release 1.0 of Apiary-MCE is the design at commit 24cc72c: the RTL frozen at
 d8f3faa with twelve translate lanes, and the layout of the flow at that
@@ -12,7 +15,7 @@ project check passed in the same run. Later commits change documents and run
 records only.
 
 Views
------
+~~~~~
 
 The text views are committed in ``handoff/`` and sign-off holds them equal to
 a fresh build. The others are built by ``make views`` into
@@ -78,7 +81,7 @@ both corners, against a bound of 5 ps or 2%. How to place, connect and
 time the block, and what the models contain, is in the integration notes.
 
 Results
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -112,7 +115,7 @@ Results
      - 31.94, 32.00 and 11.68 B/cycle
 
 What was not checked
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 - The kit's DRC deck ran on 90 of the die's 450 windows, about a fifth of the
   die.
@@ -128,3 +131,124 @@ What was not checked
   proved equivalent (mutant records, section M5).
 - The port paths against the neighbours' 350 ps clocks leave +4.1 ps of setup
   at SS (``fr_ready``), the thinnest margin of the block.
+
+Release 1.1
+-----------
+
+Release 1.1 of Apiary-MCE is the design at commit f1d164a. It makes every
+translate-table replica readable through the register port
+(``CONTROL.table_lane``, interface specification, section Table replicas),
+and nothing else in the function changes. It was built as an ECO on the routed
+database of release 1.0: the RTL and testbench changes are the patches in
+``eco/``, the ECO stages add 248 cells to the 1.0 layout without moving or
+removing any 1.0 cell, and only new and changed nets were routed again. It is
+signed off by run R5 (section R5 of the run records). From a clean checkout
+with an empty build folder, ``make signoff SIGNOFF_FLAGS=--release`` rebuilt
+release 1.0, whose routed DEF had the checksum above, and gave SIGNOFF PASS
+for it. It then ran the ECO, built the 1.1 hand-off views and gave SIGNOFF
+PASS for ``signoff/apiary_mce_eco1.toml`` with ``--release``, with nothing
+pending, and every project check passed on both releases in the same run.
+
+Views of 1.1
+~~~~~~~~~~~~
+
+The text views of 1.1 are committed in ``handoff/eco1/`` and sign-off holds
+them equal to a fresh build. ``make eco1-views`` builds all of them into
+``build/eco1/handoff/``. The checksums are those of run R5's build (SHA-256).
+The LEF abstract, the two SDC files and the pin list are the same files as in
+release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - SHA-256
+   * - LEF abstract
+     - ``apiary_mce.lef``
+     - ``ec3aa17b9c0dcb17810979313d09c142f08020f4ad9b4c3fbcf0093316927032``
+   * - Liberty, SS (0.63 V, 100 C)
+     - ``apiary_mce_SS.lib``
+     - ``08b543c3e94434d6a2ddaf7274e6c9ce3f4e4573cc346b8cae58d15a47064940``
+   * - Liberty, FF (0.77 V, 0 C)
+     - ``apiary_mce_FF.lib``
+     - ``f40f282655c7791988c95507b2d29db32ce0c11c496d5980b040de622d87b9b4``
+   * - SDC, func
+     - ``apiary_mce_func.sdc``
+     - ``846754788bf734794960ef748403b4b9ba9d37131294384e5076a8d5e83c9a89``
+   * - SDC, shift
+     - ``apiary_mce_shift.sdc``
+     - ``9fc3531cf4f00c34fee7bf86e7834c1404a06688fe97917508be8cf97950bcda``
+   * - Pin list
+     - ``apiary_mce_pins.txt``
+     - ``161e65a138a673e8008af7e5906201d145f4425e4b624b6b68d68eefd5a854b4``
+   * - Clock report, SS
+     - ``apiary_mce_clock_SS.txt``, ``.tsv``
+     - ``89d2ca6cccac4f9383d608a10882445b3d96d6dc350c54d0ed8526079762444b``,
+       ``ec4b68866145c0acd687033c2ea552874b96eb24c9d421554b7f27d7516b6e41``
+   * - Clock report, FF
+     - ``apiary_mce_clock_FF.txt``, ``.tsv``
+     - ``39a08bfbb7c0cf41327c96e70ec445b995245d00564cb9fc2236e60d7e5e1ccd``,
+       ``ce20ba32c0a11bbb374e205a53c5b9161d675e6fefc7b01055ebdefa729eeb49``
+   * - GDS, macros as black boxes (built)
+     - ``apiary_mce.gds``
+     - ``1a3855dd47591660aad407928fed089dca659ddf625f315dd1ca29c7ad3d50eb``
+   * - Final netlist (built)
+     - ``apiary_mce.v``
+     - ``674ddc1f561bc0916b10155da25a83a81270d0555a002b6ac9515d7391d92332``
+   * - SPEF, SS and FF (built)
+     - ``apiary_mce_SS.spef``, ``apiary_mce_FF.spef``
+     - ``1143f1ea3f6259b16c412e2370f7d2ed851025c0b073e042ef322187197bdfe0``
+       (both)
+   * - Routed DEF of the ECO (built, ``build/eco1/flow/6_final.def``)
+     - ``6_final.def``
+     - ``20b8329dfbbfe4bd7b274659ed92526b20eb48ada53c39ccbca30af40e4b01d9``
+
+The routed DEF of the ECO in R5 equals that of run EC2 byte for byte. What
+changed for the parent (two scan chains four flops longer, and model arcs
+within 2.1 ps) is in the integration notes, section Release 1.1.
+
+Results of 1.1
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - R5
+   * - Setup slack, func and shift, SS and FF
+     - at least 0
+     - +31.0 ps
+   * - Hold slack
+     - at least 0
+     - +8.6 ps
+   * - Table read select at SS, table chip-enable hold at FF
+     - at least 0
+     - +481.7 ps and +36.0 ps
+   * - SRAM clock lead, SS (FF)
+     - 20 to 40 ps (never late)
+     - 22.5 to 34.5 ps (9.3 ps at least)
+   * - ECO against the routed 1.0 database
+     - no 1.0 cell moved or removed
+     - 0 moved, 0 removed, 248 added, 691 nets routed again
+   * - Static drop, VDD and VSS
+     - 3%
+     - 1.57% and 2.35%
+   * - Cells, synthesized (patched RTL) and placed
+     - at most 84,000
+     - 42,366 and 50,715
+
+What was not checked in 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The limits of release 1.0 stand for 1.1 too: the DRC deck on 90 of 450
+windows, no antenna rules, LVS without device extraction, and the macros'
+timing and power as estimates. In addition:
+
+- The ECO was built and checked from the released 1.0 database only.
+- The lead of the new ``access_lane`` flops to the table macros is covered by
+  the lead check only through each macro's earliest input register.
+- Neither mutant draw of 1.1 put a mutant on the lines that 1.1 adds. Changed
+  copies of the RTL checked those lines instead (mutant records, M6).
+

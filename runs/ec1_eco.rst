@@ -148,7 +148,8 @@ cases, and the four-state reset check on the patched RTL and the ECO netlist.
      - 833 flops each
 
 The table read and chip-enable rows come from ``reports/e1_3_named.txt`` of
-the ECO and from the same query on the 1.0 database. The hold on the 1.0
+the ECO. The 1.0 figures come from the same query run once by hand on the 1.0
+database with its extracted parasitics, which no committed script repeats. The hold on the 1.0
 enable paths rose because each now passes the new enable gate. Every table
 macro's earliest input register now arrives 1.4 ps later, since eight more
 flops hang on its leaf, so each lead grew by that much. The leads come from

@@ -184,3 +184,14 @@ ideal clocks before the tree. Area is standard-cell area without macros.
      - 50,715 (no taps)
      - 8,509
      - ``ec1_eco.rst``
+   * - R5, releases 1.0 and 1.1 from a clean checkout
+     - f1d164a
+     - routed and ECO routed, sign-off of both with ``--release`` (SIGNOFF PASS)
+     - +29.9 and +31.0
+     - 0
+     - +9.0 and +8.6
+     - 0
+     - 0
+     - 50,467 and 50,715 (no taps)
+     - 8,473 and 8,509
+     - ``r5_release.rst``

@@ -9,82 +9,106 @@ condition code and updated registers on the status link. It is one flat block,
 `apiary_mce`, in ASAP7 at 1.0 GHz, 145.368 by 290.520 um, with six 64x256
 operand and store buffers and twelve 256x32 translate-table replicas.
 
-**Release 1.0** is commit `24cc72c`. It is signed off: run R4, one
+**Release 1.1** is commit `f1d164a`. It makes every table replica readable
+through the register port (`CONTROL.table_lane`), built as an ECO on the
+routed database of release 1.0. It is signed off: run R5, one
 `make signoff SIGNOFF_FLAGS=--release` from a clean checkout with an empty
-build folder, rebuilt the layout from the RTL and gave **SIGNOFF PASS** with
-nothing open, and every project check passed in the same run
-(`runs/r4_release.rst`, `doc/release.rst`).
+build folder, rebuilt release 1.0 to its released routed DEF and gave
+**SIGNOFF PASS** for it, then ran the ECO and gave **SIGNOFF PASS** for the
+1.1 configuration, each with nothing open and every project check passing
+(`runs/r5_release.rst`, `doc/release.rst`).
+
+**Release 1.0** is commit `24cc72c`, signed off by run R4, and R5 rebuilt and
+signed it off again. `rtl/` and the layout scripts of 1.0 are unchanged, and
+the 1.1 changes to the RTL and the testbench are patches in `eco/`.
 
 <img src="doc/layout.png" alt="Routed layout" width="200">
 
-The picture is the routed layout of run R4 (drawn from the K3 database, whose
-routed DEF R4 equals), with its cells, macros and clock tree.
+The picture is the routed layout of release 1.0 (run R4), with its cells,
+macros and clock tree. Release 1.1 keeps it and adds 248 cells around the row
+of table macros, which `doc/eco1_cells.png` shows.
 
 ## Targets and results
 
-All figures come from run R4 on commit `24cc72c` (RTL frozen at `d8f3faa`),
-except the bench figures, which sign-off measured in the same run on the RTL.
+All figures come from run R5 on commit `f1d164a`, which rebuilt release 1.0
+(RTL frozen at `d8f3faa`) and then release 1.1 by the ECO. The bench figures
+were measured by sign-off in the same run on each release's RTL. Layout
+figures of 1.0 equal those of run R4.
 
-| Target | Limit | Measured (R4) |
-|---|---|---|
-| Move rate, 16 KB misaligned MVCL | at least 31.5 B/cycle | 31.94 |
-| Compare rate, 256-byte CLC | at least 31.5 B/cycle | 32.00 |
-| Translate rate | at least 7.5 B/cycle | 11.68 at 12 lanes |
-| Translate rate per lane | at least 0.94 | 0.97 |
-| First store after first return | at most 12 cycles | 10 |
-| Cells | planned 41,694 (first synthesis at 12 lanes; estimate 48,000), ceiling 84,000 | 41,694 synthesized, 50,467 placed |
-| Die area | 42,232.3 um2 (frozen outline) | 42,232.3 um2 |
-| Setup, 1.0 GHz, func and shift, SS and FF, 5% OCV | slack at least 0 | +29.9 ps |
-| Hold, SS and FF | slack at least 0 | +9.0 ps |
-| Sign-off command | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 checks, nothing open |
-| Clock insertion, every flop and SRAM clock pin | at most 350 ps | 331.5 ps SS, 189.4 ps FF |
-| Clock skew, flops and SRAM clock pins | at most 80 ps | 63.7 ps SS, 39.1 ps FF |
-| SRAM clock lead over its input registers (plan) | 20 to 40 ps at SS, never late at FF | 21.9 to 33.0 ps SS, 9.3 to 23.8 ps FF |
-| Port paths against 350 ps outside clocks | slack at least 0 | +4.1 ps setup, +8.2 ps hold |
-| Hold buffers | under 10% of cell area | 1.70% |
-| SLVT share | at most 28% of cells | 6.0% |
-| Utilization | 48% at the start | 48.04% start, 52.7% routed |
-| Static IR drop | 3% per rail | VDD 1.57%, VSS 2.35% |
-| DRC, LVS, routing | clean | clean (DRC deck on 90 of 450 windows) |
-| Antennas | clean | not judged: the kit has no antenna rules |
-| Power, workload | | 127.8 mW (macros are an estimate) |
-| Coverage | 90% lines and branches | 99.5% lines, 99.2% branches |
-| Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 and 19 of 20 (seed 1); 27 and 19 with seed 2 (run M5) |
-| Forwarding loop, one cycle | slack at least 0 | +147.7 ps SS (flow timing, extracted) |
-| SRAM output to flop, hold | slack at least 0 | +135.0 ps SS, +154.1 ps FF (flow timing, extracted) |
-| Hand-off views | rebuilt equal, models within 5 ps or 2% of flat timing | equal; largest difference 1.4 ps |
+| Target | Limit | Release 1.0 | Release 1.1 |
+|---|---|---|---|
+| Move rate, 16 KB misaligned MVCL | at least 31.5 B/cycle | 31.94 | 31.94 |
+| Compare rate, 256-byte CLC | at least 31.5 B/cycle | 32.00 | 32.00 |
+| Translate rate | at least 7.5 B/cycle | 11.68 at 12 lanes | 11.68 at 12 lanes |
+| Translate rate per lane | at least 0.94 | 0.97 | 0.97 |
+| First store after first return | at most 12 cycles | 10 | 10 |
+| Cells | planned 41,694 (first synthesis at 12 lanes; estimate 48,000), ceiling 84,000 | 41,694 synthesized, 50,467 placed | 42,366 synthesized (patched RTL), 50,715 placed |
+| Die area | 42,232.3 um2 (frozen outline) | 42,232.3 um2 | 42,232.3 um2 |
+| Setup, 1.0 GHz, func and shift, SS and FF, 5% OCV | slack at least 0 | +29.9 ps | +31.0 ps |
+| Hold, SS and FF | slack at least 0 | +9.0 ps | +8.6 ps |
+| Sign-off command | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 checks, nothing open | SIGNOFF PASS, 31 checks, nothing open |
+| ECO against the routed 1.0 database | start DEF of the released checksum; no 1.0 cell moved or removed | | checksum equal; 0 moved, 0 removed, 248 added, 691 nets routed again |
+| Table read select, replica output to `tbl_rdata` | slack at least 0 | +650.3 ps SS, replica 0 only (one-off query, `runs/ec1_eco.rst`) | +481.7 ps SS, +205.8 ps hold FF |
+| Table chip enables, hold into the macros | slack at least 0 | +20.6 ps FF (one-off query) | +36.0 ps FF |
+| Clock insertion, every flop and SRAM clock pin | at most 350 ps | 331.5 ps SS, 189.4 ps FF | 331.5 ps SS, 189.4 ps FF |
+| Clock skew, flops and SRAM clock pins | at most 80 ps | 63.7 ps SS, 39.1 ps FF | 63.7 ps SS, 39.1 ps FF |
+| SRAM clock lead over its input registers (plan) | 20 to 40 ps at SS, never late at FF | 21.9 to 33.0 ps SS, 9.3 to 23.8 ps FF | 22.5 to 34.5 ps SS, 9.3 to 24.0 ps FF |
+| Port paths against 350 ps outside clocks | slack at least 0 | +4.1 ps setup, +8.2 ps hold | +4.1 ps setup, +8.2 ps hold |
+| Hold buffers | under 10% of cell area | 1.70% | 1.69% |
+| SLVT share | at most 28% of cells | 6.0% | 6.0% |
+| Utilization | 48% at the start | 48.04% start, 52.7% routed | 48.04% start, 52.8% routed |
+| Static IR drop | 3% per rail | VDD 1.57%, VSS 2.35% | VDD 1.57%, VSS 2.35% |
+| DRC, LVS, routing | clean | clean (DRC deck on 90 of 450 windows) | clean (DRC deck on 90 of 450 windows) |
+| Antennas | clean | not judged: the kit has no antenna rules | not judged |
+| Power, workload | | 127.8 mW (macros are an estimate) | 127.8 mW (macros are an estimate) |
+| Coverage | 90% lines and branches | 99.5% lines, 99.2% branches | 99.5% lines, 99.2% branches |
+| Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 and 19 of 20, both draws (M5) | 27 of 30 and 19 of 20, both draws (M6) |
+| Forwarding loop, one cycle | slack at least 0 | +147.7 ps SS (flow timing, extracted) | +147.9 ps SS |
+| SRAM output to flop, hold | slack at least 0 | +135.0 ps SS, +154.1 ps FF (flow timing, extracted) | +135.0 ps SS, +154.1 ps FF |
+| Hand-off views | rebuilt equal, models within 5 ps or 2% of flat timing | equal; largest difference 1.4 ps | equal; largest difference 1.4 ps |
 
 ## What is closed and what is open
 
-Closed: the specification and the integration notes (`doc/`), the reference
-model and vectors, the Murphi models (`make model`), the RTL with twelve
-translate lanes, the self-checking testbench, the constraints for both modes,
-synthesis, floorplan, scan, clock tree with its SRAM taps, power grid,
-routing, ECO, GDS, the hand-off views and their read-back, and sign-off.
+Closed for both releases: the specification and the integration notes
+(`doc/`), the reference model and vectors, the Murphi models (`make model`),
+the RTL with twelve translate lanes, the self-checking testbench, the
+constraints for both modes, synthesis, floorplan, scan, clock tree with its
+SRAM taps, power grid, routing, ECO, GDS, the hand-off views and their
+read-back, and sign-off. Closed for release 1.1: the `table_lane` field and
+the replica read as patches in `eco/`, the `replicas` bench run that tells
+every replica apart (review rows E1 to E4), the ECO stages on the routed 1.0
+database, its own sign-off configuration with the `[frozen]` comparison and
+goals, and the 1.1 hand-off views in `handoff/eco1/`.
 
 Open, and listed with their reasons where they are kept:
 
-- Eight surviving mutants of the two draws (seed 1: 3, 23, 24, 96; seed 2:
-  8, 10, 28, 104). No bench test kills them without a check that the
-  specification does not back, and the equivalence checker could not prove
-  them equal (`runs/mutants.rst`, M5).
+- Eight surviving mutants of the two draws in each release, the same ones
+  (seed 1: 3, 23, 24, 96; seed 2: 8, 10, 28, 104). No bench test kills them
+  without a check that the specification does not back, and the equivalence
+  checker could not prove them equal (`runs/mutants.rst`, M5). Neither draw
+  of 1.1 placed a mutant on the lines that 1.1 adds, which changed copies of
+  the RTL checked instead (`runs/mutants_eco1.rst`, M6).
 - Not checked on this kit: the DRC deck reads 90 of the die's 450 windows,
   there are no antenna rules, and LVS traces metal to the cells' pins without
   extracting devices. The macros' timing and power are estimates from their
   typical-only views (`doc/release.rst`).
 - The thinnest margin is `fr_ready` against the neighbours' 350 ps clocks,
-  +4.1 ps of setup at SS. A few supply shapes reach 0.023 um past the north
-  and south edges, which the integration notes give to the parent.
-- The ECO's SRAM clock resize branch serves a few small misses only; a trial
-  with a narrowed window left three macros outside it
+  +4.1 ps of setup at SS, in both releases. A few supply shapes reach 0.023 um
+  past the north and south edges, which the integration notes give to the
+  parent.
+- The 1.0 ECO stage's SRAM clock resize branch serves a few small misses only;
+  a trial with a narrowed window left three macros outside it
   (`runs/k_sram_clock_taps.rst`).
+- The plan asked for the replaced fillers to be excepted by name in the 1.1
+  `[frozen]` table. Sign-off's comparison leaves fillers out and refuses such
+  exceptions as matching no change, so the table has none (`runs/ec1_eco.rst`).
 
 ## Running
 
 The test command is `make ci` (what `.ci/run` calls): the sign-off function
-checks with coverage and mutants, the flow through global placement with the
-equivalence proof and the floorplan check, and the early sign-off on the
-placed design.
+checks with coverage and mutants of release 1.0 and of release 1.1, the flow
+through global placement with the equivalence proof and the floorplan check,
+and the early sign-off on the placed design.
 
 `make signoff` rebuilds everything from the RTL: synthesis, the layout to GDS,
 the hand-off views, then the sign-off command (`SIGNOFF_FLAGS=--release` for a
@@ -92,10 +116,16 @@ release) and the project's own checks: the clock and target check at SS and
 FF (insertion, skew, SRAM leads, port paths, hold-buffer area, SLVT share,
 utilization), the scan shift through all 16 chains, the four-state reset on
 the RTL and the final netlist, and the read-back of the views, each with its
-failing case. On 8 threads the whole run took 27 minutes in R4, about 4 of
-them for the layout.
+failing case. It then builds release 1.1: `eco1-sources` applies the patches
+in `eco/` to a copy of the sources under `build/eco1/src`, the patched RTL is
+synthesized as the equivalence reference, `eco1-flow` runs the ECO stages on
+the routed 1.0 database (`flow/eco1_*.tcl`), and `eco1-signoff` checks that
+1.0 rebuilt to its released DEF checksum, runs the sign-off command on
+`signoff/apiary_mce_eco1.toml` and the same project checks on the ECO
+database and the patched RTL. On 8 threads the whole run took 39
+minutes in R5, about 5 of them for the two layouts.
 
-`make bench` runs the testbench alone, `make model` and `make model-faults`
+`make bench` and `make eco1-bench` run the testbench of each release alone, `make model` and `make model-faults`
 the Murphi models and their broken variants (outside CI; they need the `rumur`
 package), and `make flow-picture` the layout picture.
 
@@ -111,7 +141,9 @@ small text views are committed in `handoff/` and held equal to a fresh build
 by sign-off: the LEF abstract, Liberty models at SS and FF, the func and
 shift SDC, the pin list and the clock reports at SS and FF. The GDS (macros as
 black boxes), the final netlist and the SPEF of each corner are built, never
-committed. How to connect, place and time the block is in
+committed. `make eco1-views` builds those of release 1.1 from the ECO
+database into `build/eco1/handoff/`, and its text views are committed in
+`handoff/eco1/`. How to connect, place and time the block is in
 `doc/integration.rst`, and the release with its checksums in
 `doc/release.rst`.
 
@@ -119,17 +151,18 @@ committed. How to connect, place and time the block is in
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog of the block, one module per file |
+| `rtl/` | SystemVerilog of the block, one module per file (release 1.0, locked) |
+| `eco/` | release 1.1: patches on the RTL and the bench, its design description and the released 1.0 DEF checksum |
 | `sram/`, `sim/` | behavioural models of the macros and of the clock-gate cell |
 | `tb/`, `tests/` | testbench, vectors and the failing cases of the project checks |
 | `model/` | byte-by-byte reference model and the vector generator |
 | `murphi/` | Murphi models of the link protocol and the overlap pipeline |
 | `constraints/` | SDC for the functional and scan shift modes |
-| `flow/` | layout scripts and settings, by stage |
+| `flow/` | layout scripts and settings, by stage, with the release 1.1 ECO stages |
 | `scripts/` | project checks, reports and the layout picture |
 | `mk/` | make rules of the flow, checks, views and models |
-| `signoff/` | sign-off configuration, the specification's limits and the pending list |
-| `handoff/` | committed text views |
+| `signoff/` | sign-off configurations of both releases, the specification's limits and the pending list |
+| `handoff/` | committed text views of 1.0, and of 1.1 in `handoff/eco1/` |
 | `doc/` | specification, interface, integration notes, review table, release note |
 | `runs/` | table of runs and their records |
 | `tools/` | tool-specific scripts, versions and log excerpts |
