@@ -155,6 +155,82 @@ macro's earliest input register now arrives 1.4 ps later, since eight more
 flops hang on its leaf, so each lead grew by that much. The leads come from
 the clock reports of the hand-off views.
 
+The SRAM clock lead of each table macro over its earliest input register, in
+ps, from the clock reports of the hand-off views (1.0 from R4, 1.1 from EC2;
+R5 repeated both)::
+
+   u_table[4].u_ram.u_macro         55      308.6      314.1      285.3     23.3
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - 1.0, SS
+     - 1.1, SS
+     - 1.0, FF
+     - 1.1, FF
+   * - ``u_table[0]``
+     - 26.1
+     - 27.6
+     - 13.9
+     - 14.1
+   * - ``u_table[1]``
+     - 28.5
+     - 29.9
+     - 15.7
+     - 15.9
+   * - ``u_table[2]``
+     - 28.1
+     - 29.6
+     - 16.0
+     - 16.2
+   * - ``u_table[3]``
+     - 30.1
+     - 31.6
+     - 17.6
+     - 17.8
+   * - ``u_table[4]``
+     - 21.9
+     - 23.3
+     - 15.5
+     - 15.7
+   * - ``u_table[5]``
+     - 29.3
+     - 30.7
+     - 17.3
+     - 17.5
+   * - ``u_table[6]``
+     - 33.0
+     - 34.5
+     - 23.8
+     - 24.0
+   * - ``u_table[7]``
+     - 31.2
+     - 32.6
+     - 22.8
+     - 23.0
+   * - ``u_table[8]``
+     - 25.7
+     - 27.0
+     - 17.6
+     - 17.7
+   * - ``u_table[9]``
+     - 29.7
+     - 31.1
+     - 20.3
+     - 20.3
+   * - ``u_table[10]``
+     - 29.6
+     - 31.1
+     - 19.8
+     - 20.0
+   * - ``u_table[11]``
+     - 27.5
+     - 28.9
+     - 18.1
+     - 18.2
+
+
 Not checked
 -----------
 
