@@ -71,8 +71,8 @@ failed three checks, none on the layout::
    ERROR record       0 of 1 items passed, 0 s
          error run: runs/signoff.csv has no row for apiary_mce_eco1: run once with --record, and commit it
 
-The ``[frozen]`` table had listed each replaced filler under ``except``, as the
-plan asked. Sign-off's placement comparison leaves fillers out, so it refused
+The ``[frozen]`` table had listed each replaced filler under ``except``, as review
+row E2 gave it. Sign-off's placement comparison leaves fillers out, so it refused
 every name as matching no change, and the exceptions were dropped. The gate
 simulation failure was not the layout's. The patched copy of the bench under
 ``build/eco1/src`` was rewritten during the run while the new replicas case was

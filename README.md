@@ -99,9 +99,10 @@ Open, and listed with their reasons where they are kept:
 - The 1.0 ECO stage's SRAM clock resize branch serves a few small misses only;
   a trial with a narrowed window left three macros outside it
   (`runs/k_sram_clock_taps.rst`).
-- The plan asked for the replaced fillers to be excepted by name in the 1.1
-  `[frozen]` table. Sign-off's comparison leaves fillers out and refuses such
-  exceptions as matching no change, so the table has none (`runs/ec1_eco.rst`).
+- The fix of review row E2 was to except the replaced fillers by name in the
+  1.1 `[frozen]` table. Sign-off's comparison leaves fillers out and refuses
+  such exceptions as matching no change, so the table has none
+  (`runs/ec1_eco.rst`).
 
 ## Running
 
