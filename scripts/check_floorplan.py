@@ -4,6 +4,7 @@ import argparse
 import math
 import re
 import sys
+from collections import Counter
 
 # interface sides of the specification, by port prefix
 SIDES = [("cmd_", "west"), ("sts_", "west"), ("clk", "west"), ("rst_n", "west"),
@@ -17,6 +18,8 @@ EDGE_TOLERANCE = 0.5
 # The start utilization may differ from the target by the rounding of the outline to
 # whole sites and row pairs, which stays well under this.
 UTILIZATION_TOLERANCE = 0.01
+PHYSICAL = re.compile(r"(TAPCELL|FILLER|DECAP)")
+SPARE_NAME = r"x(\d+)y(\d+)_(\w+)"
 
 
 class Lef:
@@ -167,6 +170,14 @@ def read_settings(path):
             if value.startswith("{") and value.endswith("}"):
                 value = value[1:-1]
             settings[match.group(1)] = value
+    return settings
+
+
+def merged_settings(paths):
+    """Settings of several files, a later file overriding the keys of an earlier one."""
+    settings = {}
+    for path in paths:
+        settings.update(read_settings(path))
     return settings
 
 
@@ -490,6 +501,145 @@ def check_scan(check, layout, lef, settings):
                        f"{len(first_stage)} synchronizer first stages")
 
 
+def spare_plan(settings):
+    pitch = tuple(float(v) for v in settings["spare_pitch"].split())
+    origin = tuple(float(v) for v in settings["spare_origin"].split())
+    words = settings["spare_mix"].split()
+    mix = Counter({master: int(count) for master, count in zip(words[0::2], words[1::2])})
+    if len(pitch) != 2 or len(origin) != 2 or len(words) % 2 or not mix:
+        raise ValueError("spare_pitch and spare_origin take x and y, spare_mix takes master and count pairs")
+    return {"prefix": settings["spare_prefix"], "pitch": pitch, "origin": origin,
+            "reach": float(settings["spare_reach"]), "mix": mix}
+
+
+def spare_groups(layout, prefix):
+    """Spare cells by lattice index, and the spare names that give no index."""
+    pattern = re.compile(re.escape(prefix) + SPARE_NAME + "$")
+    groups, misnamed = {}, []
+    for name in layout.components:
+        if not name.startswith(prefix):
+            continue
+        match = pattern.match(name)
+        if match:
+            groups.setdefault((int(match.group(1)), int(match.group(2))), []).append(name)
+        else:
+            misnamed.append(name)
+    return groups, misnamed
+
+
+def group_label(index):
+    return f"x{index[0]}y{index[1]}"
+
+
+def mix_difference(masters, mix):
+    """How a group's masters differ from the planned mix, or an empty text."""
+    def listed(counter):
+        return ", ".join(f"{count} {master}" if count > 1 else master for master, count in sorted(counter.items()))
+    missing, extra = mix - masters, masters - mix
+    parts = []
+    if missing:
+        parts.append(f"lacks {listed(missing)}")
+    if extra:
+        parts.append(f"has an extra {listed(extra)}")
+    return " and ".join(parts)
+
+
+def cell_centre(lef, master, x, y, orient):
+    box = box_of(lef, master, x, y, orient)
+    return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+
+def fail_some(check, group, lines, summary):
+    for line in lines[:5]:
+        check.fail(group, line)
+    if len(lines) > 5:
+        check.fail(group, f"{len(lines)} {summary} in all")
+
+
+def check_spares(check, layout, lef, settings):
+    if "spare_pitch" not in settings:
+        check.note("spares", "none planned")
+        return
+    plan = spare_plan(settings)
+    prefix, mix, reach = plan["prefix"], plan["mix"], plan["reach"]
+    groups, misnamed = spare_groups(layout, prefix)
+    if not groups and not misnamed:
+        check.fail("spares", f"no component named {prefix}* in the layout")
+        return
+    for name in misnamed:
+        check.fail("spares", f"{name} does not follow {prefix}x<i>y<j>_<role>")
+
+    # groups: mix, place and distance from the lattice point
+    limit = min(plan["pitch"]) / 4
+    centres = {}
+    wrong_mix, off_point = [], []
+    worst_offset = 0.0
+    for index, names in sorted(groups.items()):
+        label = group_label(index)
+        masters = Counter(layout.components[name][0] for name in names)
+        difference = mix_difference(masters, mix)
+        if difference:
+            wrong_mix.append(f"group {label} {difference}")
+        points = []
+        for name in names:
+            master, x, y, orient = layout.components[name]
+            if x is None:
+                check.fail("spares", f"{name} is not placed")
+            elif master not in lef.size:
+                check.fail("spares", f"no LEF size for {master}")
+            else:
+                points.append(cell_centre(lef, master, x, y, orient))
+        if not points:
+            continue
+        centre = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+        centres[index] = centre
+        point = (plan["origin"][0] + index[0] * plan["pitch"][0], plan["origin"][1] + index[1] * plan["pitch"][1])
+        offset = math.dist(centre, point)
+        worst_offset = max(worst_offset, offset)
+        if offset > limit:
+            off_point.append(f"group {label} centre ({centre[0]:.3f}, {centre[1]:.3f}) is {offset:.2f} um from its "
+                             f"lattice point ({point[0]:.3f}, {point[1]:.3f}), limit {limit:.2f} um")
+    fail_some(check, "spares", wrong_mix, "groups differ from spare_mix")
+    fail_some(check, "spares", off_point, "groups lie off their lattice points")
+
+    # The flop's connections are judged here because a spare flop on reg_clk or with a
+    # floating D would still pass the scan group.
+    netlist = Netlist(layout, lef)
+    for index, names in sorted(groups.items()):
+        low = [n for n in names if layout.components[n][0].startswith("TIELO")]
+        for name in names:
+            if cell_kind(layout.components[name][0]) not in ("scan", "flop"):
+                continue
+            root = netlist.clock_root(netlist.net_of.get((name, "CLK")))
+            if root != "clk":
+                check.fail("spares", f"{name} is clocked from {root}, not clk")
+            driver = netlist.driver.get(netlist.net_of.get((name, "D")))
+            if driver is None or driver[0] not in low:
+                check.fail("spares", f"{name} has D on {driver[0] if driver else 'no driver'}, not on the tie-low cell of group {group_label(index)}")
+
+    # reach of every other placed cell
+    spares = sum(len(names) for names in groups.values())
+    far, worst, cells = [], 0.0, 0
+    for name, (master, x, y, orient) in layout.components.items():
+        if x is None or name.startswith(prefix) or master in lef.block or PHYSICAL.match(master):
+            continue
+        if master not in lef.size:
+            check.fail("spares", f"no LEF size for {master}")
+            continue
+        cells += 1
+        centre = cell_centre(lef, master, x, y, orient)
+        nearest = min((math.dist(centre, c) for c in centres.values()), default=math.inf)
+        worst = max(worst, nearest)
+        if nearest > reach:
+            far.append(name)
+    if far:
+        check.fail("spares", f"{len(far)} cells lie farther than {reach:g} um from every spare group, up to "
+                             f"{worst:.2f} um: {', '.join(far[:5])}")
+    check.note("spares", f"{len(groups)} groups of {spares} cells on a {plan['pitch'][0]:g} x {plan['pitch'][1]:g} um "
+                         f"lattice, worst group {worst_offset:.2f} um off its point, the farthest of {cells} other cells "
+                         f"{worst:.2f} um from a group (reach {reach:g} um)")
+
+
 def check_layers(check, layout, settings):
     for key in ("signal_layers", "clock_layers"):
         low, high = settings[key].split("-")
@@ -512,7 +662,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="layout", required=True, help="placed DEF")
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan, before any cell is added")
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", action="append", required=True, help="settings file; a later one overrides an earlier one")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--unstitched", action="store_true", help="the layout has no chains yet; scan is not judged")
     args = parser.parse_args()
@@ -522,7 +672,7 @@ def main():
         lef = Lef()
         for path in args.lef:
             lef.read(path)
-        settings = read_settings(args.settings)
+        settings = merged_settings(args.settings)
         layout = Def(args.layout)
         floorplan = Def(args.floorplan)
         check_outline(check, (floorplan, layout), settings)
@@ -535,6 +685,7 @@ def main():
         else:
             check_scan(check, layout, lef, settings)
         check_layers(check, layout, settings)
+        check_spares(check, layout, lef, settings)
     except (OSError, KeyError, ValueError, IndexError) as error:
         check.fail("input", f"{type(error).__name__}: {error}")
 
