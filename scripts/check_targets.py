@@ -2,16 +2,19 @@
 """Hold the routed design to the targets that sign-off does not measure."""
 
 import argparse
+import os
 import re
 import sys
+
+from check_floorplan import cell_kind, merged_settings
 
 HOLD_AREA_SHARE = 0.10
 SLVT_SHARE = 0.28
 INSERTION_LIMIT_PS = 350.0
 SKEW_LIMIT_PS = 80.0
 SRAM_LEAD_PS = (20.0, 40.0)
-START_UTILIZATION = 0.48
 START_TOLERANCE = 0.01
+PLANNED_CELLS = 48000
 PHYSICAL = re.compile(r"(TAPCELL|FILLER|DECAP)")
 
 
@@ -47,12 +50,13 @@ def read_def(path):
     return die, components
 
 
-def check_cells(check, def_path, lef_paths):
+def check_cells(check, def_path, lef_paths, settings):
     sizes = read_lef_sizes(lef_paths)
     (left, bottom, right, top), components = read_def(def_path)
     core = (right - left) * (top - bottom)
-    cell_area = macro_area = hold_area = physical_area = 0.0
-    cells = slvt = hold = 0
+    spare_prefix = settings.get("spare_prefix")
+    cell_area = macro_area = hold_area = physical_area = spare_area = 0.0
+    cells = slvt = hold = spares = spare_flops = 0
     for name, master in components:
         if master not in sizes:
             check.line(False, "cells", f"{master} of {name} has no LEF size")
@@ -61,6 +65,11 @@ def check_cells(check, def_path, lef_paths):
         area = width * height
         if master.startswith("fakeram"):
             macro_area += area
+        elif spare_prefix and name.startswith(spare_prefix):
+            spares += 1
+            spare_area += area
+            if cell_kind(master) in ("scan", "flop"):
+                spare_flops += 1
         elif PHYSICAL.match(master):
             if master.startswith("TAPCELL"):
                 physical_area += area
@@ -76,19 +85,25 @@ def check_cells(check, def_path, lef_paths):
                f"{hold} cells, {hold_area:.1f} um2 of {cell_area:.1f} um2 ({100 * hold_area / cell_area:.2f}%, limit {100 * HOLD_AREA_SHARE:.0f}%)")
     check.line(slvt <= SLVT_SHARE * cells, "slvt",
                f"{slvt} of {cells} cells ({100 * slvt / cells:.1f}%, limit {100 * SLVT_SHARE:.0f}%)")
-    utilization = (cell_area + macro_area + physical_area) / core
+    print(f"INFO cells: {cells}{' without spares' if spare_prefix else ''}, "
+          f"{100 * (cells / PLANNED_CELLS - 1):+.1f}% against the planned {PLANNED_CELLS:,}")
+    if spare_prefix:
+        print(f"INFO spares: {spares} cells ({spare_flops} flops) of {spare_area:.1f} um2, "
+              f"left out of the cell, SLVT and hold buffer figures")
+    utilization = (cell_area + spare_area + macro_area + physical_area) / core
     print(f"INFO utilization: {100 * utilization:.1f}% of the {core:.0f} um2 core after routing "
-          f"(cells {cell_area:.0f}, taps {physical_area:.0f}, macros {macro_area:.0f} um2)")
+          f"(cells {cell_area:.0f}, {f'spares {spare_area:.0f}, ' if spare_prefix else ''}taps {physical_area:.0f}, macros {macro_area:.0f} um2)")
 
 
-def check_start_utilization(check, floorplan_log):
+def check_start_utilization(check, floorplan_log, settings):
+    target = float(settings["utilization"])
     found = re.search(r"utilization ([\d.]+)%", open(floorplan_log).read())
     if not found:
         check.line(False, "utilization", f"no utilization in {floorplan_log}")
         return
     start = float(found.group(1)) / 100
-    check.line(abs(start - START_UTILIZATION) <= START_TOLERANCE, "utilization",
-               f"{100 * start:.2f}% at the floorplan (target {100 * START_UTILIZATION:.0f}%)")
+    check.line(abs(start - target) <= START_TOLERANCE, "utilization",
+               f"{100 * start:.2f}% at the floorplan (target {100 * target:.0f}%)")
 
 
 def check_clocks(check, corner, table_path, summary_path):
@@ -146,14 +161,23 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--floorplan-log", required=True)
     parser.add_argument("--reports", required=True, help="folder of clock_CORNER.tsv/.txt and ports_CORNER.txt")
+    parser.add_argument("--settings", action="append",
+                        help="layout settings, a later file overriding an earlier one (default flow/settings.tcl)")
     args = parser.parse_args()
 
     check = Check()
-    for name, step in (("cells", lambda: check_cells(check, args.def_file, args.lef)),
-                       ("utilization", lambda: check_start_utilization(check, args.floorplan_log))):
+    # Without --settings the release 1.0 file is read, so make files that predate the option keep working.
+    paths = args.settings or [os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "settings.tcl")]
+    try:
+        settings = merged_settings(paths)
+    except OSError as error:
+        check.line(False, "settings", f"cannot read: {error}")
+        settings = {}
+    for name, step in (("cells", lambda: check_cells(check, args.def_file, args.lef, settings)),
+                       ("utilization", lambda: check_start_utilization(check, args.floorplan_log, settings))):
         try:
             step()
-        except (OSError, ValueError, AttributeError) as error:
+        except (OSError, ValueError, AttributeError, KeyError, ZeroDivisionError) as error:
             check.line(False, name, f"cannot read: {error}")
     for corner in ("slow", "fast"):
         try:
