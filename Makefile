@@ -10,6 +10,7 @@ include mk/flow.mk
 include mk/checks.mk
 include mk/views.mk
 include mk/eco1.mk
+include mk/compact.mk
 
 .PHONY: help ci bench mutants early signoff clean-signoff
 

@@ -1,5 +1,6 @@
 # Shared steps of the layout stages
 source [file join [file dirname [info script]] settings.tcl]
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} { source $::env(FLOW_SETTINGS) }
 
 set flow_dir $::env(FLOW_DIR)
 set stage_start [clock milliseconds]

@@ -1,6 +1,6 @@
 # Scan chains stitched by location
 source [file join [file dirname [info script]] load.tcl]
-open_stage 3_1_global_place
+open_stage $stitch_input
 
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -59,6 +59,7 @@ set scan_register_chain 15
 set scan_masters {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
 set scan_out_buffer BUFx2_ASAP7_75t_R
 set scan_crossing_depth 3
+set stitch_input 3_1_global_place
 
 # global placement
 set place_density 0.62

@@ -3,13 +3,20 @@
 FLOW_DIR ?= build/flow
 DESIGN_JSON ?= design.json
 FLOW_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
-FLOW_COMMON := flow/load.tcl flow/settings.tcl
+# A derivative passes its own settings file, read after flow/settings.tcl, its own
+# floorplan script and the stage that the stitcher starts from.
+FLOW_SETTINGS ?=
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+STITCH_INPUT ?= 3_1_global_place
+FLOW_COMMON := flow/load.tcl flow/settings.tcl $(FLOW_SETTINGS)
+SETTINGS_ARGS := $(foreach file,flow/settings.tcl $(FLOW_SETTINGS),--settings $(file))
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 
 export FLOW_DIR
 export FLOW_NETLIST := $(FLOW_DIR)/1_synth.v
 export FLOW_SDC := constraints/func.sdc
 export FLOW_THREADS := $(THREADS)
+export FLOW_SETTINGS
 
 .PHONY: flow-drop flow-synth flow-place flow-cts flow-route flow-final flow-targets flow-targets-test signoff flow-ci flow-early flow-check-floorplan flow-check-floorplan-test flow-picture flow-runtime
 
@@ -24,8 +31,8 @@ $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/files.txt $(RTL_FILES) tools/synth.tcl constr
 flow-synth: $(FLOW_DIR)/1_synth.v
 
 # floorplan, scan swap, pins, taps and power grid
-$(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON) constraints/func.sdc
-	$(call run_layout,flow/floorplan.tcl,$(FLOW_DIR)/2_1_floorplan.log)
+$(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/1_synth.v $(FLOORPLAN_SCRIPT) $(FLOW_COMMON) constraints/func.sdc
+	$(call run_layout,$(FLOORPLAN_SCRIPT),$(FLOW_DIR)/2_1_floorplan.log)
 
 $(FLOW_DIR)/2_2_scan_swap.odb: $(FLOW_DIR)/2_1_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON)
 	$(call run_layout,flow/scan_swap.tcl,$(FLOW_DIR)/2_2_scan_swap.log)
@@ -43,7 +50,7 @@ $(FLOW_DIR)/2_5_pdn.odb: $(FLOW_DIR)/2_4_taps.odb flow/pdn.tcl $(FLOW_COMMON)
 $(FLOW_DIR)/3_1_global_place.odb: $(FLOW_DIR)/2_5_pdn.odb flow/global_place.tcl $(FLOW_COMMON)
 	$(call run_layout,flow/global_place.tcl,$(FLOW_DIR)/3_1_global_place.log)
 
-$(FLOW_DIR)/3_2_scan_stitch.odb: $(FLOW_DIR)/3_1_global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/3_2_scan_stitch.odb: $(FLOW_DIR)/$(STITCH_INPUT).odb flow/scan_stitch.tcl $(FLOW_COMMON)
 	$(call run_layout,flow/scan_stitch.tcl,$(FLOW_DIR)/3_2_scan_stitch.log)
 
 $(FLOW_DIR)/3_3_place.odb: $(FLOW_DIR)/3_2_scan_stitch.odb flow/place.tcl $(FLOW_COMMON)
@@ -123,9 +130,9 @@ $(FLOW_DIR)/equivalence.ok: $(FLOW_DIR)/3_2_scan_stitch.odb $(FLOW_DIR)/files.tx
 FLOORPLAN_LEFS := $(foreach flavour,R L SL,--lef $(FLOW_LEF_DIR)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
     --lef $(FLOW_LEF_DIR)/fakeram7_64x256.lef --lef $(FLOW_LEF_DIR)/fakeram7_256x32.lef
 
-$(FLOW_DIR)/floorplan.ok: $(FLOW_DIR)/3_2_scan_stitch.odb scripts/check_floorplan.py flow/settings.tcl
+$(FLOW_DIR)/floorplan.ok: $(FLOW_DIR)/3_2_scan_stitch.odb scripts/check_floorplan.py flow/settings.tcl $(FLOW_SETTINGS)
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/3_2_scan_stitch.def --floorplan $(FLOW_DIR)/2_1_floorplan.def \
-	    --settings flow/settings.tcl $(FLOORPLAN_LEFS)
+	    $(SETTINGS_ARGS) $(FLOORPLAN_LEFS)
 	touch $@
 
 flow-check-floorplan: $(FLOW_DIR)/floorplan.ok

@@ -1,0 +1,113 @@
+# Outline, rows and macro placement of the compact derivative
+source [file join [file dirname [info script]] load.tcl]
+
+read_libraries
+read_layout_views
+read_verilog $::env(FLOW_NETLIST)
+link_design apiary_mce
+read_constraints
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# utilization of the outline
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
+}
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.2f%%" \
+          $cell_area $macro_area $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+initialize_floorplan -site $site_name \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+set core_left $core_margin
+set core_right [expr {$core_margin + $core_width}]
+set core_bottom $core_margin
+set core_top [expr {$core_margin + $core_height}]
+
+set buffer_macros [sram_instances fakeram7_64x256]
+set table_macros [sram_instances fakeram7_256x32]
+if {[llength $buffer_macros] != 6} { error "expected 6 fakeram7_64x256 instances, found [llength $buffer_macros]" }
+set buffer_master [[lindex $buffer_macros 0] getMaster]
+set table_master [[lindex $table_macros 0] getMaster]
+set buffer_width [expr {double([$buffer_master getWidth]) / $dbu}]
+set buffer_height [expr {double([$buffer_master getHeight]) / $dbu}]
+set table_width [expr {double([$table_master getWidth]) / $dbu}]
+set table_height [expr {double([$table_master getHeight]) / $dbu}]
+
+# buffer macros
+# As in the first floorplan: two columns flush with the side edges, operand 2 row level
+# with the clock pin, the west column mirrored so that both face the channel.
+set macro_grid 2.16
+proc snap_down {value} { expr {floor($value / $::macro_grid + 1e-6) * $::macro_grid} }
+proc snap_up {value} { expr {ceil($value / $::macro_grid - 1e-6) * $::macro_grid} }
+
+set table_gap [expr {2 * [lindex $macro_halo 1]}]
+set op2_bottom [snap_down [expr {($core_bottom + $core_top - $buffer_height) / 2}]]
+set st_bottom [snap_down [expr {$op2_bottom - $buffer_height}]]
+set op1_bottom [snap_up [expr {$op2_bottom + $buffer_height}]]
+set table_bottom [expr {floor(($st_bottom - $table_gap - $table_height) / 0.048) * 0.048}]
+set lowest [snap_up [expr {$core_bottom + [lindex $macro_halo 1] + 4 * $row_height}]]
+if {$table_bottom < $lowest} { error "floorplan: the table row reaches below the core ($table_bottom um)" }
+set row_bottom [dict create op1 $op1_bottom op2 $op2_bottom st $st_bottom]
+
+foreach inst $buffer_macros {
+    if {![regexp {(op1|op2|st)_buf([01])} [$inst getName] -> row pair_half]} {
+        error "cannot tell the row of [$inst getName]"
+    }
+    set y [dict get $row_bottom $row]
+    if {$pair_half == 0} {
+        place_macro -macro_name [$inst getName] -location [list $core_left $y] -orientation MY -exact
+    } else {
+        place_macro -macro_name [$inst getName] -location [list [expr {$core_right - $buffer_width}] $y] -orientation R0 -exact
+    }
+    $inst setPlacementStatus FIRM
+}
+
+# table macros
+# Twelve macros in one row leave too little room for a pin channel each, so they stand
+# in facing pairs: the even lane mirrored with its pins to the east, the odd lane with
+# its pins to the west, and each pair back to back with the next.
+proc table_index {name} {
+    set name [string map {\\ {}} $name]
+    if {[regexp {table\[(\d+)\]} $name -> index]} { return $index }
+    error "cannot tell the lane of $name"
+}
+set lanes [llength $table_macros]
+if {$lanes % 2} { error "floorplan: an odd number of table macros ($lanes)" }
+set pairs [expr {$lanes / 2}]
+set pair_width [expr {round($table_pair_pitch / $site_width) * $site_width}]
+if {$pairs * $pair_width > $core_width + 1e-6} { error "floorplan: $pairs table pairs of $pair_width um exceed the core" }
+set channel_width 0.0
+foreach inst $table_macros {
+    set lane [table_index [$inst getName]]
+    set pair_left [expr {$core_left + ($lane / 2) * $pair_width}]
+    if {$lane % 2 == 0} {
+        set x $pair_left
+        set orientation MY
+    } else {
+        set x [expr {floor(($pair_left + $pair_width - $table_width) / $site_width + 1e-6) * $site_width}]
+        set orientation R0
+        set channel_width [expr {$x - $pair_left - $table_width}]
+
+        # The pin channel is kept free in global placement, so that both macros' address
+        # and data wires reach their pins. Repair buffers and spares may still go there.
+        set channel_left [expr {$pair_left + $table_width + [lindex $macro_halo 0]}]
+        set channel_right [expr {$x - [lindex $macro_halo 0]}]
+        create_blockage -region [list $channel_left $table_bottom $channel_right [expr {$table_bottom + $table_height}]] -soft
+    }
+    place_macro -macro_name [$inst getName] -location [list $x $table_bottom] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+}
+puts [format "floorplan: table pairs %d at %.3f um, pin channel %.3f um, %.3f um between halos" \
+          $pairs $pair_width $channel_width [expr {$channel_width - 2 * [lindex $macro_halo 0]}]]
+
+close_stage 2_1_floorplan 1
