@@ -38,4 +38,6 @@ ci:
 	    "sign-off function checks=$(MAKE) --no-print-directory mutants" \
 	    "release 1.1 function checks=$(MAKE) --no-print-directory eco1-mutants" \
 	    "flow through global placement=$(MAKE) --no-print-directory flow-ci" \
-	    "early sign-off on the placed design=$(MAKE) --no-print-directory early"
+	    "early sign-off on the placed design=$(MAKE) --no-print-directory early" \
+	    "release 2.0 flow through global placement=$(MAKE) --no-print-directory compact-ci" \
+	    "release 2.0 early sign-off=$(MAKE) --no-print-directory compact-early"

@@ -94,7 +94,7 @@ foreach inst $table_macros {
         set x $pair_left
         set orientation MY
     } else {
-        set x [expr {floor(($pair_left + $pair_width - $table_width) / $site_width + 1e-6) * $site_width}]
+        set x [expr {floor(($pair_left + $pair_width - $table_width - $table_back_gap) / $site_width + 1e-6) * $site_width}]
         set orientation R0
         set channel_width [expr {$x - $pair_left - $table_width}]
 

@@ -88,8 +88,8 @@ FLOW_REPORTS := $(foreach corner,slow fast,$(FLOW_DIR)/reports/clock_$(corner).t
 TARGET_LEFS = $(FLOORPLAN_LEFS)
 
 # targets that sign-off does not measure
-flow-targets: $(FLOW_REPORTS) scripts/check_targets.py
-	python3 scripts/check_targets.py --def $(FLOW_DIR)/6_final.def $(TARGET_LEFS) \
+flow-targets: $(FLOW_REPORTS) scripts/check_targets.py flow/settings.tcl $(FLOW_SETTINGS)
+	python3 scripts/check_targets.py --def $(FLOW_DIR)/6_final.def $(TARGET_LEFS) $(SETTINGS_ARGS) \
 	    --floorplan-log $(FLOW_DIR)/2_1_floorplan.log --reports $(FLOW_DIR)/reports
 
 # The faulty case must fail, and name each of its faults.

@@ -26,6 +26,14 @@ if {[llength $srams] != 18} { error "named paths: found [llength $srams] SRAM ma
 puts $handle [format "sram_output setup %.1f ps hold %.1f ps (%d macros)" \
     [get_property [lindex [find_timing_paths -path_delay max -from $srams] 0] slack] \
     [get_property [lindex [find_timing_paths -path_delay min -from $srams] 0] slack] [llength $srams]]
+
+# table read into the translate unit's read-data register
+set tables [get_cells [lmap inst [sram_instances fakeram7_256x32] { $inst getName }]]
+set read_data [get_cells -hierarchical u_xlate.tbl_rdata*]
+if {![llength $read_data]} { error "named paths: no u_xlate.tbl_rdata register" }
+puts $handle [format "table_read setup %.1f ps hold %.1f ps (%d registers)" \
+    [get_property [lindex [find_timing_paths -path_delay max -from $tables -to $read_data] 0] slack] \
+    [get_property [lindex [find_timing_paths -path_delay min -from $tables -to $read_data] 0] slack] [llength $read_data]]
 close $handle
 
 report_checks -path_delay max -from $loop -to $loop -fields {fanout} -digits 1 >> $report
