@@ -531,10 +531,20 @@ def group_label(index):
     return f"x{index[0]}y{index[1]}"
 
 
+# The spare flop is left free for the tree builder, so repair may size it or change its
+# threshold flavour. Any scan flop stands for the one in the mix.
+def mix_family(counter):
+    family = Counter()
+    for master, count in counter.items():
+        family["a scan flop" if cell_kind(master) == "scan" else master] += count
+    return family
+
+
 def mix_difference(masters, mix):
     """How a group's masters differ from the planned mix, or an empty text."""
     def listed(counter):
         return ", ".join(f"{count} {master}" if count > 1 else master for master, count in sorted(counter.items()))
+    masters, mix = mix_family(masters), mix_family(mix)
     missing, extra = mix - masters, masters - mix
     parts = []
     if missing:
