@@ -1072,6 +1072,221 @@ values of ``table_lane``, sends TRs in which every lane meets entry 0xC5
 while the field is 13, and tries each reset case of the interface specification, section Table
 replicas.
 
+Release 2.0
+-----------
+
+Release 2.0 is a compact derivative for a cost-reduced core. It has the
+function of release 1.1, laid out again in 80% of the first outline, with
+spare cells for later metal-only fixes. The RTL and testbench are those of
+release 1.1 (``rtl/`` with the patch in ``eco/``), judged on the same design
+description, and every target of release 1.0 holds except the outline and its
+starting utilization, which are the derivative's own.
+
+Outline
+~~~~~~~
+
+The outline may take at most 33,786 um2, 80% of the first outline's 42,232.3
+um2, and stays about twice as tall as wide, which the floorplan check reads as
+a height of 1.9 to 2.1 times the width. At 2:1 that is a width of at most
+129.97 um, or 2,406 sites of 0.054 um, 129.924 um. Twice that is 259.85 um,
+rounded down to an even number of 0.27 um rows, 962 rows or 259.740 um, so
+that the first and last rows' rails match. The die is 33,746 um2, 79.9% of the
+first. The cells of the 1.1 synthesis and the bare macros fill 60.3% of it at
+the start:
+
+===============================================  ============
+Item                                             um2
+===============================================  ============
+Six 64x256 macros, 6 x 33.25 x 46.8 um           9,337
+Twelve 256x32 macros, 12 x 8.36 x 42 um          4,213
+Cells of the 1.1 synthesis                       6,802
+Total                                            20,352
+Core of 129.924 x 259.740 um                     33,746
+===============================================  ============
+
+The derivative's settings fix the outline and a 60% starting utilization,
+which the floorplan and targets checks hold within one point. Release 1.0
+keeps its 48% and its outline, since each check takes its targets from the
+settings of the layout that it judges. The sign-off configuration of the
+derivative bounds ``die_area_um2`` to 33,745 to 33,747 um2.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan keeps the data flow of release 1.0. The two macro columns stand
+flush with the side edges, the operand 2 row is level with the clock pin in
+the middle of the west edge, the store row below it and the operand 1 row
+above. The channel between the columns is 63.42 um wide, 61.26 um between
+halos, against 78.87 and 76.71 um in release 1.0. The north strip above the
+operand 1 row is 59.6 um tall and the south strip under the table row 13.1 um.
+
+The channel is 20% narrower, so some logic must leave it. We took each unit's
+cell area by region from the placed 1.0 design (``scripts/floorplan_study.py``,
+which gives each generic gate the unit of most of its neighbours) and placed
+the derivative with the same settings (run F3 in ``runs/``):
+
+.. list-table:: Cell area at placement by region (um2)
+   :header-rows: 1
+
+   * - Unit
+     - 1.0 north
+     - 1.0 operand 1 row
+     - 1.0 operand 2 row
+     - 1.0 store row
+     - 2.0 north
+     - 2.0 operand 1 row
+     - 2.0 operand 2 row
+     - 2.0 store row
+   * - Aligner ``u_align``
+     - 83
+     - 164
+     - 1,087
+     - 739
+     - 151
+     - 422
+     - 1,015
+     - 466
+   * - Merge ``u_merge``
+     - 26
+     - 5
+     - 45
+     - 177
+     - 33
+     - 0
+     - 73
+     - 175
+   * - Compare ``u_cmp``
+     - 0
+     - 1
+     - 49
+     - 24
+     - 0
+     - 1
+     - 65
+     - 30
+   * - Operand 2 buffer ``u_op2``
+     - 69
+     - 233
+     - 560
+     - 57
+     - 117
+     - 330
+     - 419
+     - 47
+   * - Sequencer ``u_seq``
+     - 189
+     - 631
+     - 191
+     - 31
+     - 906
+     - 59
+     - 57
+     - 34
+   * - All cells
+     - 1,769
+     - 1,956
+     - 2,015
+     - 1,906
+     - 2,781
+     - 1,615
+     - 1,711
+     - 1,630
+
+The sequencer leaves the channel for the north strip, where the page-crossing
+unit, the fetch unit and most of the store buffer logic already sat in
+release 1.0, all near the TLB pins. Part of the operand 2 buffer's return
+logic moves up into the operand 1 row. The aligner, merge and compare logic
+stays at the operand 2 row, 1,153 um2 against 1,181 um2 in release 1.0, and
+the store-row part of the aligner moves up beside it. All cells at the
+operand 2 row fill the channel to a density of 0.60 between the halos, under
+the placement density of 0.62.
+
+Twelve table macros in one row across 129.9 um would leave 0.31 um between
+halos for each pin channel. The macros' pins are all on one long edge, so
+they stand in six facing pairs instead: the even lane mirrored with its pins
+to the east, the odd lane with its pins to the west, and a shared pin channel
+of 4.82 um, 2.66 um between halos, in each pair. That is wider than release
+1.0's 1.59 um between halos for one macro, but each channel now serves two
+macros. The backs of neighbouring pairs stand 0.118 um apart, since the
+macros' M4 obstructions count as wide metal, which needs 0.072 um of spacing
+(runs F1 and F2 left 0.010 and 0.064 um and the router flagged them). The
+pairs routed with no violation, and global routing found 4 congested gcells
+in the table row, as many as in release 1.0.
+
+Pins keep the edges of release 1.0 and its order along each edge. The pin
+order file gives each interface its stretch of an edge as a fraction of the
+edge's length, so it serves the smaller outline as it is, and the sign-off
+configuration compares the pin order with the routed 1.0 layout. The command
+pins, the densest stretch, stand 0.215 um apart on the west edge.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells serve later fixes that change only metal and vias. Groups of them
+stand on a lattice of 21.654 by 28 um over the standard-cell area, with one
+group at every lattice point that is not on a macro. The x pitch is the table
+pair pitch, so a column of groups stands in every table pin channel, and the
+diagonal of a lattice cell is 35.3 um, so every standard cell lies within
+about 18 um of a group. A point within a quarter pitch of a macro's halo moves
+to the nearest free spot within that distance. Each group holds:
+
+=================================  =====  ==============================
+Cell                               Count  Use
+=================================  =====  ==============================
+``TIELOx1``, ``TIEHIx1``           1, 1   Constant inputs of an ECO
+``INVx2``                          2      Inversion, small delay
+``BUFx2``                          1      Buffering, hold delay
+``NAND2x1``, ``NOR2x1``            1, 1   Two-input logic
+``AO21x1``, ``OA21x2``             1, 1   And-or and or-and logic
+``SDFHx1``                         1      A spare register
+=================================  =====  ==============================
+
+The gates' inputs are tied to the group's tie-low cell, their outputs are
+open, and they and the tie nets are set dont_touch, so that repair leaves
+them alone. The flop's clock is on ``clk`` and its D on the tie-low cell, and
+the stitcher chains it by location like every other flop, so it is
+shift-tested. The flop is not set dont_touch, because the tree builder must
+connect it, so repair may size it or change its threshold flavour. The spares
+are placed after global placement and legalized with the stitch. The cell
+count against the plan, the SLVT share and the hold-buffer share are figured
+without them, and they are reported apart. The hand-off report
+``handoff/compact/apiary_mce_spares.txt`` lists each spare with its master,
+position and, for the flop, its chain and place in it, so that a metal-only
+ECO can find them. The floorplan check holds every group to its lattice point
+and its mix, and every standard cell within 20 um of a group.
+
+Power
+~~~~~
+
+The grid is that of release 1.0, with straps of each net every 5.4 um on M5
+to M9 and M5 straps over every macro. The same 182 mA a rail now flows
+through the bumps that the smaller outline covers: 15 supply and 18 ground
+feed points at a 50 um pitch a rail, against 18 and 18 in release 1.0. The
+table row is still the worst load.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built as in release 1.0, and the SRAM clock taps and their 20 to
+40 ps lead are chosen again for the new placement. The farthest sink is about
+260 um from the clock pin, so the tree is shorter, and the root delay cells
+set the port registers at about 312 ps as before.
+
+Building release 2.0
+~~~~~~~~~~~~~~~~~~~~
+
+The derivative runs the stage scripts of release 1.0 in its own folder,
+``build/compact/``. Its settings (``flow/compact_settings.tcl``) are read
+after those of release 1.0, its floorplan has a script of its own, and a
+stage of its own adds the spares between global placement and the stitch.
+The shared scripts gave release 1.0 its released routed DEF again, which
+``make`` checks by its checksum. ``make compact-flow`` builds the layout,
+``make compact-views`` the hand-off views in ``build/compact/handoff`` and
+``make compact-signoff`` runs the sign-off configuration
+``signoff/apiary_mce_compact.toml`` and the project's checks on the
+derivative's database. ``make signoff`` runs it after releases 1.0 and 1.1.
+
+
 Verification
 ------------
 

@@ -99,7 +99,8 @@ compact-checks: compact-flow
 	$(MAKE) --no-print-directory -k compact-check-floorplan-test compact-targets-test compact-spares-test || status=1; \
 	exit $$status
 
-compact-signoff: compact-views
+# The pin order is compared with the routed 1.0 layout.
+compact-signoff: compact-views $(FLOW_DIR)/6_final.odb
 	status=0; \
 	$(PINNED) signoff run $(COMPACT_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(COMPACT_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k compact-checks || status=1; \

@@ -58,6 +58,7 @@ def main():
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--halo", type=float, default=1.08)
+    parser.add_argument("--congestion", help="congestion report of global routing, counted by region")
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lef)
@@ -114,6 +115,17 @@ def main():
         low, high = rows[row]
         used = sum(area[(u, f"{row} channel")] for u in total)
         print(f"# {row} channel: {used:.0f} um2 of cells on {free_width * (high - low):.0f} um2 between halos, density {used / (free_width * (high - low)):.2f}")
+
+    if args.congestion:
+        edges = collections.Counter()
+        over = collections.Counter()
+        text = open(args.congestion).read()
+        for capacity, usage, x, y in re.findall(r"capacity:(\d+) usage:(\d+) congestion:\d+\s*\n\s*bbox = \(([\d.]+), ([\d.]+)\)", text):
+            where = region(float(x), float(y)) or "beside macros"
+            edges[where] += 1
+            over[where] += max(0, int(usage) - int(capacity))
+        print("# congested gcells by region (count, tracks over capacity): " +
+              ", ".join(f"{where} {edges[where]} ({over[where]})" for where in columns if edges[where]))
     return 0
 
 

@@ -5,6 +5,7 @@ design = "eco/design.json"
 # The layout is read from the derivative's folder, or from a copy given with -D flow=FOLDER.
 [vars]
 flow = "build/compact/flow"
+start = "build/flow"
 
 [files]
 synth = "$flow/1_synth.v"
@@ -20,7 +21,7 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# macros
+# macros, with the 1.1 models, which the bench patches mark for the replica read-back
 [[macro]]
 name = "fakeram7_64x256"
 model = ["build/eco1/src/sram/fakeram7_64x256.sv"]
@@ -75,6 +76,13 @@ reason = "register-port reset, asserted asynchronously and released through u_re
 mode = "func"
 sources.VDD = [["M9", 26.300, 25.000], ["M9", 74.900, 25.000], ["M9", 123.500, 25.000], ["M9", 26.300, 75.000], ["M9", 74.900, 75.000], ["M9", 123.500, 75.000], ["M9", 26.300, 125.000], ["M9", 74.900, 125.000], ["M9", 123.500, 125.000], ["M9", 26.300, 175.000], ["M9", 74.900, 175.000], ["M9", 123.500, 175.000], ["M9", 26.300, 225.000], ["M9", 74.900, 225.000], ["M9", 123.500, 225.000]]
 sources.VSS = [["M9", 2.000, 0.000], ["M9", 50.600, 0.000], ["M9", 99.200, 0.000], ["M9", 2.000, 50.000], ["M9", 50.600, 50.000], ["M9", 99.200, 50.000], ["M9", 2.000, 100.000], ["M9", 50.600, 100.000], ["M9", 99.200, 100.000], ["M9", 2.000, 150.000], ["M9", 50.600, 150.000], ["M9", 99.200, 150.000], ["M9", 2.000, 200.000], ["M9", 50.600, 200.000], ["M9", 99.200, 200.000], ["M9", 2.000, 250.000], ["M9", 50.600, 250.000], ["M9", 99.200, 250.000]]
+
+# The neighbours keep their buses' order: the ports and the order of the pins along each
+# edge are those of the routed 1.0 layout, on a smaller outline.
+[frozen]
+start = "$start/6_final.def"
+keep = ["ports", "pin_order"]
+reason = "the derivative keeps the interface of release 1.0, pins on the same edges in the same order"
 
 # the derivative's outline: 129.924 x 259.740 um, at most 80% of the first outline
 [[goal]]
