@@ -256,3 +256,84 @@ patches applied to a copy.
      - ``+test=replicas``
      - Passes (run EC2). It fails with the field cleared by the
        register-port reset or kept over a core reset (mutant records, M6).
+
+Release 2.0
+-----------
+
+The plan of release 2.0, the function of release 1.1 in a compact outline with
+spare cells, was reviewed the same way, and rows D1 to D4 are what it found.
+The review also checked these and found them sound: the area arithmetic, pins
+on all four edges at 2:1 (the command pins, the densest stretch, at 0.215 um a
+pin against 0.163 um needed), the static drop with 18 ground and 15 supply
+feed points, clock insertion, skew and SRAM lead with the farthest sink about
+260 um from the clock pin, the port paths, first-store latency and forward
+loop, the hold-buffer share, and the rebuild of releases 1.0 and 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 31 14 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - D1
+     - The targets of release 1.0 were to hold unchanged, but 1.0's outline
+       came from a 48% starting utilization, and the targets check held the
+       start within one point of 48%. In 33,786 um2 the 1.1 cells and macros
+       (about 20,300 um2) start at 60%, so the check would fail by 12 points.
+       The plan also called the 13,550 um2 of macros "with halos"; it is the
+       bare area.
+     - high
+     - The outline and its starting utilization are the derivative's own
+       targets (specification, section Release 2.0). The floorplan and
+       targets checks take them from the settings of the layout that they
+       judge, so release 1.0 keeps 48%. The macro figure is corrected.
+     - Floorplan and targets checks on both releases, and their failing
+       compact cases
+     - Passed in CS1: start 60.31% against 60% on the derivative, 48.04%
+       against 48% on 1.0 (run R6). The compact faulty cases fail utilization
+       in both checks.
+   * - D2
+     - The plan allowed a height of 1.6 to 2.2 times the width and studied
+       1.6:1 at 1.0's width. That needs 862 rows, 33,833 um2, over the cap,
+       and the north strip that it cuts holds the sequencer, page-crossing
+       and fetch cluster.
+     - medium
+     - The aspect stays 1.9 to 2.1 and the die is 129.924 by 259.740 um
+       (2,406 sites, 962 rows), 33,746 um2.
+     - Floorplan check (outline, aspect) and the ``die_area_um2`` goal
+     - Passed in CS1: 129.924 x 259.740 um, height 1.999 times the width,
+       ``die_area_um2`` 33,746.5.
+   * - D3
+     - Spare flops left free fail the flow. The stitcher stops on a flop whose
+       clock does not trace to ``clk`` or ``reg_clk``, a stitched spare is no
+       longer tied, and one skipped by the stitcher fails the floorplan check.
+       Counting about 360 spare cells in the cell, SLVT and hold-buffer
+       figures also eases both shares.
+     - medium
+     - Each spare flop has its clock on ``clk`` and its D on the group's
+       tie-low cell and is chained by location, so it is shift-tested. The
+       spares are left out of the cell count against the plan and of both
+       shares and reported apart. The specification gives their reason,
+       mix and pitch.
+     - Floorplan check (spares, scan), scan shift, targets check, spare
+       report
+     - Passed in CS1: 52 spare flops in the chains and shifted through all 16,
+       spares left out of the 51,720 cells counted (SLVT 6.7%, hold buffers
+       2.07%), 520 spares in the report.
+   * - D4
+     - The channel figures were wrong: 78.9 um in 1.0 (76.7 um between
+       halos) and 63.4 um at 2:1, 20% narrower. Only about 5,470 um2 fits at
+       0.62, and twelve table macros in one row leave 0.31 um between halos
+       for each pin channel against 1.59 um in 1.0.
+     - medium
+     - The floorplan takes each unit's area at the operand 2 row from 1.0's
+       placed design and names the units that leave the channel. The table
+       macros stand in six facing pairs with shared pin channels of 2.66 um
+       between halos.
+     - Floorplan study and runs F1 to F3
+     - Passed in F3 and CS1: the sequencer leaves the channel, 0.60 density at
+       the operand 2 row, no router violation in the table row.

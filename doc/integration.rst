@@ -793,3 +793,71 @@ chains needs four more shift cycles for them. The 1.1 views are built by
 ``make eco1-views`` into ``build/eco1/handoff/`` from the ECO database, and the
 committed text views of 1.1 are in ``handoff/eco1/``. The GDS, netlist and
 SPEF of 1.1 come from the same target.
+
+Release 2.0
+-----------
+
+Release 2.0 is the function of release 1.1 laid out again in 80% of the first
+outline, with spare cells for metal-only fixes. The interface, the clocks, the
+constraints and the timing budgets are those of release 1.1, so a parent that
+takes release 2.0 in place of 1.1 changes the items below and nothing else.
+
+.. image:: layout_compact.png
+   :alt: Routed layout of release 2.0
+   :width: 200
+
+.. list-table:: What release 2.0 changes for the parent (runs CS2 and R6)
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 2.0
+   * - Die and core
+     - 145.368 x 290.520 um, 42,232.3 um2
+     - 129.924 x 259.740 um, 33,746.5 um2 (2,406 sites, 962 rows)
+   * - Pins
+     - as above
+     - the same edges, layers and order along each edge, at new positions
+       (``handoff/compact/apiary_mce_pins.txt``)
+   * - Supply feed points, one bump a rail every 50 um
+     - 18 VDD, 18 VSS
+     - 15 VDD from (25, 25) um, 18 VSS from (0, 0) um
+   * - Spare cells
+     - none
+     - 52 groups of 10 cells, 520 in all
+       (``handoff/compact/apiary_mce_spares.txt``)
+   * - Scan chains
+     - 0 to 12 of 829 flops, 13 and 14 of 833, 15 of 79 (``reg_clk``)
+     - 0 of 832 flops, 1 to 14 of 833, 15 of 79 (``reg_clk``), the spare
+       flops included
+   * - ``clk`` sinks, insertion and skew at SS
+     - 12,462, 331.5 ps, 63.7 ps
+     - 12,514, 339.1 ps, 68.4 ps
+   * - Port paths against 350 ps outside clocks, SS setup and FF hold
+     - +4.1 ps, +8.2 ps
+     - +25.2 ps, +7.5 ps
+   * - Static drop on VDD and VSS, power on the workload
+     - 1.57% and 2.35%, 127.8 mW
+     - 1.90% and 1.81%, 127.9 mW
+   * - Views
+     - ``handoff/eco1/``
+     - ``handoff/compact/``
+
+The pins keep their stretches as fractions of each edge, so on the shorter
+edges the command and status stretches run from 77.9 to 181.8 um up the west
+edge with ``clk`` and ``rst_n`` at 128.3 to 131.4 um, and the store, return
+and fetch stretches from 39.0 to 233.8 um up the east edge. The TLB pins lie
+from 32.5 to 97.4 um along the north edge and the scan and register pins from
+10.4 to 119.5 um along the south edge.
+
+Each spare group holds a tie-low and a tie-high cell, two ``INVx2``, a
+``BUFx2``, a ``NAND2x1``, a ``NOR2x1``, an ``AO21x1``, an ``OA21x2`` and an
+``SDFHx1``, all ``_ASAP7_75t_R`` as placed; repair sized one spare flop to
+``SDFHx2`` and moved another to SLVT. The gates' inputs are tied low and
+their outputs are open. The groups stand on a lattice of 21.654 by 28 um with
+one in every table pin channel, and every other cell lies within 18 um of a
+group. A metal-only ECO connects a spare's inputs in place of its tie, so it
+must cut the tie net by the new wiring and leave the other spares of the
+group on it. The spare flop is clocked by ``clk`` and reads its tie-low cell,
+and each stands in a scan chain at the place that the spare report gives, so
+a test program shifts it like any other flop.

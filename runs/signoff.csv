@@ -19,6 +19,26 @@ apiary_mce,synth_cells,41694
 apiary_mce,timed_endpoints,56054
 apiary_mce,translate_bytes_per_lane,0.973333
 apiary_mce,wire_length_um,594833
+apiary_mce_compact,bench_compare_bytes_per_cycle,32
+apiary_mce_compact,bench_cycles,10018
+apiary_mce_compact,bench_move_bytes_per_cycle,31.94
+apiary_mce_compact,bench_move_first_store_cycles,10
+apiary_mce_compact,bench_translate_bytes_per_cycle,11.68
+apiary_mce_compact,bench_translate_lanes,12
+apiary_mce_compact,cell_area_um2,8657.06
+apiary_mce_compact,core_area_um2,33746.5
+apiary_mce_compact,die_area_um2,33746.5
+apiary_mce_compact,excepted_endpoints,324
+apiary_mce_compact,exceptions,15
+apiary_mce_compact,hold_slack_ns,0.006435
+apiary_mce_compact,max_delays_ns,15
+apiary_mce_compact,period_ns,1
+apiary_mce_compact,power_mw,127.914
+apiary_mce_compact,setup_slack_ns,0.046566
+apiary_mce_compact,synth_cells,42366
+apiary_mce_compact,timed_endpoints,56190
+apiary_mce_compact,translate_bytes_per_lane,0.973333
+apiary_mce_compact,wire_length_um,601098
 apiary_mce_eco1,bench_compare_bytes_per_cycle,32
 apiary_mce_eco1,bench_cycles,10018
 apiary_mce_eco1,bench_move_bytes_per_cycle,31.94

@@ -1,0 +1,34 @@
+CI1: CI from an empty build folder
+==================================
+
+CI links ``build`` to ``/var/cache/apiary_mce/ci``, which outlives a run, so
+a run could start from the results of the one before. ``.ci/run`` now empties
+that folder and links it afresh whenever the checkout has no ``build``, which
+is always the case for a clean checkout.
+
+Run CI1 cloned commit b544d88 into a fresh folder and ran ``.ci/run`` with an
+empty ``HOME`` and a bare environment (only ``PATH``, ``FLOW_HOME`` and
+``PDK_ROOT``), with the tools pinned to 7 cores (``CPUS=8-14``) and 8 threads,
+while a sign-off run used the other 8 cores. It took 8.5 minutes against the
+aim of 20, and all six steps passed:
+
+=======================================  ========  =======
+Step                                     Minutes   Result
+=======================================  ========  =======
+Sign-off function checks, release 1.0    1.8       PASS
+Release 1.1 function checks              1.9       PASS
+Flow through global placement, 1.0       0.7       PASS
+Early sign-off on the placed 1.0 design  1.8       PASS
+Release 2.0 flow through global          0.7       PASS
+placement
+Release 2.0 early sign-off               1.6       PASS
+=======================================  ========  =======
+
+The release 2.0 step synthesizes the 1.1 RTL, lays it out through the
+stitched placement, and runs the constraint checks in both modes with their
+failing case, the equivalence proof of the stitched netlist, the floorplan
+check and the failing cases of the derivative's floorplan, targets and spare
+report. The function checks of release 1.1 cover the derivative's RTL and
+bench, which are the same. Nothing is kept between runs, so the time above is
+what a new checkout costs. The run shared the machine with another job, so
+on an idle machine it should take less.
