@@ -195,3 +195,69 @@ ideal clocks before the tree. Area is standard-cell area without macros.
      - 50,467 and 50,715 (no taps)
      - 8,473 and 8,509
      - ``r5_release.rst``
+   * - F1, compact floorplan, table pairs 0.010 um apart
+     - 3c3047c
+     - routed (flow timing)
+     - +24.7
+     - 0
+     - +8.7
+     - 0 (88 edges over adjusted capacity)
+     - 20 (router)
+     - 52,240 with 520 spares (no taps)
+     - not kept
+     - ``f1_compact_floorplan.rst``
+   * - F2, compact floorplan, 0.064 um apart
+     - 3c3047c with a trial setting
+     - routed (flow timing)
+     - +11.3
+     - 0
+     - +7.8
+     - 0 (79 edges)
+     - 5 (router)
+     - not kept
+     - not kept
+     - ``f1_compact_floorplan.rst``
+   * - F3, compact floorplan, 0.118 um apart
+     - 13ef27f
+     - routed (flow timing)
+     - +42.2
+     - 0
+     - +6.6
+     - 0 (42 edges)
+     - 0 (router)
+     - 52,240 with 520 spares (no taps)
+     - 8,657
+     - ``f1_compact_floorplan.rst``
+   * - CS1, release 2.0, first sign-off
+     - 13ef27f, then e2c090e
+     - F3 routed, sign-off (rebuilt and record failed, none on the layout)
+     - +46.6
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 52,240 with 520 spares (no taps)
+     - 8,657
+     - ``cs1_compact_signoff.rst``
+   * - CS2, release 2.0, recording run
+     - b544d88
+     - F3 routed, sign-off (SIGNOFF PASS)
+     - +46.6
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 52,240 with 520 spares (no taps)
+     - 8,657
+     - ``cs1_compact_signoff.rst``
+   * - CI1, CI from an empty build folder
+     - b544d88
+     - placed, early sign-off of 1.0 and 2.0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``ci1_empty_build.rst``
