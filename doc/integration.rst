@@ -861,3 +861,9 @@ must cut the tie net by the new wiring and leave the other spares of the
 group on it. The spare flop is clocked by ``clk`` and reads its tie-low cell,
 and each stands in a scan chain at the place that the spare report gives, so
 a test program shifts it like any other flop.
+
+The func and shift SDC of the views carry the port budgets of release 1.0
+unchanged. The timer refers most port delays to the clock pin of
+``spare_x4y07_flop`` instead of a register of 1.0's, which only names the
+sink whose clock arrival the budgets follow. A metal-only ECO that uses that
+flop keeps its clock pin on the tree, so the reference stays valid.

@@ -252,3 +252,134 @@ timing and power as estimates. In addition:
 - Neither mutant draw of 1.1 put a mutant on the lines that 1.1 adds. Changed
   copies of the RTL checked those lines instead (mutant records, M6).
 
+Release 2.0
+-----------
+
+Release 2.0 of Apiary-MCE is the design at commit 5b756f7. It is the function
+of release 1.1, from the same RTL and patches, laid out again in a die of
+129.924 by 259.740 um, 80% of the first outline, with the table macros in
+facing pairs and 52 groups of spare cells (specification, section Release
+2.0). It is signed off by run R6 (section R6 of the run records). From a
+clean checkout with an empty build folder, ``make signoff
+SIGNOFF_FLAGS=--release`` rebuilt release 1.0, whose routed DEF had the
+checksum above, and release 1.1 by the ECO, then laid out the derivative and
+built its views. The sign-off command gave SIGNOFF PASS with ``--release``
+for ``signoff/apiary_mce.toml``, ``signoff/apiary_mce_eco1.toml`` and
+``signoff/apiary_mce_compact.toml``, with nothing pending, and every project
+check passed on all three in the same run. Later commits change documents
+and run records only.
+
+Views of 2.0
+~~~~~~~~~~~~
+
+The text views of 2.0 and the spare report are committed in
+``handoff/compact/`` and sign-off holds them equal to a fresh build. ``make
+compact-views`` builds all of them into ``build/compact/handoff/``. The
+checksums are those of run R6's build (SHA-256).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - SHA-256
+   * - LEF abstract
+     - ``apiary_mce.lef``
+     - ``b7faf45a7fea8426c7d8b0cd89c0d059ef8ba2d35512ff719a7cba65864a57b0``
+   * - Liberty, SS (0.63 V, 100 C)
+     - ``apiary_mce_SS.lib``
+     - ``e4b3d0d9251fe0d13cd7ab9d474ca4a164f43e303cf0e762efd97c495c5a6fda``
+   * - Liberty, FF (0.77 V, 0 C)
+     - ``apiary_mce_FF.lib``
+     - ``b9c2e9e85bc822fa34c57aa5439b052c474275d9a3e829c4ce6e40cb69074a38``
+   * - SDC, func
+     - ``apiary_mce_func.sdc``
+     - ``45e6beacd1f55c10d21ea7dbceeeda6dcc7b8dfdc0fa4b4ffb16a092d914e346``
+   * - SDC, shift
+     - ``apiary_mce_shift.sdc``
+     - ``34dd09dac0834e97fc044d7f5244240521c25299e114b47735e5e27d496abf0f``
+   * - Pin list
+     - ``apiary_mce_pins.txt``
+     - ``6f402307d70f9f366b81caa236cf62fa40e127ed34b57df39b631953c94775db``
+   * - Clock report, SS
+     - ``apiary_mce_clock_SS.txt``, ``.tsv``
+     - ``bf53788271283ffffb4e4b3df3c52611ce137389db6edc9b55e87365da6e49d0``,
+       ``13175167a6d4bd79c90dfc5446056bea73ec55db7418047c6d86a31accdc529c``
+   * - Clock report, FF
+     - ``apiary_mce_clock_FF.txt``, ``.tsv``
+     - ``903c5fa016ddbd581b20be903ad8a16761ee7bbee3be8d7a1c960dff04352d2f``,
+       ``7dc922aac405b2a29b8515f10b314c46ff326941bf35541c5f478fbdae30f9af``
+   * - Spare report
+     - ``apiary_mce_spares.txt``
+     - ``541a4013fd07a4af7ccc2cb777817e747a7973f7d461692457380ceaade3d00a``
+   * - GDS, macros as black boxes (built)
+     - ``apiary_mce.gds``
+     - ``9c8264bc9ea69bab8f9111234f879db0685726cb4b6f9c76e5733a1ffd580264``
+   * - Final netlist (built)
+     - ``apiary_mce.v``
+     - ``3f7e35d9d6183439a1ac2180bf69fe37e967151d2f61893226b85365e00c2846``
+   * - SPEF, SS and FF (built)
+     - ``apiary_mce_SS.spef``, ``apiary_mce_FF.spef``
+     - ``f077d641e2a176b1165dfd2a662fd728daa831cc8192e97a32490762043c0314``
+       (both)
+   * - Routed DEF (built, ``build/compact/flow/6_final.def``)
+     - ``6_final.def``
+     - ``7f68a35311b15ee0e218d6c0b2fe781a87ee3c3e9d246169636c6f0affe54919``
+
+The GDS header holds the date it was written, so a rebuild gives the same
+layout under another checksum. The routed DEF of R6 equals that of run F3
+byte for byte, and so do the text views committed from F3. The SDC views hold
+the budgets of release 1.0. They differ from its files
+only in the clock pin to which the timer refers the port delays, which is a
+spare flop's here. What changed for the parent (outline, pin positions, feed
+points, spares, scan chain lengths) is in the integration notes, section
+Release 2.0.
+
+Results of 2.0
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - R6
+   * - Die area
+     - at most 33,786 um2
+     - 33,746.5 um2
+   * - Setup slack, func and shift, SS and FF
+     - at least 0
+     - +46.6 ps
+   * - Hold slack
+     - at least 0
+     - +6.4 ps
+   * - SRAM clock lead, SS (FF)
+     - 20 to 40 ps (never late)
+     - 20.1 to 34.2 ps (7.7 ps at least)
+   * - Port paths against 350 ps outside clocks, SS setup and FF hold
+     - at least 0
+     - +25.2 ps and +7.5 ps
+   * - Static drop, VDD and VSS
+     - 3%
+     - 1.90% and 1.81%
+   * - Cells, synthesized and placed
+     - at most 84,000
+     - 42,366 and 51,720, with 520 spares apart
+   * - Pins against release 1.0
+     - same edges and order
+     - ports and pin order unchanged (frozen check)
+
+What was not checked in 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The limits of release 1.0 stand for 2.0 too: the DRC deck on 68 of the
+compact die's 338 windows, no antenna rules, LVS without device extraction,
+and the macros' timing and power as estimates. In addition:
+
+- No metal-only ECO has been made with the spares. The spare report lists
+  them, and their tie-offs are checked only as far as the floorplan check
+  looks (each group's mix, the flop's clock and D).
+- The derivative's mutant score is sign-off's single draw on the 1.1 RTL and
+  bench; the second draw of 1.1 was not repeated.
+- The table read and the port paths were read on routed databases only, not
+  at placement; each layout took about 2.5 minutes to route.

@@ -261,3 +261,14 @@ ideal clocks before the tree. Area is standard-cell area without macros.
      - 
      - 
      - ``ci1_empty_build.rst``
+   * - R6, releases 1.0, 1.1 and 2.0 from a clean checkout
+     - 5b756f7
+     - routed, ECO routed and compact routed, sign-off of all three with ``--release`` (SIGNOFF PASS)
+     - +29.9, +31.0 and +46.6
+     - 0
+     - +9.0, +8.6 and +6.4
+     - 0
+     - 0
+     - 50,467, 50,715 and 52,240 (no taps)
+     - 8,473, 8,509 and 8,657
+     - ``r6_release.rst``

@@ -6,8 +6,18 @@ takes a decoded instruction on the command link, translates its pages through
 the core's TLB, fetches the operand lines from the L1 data cache, aligns and
 merges them, writes finished lines through the store port and returns the
 condition code and updated registers on the status link. It is one flat block,
-`apiary_mce`, in ASAP7 at 1.0 GHz, 145.368 by 290.520 um, with six 64x256
-operand and store buffers and twelve 256x32 translate-table replicas.
+`apiary_mce`, in ASAP7 at 1.0 GHz, with six 64x256 operand and store buffers
+and twelve 256x32 translate-table replicas: 145.368 by 290.520 um in releases
+1.0 and 1.1, and 129.924 by 259.740 um in the compact release 2.0.
+
+**Release 2.0** is commit `5b756f7`. It lays the function of release 1.1 out
+again in 80% of the first outline, with the table macros in facing pairs and
+52 groups of spare cells for later metal-only fixes. It is signed off: run R6,
+one `make signoff SIGNOFF_FLAGS=--release` from a clean checkout with an empty
+build folder, rebuilt release 1.0 to its released routed DEF, ran the 1.1 ECO
+on it and laid out release 2.0, and gave **SIGNOFF PASS** for all three
+configurations with nothing open and every project check passing
+(`runs/r6_release.rst`, `doc/release.rst`).
 
 **Release 1.1** is commit `f1d164a`. It makes every table replica readable
 through the register port (`CONTROL.table_lane`), built as an ECO on the
@@ -18,58 +28,62 @@ build folder, rebuilt release 1.0 to its released routed DEF and gave
 1.1 configuration, each with nothing open and every project check passing
 (`runs/r5_release.rst`, `doc/release.rst`).
 
-**Release 1.0** is commit `24cc72c`, signed off by run R4, and R5 rebuilt and
-signed it off again. `rtl/` and the layout scripts of 1.0 are unchanged, and
-the 1.1 changes to the RTL and the testbench are patches in `eco/`.
+**Release 1.0** is commit `24cc72c`, signed off by run R4, and R5 and R6
+rebuilt and signed it off again. `rtl/` is unchanged, the layout scripts that
+release 2.0 shares with 1.0 still give 1.0's released routed DEF, and the 1.1
+changes to the RTL and the testbench are patches in `eco/`.
 
-<img src="doc/layout.png" alt="Routed layout" width="200">
+<img src="doc/layout.png" alt="Routed layout of release 1.0" width="200"> <img src="doc/layout_compact.png" alt="Routed layout of release 2.0" width="179">
 
-The picture is the routed layout of release 1.0 (run R4), with its cells,
-macros and clock tree. Release 1.1 keeps it and adds 248 cells around the row
-of table macros, which `doc/eco1_cells.png` shows.
+The pictures are the routed layouts of release 1.0 (run R4, left) and of
+release 2.0 (run R6, right, at the same scale), with their cells, macros and
+clock trees. Release 1.1 keeps the 1.0 layout and adds 248 cells around the
+row of table macros, which `doc/eco1_cells.png` shows.
 
 ## Targets and results
 
-All figures come from run R5 on commit `f1d164a`, which rebuilt release 1.0
-(RTL frozen at `d8f3faa`) and then release 1.1 by the ECO. The bench figures
-were measured by sign-off in the same run on each release's RTL. Layout
-figures of 1.0 equal those of run R4.
+Figures of releases 1.0 and 1.1 come from run R5 on commit `f1d164a`, and
+those of release 2.0 from run R6 on commit `5b756f7`, which rebuilt releases
+1.0 and 1.1 to the same results. The bench figures were measured by sign-off
+on each release's RTL. Layout figures of 1.0 equal those of run R4.
 
-| Target | Limit | Release 1.0 | Release 1.1 |
-|---|---|---|---|
-| Move rate, 16 KB misaligned MVCL | at least 31.5 B/cycle | 31.94 | 31.94 |
-| Compare rate, 256-byte CLC | at least 31.5 B/cycle | 32.00 | 32.00 |
-| Translate rate | at least 7.5 B/cycle | 11.68 at 12 lanes | 11.68 at 12 lanes |
-| Translate rate per lane | at least 0.94 | 0.97 | 0.97 |
-| First store after first return | at most 12 cycles | 10 | 10 |
-| Cells | planned 41,694 (first synthesis at 12 lanes; estimate 48,000), ceiling 84,000 | 41,694 synthesized, 50,467 placed | 42,366 synthesized (patched RTL), 50,715 placed |
-| Die area | 42,232.3 um2 (frozen outline) | 42,232.3 um2 | 42,232.3 um2 |
-| Setup, 1.0 GHz, func and shift, SS and FF, 5% OCV | slack at least 0 | +29.9 ps | +31.0 ps |
-| Hold, SS and FF | slack at least 0 | +9.0 ps | +8.6 ps |
-| Sign-off command | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 checks, nothing open | SIGNOFF PASS, 31 checks, nothing open |
-| ECO against the routed 1.0 database | start DEF of the released checksum; no 1.0 cell moved or removed | | checksum equal; 0 moved, 0 removed, 248 added, 691 nets routed again |
-| Table read select, replica output to `tbl_rdata` | slack at least 0 | +650.3 ps SS, replica 0 only (one-off query, `runs/ec1_eco.rst`) | +481.7 ps SS, +205.8 ps hold FF |
-| Table chip enables, hold into the macros | slack at least 0 | +20.6 ps FF (one-off query) | +36.0 ps FF |
-| Clock insertion, every flop and SRAM clock pin | at most 350 ps | 331.5 ps SS, 189.4 ps FF | 331.5 ps SS, 189.4 ps FF |
-| Clock skew, flops and SRAM clock pins | at most 80 ps | 63.7 ps SS, 39.1 ps FF | 63.7 ps SS, 39.1 ps FF |
-| SRAM clock lead over its input registers (plan) | 20 to 40 ps at SS, never late at FF | 21.9 to 33.0 ps SS, 9.3 to 23.8 ps FF | 22.5 to 34.5 ps SS, 9.3 to 24.0 ps FF |
-| Port paths against 350 ps outside clocks | slack at least 0 | +4.1 ps setup, +8.2 ps hold | +4.1 ps setup, +8.2 ps hold |
-| Hold buffers | under 10% of cell area | 1.70% | 1.69% |
-| SLVT share | at most 28% of cells | 6.0% | 6.0% |
-| Utilization | 48% at the start | 48.04% start, 52.7% routed | 48.04% start, 52.8% routed |
-| Static IR drop | 3% per rail | VDD 1.57%, VSS 2.35% | VDD 1.57%, VSS 2.35% |
-| DRC, LVS, routing | clean | clean (DRC deck on 90 of 450 windows) | clean (DRC deck on 90 of 450 windows) |
-| Antennas | clean | not judged: the kit has no antenna rules | not judged |
-| Power, workload | | 127.8 mW (macros are an estimate) | 127.8 mW (macros are an estimate) |
-| Coverage | 90% lines and branches | 99.5% lines, 99.2% branches | 99.5% lines, 99.2% branches |
-| Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 and 19 of 20, both draws (M5) | 27 of 30 and 19 of 20, both draws (M6) |
-| Forwarding loop, one cycle | slack at least 0 | +147.7 ps SS (flow timing, extracted) | +147.9 ps SS |
-| SRAM output to flop, hold | slack at least 0 | +135.0 ps SS, +154.1 ps FF (flow timing, extracted) | +135.0 ps SS, +154.1 ps FF |
-| Hand-off views | rebuilt equal, models within 5 ps or 2% of flat timing | equal; largest difference 1.4 ps | equal; largest difference 1.4 ps |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 2.0 |
+|---|---|---|---|---|
+| Move rate, 16 KB misaligned MVCL | at least 31.5 B/cycle | 31.94 | 31.94 | 31.94 |
+| Compare rate, 256-byte CLC | at least 31.5 B/cycle | 32.00 | 32.00 | 32.00 |
+| Translate rate | at least 7.5 B/cycle | 11.68 at 12 lanes | 11.68 at 12 lanes | 11.68 at 12 lanes |
+| Translate rate per lane | at least 0.94 | 0.97 | 0.97 | 0.97 |
+| First store after first return | at most 12 cycles | 10 | 10 | 10 |
+| Cells | planned 41,694 (first synthesis at 12 lanes; estimate 48,000), ceiling 84,000 | 41,694 synthesized, 50,467 placed | 42,366 synthesized (patched RTL), 50,715 placed | 42,366 synthesized, 51,720 placed and 520 spares |
+| Die area | 1.0: 42,232.3 um2 (frozen outline); 2.0: at most 33,786 um2, about 2:1 | 42,232.3 um2 | 42,232.3 um2 | 33,746.5 um2, 129.924 x 259.740 um |
+| Setup, 1.0 GHz, func and shift, SS and FF, 5% OCV | slack at least 0 | +29.9 ps | +31.0 ps | +46.6 ps |
+| Hold, SS and FF | slack at least 0 | +9.0 ps | +8.6 ps | +6.4 ps |
+| Sign-off command | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 checks, nothing open | SIGNOFF PASS, 31 checks, nothing open | SIGNOFF PASS, 31 checks, nothing open |
+| Pins | the edges of the requirements; 2.0 in 1.0's order | as specified | unchanged | same edges and order as 1.0 (sign-off's frozen check) |
+| ECO against the routed 1.0 database | start DEF of the released checksum; no 1.0 cell moved or removed | | checksum equal; 0 moved, 0 removed, 248 added, 691 nets routed again | |
+| Spare cells | groups about 28 um apart, every cell within about 20 um | none | none | 52 groups of 10 on a 21.654 x 28 um lattice, every cell within 17.6 um |
+| Table read select, replica output to `tbl_rdata` | slack at least 0 | +650.3 ps SS, replica 0 only (one-off query, `runs/ec1_eco.rst`) | +481.7 ps SS, +205.8 ps hold FF | +458.5 ps SS, +202.4 ps hold FF |
+| Table chip enables, hold into the macros | slack at least 0 | +20.6 ps FF (one-off query) | +36.0 ps FF | within the hold slack above (not queried apart) |
+| Clock insertion, every flop and SRAM clock pin | at most 350 ps | 331.5 ps SS, 189.4 ps FF | 331.5 ps SS, 189.4 ps FF | 339.1 ps SS, 195.4 ps FF |
+| Clock skew, flops and SRAM clock pins | at most 80 ps | 63.7 ps SS, 39.1 ps FF | 63.7 ps SS, 39.1 ps FF | 68.4 ps SS, 42.9 ps FF |
+| SRAM clock lead over its input registers (plan) | 20 to 40 ps at SS, never late at FF | 21.9 to 33.0 ps SS, 9.3 to 23.8 ps FF | 22.5 to 34.5 ps SS, 9.3 to 24.0 ps FF | 20.1 to 34.2 ps SS, 7.7 to 21.0 ps FF |
+| Port paths against 350 ps outside clocks | slack at least 0 | +4.1 ps setup, +8.2 ps hold | +4.1 ps setup, +8.2 ps hold | +25.2 ps setup, +7.5 ps hold |
+| Hold buffers | under 10% of cell area | 1.70% | 1.69% | 2.07% (spares left out) |
+| SLVT share | at most 28% of cells | 6.0% | 6.0% | 6.7% (spares left out) |
+| Utilization | 1.0: 48% at the start; 2.0: 60%, its own | 48.04% start, 52.7% routed | 48.04% start, 52.8% routed | 60.31% start, 66.2% routed |
+| Static IR drop | 3% per rail | VDD 1.57%, VSS 2.35% | VDD 1.57%, VSS 2.35% | VDD 1.90%, VSS 1.81% (15 and 18 feed points) |
+| DRC, LVS, routing | clean | clean (DRC deck on 90 of 450 windows) | clean (DRC deck on 90 of 450 windows) | clean (DRC deck on 68 of 338 windows) |
+| Antennas | clean | not judged: the kit has no antenna rules | not judged | not judged |
+| Power, workload | | 127.8 mW (macros are an estimate) | 127.8 mW (macros are an estimate) | 127.9 mW (macros are an estimate) |
+| Coverage | 90% lines and branches | 99.5% lines, 99.2% branches | 99.5% lines, 99.2% branches | 99.5% lines, 99.2% branches |
+| Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 and 19 of 20, both draws (M5) | 27 of 30 and 19 of 20, both draws (M6) | 27 of 30 and 19 of 20 (the 1.1 RTL and bench) |
+| Forwarding loop, one cycle | slack at least 0 | +147.7 ps SS (flow timing, extracted) | +147.9 ps SS | +139.9 ps SS |
+| SRAM output to flop, hold | slack at least 0 | +135.0 ps SS, +154.1 ps FF (flow timing, extracted) | +135.0 ps SS, +154.1 ps FF | +129.7 ps SS, +149.5 ps FF |
+| Hand-off views | rebuilt equal, models within 5 ps or 2% of flat timing | equal; largest difference 1.4 ps | equal; largest difference 1.4 ps | equal; largest difference 0.6 ps |
 
 ## What is closed and what is open
 
-Closed for both releases: the specification and the integration notes
+Closed for all three releases: the specification and the integration notes
 (`doc/`), the reference model and vectors, the Murphi models (`make model`),
 the RTL with twelve translate lanes, the self-checking testbench, the
 constraints for both modes, synthesis, floorplan, scan, clock tree with its
@@ -78,7 +92,14 @@ read-back, and sign-off. Closed for release 1.1: the `table_lane` field and
 the replica read as patches in `eco/`, the `replicas` bench run that tells
 every replica apart (review rows E1 to E4), the ECO stages on the routed 1.0
 database, its own sign-off configuration with the `[frozen]` comparison and
-goals, and the 1.1 hand-off views in `handoff/eco1/`.
+goals, and the 1.1 hand-off views in `handoff/eco1/`. Closed for release
+2.0: the compact outline and its 60% starting utilization as the derivative's
+own targets (review rows D1 and D2), the floorplan from the unit areas of the
+placed 1.0 design with the table macros in facing pairs (D4, runs F1 to F3),
+the spare groups, chained and reported apart (D3), the derivative's own
+settings, sign-off configuration and hand-off views in `handoff/compact/`
+with the spare report, and CI from an empty build folder with the
+derivative's placed flow and early sign-off (run CI1, 8.5 minutes).
 
 Open, and listed with their reasons where they are kept:
 
@@ -88,14 +109,25 @@ Open, and listed with their reasons where they are kept:
   checker could not prove them equal (`runs/mutants.rst`, M5). Neither draw
   of 1.1 placed a mutant on the lines that 1.1 adds, which changed copies of
   the RTL checked instead (`runs/mutants_eco1.rst`, M6).
-- Not checked on this kit: the DRC deck reads 90 of the die's 450 windows,
+- Not checked on this kit: the DRC deck reads 90 of the die's 450 windows
+  (68 of 338 on the compact die),
   there are no antenna rules, and LVS traces metal to the cells' pins without
   extracting devices. The macros' timing and power are estimates from their
   typical-only views (`doc/release.rst`).
-- The thinnest margin is `fr_ready` against the neighbours' 350 ps clocks,
-  +4.1 ps of setup at SS, in both releases. A few supply shapes reach 0.023 um
-  past the north and south edges, which the integration notes give to the
-  parent.
+- The thinnest margin of releases 1.0 and 1.1 is `fr_ready` against the
+  neighbours' 350 ps clocks, +4.1 ps of setup at SS (+25.2 ps in 2.0). A few
+  supply shapes reach 0.023 um past the north and south edges, which the
+  integration notes give to the parent.
+- In release 2.0 the SRAM clock lead of `u_st_buf0` is 20.1 ps at SS, 0.1 ps
+  inside the 20 to 40 ps window, and hold is +6.4 ps. Both pass, with little
+  to spare for a later change of the tree.
+- The spare flops are left free of dont_touch, because the tree builder must
+  connect them, so repair sized one to `SDFHx2` and moved one to SLVT. The
+  spare gates are dont_touch and keep their masters. The spare report and the
+  floorplan check accept any scan flop as a group's spare flop.
+- The derivative's mutant score comes from sign-off's draw on the 1.1 RTL and
+  bench, which are unchanged, and its survivors are those of the first draw
+  (3, 23, 24, 96). The second draw was not run again for 2.0.
 - The 1.0 ECO stage's SRAM clock resize branch serves a few small misses only;
   a trial with a narrowed window left three macros outside it
   (`runs/k_sram_clock_taps.rst`).
@@ -106,10 +138,11 @@ Open, and listed with their reasons where they are kept:
 
 ## Running
 
-The test command is `make ci` (what `.ci/run` calls): the sign-off function
-checks with coverage and mutants of release 1.0 and of release 1.1, the flow
-through global placement with the equivalence proof and the floorplan check,
-and the early sign-off on the placed design.
+The test command is `make ci` (what `.ci/run` calls, from an empty build
+folder): the sign-off function checks with coverage and mutants of release 1.0
+and of release 1.1, the flow through global placement with the equivalence
+proof and the floorplan check, and the early sign-off on the placed design,
+each for release 1.0 and for release 2.0.
 
 `make signoff` rebuilds everything from the RTL: synthesis, the layout to GDS,
 the hand-off views, then the sign-off command (`SIGNOFF_FLAGS=--release` for a
@@ -123,12 +156,17 @@ synthesized as the equivalence reference, `eco1-flow` runs the ECO stages on
 the routed 1.0 database (`flow/eco1_*.tcl`), and `eco1-signoff` checks that
 1.0 rebuilt to its released DEF checksum, runs the sign-off command on
 `signoff/apiary_mce_eco1.toml` and the same project checks on the ECO
-database and the patched RTL. On 8 threads the whole run took 39
-minutes in R5, about 5 of them for the two layouts.
+database and the patched RTL. Last it builds release 2.0: `compact-flow`
+runs the 1.0 stage scripts in `build/compact/` with the derivative's settings
+(`flow/compact_settings.tcl`), its floorplan and its spare stage
+(`flow/compact_*.tcl`), and `compact-signoff` runs the sign-off command on
+`signoff/apiary_mce_compact.toml` and the same project checks with the
+derivative's targets, plus the failing cases of its floorplan, targets and
+spare report. On 8 threads the whole run took 61 minutes in R6, about 8 of them for the three layouts.
 
 `make bench` and `make eco1-bench` run the testbench of each release alone, `make model` and `make model-faults`
 the Murphi models and their broken variants (outside CI; they need the `rumur`
-package), and `make flow-picture` the layout picture.
+package), and `make flow-picture` and `make compact-picture` the layout pictures.
 
 The project needs the installed sign-off command `signoff` (its verdict is the
 project's sign-off), ASAP7 in `$FLOW_HOME/platforms/asap7`, Verilator,
@@ -144,7 +182,9 @@ shift SDC, the pin list and the clock reports at SS and FF. The GDS (macros as
 black boxes), the final netlist and the SPEF of each corner are built, never
 committed. `make eco1-views` builds those of release 1.1 from the ECO
 database into `build/eco1/handoff/`, and its text views are committed in
-`handoff/eco1/`. How to connect, place and time the block is in
+`handoff/eco1/`. `make compact-views` builds those of release 2.0 into
+`build/compact/handoff/`, and its text views and the spare report
+(`apiary_mce_spares.txt`) are committed in `handoff/compact/`. How to connect, place and time the block is in
 `doc/integration.rst`, and the release with its checksums in
 `doc/release.rst`.
 
@@ -159,11 +199,11 @@ database into `build/eco1/handoff/`, and its text views are committed in
 | `model/` | byte-by-byte reference model and the vector generator |
 | `murphi/` | Murphi models of the link protocol and the overlap pipeline |
 | `constraints/` | SDC for the functional and scan shift modes |
-| `flow/` | layout scripts and settings, by stage, with the release 1.1 ECO stages |
+| `flow/` | layout scripts and settings, by stage, with the release 1.1 ECO stages and the release 2.0 settings, floorplan and spares |
 | `scripts/` | project checks, reports and the layout picture |
 | `mk/` | make rules of the flow, checks, views and models |
-| `signoff/` | sign-off configurations of both releases, the specification's limits and the pending list |
-| `handoff/` | committed text views of 1.0, and of 1.1 in `handoff/eco1/` |
+| `signoff/` | sign-off configurations of the three releases, the specification's limits and the pending list |
+| `handoff/` | committed text views of 1.0, of 1.1 in `handoff/eco1/` and of 2.0 in `handoff/compact/` |
 | `doc/` | specification, interface, integration notes, review table, release note |
 | `runs/` | table of runs and their records |
 | `tools/` | tool-specific scripts, versions and log excerpts |
