@@ -1277,8 +1277,10 @@ Building release 2.0
 
 The derivative runs the stage scripts of release 1.0 in its own folder,
 ``build/compact/``. Its settings (``flow/compact_settings.tcl``) are read
-after those of release 1.0, its floorplan has a script of its own, and a
-stage of its own adds the spares between global placement and the stitch.
+after those of release 1.0 and choose, among other things, the table
+arrangement in the shared floorplan script, and a stage of its own
+(``flow/compact_spares.tcl``) adds the spares between global placement and
+the stitch.
 The shared scripts gave release 1.0 its released routed DEF again, which
 ``make`` checks by its checksum. ``make compact-flow`` builds the layout,
 ``make compact-views`` the hand-off views in ``build/compact/handoff`` and

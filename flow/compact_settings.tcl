@@ -10,6 +10,7 @@ set aspect_ratio 2.0
 
 # The table macros stand in facing pairs, back to back with the next pair, so that two
 # macros share each pin channel.
+set table_arrangement pairs
 set table_pair_pitch 21.654
 # The macros' M4 obstructions count as wide metal, which needs 0.072 um of spacing, so
 # the backs of neighbouring pairs stay at least two sites apart.

@@ -10,7 +10,7 @@ read_constraints
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# utilization of the frozen outline
+# utilization of the outline
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -86,7 +86,6 @@ foreach inst $buffer_macros {
 }
 
 # table macros
-# One row under the store row, evenly spread, each with a pin channel on its west side.
 proc table_index {name} {
     set name [string map {\\ {}} $name]
     if {[regexp {table\[(\d+)\]} $name -> index]} { return $index }
@@ -94,24 +93,59 @@ proc table_index {name} {
     error "cannot tell the lane of $name"
 }
 set lanes [llength $table_macros]
-set table_pitch [expr {$core_width / $lanes}]
-set table_y $table_bottom
-set channel_width [expr {$table_pitch - $table_width}]
-foreach inst $table_macros {
-    set lane [table_index [$inst getName]]
-    set x [expr {$core_left + ($lane + 1) * $table_pitch - $table_width}]
-    set x [expr {round($x / $site_width) * $site_width}]
-    if {$lane == $lanes - 1} { set x [expr {$core_right - $table_width}] }
-    place_macro -macro_name [$inst getName] -location [list $x $table_y] -orientation R0 -exact
-    $inst setPlacementStatus FIRM
 
-    # The narrow channel in front of the pins is kept free in global placement, so that the
-    # lane's address and data wires reach the pins. Repair buffers may still go there.
-    set channel_left [expr {$x - $channel_width + [lindex $macro_halo 0]}]
-    set channel_right [expr {$x - [lindex $macro_halo 0]}]
-    if {$channel_left < $core_left} { set channel_left $core_left }
-    create_blockage -region [list $channel_left $table_y $channel_right [expr {$table_y + $table_height}]] -soft
+if {$table_arrangement eq "row"} {
+    # One row under the store row, evenly spread, each with a pin channel on its west side.
+    set table_pitch [expr {$core_width / $lanes}]
+    set table_y $table_bottom
+    set channel_width [expr {$table_pitch - $table_width}]
+    foreach inst $table_macros {
+        set lane [table_index [$inst getName]]
+        set x [expr {$core_left + ($lane + 1) * $table_pitch - $table_width}]
+        set x [expr {round($x / $site_width) * $site_width}]
+        if {$lane == $lanes - 1} { set x [expr {$core_right - $table_width}] }
+        place_macro -macro_name [$inst getName] -location [list $x $table_y] -orientation R0 -exact
+        $inst setPlacementStatus FIRM
+
+        # The narrow channel in front of the pins is kept free in global placement, so that the
+        # lane's address and data wires reach the pins. Repair buffers may still go there.
+        set channel_left [expr {$x - $channel_width + [lindex $macro_halo 0]}]
+        set channel_right [expr {$x - [lindex $macro_halo 0]}]
+        if {$channel_left < $core_left} { set channel_left $core_left }
+        create_blockage -region [list $channel_left $table_y $channel_right [expr {$table_y + $table_height}]] -soft
+    }
+    puts [format "floorplan: table pitch %.2f um, pin channel %.2f um" $table_pitch $channel_width]
+} elseif {$table_arrangement eq "pairs"} {
+    # Facing pairs: the even lane mirrored with its pins to the east, the odd lane with its
+    # pins to the west, and each pair back to back with the next.
+    if {$lanes % 2} { error "floorplan: an odd number of table macros ($lanes)" }
+    set pairs [expr {$lanes / 2}]
+    set pair_width [expr {round($table_pair_pitch / $site_width) * $site_width}]
+    if {$pairs * $pair_width > $core_width + 1e-6} { error "floorplan: $pairs table pairs of $pair_width um exceed the core" }
+    set channel_width 0.0
+    foreach inst $table_macros {
+        set lane [table_index [$inst getName]]
+        set pair_left [expr {$core_left + ($lane / 2) * $pair_width}]
+        if {$lane % 2 == 0} {
+            set x $pair_left
+            set orientation MY
+        } else {
+            set x [expr {floor(($pair_left + $pair_width - $table_width - $table_back_gap) / $site_width + 1e-6) * $site_width}]
+            set orientation R0
+            set channel_width [expr {$x - $pair_left - $table_width}]
+
+            # The shared pin channel is kept free in global placement like a single one.
+            set channel_left [expr {$pair_left + $table_width + [lindex $macro_halo 0]}]
+            set channel_right [expr {$x - [lindex $macro_halo 0]}]
+            create_blockage -region [list $channel_left $table_bottom $channel_right [expr {$table_bottom + $table_height}]] -soft
+        }
+        place_macro -macro_name [$inst getName] -location [list $x $table_bottom] -orientation $orientation -exact
+        $inst setPlacementStatus FIRM
+    }
+    puts [format "floorplan: table pairs %d at %.3f um, pin channel %.3f um, %.3f um between halos" \
+              $pairs $pair_width $channel_width [expr {$channel_width - 2 * [lindex $macro_halo 0]}]]
+} else {
+    error "floorplan: unknown table arrangement '$table_arrangement'"
 }
-puts [format "floorplan: table pitch %.2f um, pin channel %.2f um" $table_pitch $channel_width]
 
 close_stage 2_1_floorplan 1

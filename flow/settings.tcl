@@ -23,6 +23,8 @@ set core_margin 0.0
 set utilization 0.48
 set aspect_ratio 2.0
 set macro_halo {1.08 1.08}
+# The twelve table macros stand in one row under the store row.
+set table_arrangement row
 
 # pins
 set pin_order_file [file join [file dirname [info script]] pin_order.cfg]

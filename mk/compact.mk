@@ -8,7 +8,7 @@ COMPACT_SIGNOFF_OUT ?= build/signoff/apiary_mce_compact
 
 # The 1.0 stage rules serve the derivative with its folders, settings and scripts.
 COMPACT_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(COMPACT_FLOW) FLOW_SETTINGS=$(COMPACT_SETTINGS) \
-    FLOORPLAN_SCRIPT=flow/compact_floorplan.tcl STITCH_INPUT=3_1_spares DESIGN_JSON=eco/design.json \
+    STITCH_INPUT=3_1_spares DESIGN_JSON=eco/design.json \
     CONFIG=$(COMPACT_CONFIG) HANDOFF_DIR=$(COMPACT_DIR)/handoff CHECKS_DIR=$(COMPACT_DIR)/verif \
     SIGNOFF_OUT=$(COMPACT_SIGNOFF_OUT)
 

@@ -3,10 +3,9 @@
 FLOW_DIR ?= build/flow
 DESIGN_JSON ?= design.json
 FLOW_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
-# A derivative passes its own settings file, read after flow/settings.tcl, its own
-# floorplan script and the stage that the stitcher starts from.
+# A derivative passes its own settings file, read after flow/settings.tcl, and the
+# stage that the stitcher starts from.
 FLOW_SETTINGS ?=
-FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
 STITCH_INPUT ?= 3_1_global_place
 FLOW_COMMON := flow/load.tcl flow/settings.tcl $(FLOW_SETTINGS)
 SETTINGS_ARGS := $(foreach file,flow/settings.tcl $(FLOW_SETTINGS),--settings $(file))
@@ -31,8 +30,8 @@ $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/files.txt $(RTL_FILES) tools/synth.tcl constr
 flow-synth: $(FLOW_DIR)/1_synth.v
 
 # floorplan, scan swap, pins, taps and power grid
-$(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/1_synth.v $(FLOORPLAN_SCRIPT) $(FLOW_COMMON) constraints/func.sdc
-	$(call run_layout,$(FLOORPLAN_SCRIPT),$(FLOW_DIR)/2_1_floorplan.log)
+$(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON) constraints/func.sdc
+	$(call run_layout,flow/floorplan.tcl,$(FLOW_DIR)/2_1_floorplan.log)
 
 $(FLOW_DIR)/2_2_scan_swap.odb: $(FLOW_DIR)/2_1_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON)
 	$(call run_layout,flow/scan_swap.tcl,$(FLOW_DIR)/2_2_scan_swap.log)

@@ -158,8 +158,9 @@ the routed 1.0 database (`flow/eco1_*.tcl`), and `eco1-signoff` checks that
 `signoff/apiary_mce_eco1.toml` and the same project checks on the ECO
 database and the patched RTL. Last it builds release 2.0: `compact-flow`
 runs the 1.0 stage scripts in `build/compact/` with the derivative's settings
-(`flow/compact_settings.tcl`), its floorplan and its spare stage
-(`flow/compact_*.tcl`), and `compact-signoff` runs the sign-off command on
+(`flow/compact_settings.tcl`, which also picks the table arrangement of the
+floorplan) and its spare stage (`flow/compact_spares.tcl`), and
+`compact-signoff` runs the sign-off command on
 `signoff/apiary_mce_compact.toml` and the same project checks with the
 derivative's targets, plus the failing cases of its floorplan, targets and
 spare report. On 8 threads the whole run took 61 minutes in R6, about 8 of them for the three layouts.
