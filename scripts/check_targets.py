@@ -166,7 +166,7 @@ def main():
     args = parser.parse_args()
 
     check = Check()
-    # Without --settings the release 1.0 file is read, so make files that predate the option keep working.
+    # Without --settings the block's own settings are read.
     paths = args.settings or [os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "settings.tcl")]
     try:
         settings = merged_settings(paths)
