@@ -806,7 +806,7 @@ takes release 2.0 in place of 1.1 changes the items below and nothing else.
    :alt: Routed layout of release 2.0
    :width: 200
 
-.. list-table:: What release 2.0 changes for the parent (runs CS2 and R6)
+.. list-table:: What release 2.0 changes for the parent (runs CS2, R6 and R7)
    :header-rows: 1
 
    * - Item

@@ -255,19 +255,20 @@ timing and power as estimates. In addition:
 Release 2.0
 -----------
 
-Release 2.0 of Apiary-MCE is the design at commit 5b756f7. It is the function
+Release 2.0 of Apiary-MCE is the design at commit 8fd7681. It is the function
 of release 1.1, from the same RTL and patches, laid out again in a die of
 129.924 by 259.740 um, 80% of the first outline, with the table macros in
 facing pairs and 52 groups of spare cells (specification, section Release
-2.0). It is signed off by run R6 (section R6 of the run records). From a
+2.0). It is signed off by run R7 (section R7 of the run records). From a
 clean checkout with an empty build folder, ``make signoff
 SIGNOFF_FLAGS=--release`` rebuilt release 1.0, whose routed DEF had the
 checksum above, and release 1.1 by the ECO, then laid out the derivative and
 built its views. The sign-off command gave SIGNOFF PASS with ``--release``
 for ``signoff/apiary_mce.toml``, ``signoff/apiary_mce_eco1.toml`` and
 ``signoff/apiary_mce_compact.toml``, with nothing pending, and every project
-check passed on all three in the same run. Later commits change documents
-and run records only.
+check passed on all three in the same run. Run R6 had done the same on
+commit 5b756f7, before the two floorplans came to share one script, with the
+same routed databases. Later commits change documents and run records only.
 
 Views of 2.0
 ~~~~~~~~~~~~
@@ -275,7 +276,7 @@ Views of 2.0
 The text views of 2.0 and the spare report are committed in
 ``handoff/compact/`` and sign-off holds them equal to a fresh build. ``make
 compact-views`` builds all of them into ``build/compact/handoff/``. The
-checksums are those of run R6's build (SHA-256).
+checksums are those of run R7's build (SHA-256).
 
 .. list-table::
    :header-rows: 1
@@ -314,7 +315,7 @@ checksums are those of run R6's build (SHA-256).
      - ``541a4013fd07a4af7ccc2cb777817e747a7973f7d461692457380ceaade3d00a``
    * - GDS, macros as black boxes (built)
      - ``apiary_mce.gds``
-     - ``9c8264bc9ea69bab8f9111234f879db0685726cb4b6f9c76e5733a1ffd580264``
+     - ``a871e99001ca368452514c4edfc289c996a4685fbecec559b80afe4235d02682``
    * - Final netlist (built)
      - ``apiary_mce.v``
      - ``3f7e35d9d6183439a1ac2180bf69fe37e967151d2f61893226b85365e00c2846``
@@ -327,8 +328,8 @@ checksums are those of run R6's build (SHA-256).
      - ``7f68a35311b15ee0e218d6c0b2fe781a87ee3c3e9d246169636c6f0affe54919``
 
 The GDS header holds the date it was written, so a rebuild gives the same
-layout under another checksum. The routed DEF of R6 equals that of run F3
-byte for byte, and so do the text views committed from F3. The SDC views hold
+layout under another checksum. The routed DEF of R7 equals those of runs F3
+and R6 byte for byte, and so do the text views committed from F3. The SDC views hold
 the budgets of release 1.0. They differ from its files
 only in the clock pin to which the timer refers the port delays, which is a
 spare flop's here. What changed for the parent (outline, pin positions, feed
@@ -343,7 +344,7 @@ Results of 2.0
 
    * - Figure
      - Limit
-     - R6
+     - R7
    * - Die area
      - at most 33,786 um2
      - 33,746.5 um2

@@ -1,5 +1,5 @@
-CI1: CI from an empty build folder
-==================================
+CI1 and CI2: CI from an empty build folder
+==========================================
 
 CI links ``build`` to ``/var/cache/apiary_mce/ci``, which outlives a run, so
 a run could start from the results of the one before. ``.ci/run`` now empties
@@ -32,3 +32,9 @@ report. The function checks of release 1.1 cover the derivative's RTL and
 bench, which are the same. Nothing is kept between runs, so the time above is
 what a new checkout costs. The run shared the machine with another job, so
 on an idle machine it should take less.
+
+Run CI2 repeated it the same way on commit 8fd7681, the commit of release
+2.0, while the release run R7 used cores 0 to 7. It took 8.9 minutes, and all
+six steps passed (2.1, 1.9, 0.6, 1.7, 0.7 and 1.8 minutes in the order above).
+A third run on commit c057b53, on cores 0 to 7 beside a layout run, took 8.5
+minutes with the same result.

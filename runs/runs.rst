@@ -272,3 +272,25 @@ ideal clocks before the tree. Area is standard-cell area without macros.
      - 50,467, 50,715 and 52,240 (no taps)
      - 8,473, 8,509 and 8,657
      - ``r6_release.rst``
+   * - CI2, CI from an empty build folder
+     - 8fd7681
+     - placed, early sign-off of 1.0 and 2.0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``ci1_empty_build.rst``
+   * - R7, releases 1.0, 1.1 and 2.0 from a clean checkout, final scripts
+     - 8fd7681
+     - routed, ECO routed and compact routed, sign-off of all three with ``--release`` (SIGNOFF PASS)
+     - +29.9, +31.0 and +46.6
+     - 0
+     - +9.0, +8.6 and +6.4
+     - 0
+     - 0
+     - 50,467, 50,715 and 52,240 (no taps)
+     - 8,473, 8,509 and 8,657
+     - ``r7_release.rst``

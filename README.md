@@ -10,14 +10,16 @@ condition code and updated registers on the status link. It is one flat block,
 and twelve 256x32 translate-table replicas: 145.368 by 290.520 um in releases
 1.0 and 1.1, and 129.924 by 259.740 um in the compact release 2.0.
 
-**Release 2.0** is commit `5b756f7`. It lays the function of release 1.1 out
+**Release 2.0** is commit `8fd7681`. It lays the function of release 1.1 out
 again in 80% of the first outline, with the table macros in facing pairs and
-52 groups of spare cells for later metal-only fixes. It is signed off: run R6,
+52 groups of spare cells for later metal-only fixes. It is signed off: run R7,
 one `make signoff SIGNOFF_FLAGS=--release` from a clean checkout with an empty
 build folder, rebuilt release 1.0 to its released routed DEF, ran the 1.1 ECO
 on it and laid out release 2.0, and gave **SIGNOFF PASS** for all three
 configurations with nothing open and every project check passing
-(`runs/r6_release.rst`, `doc/release.rst`).
+(`runs/r7_release.rst`, `doc/release.rst`). Run R6 had done the same on
+`5b756f7`, before the two floorplans came to share one script, and both runs
+gave the same routed databases byte for byte.
 
 **Release 1.1** is commit `f1d164a`. It makes every table replica readable
 through the register port (`CONTROL.table_lane`), built as an ECO on the
@@ -28,7 +30,7 @@ build folder, rebuilt release 1.0 to its released routed DEF and gave
 1.1 configuration, each with nothing open and every project check passing
 (`runs/r5_release.rst`, `doc/release.rst`).
 
-**Release 1.0** is commit `24cc72c`, signed off by run R4, and R5 and R6
+**Release 1.0** is commit `24cc72c`, signed off by run R4, and R5, R6 and R7
 rebuilt and signed it off again. `rtl/` is unchanged, the layout scripts that
 release 2.0 shares with 1.0 still give 1.0's released routed DEF, and the 1.1
 changes to the RTL and the testbench are patches in `eco/`.
@@ -36,15 +38,15 @@ changes to the RTL and the testbench are patches in `eco/`.
 <img src="doc/layout.png" alt="Routed layout of release 1.0" width="200"> <img src="doc/layout_compact.png" alt="Routed layout of release 2.0" width="179">
 
 The pictures are the routed layouts of release 1.0 (run R4, left) and of
-release 2.0 (run R6, right, at the same scale), with their cells, macros and
+release 2.0 (runs R6 and R7, right, at the same scale), with their cells, macros and
 clock trees. Release 1.1 keeps the 1.0 layout and adds 248 cells around the
 row of table macros, which `doc/eco1_cells.png` shows.
 
 ## Targets and results
 
 Figures of releases 1.0 and 1.1 come from run R5 on commit `f1d164a`, and
-those of release 2.0 from run R6 on commit `5b756f7`, which rebuilt releases
-1.0 and 1.1 to the same results. The bench figures were measured by sign-off
+those of release 2.0 from run R7 on commit `8fd7681`, which rebuilt releases
+1.0 and 1.1 to the same results (R6 on `5b756f7` gave the same figures). The bench figures were measured by sign-off
 on each release's RTL. Layout figures of 1.0 equal those of run R4.
 
 | Target | Limit | Release 1.0 | Release 1.1 | Release 2.0 |
@@ -99,7 +101,8 @@ placed 1.0 design with the table macros in facing pairs (D4, runs F1 to F3),
 the spare groups, chained and reported apart (D3), the derivative's own
 settings, sign-off configuration and hand-off views in `handoff/compact/`
 with the spare report, and CI from an empty build folder with the
-derivative's placed flow and early sign-off (run CI1, 8.5 minutes).
+derivative's placed flow and early sign-off (runs CI1 and CI2, 8.5 and 8.9
+minutes).
 
 Open, and listed with their reasons where they are kept:
 
@@ -163,7 +166,8 @@ floorplan) and its spare stage (`flow/compact_spares.tcl`), and
 `compact-signoff` runs the sign-off command on
 `signoff/apiary_mce_compact.toml` and the same project checks with the
 derivative's targets, plus the failing cases of its floorplan, targets and
-spare report. On 8 threads the whole run took 61 minutes in R6, about 8 of them for the three layouts.
+spare report. On 8 threads the whole run took 66 minutes in R7 (61 in R6),
+about 8 of them for the three layouts.
 
 `make bench` and `make eco1-bench` run the testbench of each release alone, `make model` and `make model-faults`
 the Murphi models and their broken variants (outside CI; they need the `rumur`
