@@ -38,16 +38,17 @@ changes to the RTL and the testbench are patches in `eco/`.
 <img src="doc/layout.png" alt="Routed layout of release 1.0" width="200"> <img src="doc/layout_compact.png" alt="Routed layout of release 2.0" width="179">
 
 The pictures are the routed layouts of release 1.0 (run R4, left) and of
-release 2.0 (runs R6 and R7, right, at the same scale), with their cells, macros and
-clock trees. Release 1.1 keeps the 1.0 layout and adds 248 cells around the
-row of table macros, which `doc/eco1_cells.png` shows.
+release 2.0 (runs R6 and R7, right, at the same scale), with their cells,
+macros and clock trees. Release 1.1 keeps the 1.0 layout and adds 248 cells
+around the row of table macros, which `doc/eco1_cells.png` shows.
 
 ## Targets and results
 
 Figures of releases 1.0 and 1.1 come from run R5 on commit `f1d164a`, and
 those of release 2.0 from run R7 on commit `8fd7681`, which rebuilt releases
-1.0 and 1.1 to the same results (R6 on `5b756f7` gave the same figures). The bench figures were measured by sign-off
-on each release's RTL. Layout figures of 1.0 equal those of run R4.
+1.0 and 1.1 to the same results (R6 on `5b756f7` gave the same figures). The
+bench figures were measured by sign-off on each release's RTL. Layout figures
+of 1.0 equal those of run R4.
 
 | Target | Limit | Release 1.0 | Release 1.1 | Release 2.0 |
 |---|---|---|---|---|
