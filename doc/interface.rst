@@ -7,9 +7,11 @@ the scan ports. This page gives every port, field and register, and the outcome
 wherever two requests can meet on one address or resource. The behaviour of the
 instructions themselves is in the specification, section Instructions.
 
-The page describes release 1.1. Release 1.1 differs from release 1.0 only in
-the ``table_lane`` field of ``CONTROL`` and the ``TABLE[i]`` read, and both are
-marked where they appear.
+The page describes releases 1.1 and 2.1. Release 1.1 differs from release 1.0
+only in the ``table_lane`` field of ``CONTROL`` and the ``TABLE[i]`` read.
+Release 2.0 has the function of release 1.1. Release 2.1 differs from 2.0 only
+in the reset value of ``CONTROL.enable``, ``ERRORS`` bit 4 and the first
+cycle after a core reset. Each difference is marked where it appears.
 
 Clocks and resets
 -----------------
@@ -348,9 +350,12 @@ addresses read 0 and ignore writes, and are acknowledged like any other.
    * - 0x001
      - ``CONTROL``
      - RW
-     - 0x0000_0001
+     - 0x0000_0000 (release 2.1); 0x0000_0001 (releases 1.0 to 2.0)
      - Bit 0 ``enable``: when 0, ``cmd_ready`` stays low after the current
-       instruction. Bits 7:4 ``table_lane`` (release 1.1): the replica that a
+       instruction. In release 2.1 ``enable`` is 0 after a core reset, and the
+       engine takes no instruction until a ``CONTROL`` write sets it (but see
+       Requests that meet, a register access during a core reset).
+       Bits 7:4 ``table_lane`` (release 1.1): the replica that a
        ``TABLE[i]`` read comes from (section Table replicas). Release 1.0 has
        no field and reads 0 in bits 7:4. Other bits read 0, so a write of
        0xFFFF_FFFF reads back as 0x0000_00F1.
@@ -365,7 +370,11 @@ addresses read 0 and ignore writes, and are acknowledged like any other.
      - 0
      - Sticky: bit 0 specification exception, bit 1 operand 1 translation
        exception, bit 2 operand 2 translation exception, bit 3 interrupted
-       MVCL. Writing 1 clears a bit.
+       MVCL, bit 4 ``offered_disabled`` (release 2.1): set in each ``clk``
+       cycle outside the core reset in which ``cmd_valid`` is high,
+       ``cmd_ready`` is low and ``enable`` is 0. Writing 1 clears a bit; a
+       clear and a new event in one cycle leave the bit set. Releases 1.0 to
+       2.0 read 0 in bit 4.
    * - 0x004
      - ``INSTRUCTIONS``
      - RO, write clears
@@ -405,7 +414,9 @@ set the field back to 0 between two reads, so software checks the field after
 each replica's reads:
 
 #. Write ``CONTROL`` with ``table_lane`` = n and bit 0 as ``enable`` should be
-   (normally 1), since the write sets both.
+   (normally 1), since the write sets both. In release 2.1 a core reset also
+   clears ``enable``, so the step 3 read that shows 0 tells the firmware to
+   set ``enable`` again.
 #. Read the wanted entries ``TABLE[i]``.
 #. Read ``CONTROL``. If ``table_lane`` is not n, go back to step 1 for the same
    replica.
@@ -428,7 +439,8 @@ started, including a read that waits behind a TR.
      - ``CONTROL`` reads the value back as written, and ``TABLE[i]`` returns 0.
        No replica is read. All 16 values are kept.
    * - Core reset (``rst_n``)
-     - ``table_lane`` becomes 0, together with ``enable`` becoming 1.
+     - ``table_lane`` becomes 0, together with ``enable`` becoming 1 (0 in
+       release 2.1).
    * - Register-port reset (``reg_rst_n``)
      - ``table_lane`` keeps its value.
    * - ``CONTROL`` write abandoned by a register-port reset
@@ -515,7 +527,12 @@ Requests that meet
    * - A register access during a core reset
      - The access waits. It is performed after the core leaves reset, so a
        write then lands in the reset registers. A write that had already been
-       performed before the reset is performed again.
+       performed before the reset is performed again. In release 2.1 this
+       holds for a ``CONTROL`` write too: one that sets ``enable`` and is in
+       flight when the core reset starts (performed, ``reg_ack`` not yet
+       given) is performed again after the reset and turns the engine on
+       without a new write. Firmware holds its ``CONTROL`` writes until it has
+       handled a core reset.
    * - A register-port reset during an access
      - The access is abandoned; ``reg_ack`` is not given. If the core side had
        already performed it, the effect stays. The next access after the reset
@@ -526,9 +543,13 @@ Requests that meet
        TLB and issue stage share ``rst_n``, so nothing that was outstanding
        arrives after the reset.
    * - First cycle after a reset ends
-     - The first cycle after ``rst_n`` rises, plus the two-cycle release, is
-       the first in which ``cmd_ready`` can be high; a command offered then is
-       taken. The register port takes a request that is high in the first
+     - Release 2.1: ``cmd_ready`` stays low after the core reset until a
+       ``CONTROL`` write sets ``enable``; a command offered before that waits,
+       sets ``ERRORS`` bit 4 and is taken in the first cycle in which
+       ``cmd_ready`` is high. ``CONTROL`` and ``ERRORS`` read 0 after the core
+       reset. Releases 1.0 to 2.0: the first cycle after ``rst_n`` rises, plus
+       the two-cycle release, is the first in which ``cmd_ready`` can be high;
+       a command offered then is taken. The register port takes a request that is high in the first
        ``reg_clk`` cycle after its release. The access starts once its
        acknowledge synchroniser, which leaves reset showing the acknowledge
        high, has read it low, two ``reg_clk`` cycles later, so an acknowledge

@@ -1288,6 +1288,57 @@ The shared scripts gave release 1.0 its released routed DEF again, which
 ``signoff/apiary_mce_compact.toml`` and the project's checks on the
 derivative's database. ``make signoff`` runs it after releases 1.0 and 1.1.
 
+Release 2.1
+-----------
+
+Release 2.1 comes out of a core reset with the engine disabled, and records
+an instruction that waits on a disabled engine. Releases 1.0 to 2.0 reset
+``CONTROL.enable`` to 1, so the engine takes an instruction in the first
+cycle after the reset's release, while the translate tables, which no reset
+touches, may still hold their power-up contents or the old tables. Release
+2.1 makes the change on the routed layout of release 2.0 with its spare cells
+alone, as a metal-only ECO: every base layer of 2.0 (cells, their places and
+masters, fillers and taps) stays as it is, and only metal and via masks
+change.
+
+Function of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``CONTROL.enable`` resets to 0 on the core reset. ``CONTROL`` reads
+  0x0000_0000 after a core reset, and ``cmd_ready`` stays low until a
+  ``CONTROL`` write sets ``enable``. A register-port reset leaves ``CONTROL``
+  alone, as before, and nothing else in ``CONTROL`` changes.
+- ``ERRORS`` bit 4, ``offered_disabled``, is sticky. It is set in every
+  ``clk`` cycle outside the core reset in which ``cmd_valid`` is high,
+  ``cmd_ready`` is low and ``enable`` is 0. Writing 1 to bit 4 clears it, the
+  core reset sets it to 0, and a clear and an event in one cycle leave it
+  set, as for bits 3:0. ``ERRORS`` reads bits 4:0.
+- ``cmd_ready`` is a register loaded from the old ``enable``. In the cycle in
+  which a ``CONTROL`` write clears ``enable``, ``cmd_ready`` may still be high,
+  and an instruction offered then is taken and sets no bit. From the next
+  cycle on, an instruction offered sets the bit in every cycle that it waits.
+- A ``CONTROL`` write in flight when a core reset starts is performed again
+  after the reset, as every register write is (interface specification,
+  section Requests that meet). A write that sets ``enable`` therefore turns
+  the engine on again without a new write. Firmware holds its ``CONTROL``
+  writes until it has handled a core reset.
+- Everything else is the function of release 1.1, and the rate and latency
+  goals hold as before, measured once the bench has set ``enable``.
+
+The reference model gains the two registers as they are seen from the
+register port (class ``Registers``), with the rules above and a self-test of
+each. The testbench enables the engine through the register port after each
+core reset before it sends instructions, and so does the four-state reset
+check, which first reads ``CONTROL`` and ``ERRORS`` (0 and 0).
+
+In the RTL, ``u_regs`` takes ``cmd_valid`` and the block's ``cmd_ready``, and
+the event is ``cmd_valid && !cmd_ready && !control_enable``. The reset value of
+``control_enable`` becomes 0, and a new register ``offered_disabled`` holds
+bit 4 beside ``errors``, with the same reset, clear and set rules. ``rtl/``
+stays as it is: the change is a patch in ``eco/eco2/``, which ``make`` applies
+after the release 1.1 patches to a copy of the sources under
+``build/eco2/src``.
+
 
 Verification
 ------------
