@@ -11,6 +11,7 @@ include mk/checks.mk
 include mk/views.mk
 include mk/eco1.mk
 include mk/compact.mk
+include mk/eco2.mk
 
 .PHONY: help ci bench mutants early signoff clean-signoff
 
