@@ -12,6 +12,7 @@ include mk/views.mk
 include mk/eco1.mk
 include mk/compact.mk
 include mk/eco2.mk
+-include mk/eco2_checks.mk
 
 .PHONY: help ci bench mutants early signoff clean-signoff
 
