@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
 """Four-state reset check: no control output unknown after both resets.
 
-  reset_xcheck.py prepare FOLDER [--root DIR | --netlist NETLIST] [--unknown page|address]
+  reset_xcheck.py prepare FOLDER [--root DIR] [--netlist NETLIST] [--unknown page|address]
   reset_xcheck.py judge FOLDER
 
 prepare writes the file list of the RTL (read from DIR, the checkout by default)
-or of a netlist, and judge reads the simulation log and prints PASS or FAIL. The
+or of a netlist, with the harness from DIR, and judge reads the simulation log and prints PASS or FAIL. The
 simulation runs between the two steps (mk/checks.mk). --unknown gives the
 harness a faulty input that must fail: an unknown page number from its TLB, or
 an unknown high byte of the MVC's destination address.
@@ -18,7 +18,6 @@ import sys
 
 from sim_files import ROOT, netlist_sources, rtl_sources, write_list
 
-HARNESS = os.path.join(ROOT, "tests", "reset", "reset_tb.sv")
 
 
 def prepare(folder, root, netlist, unknown):
@@ -30,7 +29,8 @@ def prepare(folder, root, netlist, unknown):
     else:
         sources = rtl_sources(root)
     plusargs = [f"+unknown={unknown}"] if unknown else []
-    write_list(os.path.join(folder, "files.f"), sources + [HARNESS] + plusargs)
+    harness = os.path.join(root, "tests", "reset", "reset_tb.sv")
+    write_list(os.path.join(folder, "files.f"), sources + [harness] + plusargs)
     print(f"reset check of {netlist or os.path.join(root, 'rtl')}: {os.path.join(folder, 'files.f')}")
 
 
