@@ -26,7 +26,7 @@ report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} > $r
 report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} >> $reports/6_final_paths.txt
 
 set handle [open $flow_dir/e2_spares.txt]
-set spares [lsearch -all -inline -not [split [read $handle] "\n"] {}]
+set spares [lmap line [lsearch -all -inline -not [split [read $handle] "\n"] {}] { lindex $line 0 }]
 close $handle
 set outputs [get_pins -of_objects [get_cells $spares] -filter "direction == output"]
 set handle [open $reports/e2_3_eco_paths.txt w]

@@ -323,7 +323,8 @@ set handle [open $flow_dir/e2_nets.txt w]
 puts $handle [join $changed_nets "\n"]
 close $handle
 set handle [open $flow_dir/e2_spares.txt w]
-puts $handle [join [lmap inst $used { $inst getName }] "\n"]
+puts $handle [format "%s offered_disabled %s" [$bit getName] [$bit_qn getName]]
+foreach entry $spare_report { puts $handle [format "%s %s %s%s" [lindex $entry 0] [lindex $entry 2] $eco2_prefix [lindex $entry 2]] }
 close $handle
 
 puts "eco2: [llength $used] spares used, [llength $changed_nets] nets added or changed"

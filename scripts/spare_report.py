@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Lists every spare cell of a layout with its place and, for the flops, its scan chain."""
+"""Lists every spare cell of a layout with its place and, for the flops, its scan chain, and
+after an ECO the function and net of each spare used."""
 import argparse
 import os
 import re
@@ -9,6 +10,22 @@ from collections import Counter
 from check_floorplan import Def, Lef, Netlist, cell_kind, group_label, merged_settings, mix_difference, spare_groups, spare_plan
 
 COLUMNS = ("group", "instance", "master", "x_um", "y_um", "orient", "chain", "position")
+ECO_COLUMNS = ("use", "net")
+
+
+def read_functions(path):
+    """The ECO's list of used spares: instance, function and output net, one a line."""
+    functions = {}
+    for number, line in enumerate(open(path), 1):
+        fields = line.split()
+        if not fields:
+            continue
+        if len(fields) != 3:
+            raise ValueError(f"{path}:{number}: expected instance, function and net")
+        functions[fields[0]] = (fields[1], fields[2])
+    if not functions:
+        raise ValueError(f"{path} lists no spare")
+    return functions
 
 
 def trace_chains(netlist, layout):
@@ -61,6 +78,18 @@ def report(args):
         more = f" (and {len(problems) - 1} more)" if len(problems) > 1 else ""
         raise ValueError(problems[0] + more)
 
+    functions = read_functions(args.functions) if args.functions else None
+    if functions:
+        unknown = sorted(set(functions) - set(spares))
+        if unknown:
+            raise ValueError(f"{unknown[0]} is used by the ECO but is no spare")
+        netlist = Netlist(layout, lef)
+        for name, (_, net) in sorted(functions.items()):
+            pins = [pin for (component, pin), found in netlist.net_of.items() if component == name and found == net]
+            if not pins:
+                raise ValueError(f"{name} does not reach net {net}")
+
+    columns = COLUMNS + (ECO_COLUMNS if functions else ())
     rows, area, flops = [], 0.0, 0
     for index, names in sorted(groups.items()):
         for name in sorted(names):
@@ -71,11 +100,16 @@ def report(args):
             if cell_kind(master) in ("scan", "flop"):
                 flops += 1
                 chain, position = chains[name]
-            rows.append((group_label(index), name, master, f"{x:.3f}", f"{y:.3f}", orient, str(chain), str(position)))
+            row = (group_label(index), name, master, f"{x:.3f}", f"{y:.3f}", orient, str(chain), str(position))
+            if functions:
+                row += functions.get(name, ("spare", "-"))
+            rows.append(row)
 
-    widths = [max(len(row[k]) for row in rows + [COLUMNS]) for k in range(len(COLUMNS))]
-    lines = [f"# spare cells: {len(groups)} groups, {len(rows)} cells, {flops} flops, {area:.3f} um2",
-             "# " + "  ".join(f"{c:<{w}}" for c, w in zip(COLUMNS, widths)).rstrip()]
+    widths = [max(len(row[k]) for row in rows + [columns]) for k in range(len(columns))]
+    summary = f"# spare cells: {len(groups)} groups, {len(rows)} cells, {flops} flops, {area:.3f} um2"
+    if functions:
+        summary += f"; {len(functions)} used by the ECO, {len(rows) - len(functions)} left"
+    lines = [summary, "# " + "  ".join(f"{c:<{w}}" for c, w in zip(columns, widths)).rstrip()]
     lines += ["  " + "  ".join(f"{c:<{w}}" for c, w in zip(row, widths)).rstrip() for row in rows]
     return lines
 
@@ -85,6 +119,7 @@ def main():
     parser.add_argument("--def", dest="layout", required=True, help="final DEF")
     parser.add_argument("--settings", action="append", required=True, help="settings file; a later one overrides an earlier one")
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--functions", help="spares used by an ECO: instance, function and output net a line")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 

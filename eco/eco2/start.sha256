@@ -1,0 +1,1 @@
+7f68a35311b15ee0e218d6c0b2fe781a87ee3c3e9d246169636c6f0affe54919
