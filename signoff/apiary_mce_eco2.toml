@@ -81,6 +81,9 @@ sources.VSS = [["M9", 2.000, 0.000], ["M9", 50.600, 0.000], ["M9", 99.200, 0.000
 [frozen]
 start = "$start/6_final.def"
 keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
+# The ECO's nets are routed on M2 to M4 and reach the cells' pins through V1, so M1 to
+# M4 with V1 to V3 change and every layer from V4 up keeps the masks of 2.0.
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = "a metal-only ECO: the cells, fill, taps, clock tree and interface of release 2.0 stay as they are"
 
 # the outline of 2.0
@@ -104,6 +107,13 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# The router routes the ECO's 16 new nets and the 18 nets whose pins change: 11 logic
+# nets that it taps or cuts and the tie-low nets of the 7 groups whose spares it uses.
+# Every other net is held, so no other count is expected (run E1).
+[[goal]]
+figure = "nets_rerouted"
+max = 34
 
 # hand-off views of 2.1, rebuilt from the ECO database by make eco2-views
 [[rebuilt]]
