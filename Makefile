@@ -39,6 +39,7 @@ ci:
 	python3 scripts/ci_steps.py \
 	    "sign-off function checks=$(MAKE) --no-print-directory mutants" \
 	    "release 1.1 function checks=$(MAKE) --no-print-directory eco1-mutants" \
+	    "release 2.1 function checks=$(MAKE) --no-print-directory eco2-mutants eco2-reset-xcheck eco2-reset-xcheck-test" \
 	    "flow through global placement=$(MAKE) --no-print-directory flow-ci" \
 	    "early sign-off on the placed design=$(MAKE) --no-print-directory early" \
 	    "release 2.0 flow through global placement=$(MAKE) --no-print-directory compact-ci" \

@@ -1339,6 +1339,85 @@ stays as it is: the change is a patch in ``eco/eco2/``, which ``make`` applies
 after the release 1.1 patches to a copy of the sources under
 ``build/eco2/src``.
 
+Metal-only ECO of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO starts from the routed database of release 2.0, once ``make`` has
+checked that the rebuilt 2.0 DEF has the released checksum. The logic stage
+finds what changes by query, from the register names and the gates that drive
+them, and builds the new logic from the nearest unused spares. Each spare
+input that gets a signal leaves its group's tie-low net, and an input left
+unused stays on it, so an AO21 with its B input tied is an AND.
+
+.. list-table:: Spares used by the ECO (run E1)
+   :header-rows: 1
+
+   * - Function
+     - Spares
+     - Group
+   * - ``CONTROL.enable`` next state: the 2.0 next state, which forces 1 at
+       reset, anded with the active-low reset
+     - AO21, and an inverter on the nearest active-high reset branch
+     - x3y0
+   * - ``ERRORS`` bit 4 register
+     - the group's ``SDFHx1``, kept in its chain
+     - x2y0
+   * - Bit 4 held unless a write of 1 clears it: the bit anded with the
+       inverse of the ``ERRORS`` write strobe and write data bit 4
+     - NOR2, two inverters, AO21
+     - x2y0
+   * - Bit 4 next state: the event or the held bit, anded with the reset
+     - OA21
+     - x2y0
+   * - Command waiting: ``cmd_valid`` and not the port's ``cmd_ready``, formed
+       beside the sequencer
+     - inverter, NAND2
+     - x1y5
+   * - Repeaters of the waiting command down the table pin channel
+     - two inverters and a buffer
+     - x1y4, x1y3, x1y1
+   * - Event: the waiting command and not ``enable``
+     - NOR2
+     - x1y0
+   * - Read data bit 4: the ``ERRORS`` read select and the bit, anded into the
+       data input of the register's hold gate
+     - NOR2, inverter, OA21
+     - x3y0
+
+Seventeen spares from seven groups are used, 16 gates and one flop, and 503
+are left. The groups beside the register block give the register and its
+clear, read and enable logic. The other four lie in the table pin channel at
+x = 32.5 um, between the sequencer, where ``cmd_valid`` and ``cmd_ready``
+meet, and the register block 140 um further south. A net that gains or
+loses a pin is routed again on the ECO's layers, so the ECO taps no net routed
+above M4 in release 2.0. The enable's own net from the register block to the
+sequencer runs on M5 to M7, so the waiting command is formed at the sequencer
+and the enable is added at the register block. The active-low reset branch
+there runs on M5, so the nearest branch on M4 or below, which is active high,
+gets a spare inverter. The flop has only a QN output,
+which its scan successor already reads, so the bit's value is taken through
+an inverter and the read path uses the inverted sense.
+
+The changed nets are routed alone. The router also moves wires of nets that
+it was not asked to route, so it runs in a scratch session read from the
+logic stage's DEF, in which every other net, the clock nets included, is made
+special and holds its wires as special wiring. The 34 nets that change (16 new,
+11 whose pins change, and the tie-low nets of the seven groups) are routed on
+M2 to M4 and their routes are put into the logic stage's DEF. They reach the
+cells' pins through V1, so the masks M1 to M4 and V1 to V3 change, and every
+layer from V4 up keeps the masks of release 2.0. No cell is added, moved,
+resized or removed, no filler or tap changes, and no repair step runs.
+
+Release 2.1 has its own sign-off configuration,
+``signoff/apiary_mce_eco2.toml``. Its ``[frozen]`` table compares the layout
+with the routed 2.0 DEF and keeps the base layers, the clock tree, the ports,
+pins, pin order and outline and every layer from V4 up, and its goals allow
+no cell added, removed, moved or resized and at most the 34 nets routed
+again. ``make eco2-flow`` builds the layout in ``build/eco2/flow``, ``make
+eco2-views`` the hand-off views, and ``make eco2-signoff`` runs the
+configuration and the project's checks on the ECO database. ``make signoff``
+runs it after release 2.0.
+
 
 Verification
 ------------
