@@ -337,3 +337,77 @@ loop, the hold-buffer share, and the rebuild of releases 1.0 and 1.1.
      - Floorplan study and runs F1 to F3
      - Passed in F3 and CS1: the sequencer leaves the channel, 0.60 density at
        the operand 2 row, no router violation in the table row.
+
+Release 2.1
+-----------
+
+The plan of release 2.1, the engine disabled after a core reset and ``ERRORS``
+bit 4, as a metal-only ECO on the routed layout of release 2.0, was reviewed
+the same way. Its rows are S1 to S4 below, numbered as that review numbers
+them; they are not the S rows of the plan's second pass at the top of this
+page.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 31 14 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - S1
+     - The four-state reset check fails on 2.1. Its harness releases both
+       resets, offers a command and waits for ``cmd_ready`` without writing
+       ``CONTROL``, so with ``enable`` at 0 no status and no fetch come, on
+       the RTL and on the netlist.
+     - medium
+     - The 2.1 patches cover the harness too. It reads ``CONTROL`` and
+       ``ERRORS`` after the release and requires 0 for both, which puts the
+       new reset values under the four-state check, then writes ``CONTROL``
+       = 1 and waits for ``reg_ack`` before its commands.
+     - Four-state reset check on the 2.1 RTL and final netlist, and its
+       failing case
+     - Passed in E1: 389 cycles checked on the RTL and on the final netlist.
+       The RTL without the status reset still fails (``sts_valid``
+       unknown).
+   * - S2
+     - No case took bit 4 from 1 to 0. A bit that ignores its clear, or
+       clears on write data bit 3, passes every other case, and equivalence
+       would then prove the metal equal to that wrong RTL.
+     - medium
+     - After the held command is taken, a write of 0x0F to ``ERRORS`` must
+       leave bit 4 set and a write of 0x10 must clear it. Bit 4 is set
+       before a core reset, so that its reset value is tested.
+     - ``+test=registers``, ``+test=resets``
+     - Passed (runs E1 and E2). The one mutant drawn on the new lines, in
+       the bit's write term, is caught by the registers run.
+   * - S3
+     - A core reset during the enabling ``CONTROL`` write turns the engine
+       back on: the core performs the write and raises the acknowledge,
+       ``rst_n`` falls before ``reg_clk`` samples it, and three cycles after
+       the reset the write is performed again. The plan said that
+       ``CONTROL`` reads 0 after a core reset.
+     - medium
+     - The outcome is specified: a ``CONTROL`` write in flight at a core
+       reset is performed again after it, and firmware holds its
+       ``CONTROL`` writes until it has handled the reset. The interface's
+       reset and first-cycle rows say so, and a bench case puts a core reset
+       between the write taking effect and ``reg_ack``.
+     - ``+test=resets``
+     - Passed (runs E1 and E2): after the reset ``CONTROL`` reads 1 and
+       ``cmd_ready`` rises without a new write.
+   * - S4
+     - Bit 4 would be set for a command taken at once. ``cmd_ready`` is
+       loaded from the old ``enable``, so in the cycle in which a
+       ``CONTROL`` write clears ``enable`` it is still 1, and a command
+       offered then is accepted.
+     - low
+     - The event is ``cmd_valid`` high, ``cmd_ready`` low and ``enable`` 0.
+     - ``+test=registers`` (a command offered in the cycle after a
+       ``CONTROL`` write, as it disables and as it enables), equivalence of
+       the final netlist with the 2.1 RTL
+     - Passed (runs E1 and E2). Copies of the RTL whose event lacks either
+       term fail the registers run (run record Bench of release 2.1, section
+       Changed copies).

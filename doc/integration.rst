@@ -867,3 +867,70 @@ unchanged. The timer refers most port delays to the clock pin of
 ``spare_x4y07_flop`` instead of a register of 1.0's, which only names the
 sink whose clock arrival the budgets follow. A metal-only ECO that uses that
 flop keeps its clock pin on the tree, so the reference stays valid.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with the engine disabled after a core reset and a
+sticky ``ERRORS`` bit for a command that waited on a disabled engine. It is a
+metal-only ECO: the cells, their places and masters, the fillers, taps and
+clock tree of 2.0 are unchanged, and only the masks M1 to M4 and V1 to V3
+change. A parent that takes 2.1 in place of 2.0 changes its firmware and the
+items below, and nothing else.
+
+.. image:: eco2_spares.png
+   :alt: Spares used by release 2.1 and the nets routed for it
+   :width: 200
+
+Firmware must write ``CONTROL`` with ``enable`` = 1 after every core reset and
+wait for ``reg_ack`` before it expects the engine to take a command. An issue
+stage that offers a command before that simply waits, and ``ERRORS`` bit 4
+(``offered_disabled``) is then set and stays set until a write of 1 to bit 4
+clears it. A register-port reset leaves ``CONTROL`` and ``ERRORS`` as they
+are. A ``CONTROL`` write that is in flight when a core reset starts (the core
+side has performed it, ``reg_ack`` has not come) is performed again after the
+reset, as every register write is, so a write that sets ``enable`` turns the
+engine on again by itself. Firmware therefore holds its ``CONTROL`` writes
+until it has handled a core reset, and loads the translate tables before it
+sets ``enable``.
+
+.. list-table:: What release 2.1 changes for the parent (runs E1 and E2)
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0
+     - Release 2.1
+   * - ``CONTROL`` after a core reset
+     - 0x0000_0001, engine enabled
+     - 0x0000_0000, engine disabled until a ``CONTROL`` write
+   * - ``ERRORS``
+     - bits 3:0
+     - bits 4:0, bit 4 ``offered_disabled``
+   * - Masks
+     - as released
+     - M1, V1, M2, V2, M3, V3 and M4 change; V4 to M9 unchanged
+   * - Spare cells
+     - 520 free
+     - 17 used (16 gates and ``spare_x2y00_flop``), 503 free
+       (``handoff/eco2/apiary_mce_spares.txt``)
+   * - Scan chains
+     - as 2.0
+     - the same chains and lengths; ``spare_x2y00_flop`` (chain 0, place 2)
+       now captures ``ERRORS`` bit 4 in capture mode
+   * - Timing views
+     - ``handoff/compact/``
+     - ``handoff/eco2/``: the ``cmd_valid`` arcs change, since the spare flop
+       is now one of its registers; ports, pins, SDC and clock reports are
+       those of 2.0, and the abstract lists the same shapes with the supply
+       pins first
+   * - Port paths against 350 ps outside clocks, SS setup and FF hold
+     - +25.2 ps, +7.5 ps
+     - +25.2 ps, +7.5 ps
+
+The clock tree, insertion, skew and SRAM clock leads are those of 2.0. The
+spare flop that holds bit 4 stands beside the register block and is now a
+``cmd_valid`` register. Its clock arrives 8.5 ps before the mean of the
+``clk`` flops at SS (308.0 against 316.5 ps) and 1.9 ps before it at FF, and
+sign-off's clock check, which holds port registers to their window, passed.
+Its QN output is read through an inverter and also feeds its scan successor,
+as before.
