@@ -294,3 +294,25 @@ ideal clocks before the tree. Area is standard-cell area without macros.
      - 50,467, 50,715 and 52,240 (no taps)
      - 8,473, 8,509 and 8,657
      - ``r7_release.rst``
+   * - E1, release 2.1, metal-only ECO and first sign-off
+     - 2c36ff5
+     - ECO on R7's routed 2.0 database, sign-off (rebuilt and record failed, none on the layout)
+     - +46.6
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 52,240 with 520 spares, 17 of them used (no taps)
+     - 8,657
+     - ``e1_eco2.rst``
+   * - E2, release 2.1, recording run
+     - b590c47
+     - E1's layout, sign-off (SIGNOFF PASS)
+     - +46.6
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 52,240 with 520 spares, 17 of them used (no taps)
+     - 8,657
+     - ``e1_eco2.rst``

@@ -59,3 +59,23 @@ apiary_mce_eco1,synth_cells,42366
 apiary_mce_eco1,timed_endpoints,56086
 apiary_mce_eco1,translate_bytes_per_lane,0.973333
 apiary_mce_eco1,wire_length_um,606863
+apiary_mce_eco2,bench_compare_bytes_per_cycle,32
+apiary_mce_eco2,bench_cycles,10046
+apiary_mce_eco2,bench_move_bytes_per_cycle,31.94
+apiary_mce_eco2,bench_move_first_store_cycles,10
+apiary_mce_eco2,bench_translate_bytes_per_cycle,11.68
+apiary_mce_eco2,bench_translate_lanes,12
+apiary_mce_eco2,cell_area_um2,8657.06
+apiary_mce_eco2,core_area_um2,33746.5
+apiary_mce_eco2,die_area_um2,33746.5
+apiary_mce_eco2,excepted_endpoints,324
+apiary_mce_eco2,exceptions,15
+apiary_mce_eco2,hold_slack_ns,0.006435
+apiary_mce_eco2,max_delays_ns,15
+apiary_mce_eco2,period_ns,1
+apiary_mce_eco2,power_mw,127.91
+apiary_mce_eco2,setup_slack_ns,0.046566
+apiary_mce_eco2,synth_cells,42073
+apiary_mce_eco2,timed_endpoints,56192
+apiary_mce_eco2,translate_bytes_per_lane,0.973333
+apiary_mce_eco2,wire_length_um,601476
