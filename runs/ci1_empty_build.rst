@@ -38,3 +38,29 @@ Run CI2 repeated it the same way on commit 8fd7681, the commit of release
 six steps passed (2.1, 1.9, 0.6, 1.7, 0.7 and 1.8 minutes in the order above).
 A third run on commit c057b53, on cores 0 to 7 beside a layout run, took 8.5
 minutes with the same result.
+
+CI3: with the function checks of release 2.1
+--------------------------------------------
+
+Run CI3 cloned commit b83a347, which adds the 2.1 function checks to CI (the
+2.1 bench, coverage and mutants, and the four-state check of the 2.1 harness
+on its RTL with its failing case), and ran ``.ci/run`` the same way, with the
+tools pinned to cores 8 to 14 and 7 threads, while the release run R8 used
+cores 0 to 7. It took 12.7 minutes against the aim of 20, and all seven steps
+passed:
+
+=======================================  ========  =======
+Step                                     Minutes   Result
+=======================================  ========  =======
+Sign-off function checks, release 1.0    1.9       PASS
+Release 1.1 function checks              2.3       PASS
+Release 2.1 function checks              2.4       PASS
+Flow through global placement, 1.0       0.8       PASS
+Early sign-off on the placed 1.0 design  2.2       PASS
+Release 2.0 flow through global          0.8       PASS
+placement
+Release 2.0 early sign-off               2.3       PASS
+=======================================  ========  =======
+
+The steps took a little longer than in CI2 on one core less, and the 2.1 step
+added 2.4 minutes.

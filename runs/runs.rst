@@ -316,3 +316,14 @@ ideal clocks before the tree. Area is standard-cell area without macros.
      - 52,240 with 520 spares, 17 of them used (no taps)
      - 8,657
      - ``e1_eco2.rst``
+   * - CI3, CI from an empty build folder, with the 2.1 function checks
+     - b83a347
+     - placed, early sign-off of 1.0 and 2.0, function checks of 1.0, 1.1 and 2.1
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``ci1_empty_build.rst``
