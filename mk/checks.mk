@@ -47,7 +47,7 @@ reset-xcheck-netlist:
 reset-xcheck-test:
 	rm -rf $(CHECKS_DIR)/reset_bad
 	mkdir -p $(CHECKS_DIR)/reset_bad
-	cp -r rtl $(CHECKS_DIR)/reset_bad/
+	cp -r rtl tests $(CHECKS_DIR)/reset_bad/
 	patch -s -d $(CHECKS_DIR)/reset_bad -p1 < tests/reset/drop_status_reset.patch
 	python3 scripts/reset_xcheck.py prepare $(CHECKS_DIR)/reset_bad/sim --root $(CHECKS_DIR)/reset_bad
 	( $(call run_untimed_simulation,$(CHECKS_DIR)/reset_bad/sim/files.f,reset_tb,$(CHECKS_DIR)/reset_bad/sim/reset.log) ) > /dev/null || true

@@ -30,6 +30,8 @@ def prepare(folder, root, netlist, unknown):
         sources = rtl_sources(root)
     plusargs = [f"+unknown={unknown}"] if unknown else []
     harness = os.path.join(root, "tests", "reset", "reset_tb.sv")
+    if not os.path.isfile(harness):
+        raise ValueError(f"no harness at {harness}")
     write_list(os.path.join(folder, "files.f"), sources + [harness] + plusargs)
     print(f"reset check of {netlist or os.path.join(root, 'rtl')}: {os.path.join(folder, 'files.f')}")
 
