@@ -384,3 +384,151 @@ and the macros' timing and power as estimates. In addition:
   bench; the second draw of 1.1 was not repeated.
 - The table read and the port paths were read on routed databases only, not
   at placement; each layout took about 2.5 minutes to route.
+
+Release 2.1
+-----------
+
+Release 2.1 of Apiary-MCE is the design at commit 802d2a7. It is release 2.0
+with ``CONTROL.enable`` reset to 0 by the core reset and the sticky
+``ERRORS`` bit 4, ``offered_disabled`` (specification, section Release 2.1),
+built as a metal-only ECO on the routed 2.0 layout from 17 of its spare
+cells. It is signed off by run R9 (section R9 of the run records). From a
+clean checkout with an empty build folder, ``make signoff
+SIGNOFF_FLAGS=--release`` rebuilt releases 1.0, 1.1 and 2.0, whose routed
+DEFs had the checksums above, ran the ECO on the routed 2.0 database and
+built its views. The sign-off command gave SIGNOFF PASS with ``--release``
+for ``signoff/apiary_mce.toml``, ``signoff/apiary_mce_eco1.toml``,
+``signoff/apiary_mce_compact.toml`` and ``signoff/apiary_mce_eco2.toml``,
+with nothing pending, and every project check passed on all four in the same
+run. Later commits change documents and run records only.
+
+Views of 2.1
+~~~~~~~~~~~~
+
+The text views of 2.1 and its spare report are committed in
+``handoff/eco2/`` and sign-off holds them equal to a fresh build. ``make
+eco2-views`` builds all of them into ``build/eco2/handoff/``. The checksums
+are those of run R9's build (SHA-256).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - SHA-256
+   * - LEF abstract
+     - ``apiary_mce.lef``
+     - ``ae85bb851095ec0202d41734477c4a81bc945ba2856babd7e977110a4eac32e1``
+   * - Liberty, SS (0.63 V, 100 C)
+     - ``apiary_mce_SS.lib``
+     - ``c60b517349be153ade150313d10156235cc89a61cb8e61d656763c1738d7f870``
+   * - Liberty, FF (0.77 V, 0 C)
+     - ``apiary_mce_FF.lib``
+     - ``ce2b62c8910bb837876162015c283d008431f5e16a32da3fad11202026994825``
+   * - SDC, func
+     - ``apiary_mce_func.sdc``
+     - ``45e6beacd1f55c10d21ea7dbceeeda6dcc7b8dfdc0fa4b4ffb16a092d914e346``
+   * - SDC, shift
+     - ``apiary_mce_shift.sdc``
+     - ``34dd09dac0834e97fc044d7f5244240521c25299e114b47735e5e27d496abf0f``
+   * - Pin list
+     - ``apiary_mce_pins.txt``
+     - ``6f402307d70f9f366b81caa236cf62fa40e127ed34b57df39b631953c94775db``
+   * - Clock report, SS
+     - ``apiary_mce_clock_SS.txt``, ``.tsv``
+     - ``d92a4a22774a3f4dc4ce18e020e9163018fe6ab4a452e82a5985e3088ea90999``,
+       ``57e6f5b729740cfded2eb24f78a7477c5ec5b30bbc88c264f17e84f727bacc0b``
+   * - Clock report, FF
+     - ``apiary_mce_clock_FF.txt``, ``.tsv``
+     - ``029e0f8460f4ade8e86cf5a3dee4018672a79a841730f14d60f600e4f75da3a7``,
+       ``506a8eaf3dc36e1b2e87d42bdb4e72dde7cdd8107cc18a41a259c5f4af23db6b``
+   * - Spare report, with each used spare's function and net
+     - ``apiary_mce_spares.txt``
+     - ``c207c922e1d6776b6ff87088cdf9a918b83e621d358241bbed30a3872e03ea1c``
+   * - GDS, macros as black boxes (built)
+     - ``apiary_mce.gds``
+     - ``47a300760d3a0c906b2a0c8348e359b5a34e9da8353ad87efe2bde457209728f``
+   * - Final netlist (built)
+     - ``apiary_mce.v``
+     - ``5e7dede8bf78699dd2aee0c75369b6d938c85bf8b953441e6bf660376fa158d6``
+   * - SPEF, SS and FF (built)
+     - ``apiary_mce_SS.spef``, ``apiary_mce_FF.spef``
+     - ``e27d55112d5fec205084defb053e749c3627611fdf4973471c553db547f5ae2d``
+       (both)
+   * - Routed DEF (built, ``build/eco2/flow/6_final.def``)
+     - ``6_final.def``
+     - ``03f38bebd9bfc2bbf6e3de383dbda0a790a8af963722ad4e02129eea06a995d9``
+
+The GDS header holds the date it was written, so a rebuild gives the same
+layout under another checksum. The routed DEF of R9 equals that of runs E1
+and E2 byte for byte. The SDC views and the pin list equal those of 2.0 byte
+for byte. The clock reports hold the same sinks in another order, because the
+ECO's layout is read back from its DEF, and the ECO's wires moved 221 arrivals
+at SS by up to 0.2 ps and 119 at FF by 0.1 ps; insertion and skew are those
+of 2.0. The abstract holds the same shapes as 2.0's, with the supply
+pins listed first, because the ECO's layout is read back from its DEF. The
+timing models differ from 2.0's in the ``cmd_valid`` arcs, since a spare flop
+is now one of its registers. What changed for the parent (the enable write,
+bit 4, the masks) is in the integration notes, section Release 2.1.
+
+Results of 2.1
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - R9
+   * - Start of the ECO
+     - the released 2.0 DEF
+     - checksum equal (``7f68a353…fe54919``)
+   * - Cells added, removed, moved, resized
+     - none
+     - 0, 0, 0, 0
+   * - Nets routed again
+     - at most the ECO's 34
+     - 34
+   * - Layers from V4 up, base layers, clock tree
+     - unchanged
+     - unchanged (frozen check)
+   * - Setup slack, func and shift, SS and FF
+     - at least 0
+     - +46.6 ps
+   * - Hold slack
+     - at least 0
+     - +6.4 ps
+   * - Port paths against 350 ps outside clocks, SS setup and FF hold
+     - at least 0
+     - +25.2 ps and +7.5 ps
+   * - SRAM clock lead, SS (FF)
+     - 20 to 40 ps (never late)
+     - 20.1 to 34.2 ps (7.7 ps at least)
+   * - Static drop, VDD and VSS
+     - 3%
+     - 1.90% and 1.81%
+   * - Bench, move, compare and translate rate
+     - 31.5, 31.5 and 7.5 B/cycle
+     - 31.94, 32.00 and 11.68 B/cycle
+   * - Coverage, lines and branches
+     - 90%
+     - 99.5% and 99.2%
+   * - Mutants, all and control
+     - 85% of 30, 70% of 20
+     - 27 of 30 and 19 of 20 (sign-off's draw)
+
+What was not checked in 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The limits of release 2.0 stand for 2.1 too: the DRC deck on 68 of the die's
+338 windows, no antenna rules, LVS without device extraction, and the macros'
+timing and power as estimates. In addition:
+
+- The flow's equivalence checker gave no answer on the ECO netlist, so the
+  layout is compared with the 2.1 RTL by sign-off's equiv and rtl checks
+  alone.
+- The bench's clear in the cycle of an event pulses ``cmd_valid`` for one
+  cycle without a transfer, against the command link's rule, while the
+  engine is disabled. No changed design that fails to repeat a ``CONTROL``
+  write cut by a core reset was tried.
+- The table chip enables were not queried apart from the hold slack.

@@ -64,3 +64,8 @@ Release 2.0 early sign-off               2.3       PASS
 
 The steps took a little longer than in CI2 on one core less, and the 2.1 step
 added 2.4 minutes.
+
+Run CI4 repeated it on commit 802d2a7, the commit of release 2.1, in the
+same way, beside the first attempt at the release run R9, which stopped when
+the disk filled (section R9 of the release records). It took 11.3 minutes, and all seven steps
+passed (1.9, 1.8, 2.1, 0.7, 1.9, 0.7 and 2.0 minutes in the order above).

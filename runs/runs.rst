@@ -327,3 +327,36 @@ ideal clocks before the tree. Area is standard-cell area without macros.
      - 
      - 
      - ``ci1_empty_build.rst``
+   * - CI4, CI from an empty build folder, release 2.1
+     - 802d2a7
+     - placed, early sign-off of 1.0 and 2.0, function checks of 1.0, 1.1 and 2.1
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``ci1_empty_build.rst``
+   * - R8, releases 1.0 to 2.1 from a clean checkout
+     - b83a347
+     - four layouts, sign-off of all four with ``--release`` (SIGNOFF PASS); make exit 2 on the 1.0 four-state check's failing case
+     - +29.9, +31.0, +46.6 and +46.6
+     - 0
+     - +9.0, +8.6, +6.4 and +6.4
+     - 0
+     - 0
+     - 50,467, 50,715, 52,240 and 52,240 (no taps)
+     - 8,473, 8,509, 8,657 and 8,657
+     - ``r8_release.rst``
+   * - R9, releases 1.0 to 2.1 from a clean checkout, release 2.1
+     - 802d2a7
+     - four layouts, sign-off of all four with ``--release`` (SIGNOFF PASS), make exit 0
+     - +29.9, +31.0, +46.6 and +46.6
+     - 0
+     - +9.0, +8.6, +6.4 and +6.4
+     - 0
+     - 0
+     - 50,467, 50,715, 52,240 and 52,240 (no taps)
+     - 8,473, 8,509, 8,657 and 8,657
+     - ``r8_release.rst``

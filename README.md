@@ -8,7 +8,22 @@ merges them, writes finished lines through the store port and returns the
 condition code and updated registers on the status link. It is one flat block,
 `apiary_mce`, in ASAP7 at 1.0 GHz, with six 64x256 operand and store buffers
 and twelve 256x32 translate-table replicas: 145.368 by 290.520 um in releases
-1.0 and 1.1, and 129.924 by 259.740 um in the compact release 2.0.
+1.0 and 1.1, and 129.924 by 259.740 um in the compact releases 2.0 and 2.1.
+
+**Release 2.1** is commit `802d2a7`. It leaves a core reset with the engine
+disabled (`CONTROL.enable` resets to 0) and records a command that waits on a
+disabled engine in the new sticky bit 4 of `ERRORS`. It is a metal-only ECO on
+the routed layout of release 2.0, built from 17 of its spare cells: no cell is
+added, moved, resized or removed, and only the masks M1 to M4 and V1 to V3
+change. It is signed off: run R9, one `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout with an empty build folder, rebuilt releases 1.0, 1.1
+and 2.0 to their released routed DEFs, ran the ECO on 2.0 and gave **SIGNOFF
+PASS** for all four configurations with nothing open and every project check
+passing (`runs/r8_release.rst`, `doc/release.rst`). Run R8 on `b83a347` had
+given the same four SIGNOFF PASS verdicts and DEFs, but one failing case of
+a project check broke on a script change, which `802d2a7` mends. Firmware must now enable
+the engine after every core reset (`doc/integration.rst`, section Release
+2.1).
 
 **Release 2.0** is commit `8fd7681`. It lays the function of release 1.1 out
 again in 80% of the first outline, with the table macros in facing pairs and
@@ -19,7 +34,8 @@ on it and laid out release 2.0, and gave **SIGNOFF PASS** for all three
 configurations with nothing open and every project check passing
 (`runs/r7_release.rst`, `doc/release.rst`). Run R6 had done the same on
 `5b756f7`, before the two floorplans came to share one script, and both runs
-gave the same routed databases byte for byte.
+gave the same routed databases byte for byte. R9 rebuilt it to the same
+DEF and signed it off again.
 
 **Release 1.1** is commit `f1d164a`. It makes every table replica readable
 through the register port (`CONTROL.table_lane`), built as an ECO on the
@@ -28,65 +44,72 @@ routed database of release 1.0. It is signed off: run R5, one
 build folder, rebuilt release 1.0 to its released routed DEF and gave
 **SIGNOFF PASS** for it, then ran the ECO and gave **SIGNOFF PASS** for the
 1.1 configuration, each with nothing open and every project check passing
-(`runs/r5_release.rst`, `doc/release.rst`).
+(`runs/r5_release.rst`, `doc/release.rst`). R7 and R9 rebuilt it to the same
+DEF and signed it off again.
 
-**Release 1.0** is commit `24cc72c`, signed off by run R4, and R5, R6 and R7
-rebuilt and signed it off again. `rtl/` is unchanged, the layout scripts that
-release 2.0 shares with 1.0 still give 1.0's released routed DEF, and the 1.1
-changes to the RTL and the testbench are patches in `eco/`.
+**Release 1.0** is commit `24cc72c`, signed off by run R4, and R5, R6, R7
+and R9 rebuilt and signed it off again. `rtl/` is unchanged, the layout scripts that
+release 2.0 shares with 1.0 still give 1.0's released routed DEF, the 1.1
+changes to the RTL and the testbench are patches in `eco/`, and those of 2.1
+are patches in `eco/eco2/`, applied after them.
 
-<img src="doc/layout.png" alt="Routed layout of release 1.0" width="200"> <img src="doc/layout_compact.png" alt="Routed layout of release 2.0" width="179">
+<img src="doc/layout.png" alt="Routed layout of release 1.0" width="200"> <img src="doc/layout_compact.png" alt="Routed layout of release 2.0" width="179"> <img src="doc/eco2_spares.png" alt="Spares and nets of release 2.1" width="179">
 
 The pictures are the routed layouts of release 1.0 (run R4, left) and of
-release 2.0 (runs R6 and R7, right, at the same scale), with their cells,
-macros and clock trees. Release 1.1 keeps the 1.0 layout and adds 248 cells
-around the row of table macros, which `doc/eco1_cells.png` shows.
+release 2.0 (runs R6 and R7, middle, at the same scale), with their cells,
+macros and clock trees, and the 17 spares (red) and 34 nets that release 2.1
+uses and routes on the 2.0 layout (right; unused spares in blue). Release 1.1
+keeps the 1.0 layout and adds 248 cells around the row of table macros, which
+`doc/eco1_cells.png` shows.
 
 ## Targets and results
 
-Figures of releases 1.0 and 1.1 come from run R5 on commit `f1d164a`, and
-those of release 2.0 from run R7 on commit `8fd7681`, which rebuilt releases
-1.0 and 1.1 to the same results (R6 on `5b756f7` gave the same figures). The
+Figures of releases 1.0 and 1.1 come from run R5 on commit `f1d164a`, those
+of release 2.0 from run R7 on commit `8fd7681`, which rebuilt releases 1.0
+and 1.1 to the same results (R6 on `5b756f7` gave the same figures), and
+those of release 2.1 from run R9 on commit `802d2a7`, which rebuilt the other
+three to their released DEFs, with the ECO's own figures of runs E1 and E2. The
 bench figures were measured by sign-off on each release's RTL. Layout figures
 of 1.0 equal those of run R4.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Release 2.0 |
-|---|---|---|---|---|
-| Move rate, 16 KB misaligned MVCL | at least 31.5 B/cycle | 31.94 | 31.94 | 31.94 |
-| Compare rate, 256-byte CLC | at least 31.5 B/cycle | 32.00 | 32.00 | 32.00 |
-| Translate rate | at least 7.5 B/cycle | 11.68 at 12 lanes | 11.68 at 12 lanes | 11.68 at 12 lanes |
-| Translate rate per lane | at least 0.94 | 0.97 | 0.97 | 0.97 |
-| First store after first return | at most 12 cycles | 10 | 10 | 10 |
-| Cells | planned 41,694 (first synthesis at 12 lanes; estimate 48,000), ceiling 84,000 | 41,694 synthesized, 50,467 placed | 42,366 synthesized (patched RTL), 50,715 placed | 42,366 synthesized, 51,720 placed and 520 spares |
-| Die area | 1.0: 42,232.3 um2 (frozen outline); 2.0: at most 33,786 um2, about 2:1 | 42,232.3 um2 | 42,232.3 um2 | 33,746.5 um2, 129.924 x 259.740 um |
-| Setup, 1.0 GHz, func and shift, SS and FF, 5% OCV | slack at least 0 | +29.9 ps | +31.0 ps | +46.6 ps |
-| Hold, SS and FF | slack at least 0 | +9.0 ps | +8.6 ps | +6.4 ps |
-| Sign-off command | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 checks, nothing open | SIGNOFF PASS, 31 checks, nothing open | SIGNOFF PASS, 31 checks, nothing open |
-| Pins | the edges of the requirements; 2.0 in 1.0's order | as specified | unchanged | same edges and order as 1.0 (sign-off's frozen check) |
-| ECO against the routed 1.0 database | start DEF of the released checksum; no 1.0 cell moved or removed | | checksum equal; 0 moved, 0 removed, 248 added, 691 nets routed again | |
-| Spare cells | groups about 28 um apart, every cell within about 20 um | none | none | 52 groups of 10 on a 21.654 x 28 um lattice, every cell within 17.6 um |
-| Table read select, replica output to `tbl_rdata` | slack at least 0 | +650.3 ps SS, replica 0 only (one-off query, `runs/ec1_eco.rst`) | +481.7 ps SS, +205.8 ps hold FF | +458.5 ps SS, +202.4 ps hold FF |
-| Table chip enables, hold into the macros | slack at least 0 | +20.6 ps FF (one-off query) | +36.0 ps FF | within the hold slack above (not queried apart) |
-| Clock insertion, every flop and SRAM clock pin | at most 350 ps | 331.5 ps SS, 189.4 ps FF | 331.5 ps SS, 189.4 ps FF | 339.1 ps SS, 195.4 ps FF |
-| Clock skew, flops and SRAM clock pins | at most 80 ps | 63.7 ps SS, 39.1 ps FF | 63.7 ps SS, 39.1 ps FF | 68.4 ps SS, 42.9 ps FF |
-| SRAM clock lead over its input registers (plan) | 20 to 40 ps at SS, never late at FF | 21.9 to 33.0 ps SS, 9.3 to 23.8 ps FF | 22.5 to 34.5 ps SS, 9.3 to 24.0 ps FF | 20.1 to 34.2 ps SS, 7.7 to 21.0 ps FF |
-| Port paths against 350 ps outside clocks | slack at least 0 | +4.1 ps setup, +8.2 ps hold | +4.1 ps setup, +8.2 ps hold | +25.2 ps setup, +7.5 ps hold |
-| Hold buffers | under 10% of cell area | 1.70% | 1.69% | 2.07% (spares left out) |
-| SLVT share | at most 28% of cells | 6.0% | 6.0% | 6.7% (spares left out) |
-| Utilization | 1.0: 48% at the start; 2.0: 60%, its own | 48.04% start, 52.7% routed | 48.04% start, 52.8% routed | 60.31% start, 66.2% routed |
-| Static IR drop | 3% per rail | VDD 1.57%, VSS 2.35% | VDD 1.57%, VSS 2.35% | VDD 1.90%, VSS 1.81% (15 and 18 feed points) |
-| DRC, LVS, routing | clean | clean (DRC deck on 90 of 450 windows) | clean (DRC deck on 90 of 450 windows) | clean (DRC deck on 68 of 338 windows) |
-| Antennas | clean | not judged: the kit has no antenna rules | not judged | not judged |
-| Power, workload | | 127.8 mW (macros are an estimate) | 127.8 mW (macros are an estimate) | 127.9 mW (macros are an estimate) |
-| Coverage | 90% lines and branches | 99.5% lines, 99.2% branches | 99.5% lines, 99.2% branches | 99.5% lines, 99.2% branches |
-| Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 and 19 of 20, both draws (M5) | 27 of 30 and 19 of 20, both draws (M6) | 27 of 30 and 19 of 20 (the 1.1 RTL and bench) |
-| Forwarding loop, one cycle | slack at least 0 | +147.7 ps SS (flow timing, extracted) | +147.9 ps SS | +139.9 ps SS |
-| SRAM output to flop, hold | slack at least 0 | +135.0 ps SS, +154.1 ps FF (flow timing, extracted) | +135.0 ps SS, +154.1 ps FF | +129.7 ps SS, +149.5 ps FF |
-| Hand-off views | rebuilt equal, models within 5 ps or 2% of flat timing | equal; largest difference 1.4 ps | equal; largest difference 1.4 ps | equal; largest difference 0.6 ps |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 2.0 | Release 2.1 |
+|---|---|---|---|---|---|
+| Move rate, 16 KB misaligned MVCL | at least 31.5 B/cycle | 31.94 | 31.94 | 31.94 | 31.94 |
+| Compare rate, 256-byte CLC | at least 31.5 B/cycle | 32.00 | 32.00 | 32.00 | 32.00 |
+| Translate rate | at least 7.5 B/cycle | 11.68 at 12 lanes | 11.68 at 12 lanes | 11.68 at 12 lanes | 11.68 at 12 lanes |
+| Translate rate per lane | at least 0.94 | 0.97 | 0.97 | 0.97 | 0.97 |
+| First store after first return | at most 12 cycles | 10 | 10 | 10 | 10 |
+| Cells | planned 41,694 (first synthesis at 12 lanes; estimate 48,000), ceiling 84,000 | 41,694 synthesized, 50,467 placed | 42,366 synthesized (patched RTL), 50,715 placed | 42,366 synthesized, 51,720 placed and 520 spares | 42,073 synthesized (2.1 RTL), 51,720 placed and 520 spares, 17 of them used |
+| Die area | 1.0: 42,232.3 um2 (frozen outline); 2.0: at most 33,786 um2, about 2:1 | 42,232.3 um2 | 42,232.3 um2 | 33,746.5 um2, 129.924 x 259.740 um | 33,746.5 um2, as 2.0 |
+| Setup, 1.0 GHz, func and shift, SS and FF, 5% OCV | slack at least 0 | +29.9 ps | +31.0 ps | +46.6 ps | +46.6 ps |
+| Hold, SS and FF | slack at least 0 | +9.0 ps | +8.6 ps | +6.4 ps | +6.4 ps |
+| Sign-off command | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 checks, nothing open | SIGNOFF PASS, 31 checks, nothing open | SIGNOFF PASS, 31 checks, nothing open | SIGNOFF PASS, 31 checks, nothing open |
+| Pins | the edges of the requirements; 2.0 in 1.0's order | as specified | unchanged | same edges and order as 1.0 (sign-off's frozen check) | those of 2.0 (sign-off's frozen check: ports, pins, pin order, outline) |
+| ECO against the routed 1.0 database | start DEF of the released checksum; no 1.0 cell moved or removed | | checksum equal; 0 moved, 0 removed, 248 added, 691 nets routed again | | |
+| Metal-only ECO against the routed 2.0 database | start DEF of the released checksum; no cell added, removed, moved or resized; V4 and up unchanged | | | | checksum equal; 0 added, removed, moved or resized; 34 nets routed again; M1 to M4 and V1 to V3 changed, V4 to M9 kept |
+| Spare cells | groups about 28 um apart, every cell within about 20 um | none | none | 52 groups of 10 on a 21.654 x 28 um lattice, every cell within 17.6 um | 17 used (16 gates and a flop from 7 groups), 503 left |
+| Table read select, replica output to `tbl_rdata` | slack at least 0 | +650.3 ps SS, replica 0 only (one-off query, `runs/ec1_eco.rst`) | +481.7 ps SS, +205.8 ps hold FF | +458.5 ps SS, +202.4 ps hold FF | +458.5 ps SS, +202.4 ps hold FF |
+| Table chip enables, hold into the macros | slack at least 0 | +20.6 ps FF (one-off query) | +36.0 ps FF | within the hold slack above (not queried apart) | as 2.0 (not queried apart) |
+| Clock insertion, every flop and SRAM clock pin | at most 350 ps | 331.5 ps SS, 189.4 ps FF | 331.5 ps SS, 189.4 ps FF | 339.1 ps SS, 195.4 ps FF | 339.1 ps SS, 195.4 ps FF |
+| Clock skew, flops and SRAM clock pins | at most 80 ps | 63.7 ps SS, 39.1 ps FF | 63.7 ps SS, 39.1 ps FF | 68.4 ps SS, 42.9 ps FF | 68.4 ps SS, 42.9 ps FF |
+| SRAM clock lead over its input registers (plan) | 20 to 40 ps at SS, never late at FF | 21.9 to 33.0 ps SS, 9.3 to 23.8 ps FF | 22.5 to 34.5 ps SS, 9.3 to 24.0 ps FF | 20.1 to 34.2 ps SS, 7.7 to 21.0 ps FF | 20.1 to 34.2 ps SS, 7.7 to 21.0 ps FF |
+| Port paths against 350 ps outside clocks | slack at least 0 | +4.1 ps setup, +8.2 ps hold | +4.1 ps setup, +8.2 ps hold | +25.2 ps setup, +7.5 ps hold | +25.2 ps setup, +7.5 ps hold |
+| Hold buffers | under 10% of cell area | 1.70% | 1.69% | 2.07% (spares left out) | 2.07% (spares left out) |
+| SLVT share | at most 28% of cells | 6.0% | 6.0% | 6.7% (spares left out) | 6.7% (spares left out) |
+| Utilization | 1.0: 48% at the start; 2.0: 60%, its own | 48.04% start, 52.7% routed | 48.04% start, 52.8% routed | 60.31% start, 66.2% routed | 60.31% start, 66.2% routed |
+| Static IR drop | 3% per rail | VDD 1.57%, VSS 2.35% | VDD 1.57%, VSS 2.35% | VDD 1.90%, VSS 1.81% (15 and 18 feed points) | VDD 1.90%, VSS 1.81% |
+| DRC, LVS, routing | clean | clean (DRC deck on 90 of 450 windows) | clean (DRC deck on 90 of 450 windows) | clean (DRC deck on 68 of 338 windows) | clean (DRC deck on 68 of 338 windows) |
+| Antennas | clean | not judged: the kit has no antenna rules | not judged | not judged | not judged |
+| Power, workload | | 127.8 mW (macros are an estimate) | 127.8 mW (macros are an estimate) | 127.9 mW (macros are an estimate) | 127.9 mW (macros are an estimate) |
+| Coverage | 90% lines and branches | 99.5% lines, 99.2% branches | 99.5% lines, 99.2% branches | 99.5% lines, 99.2% branches | 99.5% lines, 99.2% branches (2.1 RTL and bench) |
+| Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 and 19 of 20, both draws (M5) | 27 of 30 and 19 of 20, both draws (M6) | 27 of 30 and 19 of 20 (the 1.1 RTL and bench) | 27 of 30 and 19 of 20 (seed 1), 28 of 30 and 19 of 20 (seed 2) |
+| Forwarding loop, one cycle | slack at least 0 | +147.7 ps SS (flow timing, extracted) | +147.9 ps SS | +139.9 ps SS | +139.9 ps SS |
+| SRAM output to flop, hold | slack at least 0 | +135.0 ps SS, +154.1 ps FF (flow timing, extracted) | +135.0 ps SS, +154.1 ps FF | +129.7 ps SS, +149.5 ps FF | +129.7 ps SS, +149.5 ps FF |
+| Hand-off views | rebuilt equal, models within 5 ps or 2% of flat timing | equal; largest difference 1.4 ps | equal; largest difference 1.4 ps | equal; largest difference 0.6 ps | equal; largest difference 0.6 ps |
 
 ## What is closed and what is open
 
-Closed for all three releases: the specification and the integration notes
+Closed for all four releases: the specification and the integration notes
 (`doc/`), the reference model and vectors, the Murphi models (`make model`),
 the RTL with twelve translate lanes, the self-checking testbench, the
 constraints for both modes, synthesis, floorplan, scan, clock tree with its
@@ -103,12 +126,21 @@ the spare groups, chained and reported apart (D3), the derivative's own
 settings, sign-off configuration and hand-off views in `handoff/compact/`
 with the spare report, and CI from an empty build folder with the
 derivative's placed flow and early sign-off (runs CI1 and CI2, 8.5 and 8.9
-minutes).
+minutes). Closed for release 2.1: the specification, interface rows,
+reference model and RTL of the enable reset and `ERRORS` bit 4 as patches in
+`eco/eco2/`, the bench and four-state harness patches with the new cases
+(review rows S1 to S4), the metal-only ECO stages on the routed 2.0 database
+(runs E1 and E2), its sign-off configuration with the `[frozen]` base layers,
+clock tree and upper masks, the 2.1 views and spare report in
+`handoff/eco2/`, and the 2.1 function checks in CI (runs CI3 and CI4, 12.7
+and 11.3 minutes from an empty build folder).
 
 Open, and listed with their reasons where they are kept:
 
 - Eight surviving mutants of the two draws in each release, the same ones
-  (seed 1: 3, 23, 24, 96; seed 2: 8, 10, 28, 104). No bench test kills them
+  (seed 1: 3, 23, 24, 96; seed 2: 8, 10, 28, 104). In release 2.1 the
+  registers run also catches 8, so seven survive there
+  (`runs/eco2_bench.rst`). No bench test kills them
   without a check that the specification does not back, and the equivalence
   checker could not prove them equal (`runs/mutants.rst`, M5). Neither draw
   of 1.1 placed a mutant on the lines that 1.1 adds, which changed copies of
@@ -132,6 +164,24 @@ Open, and listed with their reasons where they are kept:
 - The derivative's mutant score comes from sign-off's draw on the 1.1 RTL and
   bench, which are unchanged, and its survivors are those of the first draw
   (3, 23, 24, 96). The second draw was not run again for 2.0.
+- Release 2.1 uses 17 spares from seven groups, where the plan expected 10
+  to 15 from two to four. A tapped net is routed again on M2 to M4, so the
+  ECO taps no net that ran above M4 in 2.0, which leaves out the enable's
+  long net and the nearest active-low reset branch; the waiting command
+  therefore crosses 140 um through three repeater spares, and the reset
+  takes an inverter (`runs/e1_eco2.rst`).
+- Release 2.1 changes seven masks, M1 to M4 and V1 to V3. Each net that
+  gains or loses a pin is routed again in full on M2 to M4, so 18 existing
+  nets have new wires on those layers; every layer from V4 up is held.
+- The flow's equivalence checker gave no answer on the 2.1 ECO netlist (the
+  tree's clock-gate copies and the unused spare flops have no partner in
+  the reference), so 2.1 is compared with its RTL by sign-off's equiv and rtl
+  checks alone (`tools/README.rst`).
+- The 2.1 bench case of a clear in the cycle of an event pulses `cmd_valid`
+  for one cycle without a transfer, against the command link's rule, since
+  only a one-cycle event shows the order of clear and set; the engine is
+  disabled then, so nothing is taken. No changed design that fails to repeat
+  a `CONTROL` write cut by a core reset was tried (`runs/eco2_bench.rst`).
 - The 1.0 ECO stage's SRAM clock resize branch serves a few small misses only;
   a trial with a narrowed window left three macros outside it
   (`runs/k_sram_clock_taps.rst`).
@@ -143,8 +193,8 @@ Open, and listed with their reasons where they are kept:
 ## Running
 
 The test command is `make ci` (what `.ci/run` calls, from an empty build
-folder): the sign-off function checks with coverage and mutants of release 1.0
-and of release 1.1, the flow through global placement with the equivalence
+folder): the sign-off function checks with coverage and mutants of releases
+1.0, 1.1 and 2.1 (with 2.1's four-state check and its failing case), the flow through global placement with the equivalence
 proof and the floorplan check, and the early sign-off on the placed design,
 each for release 1.0 and for release 2.0.
 
@@ -167,12 +217,19 @@ floorplan) and its spare stage (`flow/compact_spares.tcl`), and
 `compact-signoff` runs the sign-off command on
 `signoff/apiary_mce_compact.toml` and the same project checks with the
 derivative's targets, plus the failing cases of its floorplan, targets and
-spare report. On 8 threads the whole run took 66 minutes in R7 (61 in R6),
-about 8 of them for the three layouts.
+spare report. Last it builds release 2.1: `eco2-sources` applies the 2.1
+patches in `eco/eco2/` after those of 1.1 under `build/eco2/src`, the 2.1 RTL
+is synthesized as the equivalence reference, `eco2-flow` runs the metal-only
+ECO stages on the routed 2.0 database (`flow/eco2_*.tcl`), and
+`eco2-signoff` checks that 2.0 rebuilt to its released DEF checksum, runs the
+sign-off command on `signoff/apiary_mce_eco2.toml` and the project checks on
+the ECO database, the four-state check of the 2.1 harness on the RTL and the
+final netlist, and the failing case of the spare report. On 8 threads the
+whole run took 168 minutes in R9 (92 in R8, and 66 in R7 for three releases).
 
-`make bench` and `make eco1-bench` run the testbench of each release alone, `make model` and `make model-faults`
+`make bench`, `make eco1-bench` and `make eco2-bench` run the testbench of each release alone, `make model` and `make model-faults`
 the Murphi models and their broken variants (outside CI; they need the `rumur`
-package), and `make flow-picture` and `make compact-picture` the layout pictures.
+package), and `make flow-picture`, `make compact-picture` and `make eco2-picture` the pictures.
 
 The project needs the installed sign-off command `signoff` (its verdict is the
 project's sign-off), ASAP7 in `$FLOW_HOME/platforms/asap7`, Verilator,
@@ -190,7 +247,10 @@ committed. `make eco1-views` builds those of release 1.1 from the ECO
 database into `build/eco1/handoff/`, and its text views are committed in
 `handoff/eco1/`. `make compact-views` builds those of release 2.0 into
 `build/compact/handoff/`, and its text views and the spare report
-(`apiary_mce_spares.txt`) are committed in `handoff/compact/`. How to connect, place and time the block is in
+(`apiary_mce_spares.txt`) are committed in `handoff/compact/`. `make eco2-views`
+builds those of release 2.1 into `build/eco2/handoff/`, and its text views
+and spare report, which gives each used spare's function and net, are
+committed in `handoff/eco2/`. How to connect, place and time the block is in
 `doc/integration.rst`, and the release with its checksums in
 `doc/release.rst`.
 
@@ -199,17 +259,17 @@ database into `build/eco1/handoff/`, and its text views are committed in
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of the block, one module per file (release 1.0, locked) |
-| `eco/` | release 1.1: patches on the RTL and the bench, its design description and the released 1.0 DEF checksum |
+| `eco/` | release 1.1: patches on the RTL and the bench, its design description and the released 1.0 DEF checksum; `eco/eco2/` the same for release 2.1, with the released 2.0 DEF checksum |
 | `sram/`, `sim/` | behavioural models of the macros and of the clock-gate cell |
 | `tb/`, `tests/` | testbench, vectors and the failing cases of the project checks |
 | `model/` | byte-by-byte reference model and the vector generator |
 | `murphi/` | Murphi models of the link protocol and the overlap pipeline |
 | `constraints/` | SDC for the functional and scan shift modes |
-| `flow/` | layout scripts and settings, by stage, with the release 1.1 ECO stages and the release 2.0 settings, floorplan and spares |
+| `flow/` | layout scripts and settings, by stage, with the release 1.1 ECO stages, the release 2.0 settings, floorplan and spares, and the release 2.1 ECO stages |
 | `scripts/` | project checks, reports and the layout picture |
 | `mk/` | make rules of the flow, checks, views and models |
-| `signoff/` | sign-off configurations of the three releases, the specification's limits and the pending list |
-| `handoff/` | committed text views of 1.0, of 1.1 in `handoff/eco1/` and of 2.0 in `handoff/compact/` |
+| `signoff/` | sign-off configurations of the four releases, the specification's limits and the pending list |
+| `handoff/` | committed text views of 1.0, of 1.1 in `handoff/eco1/`, of 2.0 in `handoff/compact/` and of 2.1 in `handoff/eco2/` |
 | `doc/` | specification, interface, integration notes, review table, release note |
 | `runs/` | table of runs and their records |
 | `tools/` | tool-specific scripts, versions and log excerpts |
