@@ -13,6 +13,7 @@ include mk/eco1.mk
 include mk/compact.mk
 include mk/eco2.mk
 -include mk/eco2_checks.mk
+include mk/fast.mk
 
 .PHONY: help ci bench mutants early signoff clean-signoff
 
