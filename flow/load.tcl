@@ -1,6 +1,9 @@
 # Shared steps of the layout stages
 source [file join [file dirname [info script]] settings.tcl]
-if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} { source $::env(FLOW_SETTINGS) }
+# A derivative's settings files, read in order after these
+if {[info exists ::env(FLOW_SETTINGS)]} {
+    foreach file $::env(FLOW_SETTINGS) { source $file }
+}
 
 set flow_dir $::env(FLOW_DIR)
 set stage_start [clock milliseconds]

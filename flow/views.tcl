@@ -75,7 +75,7 @@ if {$view eq "pins"} {
 if {$view in {func shift}} {
     read_libraries
     read_db $flow_dir/6_final.odb
-    read_sdc constraints/$view.sdc
+    read_sdc [expr {[info exists ::env(VIEW_SDC)] ? $::env(VIEW_SDC) : "constraints/$view.sdc"}]
     write_sdc $handoff/apiary_mce_$view.sdc
     stamp $handoff/apiary_mce_$view.sdc "#" ""
     exit

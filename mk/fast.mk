@@ -32,3 +32,32 @@ fast-mutants: fast-sources
 
 $(FAST_SRC)/rtl/%.sv: $(FAST_SRC)/applied.txt
 	@test -f $@
+
+FAST_FLOW := $(FAST_DIR)/flow
+FAST_SETTINGS := flow/compact_settings.tcl flow/fast_settings.tcl
+FAST_SDC := constraints/fast_func.sdc
+FAST_SIGNOFF_OUT ?= build/signoff/apiary_mce_fast
+FAST_HANDOFF := $(FAST_DIR)/handoff
+
+# The 1.0 stage rules serve the speed grade with its folders, settings, constraints and
+# scripts, and 2.0's floorplan with its spares.
+FAST_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(FAST_FLOW) FLOW_SETTINGS="$(FAST_SETTINGS)" FLOW_SDC=$(FAST_SDC) \
+    STITCH_INPUT=3_1_spares DESIGN_JSON=$(FAST_DESIGN) CLOCK_PERIOD_PS=909 \
+    CONFIG=$(FAST_CONFIG) HANDOFF_DIR=$(FAST_HANDOFF) CHECKS_DIR=$(FAST_DIR)/verif \
+    SIGNOFF_OUT=$(FAST_SIGNOFF_OUT)
+
+.PHONY: fast-flow fast-place fast-route fast-ci fast-early fast-views fast-checks fast-signoff fast-picture
+
+ifeq ($(abspath $(FLOW_DIR)),$(abspath $(FAST_FLOW)))
+$(FLOW_DIR)/3_1_spares.odb: $(FLOW_DIR)/3_1_global_place.odb flow/compact_spares.tcl $(FLOW_COMMON)
+	$(call run_layout,flow/compact_spares.tcl,$(FLOW_DIR)/3_1_spares.log)
+endif
+
+fast-place: fast-sources
+	$(FAST_MAKE) flow-place
+
+fast-route: fast-sources
+	$(FAST_MAKE) flow-route
+
+fast-flow: fast-sources
+	$(FAST_MAKE) flow-final

@@ -13,7 +13,8 @@ RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 
 export FLOW_DIR
 export FLOW_NETLIST := $(FLOW_DIR)/1_synth.v
-export FLOW_SDC := constraints/func.sdc
+FLOW_SDC ?= constraints/func.sdc
+export FLOW_SDC
 export FLOW_THREADS := $(THREADS)
 export FLOW_SETTINGS
 
@@ -24,13 +25,13 @@ $(FLOW_DIR)/files.txt: $(DESIGN_JSON)
 	mkdir -p $(@D)
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(["include " + i for i in d.get("inc") or []] + d["files"]))' $< > $@
 
-$(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/files.txt $(RTL_FILES) tools/synth.tcl constraints/func.sdc
-	$(call run_synthesis,$@,$(FLOW_DIR)/files.txt,constraints/func.sdc)
+$(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/files.txt $(RTL_FILES) tools/synth.tcl $(FLOW_SDC)
+	$(call run_synthesis,$@,$(FLOW_DIR)/files.txt,$(FLOW_SDC))
 
 flow-synth: $(FLOW_DIR)/1_synth.v
 
 # floorplan, scan swap, pins, taps and power grid
-$(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON) constraints/func.sdc
+$(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_SDC)
 	$(call run_layout,flow/floorplan.tcl,$(FLOW_DIR)/2_1_floorplan.log)
 
 $(FLOW_DIR)/2_2_scan_swap.odb: $(FLOW_DIR)/2_1_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON)
@@ -106,14 +107,14 @@ flow-final: $(FLOW_DIR)/6_final.gds
 
 # checks of the placed design: constraints in both modes, macros, supplies
 $(FLOW_DIR)/check_%.ok: $(FLOW_DIR)/3_2_scan_stitch.odb flow/check_design.tcl constraints/%.sdc $(FLOW_COMMON)
-	CHECK_STAGE=3_2_scan_stitch CHECK_MODE=$* FLOW_SDC=constraints/$*.sdc \
+	CHECK_STAGE=3_2_scan_stitch CHECK_MODE=$* FLOW_SDC=$(if $(filter func,$*),$(FLOW_SDC),constraints/$*.sdc) \
 	    $(call run_layout,flow/check_design.tcl,$(FLOW_DIR)/check_$*.log)
 	touch $@
 
 # The design check must fail on constraints that name a missing port and leave outputs
 # without a delay.
 $(FLOW_DIR)/check_design_test.ok: $(FLOW_DIR)/check_func.ok
-	sed -e 's/\$$north_outputs$$/[get_ports no_such_port]/' constraints/func.sdc > $(FLOW_DIR)/faulty_func.sdc
+	sed -e 's/\$$north_outputs$$/[get_ports no_such_port]/' $(FLOW_SDC) > $(FLOW_DIR)/faulty_func.sdc
 	if CHECK_STAGE=3_2_scan_stitch CHECK_MODE=func FLOW_SDC=$(FLOW_DIR)/faulty_func.sdc \
 	    $(PNR) flow/check_design.tcl > $(FLOW_DIR)/check_design_test.log 2>&1; then echo "the faulty constraints passed"; exit 1; fi
 	grep -q "no_such_port matches nothing" $(FLOW_DIR)/check_design_test.log

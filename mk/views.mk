@@ -5,6 +5,8 @@
 HANDOFF_DIR ?= build/handoff
 export HANDOFF_DIR
 VIEWS_CHECK_DIR ?= $(HANDOFF_DIR)/check
+# clk period of the model read-back, in ps
+CLOCK_PERIOD_PS ?= 1000
 corner_SS := slow
 corner_FF := fast
 
@@ -14,7 +16,7 @@ HANDOFF_TEXT := apiary_mce.lef apiary_mce_SS.lib apiary_mce_FF.lib apiary_mce_fu
 HANDOFF_COPIES := apiary_mce.gds apiary_mce.v apiary_mce_SS.spef apiary_mce_FF.spef
 
 # model constraints
-$(HANDOFF_DIR)/apiary_mce_views.sdc: constraints/func.sdc
+$(HANDOFF_DIR)/apiary_mce_views.sdc: $(FLOW_SDC)
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
@@ -25,7 +27,7 @@ $(HANDOFF_DIR)/apiary_mce_pins.txt: $(FLOW_DIR)/6_final.odb flow/views.tcl
 	VIEW=pins $(call run_layout,flow/views.tcl,$(FLOW_DIR)/views_pins.log)
 
 $(HANDOFF_DIR)/apiary_mce_%.sdc: $(FLOW_DIR)/6_final.odb flow/views.tcl constraints/%.sdc
-	VIEW=$* $(call run_layout,flow/views.tcl,$(FLOW_DIR)/views_$*.log)
+	VIEW=$* VIEW_SDC=$(if $(filter func,$*),$(FLOW_SDC),constraints/$*.sdc) $(call run_layout,flow/views.tcl,$(FLOW_DIR)/views_$*.log)
 
 $(HANDOFF_DIR)/apiary_mce_%.lib: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef flow/views.tcl $(HANDOFF_DIR)/apiary_mce_views.sdc
 	VIEW=$(corner_$*) $(call run_layout,flow/views.tcl,$(FLOW_DIR)/views_$(corner_$*).log)
@@ -60,7 +62,7 @@ VIEWS_CHECK_FLAGS := --slack 5 --share 0.02
 
 $(VIEWS_CHECK_DIR)/model_%.rpt: $(HANDOFF_DIR)/apiary_mce_%.lib $(HANDOFF_DIR)/apiary_mce.lef scripts/check_views.tcl
 	mkdir -p $(@D)
-	CHECK_SIDE=model CHECK_CORNER=$(corner_$*) CHECK_LIB=$< CHECK_LEF=$(HANDOFF_DIR)/apiary_mce.lef \
+	CHECK_SIDE=model CHECK_CORNER=$(corner_$*) CHECK_LIB=$< CHECK_LEF=$(HANDOFF_DIR)/apiary_mce.lef CHECK_PERIOD=$(CLOCK_PERIOD_PS) \
 	    CHECK_NETLIST=$(FLOW_DIR)/6_final.v CHECK_OUT=$@ \
 	    $(call run_layout,scripts/check_views.tcl,$(VIEWS_CHECK_DIR)/model_$*.log)
 

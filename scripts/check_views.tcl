@@ -80,7 +80,7 @@ if {$side eq "model"} {
 
     # The top's clocks are propagated. An ideal clock would take the model's internal
     # tree delay off every arc, as if the block's registers were clocked ideally.
-    create_clock -name clk -period 1000 [get_ports clk]
+    create_clock -name clk -period [expr {[info exists ::env(CHECK_PERIOD)] ? $::env(CHECK_PERIOD) : 1000}] [get_ports clk]
     create_clock -name reg_clk -period 4000 [get_ports reg_clk]
     set_propagated_clock [all_clocks]
     foreach bus [dict get $interfaces setup] {
