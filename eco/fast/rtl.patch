@@ -73,6 +73,87 @@ diff -ruN a/rtl/apiary_mce.sv b/rtl/apiary_mce.sv
      .rd          (op2_rd),
      .flush       (op_flush),
      .slot_valid  (op2_slot_valid),
+diff -ruN a/rtl/mce_cmp.sv b/rtl/mce_cmp.sv
+--- a/rtl/mce_cmp.sv
++++ b/rtl/mce_cmp.sv
+@@ -1,4 +1,7 @@
+ // Compare unit: first unequal byte of the two aligned operands and its condition code
++//
++// Release 3.0: each byte's result is registered after the compare, and the tree over
++// the 32 bytes runs in the next cycle, so the result and cmp_done come a cycle later.
+ 
+ module mce_cmp
+   import mce_pkg::*;
+@@ -38,24 +41,48 @@
+     end
+   end
+ 
+-  // first difference
+-  // The operands are compared as two 256-bit strings with byte 0 first and bit 7
+-  // first within a byte, so that one tree of pairs finds the first unequal bit of
+-  // the first unequal byte. At that bit, operand 1 is low when operand 2 has the one.
+-  // That is eight levels after the XOR, against a byte compare and a byte tree.
+-  logic [255:0] found;
+-  logic [255:0] low;
+-  logic         step_found;
+-  logic         step_low;
++  // first difference in each byte
++  // Bit 7 of a byte is compared first, and at the first unequal bit operand 1 is low
++  // when operand 2 has the one.
++  logic [31:0] byte_found;
++  logic [31:0] byte_low;
++  logic [31:0] byte_found_next;
++  logic [31:0] byte_low_next;
++  logic        byte_last;
+ 
+   always_comb begin
+     for (int b = 0; b < 32; b++) begin
++      byte_found_next[b] = 1'b0;
++      byte_low_next[b]   = 1'b0;
+       for (int k = 0; k < 8; k++) begin
+-        found[8*b + 7 - k] = mask[b] && align_rot1[8*b + k] != align_rot2[8*b + k];
+-        low[8*b + 7 - k]   = align_rot2[8*b + k];
++        if (!byte_found_next[b] && align_rot1[8*b + 7 - k] != align_rot2[8*b + 7 - k]) begin
++          byte_found_next[b] = mask[b];
++          byte_low_next[b]   = align_rot2[8*b + 7 - k];
++        end
+       end
+     end
+-    for (int width = 128; width >= 1; width = width / 2) begin
++  end
++
++  always_ff @(posedge clk) begin
++    byte_found <= byte_found_next;
++    byte_low   <= byte_low_next;
++    byte_last  <= last;
++    if (reset) begin
++      byte_found <= '0;
++      byte_last  <= 1'b0;
++    end
++  end
++
++  // first unequal byte, byte 0 first
++  logic [31:0] found;
++  logic [31:0] low;
++  logic        step_found;
++  logic        step_low;
++
++  always_comb begin
++    found = byte_found;
++    low   = byte_low;
++    for (int width = 16; width >= 1; width = width / 2) begin
+       for (int i = 0; i < width; i++) begin
+         low[i]   = found[2*i] ? low[2*i] : low[2*i+1];
+         found[i] = found[2*i] || found[2*i+1];
+@@ -74,7 +101,7 @@
+       cmp_found <= 1'b1;
+       cmp_cc    <= step_low ? 2'd1 : 2'd2;
+     end
+-    cmp_done <= last;
++    cmp_done <= byte_last;
+     if (reset) begin
+       cmp_found <= 1'b0;
+       cmp_cc    <= 2'd0;
 diff -ruN a/rtl/mce_fetch.sv b/rtl/mce_fetch.sv
 --- a/rtl/mce_fetch.sv
 +++ b/rtl/mce_fetch.sv
