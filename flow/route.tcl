@@ -30,11 +30,11 @@ set hold_slack [worst_slack -min]
 set handle [open $reports/5_1_grt_wns.txt a]
 puts $handle [format "after repair: setup %.2f ps, hold %.2f ps" $setup_slack $hold_slack]
 close $handle
+write_db $flow_dir/5_1_grt.odb
 if {$setup_slack < -$route_slack_limit} {
     error [format "route: setup misses by %.1f ps on the global routes, more than %s ps" [expr {-$setup_slack}] $route_slack_limit]
 }
 unset_case_analysis [get_ports scan_en]
-write_db $flow_dir/5_1_grt.odb
 
 # detailed route
 # The kit has no antenna rules and no diode, so antennas are only checked.

@@ -42,7 +42,7 @@ FAST_HANDOFF := $(FAST_DIR)/handoff
 # The 1.0 stage rules serve the speed grade with its folders, settings, constraints and
 # scripts, and 2.0's floorplan with its spares.
 FAST_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(FAST_FLOW) FLOW_SETTINGS="$(FAST_SETTINGS)" FLOW_SDC=$(FAST_SDC) \
-    STITCH_INPUT=3_1_spares DESIGN_JSON=$(FAST_DESIGN) CLOCK_PERIOD_PS=909 \
+    STITCH_INPUT=3_1_anchor DESIGN_JSON=$(FAST_DESIGN) CLOCK_PERIOD_PS=909 \
     CONFIG=$(FAST_CONFIG) HANDOFF_DIR=$(FAST_HANDOFF) CHECKS_DIR=$(FAST_DIR)/verif \
     SIGNOFF_OUT=$(FAST_SIGNOFF_OUT)
 
@@ -51,6 +51,9 @@ FAST_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(FAST_FLOW) FLOW_SETTINGS="$(
 ifeq ($(abspath $(FLOW_DIR)),$(abspath $(FAST_FLOW)))
 $(FLOW_DIR)/3_1_spares.odb: $(FLOW_DIR)/3_1_global_place.odb flow/compact_spares.tcl $(FLOW_COMMON)
 	$(call run_layout,flow/compact_spares.tcl,$(FLOW_DIR)/3_1_spares.log)
+
+$(FLOW_DIR)/3_1_anchor.odb: $(FLOW_DIR)/3_1_spares.odb flow/anchor.tcl $(FLOW_COMMON)
+	$(call run_layout,flow/anchor.tcl,$(FLOW_DIR)/3_1_anchor.log)
 endif
 
 fast-place: fast-sources

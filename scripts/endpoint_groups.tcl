@@ -10,15 +10,17 @@ set mode $::env(GROUP_MODE)
 set basis $::env(GROUP_BASIS)
 set out $::env(GROUP_OUT)
 open_corner $corner $stage
-# Before the tree, clocks stay ideal and wires are estimated from the placement.
-set routed [file exists $flow_dir/$stage.spef]
-set ::clock_tree_built $routed
+# GROUP_PARASITICS names the wires' source: the stage's SPEF, or an estimate from the
+# placement or the global routes. Clocks are propagated once the tree is built.
+set parasitics $::env(GROUP_PARASITICS)
+set ::clock_tree_built [expr {$parasitics ne "placement" || [string match 4_* $stage]}]
 read_constraints
 if {$mode eq "func"} { set_case_analysis 0 [get_ports scan_en] }
-if {$routed} {
-    read_spef $flow_dir/$stage.spef
-} else {
-    estimate_parasitics -placement
+switch $parasitics {
+    spef { read_spef $flow_dir/$stage.spef }
+    placement { estimate_parasitics -placement }
+    global_routing { estimate_parasitics -global_routing }
+    default { error "endpoint groups: unknown parasitics $parasitics" }
 }
 
 if {$basis eq "outside"} {

@@ -58,8 +58,8 @@ reason = "loaded on the clk side before the acknowledge rises and held while it 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_rst_sync.reset", "u_rst_sync.stage1"]
-reason = "core reset, asserted asynchronously and released through u_rst_sync"
+to = ["u_rst_sync.reset", "u_rst_sync.stage1", "u_port_rst_sync.reset", "u_port_rst_sync.stage1"]
+reason = "core reset, asserted asynchronously and released through u_rst_sync, and through u_port_rst_sync for the gates that hold the output valids low"
 
 [[crossing]]
 scheme = "reset"

@@ -1,15 +1,24 @@
 diff -ruN a/rtl/apiary_mce.sv b/rtl/apiary_mce.sv
 --- a/rtl/apiary_mce.sv
 +++ b/rtl/apiary_mce.sv
-@@ -1,4 +1,7 @@
+@@ -1,4 +1,8 @@
  // Apiary-MCE, the storage-to-storage move-character engine
 +//
 +// Release 3.0: the L1 return and the TLB response are registered here, one flop a pin,
-+// ahead of every unit that reads them.
++// ahead of every unit that reads them. A synchroniser of its own holds the output
++// valids low in core reset, so that those gates stay off the reset distribution.
  
  module apiary_mce
    import mce_pkg::*;
-@@ -226,6 +229,27 @@
+@@ -68,6 +72,7 @@
+ 
+   // resets
+   logic reset;
++  logic port_reset;
+   logic reg_reset;
+ 
+   // sequencer to datapath
+@@ -226,6 +231,27 @@
    logic [31:0]             table_wdata;
    logic [LANES-1:0][31:0]  table_rdata;
  
@@ -37,7 +46,37 @@ diff -ruN a/rtl/apiary_mce.sv b/rtl/apiary_mce.sv
    // reset synchronisers
    mce_reset_sync u_rst_sync (
      .clk   (clk),
-@@ -273,11 +297,15 @@
+@@ -233,6 +259,12 @@
+     .reset (reset)
+   );
+ 
++  mce_reset_sync u_port_rst_sync (
++    .clk   (clk),
++    .rst_n (rst_n),
++    .reset (port_reset)
++  );
++
+   mce_reset_sync u_reg_rst_sync (
+     .clk   (reg_clk),
+     .rst_n (reg_rst_n),
+@@ -242,11 +274,11 @@
+   // valids held low in core reset
+   // The reset synchroniser asserts asynchronously, so these drop as soon as
+   // rst_n falls, before the synchronous resets of the units take effect.
+-  assign cmd_ready     = seq_cmd_ready && !reset;
+-  assign sts_valid     = seq_sts_valid && !reset;
+-  assign fr_valid      = fetch_fr_valid && !reset;
+-  assign tlb_req_valid = pcu_tlb_req_valid && !reset;
+-  assign st_valid      = stbuf_st_valid && !reset;
++  assign cmd_ready     = seq_cmd_ready && !port_reset;
++  assign sts_valid     = seq_sts_valid && !port_reset;
++  assign fr_valid      = fetch_fr_valid && !port_reset;
++  assign tlb_req_valid = pcu_tlb_req_valid && !port_reset;
++  assign st_valid      = stbuf_st_valid && !port_reset;
+ 
+   // chains are stitched after placement
+   assign scan_out = '0;
+@@ -273,11 +305,15 @@
  
    mce_pcu u_pcu (
      .tlb_req_valid (pcu_tlb_req_valid),
@@ -53,7 +92,7 @@ diff -ruN a/rtl/apiary_mce.sv b/rtl/apiary_mce.sv
      .*
    );
  
-@@ -285,6 +313,9 @@
+@@ -285,6 +321,9 @@
    mce_opbuf #(
      .OPERAND (1)
    ) u_op1 (
@@ -63,7 +102,7 @@ diff -ruN a/rtl/apiary_mce.sv b/rtl/apiary_mce.sv
      .rd          (op1_rd),
      .flush       (op_flush),
      .slot_valid  (op1_slot_valid),
-@@ -308,6 +339,9 @@
+@@ -308,6 +347,9 @@
    mce_opbuf #(
      .OPERAND (2)
    ) u_op2 (
@@ -84,12 +123,13 @@ diff -ruN a/rtl/mce_cmp.sv b/rtl/mce_cmp.sv
  
  module mce_cmp
    import mce_pkg::*;
-@@ -38,24 +41,48 @@
+@@ -38,24 +41,56 @@
      end
    end
  
 -  // first difference
--  // The operands are compared as two 256-bit strings with byte 0 first and bit 7
++  // first difference in each byte
+   // The operands are compared as two 256-bit strings with byte 0 first and bit 7
 -  // first within a byte, so that one tree of pairs finds the first unequal bit of
 -  // the first unequal byte. At that bit, operand 1 is low when operand 2 has the one.
 -  // That is eight levels after the XOR, against a byte compare and a byte tree.
@@ -97,29 +137,35 @@ diff -ruN a/rtl/mce_cmp.sv b/rtl/mce_cmp.sv
 -  logic [255:0] low;
 -  logic         step_found;
 -  logic         step_low;
-+  // first difference in each byte
-+  // Bit 7 of a byte is compared first, and at the first unequal bit operand 1 is low
-+  // when operand 2 has the one.
-+  logic [31:0] byte_found;
-+  logic [31:0] byte_low;
-+  logic [31:0] byte_found_next;
-+  logic [31:0] byte_low_next;
-+  logic        byte_last;
++  // first within a byte, so that a tree of pairs finds the first unequal bit. At that
++  // bit, operand 1 is low when operand 2 has the one. The tree's first three levels
++  // run here and its last five after the byte register.
++  logic [255:0] bit_found;
++  logic [255:0] bit_low;
++  logic [31:0]  byte_found;
++  logic [31:0]  byte_low;
++  logic [31:0]  byte_found_next;
++  logic [31:0]  byte_low_next;
++  logic         byte_last;
  
    always_comb begin
      for (int b = 0; b < 32; b++) begin
-+      byte_found_next[b] = 1'b0;
-+      byte_low_next[b]   = 1'b0;
        for (int k = 0; k < 8; k++) begin
 -        found[8*b + 7 - k] = mask[b] && align_rot1[8*b + k] != align_rot2[8*b + k];
 -        low[8*b + 7 - k]   = align_rot2[8*b + k];
-+        if (!byte_found_next[b] && align_rot1[8*b + 7 - k] != align_rot2[8*b + 7 - k]) begin
-+          byte_found_next[b] = mask[b];
-+          byte_low_next[b]   = align_rot2[8*b + 7 - k];
-+        end
++        bit_found[8*b + 7 - k] = mask[b] && align_rot1[8*b + k] != align_rot2[8*b + k];
++        bit_low[8*b + 7 - k]   = align_rot2[8*b + k];
        end
      end
 -    for (int width = 128; width >= 1; width = width / 2) begin
++    for (int width = 128; width >= 32; width = width / 2) begin
++      for (int i = 0; i < width; i++) begin
++        bit_low[i]   = bit_found[2*i] ? bit_low[2*i] : bit_low[2*i+1];
++        bit_found[i] = bit_found[2*i] || bit_found[2*i+1];
++      end
++    end
++    byte_found_next = bit_found[31:0];
++    byte_low_next   = bit_low[31:0];
 +  end
 +
 +  always_ff @(posedge clk) begin
@@ -145,7 +191,7 @@ diff -ruN a/rtl/mce_cmp.sv b/rtl/mce_cmp.sv
        for (int i = 0; i < width; i++) begin
          low[i]   = found[2*i] ? low[2*i] : low[2*i+1];
          found[i] = found[2*i] || found[2*i+1];
-@@ -74,7 +101,7 @@
+@@ -74,7 +109,7 @@
        cmp_found <= 1'b1;
        cmp_cc    <= step_low ? 2'd1 : 2'd2;
      end
@@ -477,18 +523,20 @@ diff -ruN a/rtl/mce_seq.sv b/rtl/mce_seq.sv
 diff -ruN a/rtl/mce_stbuf.sv b/rtl/mce_stbuf.sv
 --- a/rtl/mce_stbuf.sv
 +++ b/rtl/mce_stbuf.sv
-@@ -7,6 +7,10 @@
+@@ -7,6 +7,12 @@
  // When the buffer is empty and the port register is free, a line goes straight to
  // the port register. sb_rd reads a line back for the aligner with the latency of an
  // operand-buffer read.
 +//
 +// Release 3.0: the port register is a two-entry queue, and a line leaves the buffer
 +// whenever an entry is free at the start of the cycle. st_ready then moves only the
-+// queue's read pointer and count, instead of picking the next drain state.
++// queue's read pointer and count, instead of picking the next drain state. The read
++// pointer has a copy for each stretch of 42 port pins, so that no copy drives more
++// than 42 output muxes.
  
  module mce_stbuf
    import mce_pkg::*;
-@@ -148,10 +152,6 @@
+@@ -148,10 +154,6 @@
    end
  
    // drain control
@@ -499,7 +547,7 @@ diff -ruN a/rtl/mce_stbuf.sv b/rtl/mce_stbuf.sv
    typedef struct packed {
      logic                drain_valid;
      logic [4:0]          drain_slot;
-@@ -160,7 +160,6 @@
+@@ -160,7 +162,6 @@
      logic [5:0]          take_ptr;
      logic [SB_DEPTH-1:0] take_select;
      logic [1:0]          ready;
@@ -507,7 +555,7 @@ diff -ruN a/rtl/mce_stbuf.sv b/rtl/mce_stbuf.sv
    } control_t;
  
    // A drain read may start only when its macro output is free by the edge that
-@@ -205,23 +204,17 @@
+@@ -205,23 +206,17 @@
        next.take_ptr    = now.take_ptr + 6'd1;
        next.take_select = {now.take_select[SB_DEPTH-2:0], now.take_select[SB_DEPTH-1]};
      end
@@ -537,7 +585,7 @@ diff -ruN a/rtl/mce_stbuf.sv b/rtl/mce_stbuf.sv
      if (reset || icfg_start) begin
        control.drain_valid <= 1'b0;
        control.read_ptr    <= '0;
-@@ -230,9 +223,6 @@
+@@ -230,9 +225,6 @@
        control.take_select <= SB_DEPTH'(1);
        control.ready       <= '0;
      end
@@ -547,7 +595,7 @@ diff -ruN a/rtl/mce_stbuf.sv b/rtl/mce_stbuf.sv
    end
  
    assign drain_valid = control.drain_valid;
-@@ -241,7 +231,6 @@
+@@ -241,7 +233,6 @@
    assign take_ptr    = control.take_ptr;
    assign take_select = control.take_select;
    assign ready       = control.ready;
@@ -555,7 +603,7 @@ diff -ruN a/rtl/mce_stbuf.sv b/rtl/mce_stbuf.sv
  
    // port register sources
    logic take_bank;
-@@ -254,16 +243,20 @@
+@@ -254,16 +245,24 @@
    assign bypass_has = write_ptr == take_ptr && merge_write && !sb_hold;
    assign port_load  = port_free && (drain_has || bypass_has);
  
@@ -577,16 +625,20 @@ diff -ruN a/rtl/mce_stbuf.sv b/rtl/mce_stbuf.sv
 +  logic [31:0]       port_mask;
 +  logic [46:0]       port_addr;
 +  logic [255:0]      port_data;
-+  logic              store_write;
-+  logic              store_read;
-+  logic              send;
-+  logic [46:0]       store_addr [2];
-+  logic [255:0]      store_data [2];
-+  logic [31:0]       store_mask [2];
++
++  localparam int STORE_BITS   = 335;
++  localparam int STORE_STRIDE = 42;
++  localparam int STORE_COPIES = 8;
++
++  logic                    store_write;
++  logic [STORE_COPIES-1:0] store_read;
++  logic                    send;
++  logic [STORE_BITS-1:0]   store_entry [2];
++  logic [STORE_BITS-1:0]   store_out;
  
    logic [4:0]   head_lo;
    logic [4:0]   head_hi;
-@@ -291,19 +284,52 @@
+@@ -291,19 +290,51 @@
      end
    end
  
@@ -602,10 +654,8 @@ diff -ruN a/rtl/mce_stbuf.sv b/rtl/mce_stbuf.sv
 -    st_data <= port_data;
 -    st_mask <= port_mask;
 +  for (genvar e = 0; e < 2; e++) begin : g_store
-+    logic         store_clk;
-+    logic [46:0]  entry_addr;
-+    logic [255:0] entry_data;
-+    logic [31:0]  entry_mask;
++    logic                  store_clk;
++    logic [STORE_BITS-1:0] entry;
 +
 +    mce_clock_gate u_gate (
 +      .clk         (clk),
@@ -614,17 +664,14 @@ diff -ruN a/rtl/mce_stbuf.sv b/rtl/mce_stbuf.sv
 +      .gated_clk   (store_clk)
 +    );
 +
++    // in pin order from st_ready: mask, address, data
 +    always_ff @(posedge store_clk) begin
-+      entry_addr <= port_addr;
-+      entry_data <= port_data;
-+      entry_mask <= port_mask;
++      entry <= {port_data, port_addr, port_mask};
 +    end
 +
-+    assign store_addr[e] = entry_addr;
-+    assign store_data[e] = entry_data;
-+    assign store_mask[e] = entry_mask;
-+  end
-+
++    assign store_entry[e] = entry;
+   end
+ 
 +  assign send = st_valid && st_ready;
 +
 +  always_ff @(posedge clk) begin
@@ -632,20 +679,24 @@ diff -ruN a/rtl/mce_stbuf.sv b/rtl/mce_stbuf.sv
 +      store_write <= !store_write;
 +    end
 +    if (send) begin
-+      store_read <= !store_read;
++      store_read <= ~store_read;
 +    end
 +    store_count <= store_count + 2'(port_load) - 2'(send);
 +    if (reset) begin
 +      store_count <= '0;
 +      store_write <= 1'b0;
-+      store_read  <= 1'b0;
++      store_read  <= '0;
 +    end
-   end
- 
++  end
++
++  always_comb begin
++    for (int b = 0; b < STORE_BITS; b++) begin
++      store_out[b] = store_entry[store_read[b / STORE_STRIDE]][b];
++    end
++  end
++
 +  assign st_valid = store_count != 2'd0;
-+  assign st_addr  = store_addr[store_read];
-+  assign st_data  = store_data[store_read];
-+  assign st_mask  = store_mask[store_read];
++  assign {st_data, st_addr, st_mask} = store_out;
 +
    always_ff @(posedge clk) begin
      sb_release <= st_valid && st_ready;
