@@ -14,6 +14,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 if {!([info exists ::scan_enable_free] && $::scan_enable_free)} {
     # Scan enable is low in functional mode, so shift paths and the clock gates' test pins are not timed here.
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # The layout flow leaves the enable free for hold repair of the shift paths. Its setup
+    # belongs to shift mode at 10 ns, so at 909 ps it would only draw setup repair away
+    # from the functional paths.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # drivers and loads

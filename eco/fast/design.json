@@ -67,7 +67,7 @@
       "+test=translate",
       "+test=faults",
       "+test=interrupt",
-      "+test=reorder",
+      "+test=reorder +bursts",
       "+test=mix",
       "+test=resets",
       "+test=registers",

@@ -115,20 +115,21 @@ diff -ruN a/rtl/apiary_mce.sv b/rtl/apiary_mce.sv
 diff -ruN a/rtl/mce_cmp.sv b/rtl/mce_cmp.sv
 --- a/rtl/mce_cmp.sv
 +++ b/rtl/mce_cmp.sv
-@@ -1,4 +1,7 @@
+@@ -1,4 +1,8 @@
  // Compare unit: first unequal byte of the two aligned operands and its condition code
 +//
-+// Release 3.0: each byte's result is registered after the compare, and the tree over
-+// the 32 bytes runs in the next cycle, so the result and cmp_done come a cycle later.
++// Release 3.0: each half byte's result is registered after the compare, and the tree
++// over the 64 halves runs in the next cycle, so the result and cmp_done come a cycle
++// later.
  
  module mce_cmp
    import mce_pkg::*;
-@@ -38,24 +41,56 @@
+@@ -38,24 +42,56 @@
      end
    end
  
 -  // first difference
-+  // first difference in each byte
++  // first difference in each half byte
    // The operands are compared as two 256-bit strings with byte 0 first and bit 7
 -  // first within a byte, so that one tree of pairs finds the first unequal bit of
 -  // the first unequal byte. At that bit, operand 1 is low when operand 2 has the one.
@@ -138,15 +139,15 @@ diff -ruN a/rtl/mce_cmp.sv b/rtl/mce_cmp.sv
 -  logic         step_found;
 -  logic         step_low;
 +  // first within a byte, so that a tree of pairs finds the first unequal bit. At that
-+  // bit, operand 1 is low when operand 2 has the one. The tree's first three levels
-+  // run here and its last five after the byte register.
++  // bit, operand 1 is low when operand 2 has the one. The tree's first two levels run
++  // here and its last six after the half-byte register.
 +  logic [255:0] bit_found;
 +  logic [255:0] bit_low;
-+  logic [31:0]  byte_found;
-+  logic [31:0]  byte_low;
-+  logic [31:0]  byte_found_next;
-+  logic [31:0]  byte_low_next;
-+  logic         byte_last;
++  logic [63:0]  half_found;
++  logic [63:0]  half_low;
++  logic [63:0]  half_found_next;
++  logic [63:0]  half_low_next;
++  logic         tree_last;
  
    always_comb begin
      for (int b = 0; b < 32; b++) begin
@@ -158,45 +159,45 @@ diff -ruN a/rtl/mce_cmp.sv b/rtl/mce_cmp.sv
        end
      end
 -    for (int width = 128; width >= 1; width = width / 2) begin
-+    for (int width = 128; width >= 32; width = width / 2) begin
++    for (int width = 128; width >= 64; width = width / 2) begin
 +      for (int i = 0; i < width; i++) begin
 +        bit_low[i]   = bit_found[2*i] ? bit_low[2*i] : bit_low[2*i+1];
 +        bit_found[i] = bit_found[2*i] || bit_found[2*i+1];
 +      end
 +    end
-+    byte_found_next = bit_found[31:0];
-+    byte_low_next   = bit_low[31:0];
++    half_found_next = bit_found[63:0];
++    half_low_next   = bit_low[63:0];
 +  end
 +
 +  always_ff @(posedge clk) begin
-+    byte_found <= byte_found_next;
-+    byte_low   <= byte_low_next;
-+    byte_last  <= last;
++    half_found <= half_found_next;
++    half_low   <= half_low_next;
++    tree_last  <= last;
 +    if (reset) begin
-+      byte_found <= '0;
-+      byte_last  <= 1'b0;
++      half_found <= '0;
++      tree_last  <= 1'b0;
 +    end
 +  end
 +
-+  // first unequal byte, byte 0 first
-+  logic [31:0] found;
-+  logic [31:0] low;
++  // first unequal half byte, byte 0 first
++  logic [63:0] found;
++  logic [63:0] low;
 +  logic        step_found;
 +  logic        step_low;
 +
 +  always_comb begin
-+    found = byte_found;
-+    low   = byte_low;
-+    for (int width = 16; width >= 1; width = width / 2) begin
++    found = half_found;
++    low   = half_low;
++    for (int width = 32; width >= 1; width = width / 2) begin
        for (int i = 0; i < width; i++) begin
          low[i]   = found[2*i] ? low[2*i] : low[2*i+1];
          found[i] = found[2*i] || found[2*i+1];
-@@ -74,7 +109,7 @@
+@@ -74,7 +110,7 @@
        cmp_found <= 1'b1;
        cmp_cc    <= step_low ? 2'd1 : 2'd2;
      end
 -    cmp_done <= last;
-+    cmp_done <= byte_last;
++    cmp_done <= tree_last;
      if (reset) begin
        cmp_found <= 1'b0;
        cmp_cc    <= 2'd0;

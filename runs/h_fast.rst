@@ -1,0 +1,146 @@
+Release 3.0 at 909 ps (runs H0 to H5)
+=====================================
+
+Run H0: the routed 2.0 layout timed at 909 ps
+---------------------------------------------
+
+Before any change, the routed database of release 2.0 (rebuilt at 6be4b67 to its
+released DEF, 7f68a353…fe54919) was timed at 909 ps with the 3.0 constraints
+(``constraints/fast_func.sdc`` and ``constraints/shift.sdc``), timing only, one
+corner a session, with the extracted parasitics. ``scripts/endpoint_groups.tcl``
+lists the failing endpoints grouped by the port or register group that feeds
+them, once on sign-off's basis (port delays from our mean clock arrival) and once
+against outside clocks with 350 ps of insertion, as the port check times them.
+The 2.1 database was not used, since its ECO wiring for ``cmd_valid`` is not
+what a new placement gives. The project's port check (``scripts/port_timing.tcl``)
+was run on the same database.
+
+.. list-table:: Failing endpoints of the routed 2.0 layout at 909 ps
+   :header-rows: 1
+
+   * - Mode, corner
+     - Basis
+     - Setup (endpoints, groups)
+     - Hold (endpoints, groups)
+   * - func, SS
+     - sign-off
+     - 133 in 39
+     - 0
+   * - func, SS
+     - outside clocks at 350 ps
+     - 221 in 46
+     - 0
+   * - func, FF
+     - sign-off
+     - 0
+     - 0
+   * - func, FF
+     - outside clocks at 350 ps
+     - 209 in 28
+     - 663 in 25 (outputs, see below)
+   * - shift, SS and FF
+     - sign-off
+     - 0
+     - 0
+
+.. list-table:: Worst groups at SS against outside clocks (slack in ps, endpoints)
+   :header-rows: 1
+
+   * - Feeding port or path
+     - Worst
+     - Count
+     - 3.0 change
+   * - ``fr_ready`` into the fetch slot counters, ``outstanding``, ``fr_addr``, ``lines_left``, ``slot``, ``page_line``, ``page_select``, PCU credit
+     - -65.8
+     - 93
+     - fetch request queue
+   * - ``tlb_req_ready`` into the PCU's ``outstanding``, ``next_vpn``, ``tlb_req_vpn``, ``pages_left``
+     - -65.4
+     - 14
+     - TLB request queue
+   * - ``st_ready`` into the store control and the port register's clock gates
+     - -59.1
+     - 65
+     - store queue
+   * - ``cmd_valid`` into the command registers (``len2``, ``addr1``) and ``state``
+     - -40.7
+     - 17
+     - command registers loaded while ``cmd_ready`` is high
+   * - ``u_align.rot2_window`` into ``u_cmp.cmp_cc`` and ``cmp_found``
+     - -38.2
+     - 3
+     - compare tree split at a byte register
+   * - ``cmd_data[223:206]`` into ``reserved_clear``
+     - -34.9
+     - 1
+     - check a cycle later
+   * - ``rt_valid`` into the fetch unit's ``outstanding``
+     - -33.9
+     - 3
+     - return register at the top
+   * - ``u_seq.distance_low`` into ``pattern_phase``
+     - -23.1
+     - 1
+     - left to the layout
+   * - ``rt_data`` into ``u_op1.ret_data`` and ``u_op2.ret_data``
+     - -19.9
+     - 14
+     - one return register at the top
+   * - ``u_seq.addr1`` into ``distance_low``
+     - -14.2
+     - 3
+     - left to the layout
+   * - ``tlb_rsp_valid`` into the PCU entries
+     - -12.0
+     - 1
+     - response register at the top
+   * - ``u_seq.steps_done``, ``u_pcu.next_vpn``, ``rt_tag``
+     - -6.1 to -0.1
+     - 5
+     - left to the layout
+
+The port check gave a worst setup of -65.8 ps at SS (``fr_*`` inputs) and -50.4 ps
+at FF (``st_*`` inputs), with hold at +39.5 ps (SS) and +7.5 ps (FF).
+
+At FF, every output fails hold against a 350 ps outside clock by up to 117 ps
+(``fr_addr``, ``st_data``, ``tlb_req_vpn``, ``sts_data``), because our FF tree
+arrives at about 195 ps and the outside clock is held at 350 ps at both corners.
+The port check did not report these. It takes the first path group that
+``find_timing_paths`` returns for each interface, and for outputs at FF that is
+the group of our own clock, whose delays stay in place beside the moved ones.
+The check is the same for all five releases and was not changed. This is a
+weakness of the check, listed in the README: its FF hold figure for outputs is
+the sign-off basis, not the outside-clock basis, and an outside clock of 350 ps
+at FF is itself pessimistic for hold by the difference between the neighbours'
+SS and FF insertion.
+
+Runs H1 to H5: first 3.0 layouts
+--------------------------------
+
+The 3.0 RTL (``eco/fast/rtl.patch``) takes the changes named in the table above.
+The 2.0 floorplan script, pins, power grid and spares are used as they are, with
+``flow/fast_settings.tcl`` on top of the compact settings. Each run was judged at
+placement, after the tree (placement estimate) or at global route, with the
+grouped report on both bases.
+
+.. list-table:: Worst setup groups at SS, sign-off basis (ps)
+   :header-rows: 1
+
+   * - Run, commit, stage
+     - Worst groups
+     - Change that followed
+   * - H1, f161620, placement
+     - ``u_align.rot2_window`` to ``u_cmp.cmp_cc`` -102.2, ``pat_lo`` to ``cmp_cc`` -94.9, ``u_rst_sync.reset`` to ``fr_valid`` -41.7, ``distance_low`` to ``distance_below_len1`` -36.1
+     - compare tree split (9209dc0)
+   * - H2, f161620, after the tree
+     - ``rst_n`` to ``u_rst_sync.reset`` -64.2 (four repeaters to a synchroniser far from the pin), ``addr2`` to ``distance_low`` -62.2, ``st_ready`` to ``store_read`` -79.2 outside, ``store_read`` to ``st_addr`` -35.4 (one pointer, 335 mux selects)
+     - anchor stage, port reset synchroniser, eight read pointer copies (4b1b72e)
+   * - H3, 4b1b72e, global route
+     - stopped at -32.6 ps after repair (the anchors of H3 had the wrong edge for the east pins)
+     - anchor edge fixed
+   * - H4, 4b1b72e, after the tree
+     - ``u_align.h1`` to ``u_cmp.byte_low`` -78.4 (the byte priority came out as a chain of nine cells), ``st_ready`` to ``store_count`` -59.1 outside
+     - byte stage written as the first three levels of the pair tree
+   * - H5, 4b1b72e, global route
+     - stopped at -32.0 ps after repair: ``store_read`` to ``st_addr`` -39.3, ``rt_data`` to ``return_data`` -26.9 (register 68 ps early against the reference and two hold buffers), ``rot1_pattern`` to ``byte_low`` -22.0, ``len1`` to ``len1_below`` -18.3, ``len2`` to ``len2_left`` -17.5
+     - return registers anchored bit by bit, detailed routing allowed from -45 ps
