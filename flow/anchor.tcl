@@ -27,39 +27,60 @@ proc inside_macro {x y} {
 
 set step [expr {round($site_width * $dbu)}]
 set depth [expr {round($anchor_depth * $dbu)}]
-set moved 0
-foreach {port patterns} $anchored_registers {
-    set bterm [$block findBTerm $port]
-    if {$bterm eq "NULL"} { error "anchor: no port $port" }
+# the point for a pin, moved inward from the nearest edge past any macro
+proc anchor_point {bterm} {
+    set core [[ord::get_db_block] getCoreArea]
     set pin [$bterm getBBox]
     set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
     set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    # inward from the nearest edge
     set distances [list [expr {$x - [$core xMin]}] [expr {[$core xMax] - $x}] [expr {$y - [$core yMin]}] [expr {[$core yMax] - $y}]]
     set edge [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
     lassign [lindex {{1 0} {-1 0} {0 1} {0 -1}} $edge] dx dy
     set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
     set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
     while {[inside_macro $x $y]} {
-        set x [expr {$x + $dx * $step}]
-        set y [expr {$y + $dy * $step}]
+        set x [expr {$x + $dx * $::step}]
+        set y [expr {$y + $dy * $::step}]
     }
-    set x [expr {$x + $dx * $depth}]
-    set y [expr {$y + $dy * $depth}]
+    return [list [expr {$x + $dx * $::depth}] [expr {$y + $dy * $::depth}]]
+}
+
+# Instance names are matched without their escapes.
+set instances {}
+foreach inst [$block getInsts] { lappend instances [string map {\\ {}} [$inst getName]] $inst }
+
+proc anchor {port patterns} {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    if {$bterm eq "NULL"} { error "anchor: no port $port" }
+    lassign [anchor_point $bterm] x y
     set found 0
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
+    foreach {name inst} $::instances {
         foreach pattern $patterns {
             if {![string match $pattern $name]} continue
             $inst setLocation $x $y
             $inst setPlacementStatus PLACED
             incr found
-            puts [format "anchor: %s at %.3f %.3f for %s" $name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $port]
             break
         }
     }
     if {!$found} { error "anchor: nothing matches $patterns" }
-    incr moved $found
+    puts [format "anchor: %d registers at %.3f %.3f for %s" $found [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}] $port]
+    return $found
+}
+
+set moved 0
+foreach {port patterns} $anchored_registers {
+    incr moved [anchor $port $patterns]
+}
+
+# Bit i of a bus anchors the register bit i of the same width.
+foreach {bus register} $anchored_buses {
+    set width 0
+    while {[[ord::get_db_block] findBTerm "$bus\[$width\]"] ne "NULL"} { incr width }
+    if {!$width} { error "anchor: no bus $bus" }
+    for {set bit 0} {$bit < $width} {incr bit} {
+        incr moved [anchor "$bus\[$bit\]" [list "$register\\\[$bit\\\]*"]]
+    }
 }
 puts "anchor: $moved registers moved next to their pins"
 

@@ -8,6 +8,14 @@ set anchored_registers {
     st_ready {u_stbuf.store_count*}
     fr_ready {u_fetch.queue_count* u_fetch.queue_read*}
     tlb_req_ready {u_pcu.request_count* u_pcu.request_read*}
+    rt_valid {return_valid*}
 }
 set anchor_depth 3.0
 set stitch_input 3_1_anchor
+# Each L1 return bit has its register beside its pin, in front of the east macro column.
+set anchored_buses {rt_data return_data rt_tag return_tag}
+
+# routing
+# Setup gains 20 to 45 ps from the global routes to the extracted wires, and the ECO
+# stage repairs what is left, so detailed routing starts from a larger miss.
+set route_slack_limit 45
