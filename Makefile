@@ -41,10 +41,10 @@ ci:
 	    "sign-off function checks=$(MAKE) --no-print-directory mutants" \
 	    "release 1.1 function checks=$(MAKE) --no-print-directory eco1-mutants" \
 	    "release 2.1 function checks=$(MAKE) --no-print-directory eco2-mutants eco2-reset-xcheck eco2-reset-xcheck-test" \
-    "release 3.0 function checks=$(MAKE) --no-print-directory fast-mutants fast-reset-xcheck fast-reset-xcheck-test" \
+	    "release 3.0 function checks=$(MAKE) --no-print-directory fast-mutants fast-reset-xcheck fast-reset-xcheck-test" \
 	    "flow through global placement=$(MAKE) --no-print-directory flow-ci" \
 	    "early sign-off on the placed design=$(MAKE) --no-print-directory early" \
 	    "release 2.0 flow through global placement=$(MAKE) --no-print-directory compact-ci" \
 	    "release 2.0 early sign-off=$(MAKE) --no-print-directory compact-early" \
-    "release 3.0 flow through global placement=$(MAKE) --no-print-directory fast-ci" \
-    "release 3.0 early sign-off=$(MAKE) --no-print-directory fast-early"
+	    "release 3.0 flow through global placement=$(MAKE) --no-print-directory fast-ci" \
+	    "release 3.0 early sign-off=$(MAKE) --no-print-directory fast-early"
