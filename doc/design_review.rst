@@ -411,3 +411,57 @@ page.
      - Passed (runs E1 and E2). Copies of the RTL whose event lacks either
        term fail the registers run (run record Bench of release 2.1, section
        Changed copies).
+
+Release 3.0
+-----------
+
+The plan of release 3.0, the function of release 2.1 at 1.1 GHz in the
+outline of release 2.0, was reviewed the same way. Its rows are G1 to G3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 31 14 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - G1
+     - More inputs fail at 909 ps than the two ready inputs the plan named:
+       ``tlb_req_ready``, ``st_ready``, ``cmd_valid``, ``cmd_data[219]``,
+       ``rt_valid``, ``tlb_rsp_valid`` and ``rt_data`` as well, and the
+       ``outstanding`` counter also counts ``fr_valid && fr_ready``.
+     - high
+     - Each ready input reaches only the pointers of a two-entry output
+       queue at its port, and fetches are counted when they enter the queue.
+       The command registers load whenever ``cmd_ready`` is high with the
+       valid bit registered beside them, and the decode and reserved-field
+       check move a cycle later. The L1 return and TLB response get one
+       register a pin at the top.
+     - Run H0 (every one of these inputs failed on the routed 2.0 layout at
+       909 ps), runs H1 to H7, sign-off's slack check, the port check
+     - See section Release 3.0 of the README for the sign-off result.
+   * - G2
+     - The L1 input budget was stated from our mean clock arrival, while the
+       port check times against 350 ps outside clocks, so a path could pass
+       sign-off and fail the port check by about 15 ps.
+     - medium
+     - The budgets are stated on both bases in the specification, section
+       Release 3.0, derived from the 3.0 tree (mean arrival 313.1 ps at SS in
+       run H7): 292 ps for the L1 return, ``fr_ready`` and ``st_ready``, 392
+       for command inputs, 442 for TLB inputs, 416 for fetch and store
+       outputs, 466 for status outputs and 516 for TLB outputs.
+     - The port check on the 3.0 layout (``make fast-checks``)
+     - See the README.
+   * - G3
+     - The first 909 ps report taken on the routed 2.1 database would charge
+       the ECO's 140 um ``cmd_valid`` detour to the RTL or floorplan.
+     - low
+     - The first report is taken on the routed 2.0 database (run H0), and
+       the 2.1 paths (engine enable and ``ERRORS`` bit 4) were judged on the
+       first 3.0 placements.
+     - Run H0, runs H1 to H7
+     - Done. ``cmd_valid`` into ``offered_disabled`` showed -22.5 ps against
+       outside clocks after the first 3.0 tree (run H4) and passes in run H7.

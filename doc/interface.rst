@@ -12,6 +12,8 @@ only in the ``table_lane`` field of ``CONTROL`` and the ``TABLE[i]`` read.
 Release 2.0 has the function of release 1.1. Release 2.1 differs from 2.0 only
 in the reset value of ``CONTROL.enable``, ``ERRORS`` bit 4 and the first
 cycle after a core reset. Each difference is marked where it appears.
+Release 3.0 has the function of release 2.1 with ``clk`` at 1.1 GHz; section
+Release 3.0 at the end names what changes in its cycle timing.
 
 Clocks and resets
 -----------------
@@ -554,3 +556,40 @@ Requests that meet
        acknowledge synchroniser, which leaves reset showing the acknowledge
        high, has read it low, two ``reg_clk`` cycles later, so an acknowledge
        left over from an abandoned access can never be taken for the new one.
+
+
+Release 3.0
+-----------
+
+Release 3.0 runs ``clk`` at 1.1 GHz (909 ps) and keeps every port, field,
+register and rule of this page. No cycle that this page fixes moves: ``cmd_ready``
+still falls in the cycle after a command transfer and rises no earlier than
+the cycle after the status transfer, the valid outputs still drop at once in a
+core reset, ``ERRORS`` bit 4 is still set in every cycle in which a command
+waits on a disabled engine, and each output valid still rises, and each
+request, store or TLB request still reaches its port, in the same cycle
+relative to the engine's own progress as in release 2.1. The ready inputs
+``fr_ready``, ``st_ready`` and ``tlb_req_ready`` are taken by a two-entry
+queue at each port, which the valid/ready rule already allows.
+
+Three latencies that this page leaves free grow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Latency
+     - Release 2.1
+     - Release 3.0
+   * - Command transfer to the first TLB request of the instruction
+     - as released
+     - one cycle more
+   * - Last compare step of a CLC to its status
+     - as released
+     - one cycle more
+   * - Last L1 return or TLB response to the status that waits for it
+     - as released
+     - one cycle more, as each is registered at its pins
+
+The first store still comes 10 cycles after the first return beat of a move
+with in-order returns, and the rate figures are those of release 2.1.
+

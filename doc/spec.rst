@@ -1419,6 +1419,161 @@ configuration and the project's checks on the ECO database. ``make signoff``
 runs it after release 2.0.
 
 
+Release 3.0
+-----------
+
+Release 3.0 is the function of release 2.1 at 1.1 GHz, for a faster bin of
+the parent core that keeps the engine in the place of release 2.0 in its
+floorplan. ``clk`` has a period of 909 ps in ``func``. ``reg_clk`` stays at
+4 ns and asynchronous, and scan shift stays at 10 ns. The outline, pins and
+pin order are those of release 2.0, and the layout is new, from synthesis on,
+with the 2.0 floorplan script, table pairs, power grid and 52 spare groups.
+The instructions, results, register map and reset values are those of
+release 2.1, and the 2.1 testbench runs unchanged on the 3.0 RTL.
+
+Budgets at 909 ps
+~~~~~~~~~~~~~~~~~
+
+The outside delays are the neighbours' logic and wires, so they stay in
+picoseconds, and each inside budget shrinks by the whole 91 ps. The binding
+basis is the neighbours' clock, which reaches their pins at 350 ps. Our own
+mean ``clk`` arrival in the 3.0 tree is 313.1 ps at SS and 176.4 ps at FF
+(run H7), so an input has 37 ps less than sign-off's figure from our mean
+arrival and an output 37 ps more. With 30 ps of setup uncertainty:
+
+.. list-table:: Inside budgets at SS, before setup time and derates (ps)
+   :header-rows: 1
+
+   * - Interface
+     - Outside
+     - From our mean arrival (sign-off)
+     - Against 350 ps outside clocks
+   * - L1 return, ``fr_ready``, ``st_ready`` in
+     - 550
+     - 329
+     - 292
+   * - Command link in
+     - 450
+     - 429
+     - 392
+   * - TLB in
+     - 400
+     - 479
+     - 442
+   * - Fetch request and store port out
+     - 500
+     - 379
+     - 416
+   * - Status out and ``cmd_ready``
+     - 450
+     - 429
+     - 466
+   * - TLB out
+     - 400
+     - 479
+     - 516
+
+The input figure is 909 + 313 - 350 - outside - 30, and the output figure
+909 + 350 - outside - 30 - 313. The bounds of one core period (the resets'
+wires to their synchronizers and the register-port crossings) become 909 ps.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+The lower end of the window, 20 ps early at SS and never late at FF, comes
+from hold into the macros (section Clock tree) and does not depend on the
+period. The upper end bounds the time taken from the paths into the macros,
+which lose the lead from their cycle. At 909 ps those paths keep the window
+of 20 to 40 ps, because the worst of them still has room at a 40 ps lead
+(run H7, named paths report), so the window is unchanged. In run H7 the 18
+macros lead their input registers by 20.6 to 37.4 ps at SS.
+
+RTL changes
+~~~~~~~~~~~
+
+Each change has its reason in a timing report at 909 ps (runs H0 to H7,
+``runs/h_fast.rst``). The 3.0 RTL is ``eco/fast/rtl.patch``, applied after
+the 1.1 and 2.1 patches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Report that asked for it
+     - Cycle cost
+   * - Fetch requests leave through a two-entry queue, and ``fr_ready`` moves
+       only its read pointer and count. A fetch counts as outstanding when it
+       enters the queue.
+     - H0: ``fr_ready`` -65.8 ps into the slot counters, ``outstanding`` and
+       ``fr_addr``
+     - none: a request still reaches the port the cycle after it is formed
+   * - The store port register becomes a two-entry queue, each entry loaded
+       through its own clock gate. ``st_ready`` moves only the read pointer
+       and count, and the read pointer has eight copies, each selecting 42
+       output bits in pin order.
+     - H0: ``st_ready`` -59.1 ps into the drain control; H2: one read
+       pointer with 335 mux loads -35.4 ps to ``st_addr``
+     - none
+   * - TLB requests leave through a two-entry queue, and ``tlb_req_ready``
+       moves only its read pointer and count.
+     - H0: ``tlb_req_ready`` -65.4 ps into the PCU counters
+     - none
+   * - One register a pin for ``rt_valid``, ``rt_tag`` and ``rt_data`` at
+       the top, shared by both operand buffers in place of their own return
+       registers, and one for ``tlb_rsp_*``.
+     - H0: ``rt_valid`` -33.9 ps into ``outstanding``, ``rt_data`` -19.9 ps
+       into the operand buffers' return registers, ``tlb_rsp_valid`` -12.0 ps
+     - none on the return path (the operand buffers write from the shared
+       register in the same cycle as before); a TLB answer and the count of
+       returned fetches are seen a cycle later
+   * - The command registers load in every cycle in which ``cmd_ready`` is
+       high, ``command_taken`` is registered beside them, and the decode and
+       the reserved-field check start a cycle later.
+     - H0: ``cmd_valid`` -40.7 ps into the command registers,
+       ``cmd_data[223:206]`` -34.9 ps into ``reserved_clear``
+     - one cycle from the command transfer to the decode
+   * - The compare tree is registered after its first two levels (64 half
+       bytes) and finishes in the next cycle.
+     - H0: ``rot2_window`` -38.2 ps into ``cmp_cc``; H1 -102.2 ps; H6
+       -7.9 ps at sign-off with the register at the byte
+     - one cycle at the end of a CLC
+   * - The gates that hold the output valids low in core reset take a
+       reset synchronizer of their own.
+     - H1: ``u_rst_sync.reset`` -41.7 ps to ``fr_valid`` through the reset
+       distribution
+     - none
+
+The rate and latency goals stay in cycles. With the 2.1 bench at 909 ps the
+workload gives 31.94 bytes per cycle for moves, 32.00 for compares and
+11.68 for translates, and 10 cycles from the first return beat to the first
+store beat, as in release 2.1. A whole instruction takes one cycle more, two
+for a CLC, so the bench's 12 runs take 10,853 cycles against 10,046. The
+forwarding loop from the store merge back through the rotators stays one
+cycle. No event whose cycle the interface specification fixes moves
+(interface specification, section Release 3.0).
+
+Layout of release 3.0
+~~~~~~~~~~~~~~~~~~~~~
+
+The flow is that of release 2.0 with ``flow/fast_settings.tcl`` on top of the
+compact settings and the 909 ps constraints (``constraints/fast_func.sdc``).
+The macros keep their 2.0 places. One stage is added after the spares, which
+places the registers that a ready input or ``rst_n`` reaches first, and each
+bit of the L1 return register, next to its pin, in front of the macro before
+it (``flow/anchor.tcl``). In the flow's own constraints the setup of
+``scan_en`` is cut at 909 ps, since the flow leaves the enable free for hold
+repair of the shift paths, and its setup belongs to shift mode at 10 ns.
+Sign-off holds ``scan_en`` at 0 in ``func`` and never reads that line.
+
+Release 3.0 has its own sign-off configuration, ``signoff/apiary_mce_fast.toml``,
+which includes the locked 3.0 limits and compares the layout with the routed
+2.0 DEF in ``[frozen]``, keeping the ports, pins, pin order and outline.
+``make fast-flow`` builds the layout in ``build/fast/flow``, ``make
+fast-views`` the hand-off views in ``build/fast/handoff``, and ``make
+fast-signoff`` runs the configuration and the project's checks. ``make
+signoff`` runs it after release 2.1.
+
+
 Verification
 ------------
 

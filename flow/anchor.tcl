@@ -84,4 +84,15 @@ foreach {bus register} $anchored_buses {
 }
 puts "anchor: $moved registers moved next to their pins"
 
+# The spare groups are locked on their lattice points, so that legalizing the crowd
+# of registers near the east pins moves other cells instead (run H7 pushed group x5y2
+# 7.1 um off its point).
+set locked 0
+foreach inst [$block getInsts] {
+    if {![string match ${spare_prefix}* [$inst getName]]} continue
+    $inst setPlacementStatus LOCKED
+    incr locked
+}
+puts "anchor: $locked spare cells locked"
+
 close_stage 3_1_anchor

@@ -232,7 +232,7 @@ diff -ruN a/rtl/mce_fetch.sv b/rtl/mce_fetch.sv
  
    always_ff @(posedge clk) begin
      for (int k = 0; k < 2; k++) begin
-@@ -125,32 +130,50 @@
+@@ -125,32 +130,56 @@
      end
    end
  
@@ -243,10 +243,20 @@ diff -ruN a/rtl/mce_fetch.sv b/rtl/mce_fetch.sv
 +  logic             queue_read;
 +  logic [1:0][46:0] queue_addr;
 +  logic [1:0][7:0]  queue_tag;
-+  logic             send;
 +
 +  assign queue_space = queue_count != 2'd2;
-+  assign send        = fr_valid && fr_ready;
++
++  // The count and read pointer are worked out for a transfer and for none, and
++  // fr_ready picks one at the register, so that it passes a single mux.
++  logic [1:0] count_sent;
++  logic [1:0] count_held;
++  logic       read_sent;
++  logic       read_held;
++
++  assign count_sent = reset ? 2'd0 : queue_count + 2'(load) - 2'(fr_valid);
++  assign count_held = reset ? 2'd0 : queue_count + 2'(load);
++  assign read_sent  = !reset && (queue_read ^ fr_valid);
++  assign read_held  = !reset && queue_read;
 +
    always_ff @(posedge clk) begin
      if (load) begin
@@ -259,15 +269,11 @@ diff -ruN a/rtl/mce_fetch.sv b/rtl/mce_fetch.sv
 +      queue_tag[queue_write]  <= {operand, slot[operand]};
 +      queue_write             <= !queue_write;
      end
-+    if (send) begin
-+      queue_read <= !queue_read;
-+    end
-+    queue_count <= queue_count + 2'(load) - 2'(send);
++    queue_count <= fr_ready ? count_sent : count_held;
++    queue_read <= fr_ready ? read_sent : read_held;
      if (reset) begin
 -      fr_valid <= 1'b0;
-+      queue_count <= '0;
 +      queue_write <= 1'b0;
-+      queue_read  <= 1'b0;
      end
    end
  
@@ -362,7 +368,7 @@ diff -ruN a/rtl/mce_pcu.sv b/rtl/mce_pcu.sv
    assign load      = load_free && (want[0] || want[1]);
  
    // outstanding requests
-@@ -94,20 +100,36 @@
+@@ -94,20 +100,41 @@
      end
    end
  
@@ -372,9 +378,18 @@ diff -ruN a/rtl/mce_pcu.sv b/rtl/mce_pcu.sv
 +  logic             request_read;
 +  logic [1:0][51:0] request_vpn;
 +  logic [1:0]       request_store;
-+  logic             send;
 +
-+  assign send = tlb_req_valid && tlb_req_ready;
++  // The count and read pointer are worked out for a transfer and for none, and
++  // tlb_req_ready picks one at the register, so that it passes a single mux.
++  logic [1:0] count_sent;
++  logic [1:0] count_held;
++  logic       read_sent;
++  logic       read_held;
++
++  assign count_sent = reset ? 2'd0 : request_count + 2'(load) - 2'(tlb_req_valid);
++  assign count_held = reset ? 2'd0 : request_count + 2'(load);
++  assign read_sent  = !reset && (request_read ^ tlb_req_valid);
++  assign read_held  = !reset && request_read;
 +
    always_ff @(posedge clk) begin
      if (load) begin
@@ -387,15 +402,11 @@ diff -ruN a/rtl/mce_pcu.sv b/rtl/mce_pcu.sv
 +      request_store[request_write] <= !pick && pcu_store1;
 +      request_write                <= !request_write;
      end
-+    if (send) begin
-+      request_read <= !request_read;
-+    end
-+    request_count <= request_count + 2'(load) - 2'(send);
++    request_count <= tlb_req_ready ? count_sent : count_held;
++    request_read  <= tlb_req_ready ? read_sent : read_held;
      if (reset) begin
 -      tlb_req_valid <= 1'b0;
-+      request_count <= '0;
 +      request_write <= 1'b0;
-+      request_read  <= 1'b0;
      end
    end
  
@@ -604,7 +615,7 @@ diff -ruN a/rtl/mce_stbuf.sv b/rtl/mce_stbuf.sv
  
    // port register sources
    logic take_bank;
-@@ -254,16 +245,24 @@
+@@ -254,16 +245,23 @@
    assign bypass_has = write_ptr == take_ptr && merge_write && !sb_hold;
    assign port_load  = port_free && (drain_has || bypass_has);
  
@@ -633,13 +644,12 @@ diff -ruN a/rtl/mce_stbuf.sv b/rtl/mce_stbuf.sv
 +
 +  logic                    store_write;
 +  logic [STORE_COPIES-1:0] store_read;
-+  logic                    send;
 +  logic [STORE_BITS-1:0]   store_entry [2];
 +  logic [STORE_BITS-1:0]   store_out;
  
    logic [4:0]   head_lo;
    logic [4:0]   head_hi;
-@@ -291,19 +290,51 @@
+@@ -291,19 +289,57 @@
      end
    end
  
@@ -671,22 +681,28 @@ diff -ruN a/rtl/mce_stbuf.sv b/rtl/mce_stbuf.sv
 +    end
 +
 +    assign store_entry[e] = entry;
-   end
- 
-+  assign send = st_valid && st_ready;
++  end
++
++  // The count and read pointer are worked out for a transfer and for none, and
++  // st_ready picks one at the register, so that it passes a single mux.
++  logic [1:0]              count_sent;
++  logic [1:0]              count_held;
++  logic [STORE_COPIES-1:0] read_sent;
++  logic [STORE_COPIES-1:0] read_held;
++
++  assign count_sent = reset ? 2'd0 : store_count + 2'(port_load) - 2'(st_valid);
++  assign count_held = reset ? 2'd0 : store_count + 2'(port_load);
++  assign read_sent  = reset ? '0 : store_read ^ {STORE_COPIES{st_valid}};
++  assign read_held  = reset ? '0 : store_read;
 +
 +  always_ff @(posedge clk) begin
 +    if (port_load) begin
 +      store_write <= !store_write;
 +    end
-+    if (send) begin
-+      store_read <= ~store_read;
-+    end
-+    store_count <= store_count + 2'(port_load) - 2'(send);
++    store_count <= st_ready ? count_sent : count_held;
++    store_read  <= st_ready ? read_sent : read_held;
 +    if (reset) begin
-+      store_count <= '0;
 +      store_write <= 1'b0;
-+      store_read  <= '0;
 +    end
 +  end
 +
@@ -694,8 +710,8 @@ diff -ruN a/rtl/mce_stbuf.sv b/rtl/mce_stbuf.sv
 +    for (int b = 0; b < STORE_BITS; b++) begin
 +      store_out[b] = store_entry[store_read[b / STORE_STRIDE]][b];
 +    end
-+  end
-+
+   end
+ 
 +  assign st_valid = store_count != 2'd0;
 +  assign {st_data, st_addr, st_mask} = store_out;
 +
