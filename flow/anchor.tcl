@@ -84,15 +84,24 @@ foreach {bus register} $anchored_buses {
 }
 puts "anchor: $moved registers moved next to their pins"
 
-# The spare groups are locked on their lattice points, so that legalizing the crowd
-# of registers near the east pins moves other cells instead (run H7 pushed group x5y2
-# 7.1 um off its point).
-set locked 0
+# The spare groups are legalized first, among the other cells held where global
+# placement left them, and locked there, so that legalizing the crowd of registers
+# near the east pins moves other cells instead (run H7 pushed group x5y2 7.1 um off
+# its point).
+set others {}
+set spares {}
 foreach inst [$block getInsts] {
-    if {![string match ${spare_prefix}* [$inst getName]]} continue
-    $inst setPlacementStatus LOCKED
-    incr locked
+    if {[$inst isFixed]} continue
+    if {[string match ${spare_prefix}* [$inst getName]]} {
+        lappend spares $inst
+    } else {
+        lappend others $inst
+        $inst setPlacementStatus FIRM
+    }
 }
-puts "anchor: $locked spare cells locked"
+detailed_placement
+foreach inst $spares { $inst setPlacementStatus LOCKED }
+foreach inst $others { $inst setPlacementStatus PLACED }
+puts "anchor: [llength $spares] spare cells legalized and locked"
 
 close_stage 3_1_anchor
