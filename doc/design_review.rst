@@ -441,7 +441,7 @@ outline of release 2.0, was reviewed the same way. Its rows are G1 to G3.
        check move a cycle later. The L1 return and TLB response get one
        register a pin at the top.
      - Run H0 (every one of these inputs failed on the routed 2.0 layout at
-       909 ps), runs H1 to H7, sign-off's slack check, the port check
+       909 ps), runs H1 to H9, sign-off's slack check, the port check
      - See section Release 3.0 of the README for the sign-off result.
    * - G2
      - The L1 input budget was stated from our mean clock arrival, while the
@@ -449,10 +449,10 @@ outline of release 2.0, was reviewed the same way. Its rows are G1 to G3.
        sign-off and fail the port check by about 15 ps.
      - medium
      - The budgets are stated on both bases in the specification, section
-       Release 3.0, derived from the 3.0 tree (mean arrival 313.1 ps at SS in
-       run H7): 292 ps for the L1 return, ``fr_ready`` and ``st_ready``, 392
-       for command inputs, 442 for TLB inputs, 416 for fetch and store
-       outputs, 466 for status outputs and 516 for TLB outputs.
+       Release 3.0, derived from the 3.0 tree (mean arrival 311.6 ps at SS in
+       run H9): 291 ps for the L1 return, ``fr_ready`` and ``st_ready``, 391
+       for command inputs, 441 for TLB inputs, 417 for fetch and store
+       outputs, 467 for status outputs and 517 for TLB outputs.
      - The port check on the 3.0 layout (``make fast-checks``)
      - See the README.
    * - G3
@@ -462,6 +462,7 @@ outline of release 2.0, was reviewed the same way. Its rows are G1 to G3.
      - The first report is taken on the routed 2.0 database (run H0), and
        the 2.1 paths (engine enable and ``ERRORS`` bit 4) were judged on the
        first 3.0 placements.
-     - Run H0, runs H1 to H7
+     - Run H0, runs H1 to H9
      - Done. ``cmd_valid`` into ``offered_disabled`` showed -22.5 ps against
-       outside clocks after the first 3.0 tree (run H4) and passes in run H7.
+       outside clocks after the 3.0 tree of run H4, and +64.8 ps at SS in
+       run H9, where it is the worst command input.

@@ -934,3 +934,70 @@ spare flop that holds bit 4 stands beside the register block and is now a
 sign-off's clock check, which holds port registers to their window, passed.
 Its QN output is read through an inverter and also feeds its scan successor,
 as before.
+
+Release 3.0
+-----------
+
+Release 3.0 is the function of release 2.1 at 1.1 GHz, laid out again in the
+place of release 2.0: the same outline (129.924 x 259.740 um), ports, pin
+shapes and pin order, which sign-off compares with the routed 2.0 layout. The
+parent drives ``clk`` at 909 ps. ``reg_clk`` stays at 4 ns and scan shift at
+10 ns, and the firmware rules of release 2.1 hold as they are. The views are
+in ``handoff/fast/``, built by ``make fast-views``.
+
+.. image:: layout_fast.png
+   :alt: Routed layout of release 3.0
+   :width: 200
+
+.. list-table:: What release 3.0 changes for the parent (run H9)
+   :header-rows: 1
+
+   * - Item
+     - Release 2.1
+     - Release 3.0
+   * - ``clk``
+     - 1.0 GHz
+     - 1.1 GHz (909 ps); outside delays in ps unchanged
+   * - Inside budgets against 350 ps outside clocks (specification, section
+       Release 3.0)
+     - L1 inputs about 329 ps
+     - L1 return, ``fr_ready``, ``st_ready`` 291 ps; command 391; TLB in
+       441; fetch and store out 417; status out 467; TLB out 517
+   * - Clock insertion, SS / FF
+     - 339.1 / 195.4 ps
+     - 325.6 / 185.6 ps, skew 56.4 / 34.7 ps
+   * - Port paths against 350 ps outside clocks
+     - +25.2 ps setup SS, +7.5 ps hold FF
+     - +15.6 ps setup SS (``rt_data``), +4.7 ps setup FF (``st_ready``),
+       +13.5 ps hold FF
+   * - Latency
+     - as released
+     - one cycle more from a command to its first TLB request, from the last
+       compare step of a CLC to its status and from the last return or TLB
+       answer to the status that waits for it (interface specification,
+       section Release 3.0); first store after the first return beat still
+       10 cycles
+   * - Ready inputs
+     - ``fr_ready``, ``st_ready`` and ``tlb_req_ready`` steer the engine's
+       own counters
+     - each is taken by a two-entry queue at its port, whose registers lie
+       next to the pin
+   * - Spare cells
+     - 503 free after the 2.1 ECO
+     - 520 free, 52 groups of 10 on the 2.0 lattice
+       (``handoff/fast/apiary_mce_spares.txt``)
+   * - Timing views
+     - ``handoff/eco2/``
+     - ``handoff/fast/``, with the 909 ps SDC
+   * - Workload power
+     - 127.9 mW
+     - see ``doc/release.rst``, section Release 3.0
+
+The L1 return register of every ``rt_*`` bit stands beside its pin in front of
+the east macro column, so the parent's return wires end at the block edge
+there, as before. The registers behind ``rst_n`` (two reset synchronizers)
+stand next to the pin in the middle of the west edge, and the registers behind
+``fr_ready``, ``st_ready`` and ``tlb_req_ready`` next to theirs. As for the
+other releases, the port check uses 350 ps outside clocks at both corners;
+the parent's own timing, with the neighbours' real insertion at each corner,
+replaces it.

@@ -1437,9 +1437,9 @@ Budgets at 909 ps
 The outside delays are the neighbours' logic and wires, so they stay in
 picoseconds, and each inside budget shrinks by the whole 91 ps. The binding
 basis is the neighbours' clock, which reaches their pins at 350 ps. Our own
-mean ``clk`` arrival in the 3.0 tree is 313.1 ps at SS and 176.4 ps at FF
-(run H7), so an input has 37 ps less than sign-off's figure from our mean
-arrival and an output 37 ps more. With 30 ps of setup uncertainty:
+mean ``clk`` arrival in the 3.0 tree is 311.6 ps at SS and 177.3 ps at FF
+(run H9), so an input has 38 ps less than sign-off's figure from our mean
+arrival and an output 38 ps more. With 30 ps of setup uncertainty:
 
 .. list-table:: Inside budgets at SS, before setup time and derates (ps)
    :header-rows: 1
@@ -1451,30 +1451,30 @@ arrival and an output 37 ps more. With 30 ps of setup uncertainty:
    * - L1 return, ``fr_ready``, ``st_ready`` in
      - 550
      - 329
-     - 292
+     - 291
    * - Command link in
      - 450
      - 429
-     - 392
+     - 391
    * - TLB in
      - 400
      - 479
-     - 442
+     - 441
    * - Fetch request and store port out
      - 500
      - 379
-     - 416
+     - 417
    * - Status out and ``cmd_ready``
      - 450
      - 429
-     - 466
+     - 467
    * - TLB out
      - 400
      - 479
-     - 516
+     - 517
 
-The input figure is 909 + 313 - 350 - outside - 30, and the output figure
-909 + 350 - outside - 30 - 313. The bounds of one core period (the resets'
+The input figure is 909 + 311.6 - 350 - outside - 30, and the output figure
+909 + 350 - outside - 30 - 311.6. The bounds of one core period (the resets'
 wires to their synchronizers and the register-port crossings) become 909 ps.
 
 SRAM clock lead
@@ -1483,15 +1483,17 @@ SRAM clock lead
 The lower end of the window, 20 ps early at SS and never late at FF, comes
 from hold into the macros (section Clock tree) and does not depend on the
 period. The upper end bounds the time taken from the paths into the macros,
-which lose the lead from their cycle. At 909 ps those paths keep the window
-of 20 to 40 ps, because the worst of them still has room at a 40 ps lead
-(run H7, named paths report), so the window is unchanged. In run H7 the 18
-macros lead their input registers by 20.6 to 37.4 ps at SS.
+which lose the lead from their cycle, and the 80 ps skew limit. It was not
+derived again from a path report at 909 ps. The window stays 20 to 40 ps, and
+in run H9 the 18 macros lead their input registers by 21.7 to 33.9 ps at SS
+and 14.8 to 21.7 ps at FF, with every path into a macro inside sign-off's
+setup check. The macro outputs gain the lead, and their worst path to a
+register has +54.2 ps of setup at SS.
 
 RTL changes
 ~~~~~~~~~~~
 
-Each change has its reason in a timing report at 909 ps (runs H0 to H7,
+Each change has its reason in a timing report at 909 ps (runs H0 to H9,
 ``runs/h_fast.rst``). The 3.0 RTL is ``eco/fast/rtl.patch``, applied after
 the 1.1 and 2.1 patches.
 
@@ -1547,9 +1549,9 @@ The rate and latency goals stay in cycles. With the 2.1 bench at 909 ps the
 workload gives 31.94 bytes per cycle for moves, 32.00 for compares and
 11.68 for translates, and 10 cycles from the first return beat to the first
 store beat, as in release 2.1. A whole instruction takes one cycle more, two
-for a CLC, so the bench's 12 runs take 10,853 cycles against 10,046. The
+for a CLC, and the bench's cycle figure is 10,853 against 10,046. The
 forwarding loop from the store merge back through the rotators stays one
-cycle. No event whose cycle the interface specification fixes moves
+cycle (+93.6 ps of setup at SS in run H9). No event whose cycle the interface specification fixes moves
 (interface specification, section Release 3.0).
 
 Layout of release 3.0

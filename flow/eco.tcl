@@ -104,18 +104,43 @@ unset_case_analysis [get_ports scan_en]
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 puts [format "eco: setup %.2f ps, hold %.2f ps before the ECO" $setup_slack $hold_slack]
-if {$setup_slack < 0 || $hold_slack < 0 || [llength $resized]} {
+
+# Input ports whose net reaches logic other than one buffer, which repair can leave
+# behind when it takes the port buffer out.
+proc unbuffered_inputs {} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $::eco_unbuffered_skip} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set sinks [$net getITerms]
+        if {[llength $sinks] == 1 && [regexp {^(BUF|HB)} [[[[lindex $sinks 0] getInst] getMaster] getName]]} continue
+        lappend found $bterm
+    }
+    return $found
+}
+
+# A derivative may ask for the design rules and the port buffers to be mended here too.
+set electrical [expr {[info exists eco_electrical] && $eco_electrical}]
+if {$setup_slack < 0 || $hold_slack < 0 || [llength $resized] || $electrical} {
     remove_fillers
     set block [ord::get_db_block]
     set before [dict create]
-    foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getLocation] }
+    foreach inst [$block getInsts] { dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]] }
     global_route -start_incremental
-    if {$setup_slack < 0 || $hold_slack < 0} { repair_setup_and_hold $eco_hold_margin }
+    if {$electrical} {
+        foreach bterm [unbuffered_inputs] {
+            set buffer [insert_buffer -buffer_cell $eco_port_buffer -net [$bterm getNet] -buffer_name [$bterm getName]_eco]
+            puts "eco: buffer [$buffer getName] on input [$bterm getName]"
+        }
+        repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    }
+    if {$setup_slack < 0 || $hold_slack < 0 || $electrical} { repair_setup_and_hold $eco_hold_margin }
     detailed_placement
     set touched [dict create]
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation] && $inst ni $resized} continue
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]] && $inst ni $resized} continue
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }

@@ -19,3 +19,11 @@ set anchored_buses {rt_data return_data rt_tag return_tag}
 # Setup gains 20 to 45 ps from the global routes to the extracted wires, and the ECO
 # stage repairs what is left, so detailed routing starts from a larger miss.
 set route_slack_limit 45
+
+# ECO on the routed design
+# Repair at 909 ps took the buffers off rst_n and sts_ready and left 18 clock-gate
+# enables over the slew limit in run H9, so the ECO mends design rules and port
+# buffers too. The clock inputs have their trees instead.
+set eco_electrical 1
+set eco_port_buffer BUFx4_ASAP7_75t_R
+set eco_unbuffered_skip {clk reg_clk}

@@ -144,3 +144,77 @@ grouped report on both bases.
    * - H5, 4b1b72e, global route
      - stopped at -32.0 ps after repair: ``store_read`` to ``st_addr`` -39.3, ``rt_data`` to ``return_data`` -26.9 (register 68 ps early against the reference and two hold buffers), ``rot1_pattern`` to ``byte_low`` -22.0, ``len1`` to ``len1_below`` -18.3, ``len2`` to ``len2_left`` -17.5
      - return registers anchored bit by bit, detailed routing allowed from -45 ps
+
+Runs H6 to H9: routed layouts
+-----------------------------
+
+From run H6 on, each layout went to GDS, and the grouped report was taken on
+the extracted wires (``6_final.spef``) at SS and FF on both bases.
+
+Run H6 (4b1b72e with the return registers anchored bit by bit and detailed
+routing allowed from a 45 ps miss, both committed in 19bc220) routed clean at -17.2 ps in the flow.
+Sign-off's slack check failed by 7.9 ps at SS (``u_align.pat_lo`` into
+``u_cmp.byte_low``, two endpoints), and its electrical check found ``rst_n``
+without a port buffer in that database. The flow's own worst slack, -76 ps,
+was not a functional path at all: the flow leaves ``scan_en`` free for hold
+repair of the shift paths, so at 909 ps the enable's setup into the
+register-port flops (bounded by the 909 ps crossing) and the clock gates' test
+pins missed, and every repair round spent itself there.
+
+Run H7 (the content of 19bc220 and 7c2e625) cut the setup of ``scan_en`` in the flow's copy of the
+constraints (sign-off holds it at 0 in ``func`` and never reads that line) and
+registered the compare tree at the half byte. Setup came out at +28.6 ps and
+hold at +7.0 ps in the flow, and sign-off gave 30 of 31 checks passing, all
+but ``record`` (no recorded row yet), with +32.2 ps setup and +6.5 ps hold.
+Two project checks failed: the port check at FF, setup -0.1 ps (``st_ready``
+into ``store_count`` against a 350 ps outside clock), and the floorplan check,
+spare group x5y2 7.1 um off its lattice point (limit 5.4 um), pushed by the
+store queue's registers near the store pins.
+
+Run H8 (e5ce102, with a variant of the anchor stage that was not committed) let each ready input pick between the next count and pointer
+for a transfer and for none at the register, and locked the spare groups
+after the stitcher's legalization, which left x5y2 6.7 um off its point
+(the stitcher's legalization had already moved it). Run H9 (105f71e) instead
+legalizes the spares first among the other cells held where global placement
+left them, and locks them there.
+
+.. list-table:: Runs H6 to H9 (SS unless named; flow figures on extracted wires)
+   :header-rows: 1
+
+   * - Run
+     - Setup, flow
+     - Hold, flow
+     - Port check (setup SS, setup FF, hold FF)
+     - Worst spare group
+     - Result
+   * - H6
+     - -17.2 ps
+     - +6.4 ps
+     - not run
+     - not run
+     - sign-off slack -7.9 ps, ``rst_n`` unbuffered
+   * - H7
+     - +28.6 ps
+     - +7.0 ps
+     - +17.0, -0.1, +10.5 ps
+     - 7.1 um
+     - sign-off 30 of 31 (record), two project checks fail
+   * - H8
+     - +15.5 ps
+     - +7.0 ps
+     - not run
+     - 6.7 um
+     - floorplan check fails
+   * - H9
+     - +39.4 ps
+     - +6.8 ps
+     - +15.6, +4.7, +13.5 ps
+     - 3.7 um
+     - every project check passes (``make fast-checks``)
+
+In run H9 the forwarding loop has +93.6 ps of setup at SS, the macro outputs
++54.2 ps, the table read select +362.9 ps, and hold at FF is +16.5 ps on the
+loop and +149.0 ps out of the macros (``named_paths`` reports). Insertion is
+325.6 ps at SS and 185.6 ps at FF, skew 56.4 and 34.7 ps, the SRAM leads 21.7
+to 33.9 ps at SS and 14.8 to 21.7 ps at FF, hold buffers 1.74% of cell area,
+SLVT 2.7% of cells, and the models read back within 0.6 ps of flat timing.
