@@ -129,13 +129,44 @@ if {$setup_slack < 0 || $hold_slack < 0 || [llength $resized] || $electrical} {
     foreach inst [$block getInsts] { dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]] }
     global_route -start_incremental
     if {$electrical} {
+        # The buffer goes right inside the pin, so that it drives the wire that the port
+        # drove before.
+        set core [$block getCoreArea]
+        set dbu [$block getDbUnitsPerMicron]
         foreach bterm [unbuffered_inputs] {
-            set buffer [insert_buffer -buffer_cell $eco_port_buffer -net [$bterm getNet] -buffer_name [$bterm getName]_eco]
+            set pin [$bterm getBBox]
+            set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin] + $dbu), [$core xMax] - 2 * $dbu)}]
+            set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin] + $dbu), [$core yMax] - $dbu)}]
+            set buffer [insert_buffer -buffer_cell $eco_port_buffer -net [$bterm getNet] -buffer_name [$bterm getName]_eco \
+                            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
             puts "eco: buffer [$buffer getName] on input [$bterm getName]"
         }
         repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     }
     if {$setup_slack < 0 || $hold_slack < 0 || $electrical} { repair_setup_and_hold $eco_hold_margin }
+    if {$electrical && [info exists eco_outside_latency]} {
+        # The neighbours' clocks reach their pins at eco_outside_latency, later than our
+        # mean arrival, so each input has that much less time than the constraints give.
+        # For one setup repair the inputs' delays grow by the gap, and the constraints
+        # are then read again.
+        set gap [expr {$eco_outside_latency - [mean_clock_arrival clk slow]}]
+        set written $flow_dir/6_1_outside.sdc
+        write_sdc $written
+        set handle [open $written]
+        set moved 0
+        foreach line [split [read $handle] "\n"] {
+            if {![regexp {^set_input_delay ([-0-9.]+) (.*get_clocks \{clk\}.* -max .*)$} $line -> delay rest]} continue
+            eval set_input_delay [expr {$delay + $gap}] $rest
+            incr moved
+        }
+        close $handle
+        puts [format "eco: %d input delays %.1f ps later, for the neighbours' clocks" $moved $gap]
+        unset_dont_use $slvt_cells
+        repair_timing -setup -setup_margin $setup_margin
+        set_dont_use $slvt_cells
+        read_constraints
+        unset_case_analysis [get_ports scan_en]
+    }
     detailed_placement
     set touched [dict create]
     foreach inst [$block getInsts] {

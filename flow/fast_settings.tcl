@@ -25,5 +25,9 @@ set route_slack_limit 45
 # enables over the slew limit in run H9, so the ECO mends design rules and port
 # buffers too. The clock inputs have their trees instead.
 set eco_electrical 1
-set eco_port_buffer BUFx4_ASAP7_75t_R
+set eco_port_buffer BUFx6f_ASAP7_75t_R
 set eco_unbuffered_skip {clk reg_clk}
+# The port check times against the neighbours' clocks at 350 ps, and run H10 missed it
+# by 3.8 ps at sts_ready once its port had a buffer, so the ECO repairs the inputs
+# against that clock too.
+set eco_outside_latency 350
