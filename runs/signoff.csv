@@ -85,7 +85,7 @@ apiary_mce_fast,bench_move_bytes_per_cycle,31.94
 apiary_mce_fast,bench_move_first_store_cycles,10
 apiary_mce_fast,bench_translate_bytes_per_cycle,11.68
 apiary_mce_fast,bench_translate_lanes,12
-apiary_mce_fast,cell_area_um2,8821.12
+apiary_mce_fast,cell_area_um2,8822.85
 apiary_mce_fast,core_area_um2,33746.5
 apiary_mce_fast,die_area_um2,33746.5
 apiary_mce_fast,excepted_endpoints,332
@@ -94,8 +94,8 @@ apiary_mce_fast,hold_slack_ns,0.007245
 apiary_mce_fast,max_delays_ns,14.909
 apiary_mce_fast,period_ns,0.909
 apiary_mce_fast,power_mw,134.781
-apiary_mce_fast,setup_slack_ns,0.047389
+apiary_mce_fast,setup_slack_ns,0.047059
 apiary_mce_fast,synth_cells,42396
 apiary_mce_fast,timed_endpoints,57780
 apiary_mce_fast,translate_bytes_per_lane,0.973333
-apiary_mce_fast,wire_length_um,647288
+apiary_mce_fast,wire_length_um,647347
