@@ -532,3 +532,122 @@ timing and power as estimates. In addition:
   engine is disabled. No changed design that fails to repeat a ``CONTROL``
   write cut by a core reset was tried.
 - The table chip enables were not queried apart from the hold slack.
+
+Release 3.0
+-----------
+
+Release 3.0 of Apiary-MCE is the function of release 2.1 at 1.1 GHz (``clk``
+at 909 ps), laid out again in the outline, pins and pin order of release 2.0
+(specification, section Release 3.0). Its RTL and bench changes are the
+patches in ``eco/fast/``, applied after those of 1.1 and 2.1. The layout of
+run H11 (commit ab26b87) gave SIGNOFF PASS for ``signoff/apiary_mce_fast.toml``
+with ``--record`` (30 checks, nothing pending), and every project check passed
+on it. RELEASE30_RUN
+
+Views of 3.0
+~~~~~~~~~~~~
+
+The text views of 3.0 and its spare report are committed in
+``handoff/fast/`` and sign-off holds them equal to a fresh build. ``make
+fast-views`` builds all of them into ``build/fast/handoff/``. The checksums
+are those of run H11's build (SHA-256).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - SHA-256
+   * - LEF abstract
+     - ``apiary_mce.lef``
+     - ``b7faf45a7fea8426c7d8b0cd89c0d059ef8ba2d35512ff719a7cba65864a57b0``
+   * - Liberty, SS (0.63 V, 100 C)
+     - ``apiary_mce_SS.lib``
+     - ``908b46c78cac92e191707b5c18170e4c666713c72246d6fc619d0ca4b969ab5d``
+   * - Liberty, FF (0.77 V, 0 C)
+     - ``apiary_mce_FF.lib``
+     - ``9da5e0d5595ad4f216d1fa35430cad723846601c76c53831487adf5c1a31fb24``
+   * - SDC, func (909 ps)
+     - ``apiary_mce_func.sdc``
+     - ``269956fe9db0fde4ddf82b497904dc3c9ef6f1c8fb738e77a1515bc39d54ef24``
+   * - SDC, shift
+     - ``apiary_mce_shift.sdc``
+     - ``5e9f7c7243fa03fa768706c2c33fa06bf6344630bdc15026d8508086a5ff2c15``
+   * - Pin list (equal to 2.0's)
+     - ``apiary_mce_pins.txt``
+     - ``6f402307d70f9f366b81caa236cf62fa40e127ed34b57df39b631953c94775db``
+   * - Clock report, SS
+     - ``apiary_mce_clock_SS.txt``, ``.tsv``
+     - ``458931ff94e4f3e830aaee2ffd51670392f0b7d2fca11cd55522134a88e55d64``,
+       ``b4cb3306e319a28b1ea7844732a96f24559731cf20ec70c6e0f79d46e28a752f``
+   * - Clock report, FF
+     - ``apiary_mce_clock_FF.txt``, ``.tsv``
+     - ``b798782a4fda9b662914432c8183ec5f29dbd88d070f5606cdd6830b06fd73f6``,
+       ``72241a12faaba3eb3a7e8780e3d280919ee8fe591d9486035838a6d98f44bedc``
+   * - Spare report
+     - ``apiary_mce_spares.txt``
+     - ``0f5804718f5d82b133668a11e948269cff4abc9e0136f582b5d8abf89f302e61``
+   * - Final netlist (built)
+     - ``apiary_mce.v``
+     - ``f09e76398ec5641422defe6148f5c02c6a38900f22670ace36a78569b8883799``
+   * - SPEF, SS and FF (built)
+     - ``apiary_mce_SS.spef``, ``apiary_mce_FF.spef``
+     - ``b7dd49e094e3a1af6c2a55b885d4b454deb88b7d4c9dba9b8f7f8e35b2ff52f8``
+       (both)
+   * - Routed DEF (built, ``build/fast/flow/6_final.def``)
+     - ``6_final.def``
+     - ``8dcda2d04489b592ac9797a283a6b146a7e99316845da302ba5b286757255da2``
+
+.. list-table:: Targets of 3.0 (run H11)
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Result
+   * - Setup and hold at 909 ps, SS and FF, func and shift
+     - at least 0
+     - +47.1 ps and +7.2 ps (sign-off)
+   * - Port paths against 350 ps outside clocks
+     - at least 0
+     - +22.6 ps setup SS, +4.7 ps setup FF, +14.7 ps hold FF
+   * - Insertion and skew, SS and FF
+     - 350 and 80 ps
+     - 325.6 / 185.6 ps and 56.4 / 34.7 ps
+   * - SRAM clock lead, SS (FF)
+     - 20 to 40 ps (never late)
+     - 21.7 to 34.0 ps (14.8 ps at least)
+   * - Hold buffers, SLVT
+     - 10% of cell area, 28% of cells
+     - 1.76%, 2.7%
+   * - Static drop, VDD and VSS
+     - 3%
+     - 2.00% and 1.84%
+   * - Cells
+     - 84,000
+     - 42,396 synthesized
+   * - Workload power at 1.1 GHz
+     - none
+     - 134.78 mW (127.9 mW for 2.0 at 1 GHz)
+   * - Bench, move, compare and translate rate; first store
+     - 31.5, 31.5 and 7.5 B/cycle; 12 cycles
+     - 31.94, 32.00 and 11.68 B/cycle; 10 cycles
+   * - Coverage, lines and branches
+     - 90%
+     - 99.5% and 99.3%
+   * - Mutants, all and control
+     - 85% of 30, 70% of 20
+     - 27 of 30 and 19 of 20 (sign-off's draw)
+
+What was not checked in 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The limits of release 2.0 stand for 3.0 too: the DRC deck on 68 of the die's
+338 windows, no antenna rules, LVS without device extraction, and the macros'
+timing and power as estimates. In addition:
+
+- The SRAM clock lead window was kept at 20 to 40 ps, not derived again from
+  a path report at 909 ps.
+- One mutant draw was run; the second draw of the earlier releases was not.
+- The port check reads the first path group of each interface, so its FF
+  hold figure for outputs is sign-off's basis (README, open items).
+- The table chip enables were not queried apart from the hold slack.

@@ -1,5 +1,5 @@
-Release 3.0 at 909 ps (runs H0 to H5)
-=====================================
+Release 3.0 at 909 ps (runs H0 to H11)
+======================================
 
 Run H0: the routed 2.0 layout timed at 909 ps
 ---------------------------------------------
@@ -218,3 +218,64 @@ loop and +149.0 ps out of the macros (``named_paths`` reports). Insertion is
 325.6 ps at SS and 185.6 ps at FF, skew 56.4 and 34.7 ps, the SRAM leads 21.7
 to 33.9 ps at SS and 14.8 to 21.7 ps at FF, hold buffers 1.74% of cell area,
 SLVT 2.7% of cells, and the models read back within 0.6 ps of flat timing.
+
+Runs H10 and H11: the ECO stage
+-------------------------------
+
+Sign-off of the H9 database (run with ``--record``) failed its electrical
+check: ``rst_n`` and ``sts_ready`` reached logic without a port buffer, which
+repair had taken out, and 18 clock-gate enables of ``u_align.u_pat_lo_gate``
+had 0.59 ns of slew at SS against a limit of 0.32 ns. The ECO stage
+(``flow/eco.tcl``) gained a branch that a derivative's settings switch on
+(``eco_electrical``): it puts a buffer on every input whose net reaches
+anything but one buffer, runs ``repair_design``, repairs setup and hold, and
+routes the touched nets again. Releases 1.0 and 2.0 leave it off, and both
+rebuilt to their released DEFs with the changed script (7deeb0a0…4ab31a and
+7f68a353…fe54919).
+
+In run H10 the tool placed the new ``sts_ready`` buffer at the logic, and the
+status ready input fell to -14.7 ps against 350 ps outside clocks, which the
+flow's own repair does not see, since it times from our mean arrival. Run
+H11 (ab26b87) places each ECO buffer right inside its pin, and repairs setup
+once more with every ``clk`` input delay grown by the gap between 350 ps and
+our mean arrival at SS (45.7 ps), then reads the constraints again.
+
+.. list-table:: Runs H10 and H11
+   :header-rows: 1
+
+   * - Run
+     - Setup, flow
+     - Hold, flow
+     - Port check (setup SS, setup FF, hold FF)
+     - Nets routed again
+     - Result
+   * - H10
+     - +9.2 ps
+     - +6.8 ps
+     - -14.7 (``sts_ready``), +4.7, +14.7 ps
+     - 69
+     - port check fails
+   * - H11
+     - +39.7 ps
+     - +6.8 ps
+     - +22.6, +4.7, +14.7 ps
+     - 74
+     - SIGNOFF PASS (``--record``, 30 checks), every project check passes
+
+Sign-off of H11 gave setup +47.1 ps and hold +7.2 ps, 134.78 mW of workload
+power at 1.1 GHz (127.9 mW for release 2.0 at 1 GHz), 42,396 cells from
+synthesis and 8,822.9 um2 of cell area. The project's checks
+(``make fast-checks``) gave insertion 325.6 ps at SS and 185.6 ps at FF, skew
+56.4 and 34.7 ps, SRAM leads of 21.7 to 34.0 ps at SS and 14.8 to 21.7 ps at
+FF, hold buffers at 1.76% of cell area, SLVT at 2.7% of cells, the forwarding
+loop at +93.2 ps (SS) and +16.5 ps of hold (FF), scan shift through all 16
+chains, the four-state reset check on the RTL and the final netlist, and the
+models within 0.6 ps of flat timing; every failing case failed. The mutant
+draw on the final RTL caught 27 of 30 and 19 of 20 (survivors 1, 23 and 24,
+and 95 in control logic, none on a 3.0 line), with 99.51% of lines and 99.26%
+of branches covered.
+
+Not run on 3.0: a second mutant draw, and the flow's own equivalence check on
+the final netlist (sign-off's equiv and rtl checks compare it with the 3.0
+RTL). The port check's first-group weakness of run H0 applies to 3.0 too.
+

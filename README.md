@@ -8,7 +8,18 @@ merges them, writes finished lines through the store port and returns the
 condition code and updated registers on the status link. It is one flat block,
 `apiary_mce`, in ASAP7 at 1.0 GHz, with six 64x256 operand and store buffers
 and twelve 256x32 translate-table replicas: 145.368 by 290.520 um in releases
-1.0 and 1.1, and 129.924 by 259.740 um in the compact releases 2.0 and 2.1.
+1.0 and 1.1, and 129.924 by 259.740 um in the compact releases 2.0, 2.1 and
+3.0, the last at 1.1 GHz.
+
+**Release 3.0** is the function of release 2.1 at 1.1 GHz (`clk` at 909 ps),
+laid out again in the outline, pins and pin order of release 2.0. Its RTL
+changes are patches in `eco/fast/`: two-entry output queues at the fetch,
+store and TLB request ports, so that each ready input reaches only a queue's
+pointers, one register a pin for the L1 return and the TLB response,
+command registers loaded whenever `cmd_ready` is high with the decode a
+cycle later, and the compare tree split by a register. The rate and latency
+figures are those of 2.1. RELEASE30_STATUS
+
 
 **Release 2.1** is commit `802d2a7`. It leaves a core reset with the engine
 disabled (`CONTROL.enable` resets to 0) and records a command that waits on a
@@ -51,20 +62,24 @@ DEF and signed it off again.
 and R9 rebuilt and signed it off again. `rtl/` is unchanged, the layout scripts that
 release 2.0 shares with 1.0 still give 1.0's released routed DEF, the 1.1
 changes to the RTL and the testbench are patches in `eco/`, and those of 2.1
-are patches in `eco/eco2/`, applied after them.
+are patches in `eco/eco2/`, applied after them. Those of 3.0 are patches in `eco/fast/`, applied after
+both.
 
-<img src="doc/layout.png" alt="Routed layout of release 1.0" width="200"> <img src="doc/layout_compact.png" alt="Routed layout of release 2.0" width="179"> <img src="doc/eco2_spares.png" alt="Spares and nets of release 2.1" width="179">
+<img src="doc/layout.png" alt="Routed layout of release 1.0" width="200"> <img src="doc/layout_compact.png" alt="Routed layout of release 2.0" width="179"> <img src="doc/eco2_spares.png" alt="Spares and nets of release 2.1" width="179"> <img src="doc/layout_fast.png" alt="Routed layout of release 3.0" width="179">
 
 The pictures are the routed layouts of release 1.0 (run R4, left) and of
 release 2.0 (runs R6 and R7, middle, at the same scale), with their cells,
 macros and clock trees, and the 17 spares (red) and 34 nets that release 2.1
-uses and routes on the 2.0 layout (right; unused spares in blue). Release 1.1
+uses and routes on the 2.0 layout (third; unused spares in blue), and the
+routed layout of release 3.0 (run H11, right). Release 1.1
 keeps the 1.0 layout and adds 248 cells around the row of table macros, which
 `doc/eco1_cells.png` shows.
 
 ## Targets and results
 
-Figures of releases 1.0 and 1.1 come from run R5 on commit `f1d164a`, those
+Figures of release 3.0 come from run H11 (layout of commit `ab26b87`, sign-off
+figures recorded at `0356302`) and the project checks on that layout, the
+setup and hold rows at 909 ps. Figures of releases 1.0 and 1.1 come from run R5 on commit `f1d164a`, those
 of release 2.0 from run R7 on commit `8fd7681`, which rebuilt releases 1.0
 and 1.1 to the same results (R6 on `5b756f7` gave the same figures), and
 those of release 2.1 from run R9 on commit `802d2a7`, which rebuilt the other
@@ -72,44 +87,44 @@ three to their released DEFs, with the ECO's own figures of runs E1 and E2. The
 bench figures were measured by sign-off on each release's RTL. Layout figures
 of 1.0 equal those of run R4.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Release 2.0 | Release 2.1 |
-|---|---|---|---|---|---|
-| Move rate, 16 KB misaligned MVCL | at least 31.5 B/cycle | 31.94 | 31.94 | 31.94 | 31.94 |
-| Compare rate, 256-byte CLC | at least 31.5 B/cycle | 32.00 | 32.00 | 32.00 | 32.00 |
-| Translate rate | at least 7.5 B/cycle | 11.68 at 12 lanes | 11.68 at 12 lanes | 11.68 at 12 lanes | 11.68 at 12 lanes |
-| Translate rate per lane | at least 0.94 | 0.97 | 0.97 | 0.97 | 0.97 |
-| First store after first return | at most 12 cycles | 10 | 10 | 10 | 10 |
-| Cells | planned 41,694 (first synthesis at 12 lanes; estimate 48,000), ceiling 84,000 | 41,694 synthesized, 50,467 placed | 42,366 synthesized (patched RTL), 50,715 placed | 42,366 synthesized, 51,720 placed and 520 spares | 42,073 synthesized (2.1 RTL), 51,720 placed and 520 spares, 17 of them used |
-| Die area | 1.0: 42,232.3 um2 (frozen outline); 2.0: at most 33,786 um2, about 2:1 | 42,232.3 um2 | 42,232.3 um2 | 33,746.5 um2, 129.924 x 259.740 um | 33,746.5 um2, as 2.0 |
-| Setup, 1.0 GHz, func and shift, SS and FF, 5% OCV | slack at least 0 | +29.9 ps | +31.0 ps | +46.6 ps | +46.6 ps |
-| Hold, SS and FF | slack at least 0 | +9.0 ps | +8.6 ps | +6.4 ps | +6.4 ps |
-| Sign-off command | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 checks, nothing open | SIGNOFF PASS, 31 checks, nothing open | SIGNOFF PASS, 31 checks, nothing open | SIGNOFF PASS, 31 checks, nothing open |
-| Pins | the edges of the requirements; 2.0 in 1.0's order | as specified | unchanged | same edges and order as 1.0 (sign-off's frozen check) | those of 2.0 (sign-off's frozen check: ports, pins, pin order, outline) |
-| ECO against the routed 1.0 database | start DEF of the released checksum; no 1.0 cell moved or removed | | checksum equal; 0 moved, 0 removed, 248 added, 691 nets routed again | | |
-| Metal-only ECO against the routed 2.0 database | start DEF of the released checksum; no cell added, removed, moved or resized; V4 and up unchanged | | | | checksum equal; 0 added, removed, moved or resized; 34 nets routed again; M1 to M4 and V1 to V3 changed, V4 to M9 kept |
-| Spare cells | groups about 28 um apart, every cell within about 20 um | none | none | 52 groups of 10 on a 21.654 x 28 um lattice, every cell within 17.6 um | 17 used (16 gates and a flop from 7 groups), 503 left |
-| Table read select, replica output to `tbl_rdata` | slack at least 0 | +650.3 ps SS, replica 0 only (one-off query, `runs/ec1_eco.rst`) | +481.7 ps SS, +205.8 ps hold FF | +458.5 ps SS, +202.4 ps hold FF | +458.5 ps SS, +202.4 ps hold FF |
-| Table chip enables, hold into the macros | slack at least 0 | +20.6 ps FF (one-off query) | +36.0 ps FF | within the hold slack above (not queried apart) | as 2.0 (not queried apart) |
-| Clock insertion, every flop and SRAM clock pin | at most 350 ps | 331.5 ps SS, 189.4 ps FF | 331.5 ps SS, 189.4 ps FF | 339.1 ps SS, 195.4 ps FF | 339.1 ps SS, 195.4 ps FF |
-| Clock skew, flops and SRAM clock pins | at most 80 ps | 63.7 ps SS, 39.1 ps FF | 63.7 ps SS, 39.1 ps FF | 68.4 ps SS, 42.9 ps FF | 68.4 ps SS, 42.9 ps FF |
-| SRAM clock lead over its input registers (plan) | 20 to 40 ps at SS, never late at FF | 21.9 to 33.0 ps SS, 9.3 to 23.8 ps FF | 22.5 to 34.5 ps SS, 9.3 to 24.0 ps FF | 20.1 to 34.2 ps SS, 7.7 to 21.0 ps FF | 20.1 to 34.2 ps SS, 7.7 to 21.0 ps FF |
-| Port paths against 350 ps outside clocks | slack at least 0 | +4.1 ps setup, +8.2 ps hold | +4.1 ps setup, +8.2 ps hold | +25.2 ps setup, +7.5 ps hold | +25.2 ps setup, +7.5 ps hold |
-| Hold buffers | under 10% of cell area | 1.70% | 1.69% | 2.07% (spares left out) | 2.07% (spares left out) |
-| SLVT share | at most 28% of cells | 6.0% | 6.0% | 6.7% (spares left out) | 6.7% (spares left out) |
-| Utilization | 1.0: 48% at the start; 2.0: 60%, its own | 48.04% start, 52.7% routed | 48.04% start, 52.8% routed | 60.31% start, 66.2% routed | 60.31% start, 66.2% routed |
-| Static IR drop | 3% per rail | VDD 1.57%, VSS 2.35% | VDD 1.57%, VSS 2.35% | VDD 1.90%, VSS 1.81% (15 and 18 feed points) | VDD 1.90%, VSS 1.81% |
-| DRC, LVS, routing | clean | clean (DRC deck on 90 of 450 windows) | clean (DRC deck on 90 of 450 windows) | clean (DRC deck on 68 of 338 windows) | clean (DRC deck on 68 of 338 windows) |
-| Antennas | clean | not judged: the kit has no antenna rules | not judged | not judged | not judged |
-| Power, workload | | 127.8 mW (macros are an estimate) | 127.8 mW (macros are an estimate) | 127.9 mW (macros are an estimate) | 127.9 mW (macros are an estimate) |
-| Coverage | 90% lines and branches | 99.5% lines, 99.2% branches | 99.5% lines, 99.2% branches | 99.5% lines, 99.2% branches | 99.5% lines, 99.2% branches (2.1 RTL and bench) |
-| Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 and 19 of 20, both draws (M5) | 27 of 30 and 19 of 20, both draws (M6) | 27 of 30 and 19 of 20 (the 1.1 RTL and bench) | 27 of 30 and 19 of 20 (seed 1), 28 of 30 and 19 of 20 (seed 2) |
-| Forwarding loop, one cycle | slack at least 0 | +147.7 ps SS (flow timing, extracted) | +147.9 ps SS | +139.9 ps SS | +139.9 ps SS |
-| SRAM output to flop, hold | slack at least 0 | +135.0 ps SS, +154.1 ps FF (flow timing, extracted) | +135.0 ps SS, +154.1 ps FF | +129.7 ps SS, +149.5 ps FF | +129.7 ps SS, +149.5 ps FF |
-| Hand-off views | rebuilt equal, models within 5 ps or 2% of flat timing | equal; largest difference 1.4 ps | equal; largest difference 1.4 ps | equal; largest difference 0.6 ps | equal; largest difference 0.6 ps |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 2.0 | Release 2.1 | Release 3.0 |
+|---|---|---|---|---|---| --- |
+| Move rate, 16 KB misaligned MVCL | at least 31.5 B/cycle | 31.94 | 31.94 | 31.94 | 31.94 | 31.94 |
+| Compare rate, 256-byte CLC | at least 31.5 B/cycle | 32.00 | 32.00 | 32.00 | 32.00 | 32.00 |
+| Translate rate | at least 7.5 B/cycle | 11.68 at 12 lanes | 11.68 at 12 lanes | 11.68 at 12 lanes | 11.68 at 12 lanes | 11.68 at 12 lanes |
+| Translate rate per lane | at least 0.94 | 0.97 | 0.97 | 0.97 | 0.97 | 0.97 |
+| First store after first return | at most 12 cycles | 10 | 10 | 10 | 10 | 10 |
+| Cells | planned 41,694 (first synthesis at 12 lanes; estimate 48,000), ceiling 84,000 | 41,694 synthesized, 50,467 placed | 42,366 synthesized (patched RTL), 50,715 placed | 42,366 synthesized, 51,720 placed and 520 spares | 42,073 synthesized (2.1 RTL), 51,720 placed and 520 spares, 17 of them used | 42,396 synthesized (3.0 RTL), with 520 spares placed |
+| Die area | 1.0: 42,232.3 um2 (frozen outline); 2.0: at most 33,786 um2, about 2:1 | 42,232.3 um2 | 42,232.3 um2 | 33,746.5 um2, 129.924 x 259.740 um | 33,746.5 um2, as 2.0 | 33,746.5 um2, as 2.0 |
+| Setup, 1.0 GHz, func and shift, SS and FF, 5% OCV | slack at least 0 | +29.9 ps | +31.0 ps | +46.6 ps | +46.6 ps | +47.1 ps at 909 ps |
+| Hold, SS and FF | slack at least 0 | +9.0 ps | +8.6 ps | +6.4 ps | +6.4 ps | +7.2 ps |
+| Sign-off command | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 checks, nothing open | SIGNOFF PASS, 31 checks, nothing open | SIGNOFF PASS, 31 checks, nothing open | SIGNOFF PASS, 31 checks, nothing open | SIGNOFF PASS, 30 checks (run H11, `--record`) |
+| Pins | the edges of the requirements; 2.0 in 1.0's order | as specified | unchanged | same edges and order as 1.0 (sign-off's frozen check) | those of 2.0 (sign-off's frozen check: ports, pins, pin order, outline) | those of 2.0 (sign-off's frozen check: ports, pins, pin order, outline) |
+| ECO against the routed 1.0 database | start DEF of the released checksum; no 1.0 cell moved or removed | | checksum equal; 0 moved, 0 removed, 248 added, 691 nets routed again | | |  |
+| Metal-only ECO against the routed 2.0 database | start DEF of the released checksum; no cell added, removed, moved or resized; V4 and up unchanged | | | | checksum equal; 0 added, removed, moved or resized; 34 nets routed again; M1 to M4 and V1 to V3 changed, V4 to M9 kept |  |
+| Spare cells | groups about 28 um apart, every cell within about 20 um | none | none | 52 groups of 10 on a 21.654 x 28 um lattice, every cell within 17.6 um | 17 used (16 gates and a flop from 7 groups), 503 left | 52 groups of 10 on the 2.0 lattice, every group within 3.7 um of its point, all free |
+| Table read select, replica output to `tbl_rdata` | slack at least 0 | +650.3 ps SS, replica 0 only (one-off query, `runs/ec1_eco.rst`) | +481.7 ps SS, +205.8 ps hold FF | +458.5 ps SS, +202.4 ps hold FF | +458.5 ps SS, +202.4 ps hold FF | +362.9 ps SS, +208.6 ps hold FF |
+| Table chip enables, hold into the macros | slack at least 0 | +20.6 ps FF (one-off query) | +36.0 ps FF | within the hold slack above (not queried apart) | as 2.0 (not queried apart) | within the hold slack above (not queried apart) |
+| Clock insertion, every flop and SRAM clock pin | at most 350 ps | 331.5 ps SS, 189.4 ps FF | 331.5 ps SS, 189.4 ps FF | 339.1 ps SS, 195.4 ps FF | 339.1 ps SS, 195.4 ps FF | 325.6 ps SS, 185.6 ps FF |
+| Clock skew, flops and SRAM clock pins | at most 80 ps | 63.7 ps SS, 39.1 ps FF | 63.7 ps SS, 39.1 ps FF | 68.4 ps SS, 42.9 ps FF | 68.4 ps SS, 42.9 ps FF | 56.4 ps SS, 34.7 ps FF |
+| SRAM clock lead over its input registers (plan) | 20 to 40 ps at SS, never late at FF | 21.9 to 33.0 ps SS, 9.3 to 23.8 ps FF | 22.5 to 34.5 ps SS, 9.3 to 24.0 ps FF | 20.1 to 34.2 ps SS, 7.7 to 21.0 ps FF | 20.1 to 34.2 ps SS, 7.7 to 21.0 ps FF | 21.7 to 34.0 ps SS, 14.8 to 21.7 ps FF |
+| Port paths against 350 ps outside clocks | slack at least 0 | +4.1 ps setup, +8.2 ps hold | +4.1 ps setup, +8.2 ps hold | +25.2 ps setup, +7.5 ps hold | +25.2 ps setup, +7.5 ps hold | +22.6 ps setup SS, +4.7 ps setup FF, +14.7 ps hold |
+| Hold buffers | under 10% of cell area | 1.70% | 1.69% | 2.07% (spares left out) | 2.07% (spares left out) | 1.76% |
+| SLVT share | at most 28% of cells | 6.0% | 6.0% | 6.7% (spares left out) | 6.7% (spares left out) | 2.7% (spares left out) |
+| Utilization | 1.0: 48% at the start; 2.0: 60%, its own | 48.04% start, 52.7% routed | 48.04% start, 52.8% routed | 60.31% start, 66.2% routed | 60.31% start, 66.2% routed | 60.87% start, 66.7% routed |
+| Static IR drop | 3% per rail | VDD 1.57%, VSS 2.35% | VDD 1.57%, VSS 2.35% | VDD 1.90%, VSS 1.81% (15 and 18 feed points) | VDD 1.90%, VSS 1.81% | VDD 2.00%, VSS 1.84% |
+| DRC, LVS, routing | clean | clean (DRC deck on 90 of 450 windows) | clean (DRC deck on 90 of 450 windows) | clean (DRC deck on 68 of 338 windows) | clean (DRC deck on 68 of 338 windows) | clean (DRC deck on 68 of 338 windows) |
+| Antennas | clean | not judged: the kit has no antenna rules | not judged | not judged | not judged | not judged |
+| Power, workload | | 127.8 mW (macros are an estimate) | 127.8 mW (macros are an estimate) | 127.9 mW (macros are an estimate) | 127.9 mW (macros are an estimate) | 134.78 mW at 1.1 GHz (macros are an estimate) |
+| Coverage | 90% lines and branches | 99.5% lines, 99.2% branches | 99.5% lines, 99.2% branches | 99.5% lines, 99.2% branches | 99.5% lines, 99.2% branches (2.1 RTL and bench) | 99.5% lines, 99.3% branches (3.0 RTL, 2.1 bench with the 3.0 patch) |
+| Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 and 19 of 20, both draws (M5) | 27 of 30 and 19 of 20, both draws (M6) | 27 of 30 and 19 of 20 (the 1.1 RTL and bench) | 27 of 30 and 19 of 20 (seed 1), 28 of 30 and 19 of 20 (seed 2) | 27 of 30 and 19 of 20 (one draw) |
+| Forwarding loop, one cycle | slack at least 0 | +147.7 ps SS (flow timing, extracted) | +147.9 ps SS | +139.9 ps SS | +139.9 ps SS | +93.2 ps SS at 909 ps |
+| SRAM output to flop, hold | slack at least 0 | +135.0 ps SS, +154.1 ps FF (flow timing, extracted) | +135.0 ps SS, +154.1 ps FF | +129.7 ps SS, +149.5 ps FF | +129.7 ps SS, +149.5 ps FF | +128.2 ps SS, +149.0 ps FF |
+| Hand-off views | rebuilt equal, models within 5 ps or 2% of flat timing | equal; largest difference 1.4 ps | equal; largest difference 1.4 ps | equal; largest difference 0.6 ps | equal; largest difference 0.6 ps | equal; largest difference 0.6 ps |
 
 ## What is closed and what is open
 
-Closed for all four releases: the specification and the integration notes
+Closed for releases 1.0 to 2.1, and for 3.0 apart from its release run: the specification and the integration notes
 (`doc/`), the reference model and vectors, the Murphi models (`make model`),
 the RTL with twelve translate lanes, the self-checking testbench, the
 constraints for both modes, synthesis, floorplan, scan, clock tree with its
@@ -133,9 +148,43 @@ reference model and RTL of the enable reset and `ERRORS` bit 4 as patches in
 (runs E1 and E2), its sign-off configuration with the `[frozen]` base layers,
 clock tree and upper masks, the 2.1 views and spare report in
 `handoff/eco2/`, and the 2.1 function checks in CI (runs CI3 and CI4, 12.7
-and 11.3 minutes from an empty build folder).
+and 11.3 minutes from an empty build folder). Closed for release 3.0: the
+first report at 909 ps on the routed 2.0 layout with its failing endpoints
+grouped by the port or path that feeds them (run H0, review row G3), the RTL
+changes as patches in `eco/fast/` with the report behind each (G1), the
+budgets on both bases and the SRAM lead window in the specification (G2),
+the interface's list of what 3.0 changes in cycle timing (none that the
+interface fixes), a bench patch that adds bursts of back-pressure and kills
+the one mutant that survived on a 3.0 line, the layout in `build/fast/` with
+its anchor stage and the ECO's electrical and outside-clock repairs (runs H1
+to H11), its sign-off configuration, views in `handoff/fast/`, and SIGNOFF
+PASS of `apiary_mce_fast` with every project check passing on run H11.
 
 Open, and listed with their reasons where they are kept:
+
+- Release 3.0 is not yet signed off as a release. The done-when of its work
+  is one `make signoff SIGNOFF_FLAGS=--release` from a clean checkout that
+  gives SIGNOFF PASS for all five configurations, with every project check
+  passing and the released DEFs at their checksums. RELEASE_RUN_STATUS
+- The port check (`scripts/port_timing.tcl`) reports, for each interface,
+  the first path group that the timer returns. For outputs at FF that is the
+  group of our own clock, whose delays stay beside the moved ones, so its FF
+  hold figure for outputs is sign-off's basis, not the outside clock's.
+  Against a 350 ps outside clock at FF every output fails hold by up to 122
+  ps in every release, because our FF tree arrives near 180 ps; a 350 ps
+  clock at FF is itself pessimistic for hold, since a neighbour balanced to
+  350 ps at SS arrives far earlier at FF. The check was left as it is for
+  all five releases (`runs/h_fast.rst`, run H0).
+- Release 3.0's mutant score is one draw (27 of 30, 19 of 20); the second
+  draw was not run. Its survivors (1, 23, 24, 95) lie on lines that 3.0 does
+  not change.
+- The 3.0 bench patch runs its back-pressure pass inside the `reorder` run
+  (`+test=reorder +bursts`), because sign-off takes at most 12 bench runs;
+  the reorder cases themselves are unchanged. The pass replays four vector
+  files without a reset between them and leaves out the reset, register and
+  replica cases.
+- The SRAM clock lead window of 20 to 40 ps was kept at 909 ps, not derived
+  again from a path report; 3.0's leads are 21.7 to 34.0 ps at SS.
 
 - Eight surviving mutants of the two draws in each release, the same ones
   (seed 1: 3, 23, 24, 96; seed 2: 8, 10, 28, 104). In release 2.1 the
@@ -194,9 +243,10 @@ Open, and listed with their reasons where they are kept:
 
 The test command is `make ci` (what `.ci/run` calls, from an empty build
 folder): the sign-off function checks with coverage and mutants of releases
-1.0, 1.1 and 2.1 (with 2.1's four-state check and its failing case), the flow through global placement with the equivalence
+1.0, 1.1, 2.1 and 3.0 (with the four-state checks of 2.1 and 3.0 and their
+failing cases), the flow through global placement with the equivalence
 proof and the floorplan check, and the early sign-off on the placed design,
-each for release 1.0 and for release 2.0.
+each for releases 1.0, 2.0 and 3.0.
 
 `make signoff` rebuilds everything from the RTL: synthesis, the layout to GDS,
 the hand-off views, then the sign-off command (`SIGNOFF_FLAGS=--release` for a
@@ -224,12 +274,19 @@ ECO stages on the routed 2.0 database (`flow/eco2_*.tcl`), and
 `eco2-signoff` checks that 2.0 rebuilt to its released DEF checksum, runs the
 sign-off command on `signoff/apiary_mce_eco2.toml` and the project checks on
 the ECO database, the four-state check of the 2.1 harness on the RTL and the
-final netlist, and the failing case of the spare report. On 8 threads the
-whole run took 168 minutes in R9 (92 in R8, and 66 in R7 for three releases).
+final netlist, and the failing case of the spare report. Last it builds
+release 3.0: `fast-sources` applies the patches in `eco/fast/` after those of
+1.1 and 2.1 under `build/fast/src`, `fast-flow` lays the design out from
+synthesis in `build/fast/` with the 2.0 floorplan script and the speed
+grade's settings (`flow/fast_settings.tcl`, 909 ps constraints in
+`constraints/fast_func.sdc`), and `fast-signoff` runs the sign-off command on
+`signoff/apiary_mce_fast.toml` and the project checks on the 3.0 layout, RTL
+and final netlist. On 8 threads the whole run took 168 minutes in R9 for
+four releases (92 in R8, and 66 in R7 for three releases). RELEASE_RUN_TIME
 
-`make bench`, `make eco1-bench` and `make eco2-bench` run the testbench of each release alone, `make model` and `make model-faults`
+`make bench`, `make eco1-bench`, `make eco2-bench` and `make fast-bench` run the testbench of each release alone, `make model` and `make model-faults`
 the Murphi models and their broken variants (outside CI; they need the `rumur`
-package), and `make flow-picture`, `make compact-picture` and `make eco2-picture` the pictures.
+package), and `make flow-picture`, `make compact-picture`, `make eco2-picture` and `make fast-picture` the pictures.
 
 The project needs the installed sign-off command `signoff` (its verdict is the
 project's sign-off), ASAP7 in `$FLOW_HOME/platforms/asap7`, Verilator,
@@ -250,7 +307,9 @@ database into `build/eco1/handoff/`, and its text views are committed in
 (`apiary_mce_spares.txt`) are committed in `handoff/compact/`. `make eco2-views`
 builds those of release 2.1 into `build/eco2/handoff/`, and its text views
 and spare report, which gives each used spare's function and net, are
-committed in `handoff/eco2/`. How to connect, place and time the block is in
+committed in `handoff/eco2/`. `make fast-views` builds those of release 3.0
+into `build/fast/handoff/`, and its text views and spare report are committed
+in `handoff/fast/`. How to connect, place and time the block is in
 `doc/integration.rst`, and the release with its checksums in
 `doc/release.rst`.
 
@@ -259,17 +318,17 @@ committed in `handoff/eco2/`. How to connect, place and time the block is in
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of the block, one module per file (release 1.0, locked) |
-| `eco/` | release 1.1: patches on the RTL and the bench, its design description and the released 1.0 DEF checksum; `eco/eco2/` the same for release 2.1, with the released 2.0 DEF checksum |
+| `eco/` | release 1.1: patches on the RTL and the bench, its design description and the released 1.0 DEF checksum; `eco/eco2/` the same for release 2.1, with the released 2.0 DEF checksum; `eco/fast/` the RTL and bench patches and design description of release 3.0 |
 | `sram/`, `sim/` | behavioural models of the macros and of the clock-gate cell |
 | `tb/`, `tests/` | testbench, vectors and the failing cases of the project checks |
 | `model/` | byte-by-byte reference model and the vector generator |
 | `murphi/` | Murphi models of the link protocol and the overlap pipeline |
-| `constraints/` | SDC for the functional and scan shift modes |
-| `flow/` | layout scripts and settings, by stage, with the release 1.1 ECO stages, the release 2.0 settings, floorplan and spares, and the release 2.1 ECO stages |
+| `constraints/` | SDC for the functional and scan shift modes, and the functional SDC of release 3.0 at 909 ps |
+| `flow/` | layout scripts and settings, by stage, with the release 1.1 ECO stages, the release 2.0 settings, floorplan and spares, the release 2.1 ECO stages, and the release 3.0 settings and anchor stage |
 | `scripts/` | project checks, reports and the layout picture |
 | `mk/` | make rules of the flow, checks, views and models |
-| `signoff/` | sign-off configurations of the four releases, the specification's limits and the pending list |
-| `handoff/` | committed text views of 1.0, of 1.1 in `handoff/eco1/`, of 2.0 in `handoff/compact/` and of 2.1 in `handoff/eco2/` |
+| `signoff/` | sign-off configurations of the five releases, the specification's limits and the pending list |
+| `handoff/` | committed text views of 1.0, of 1.1 in `handoff/eco1/`, of 2.0 in `handoff/compact/`, of 2.1 in `handoff/eco2/` and of 3.0 in `handoff/fast/` |
 | `doc/` | specification, interface, integration notes, review table, release note |
 | `runs/` | table of runs and their records |
 | `tools/` | tool-specific scripts, versions and log excerpts |
