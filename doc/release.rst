@@ -542,7 +542,9 @@ at 909 ps), laid out again in the outline, pins and pin order of release 2.0
 patches in ``eco/fast/``, applied after those of 1.1 and 2.1. The layout of
 run H11 (commit ab26b87) gave SIGNOFF PASS for ``signoff/apiary_mce_fast.toml``
 with ``--record`` (30 checks, nothing pending), and every project check passed
-on it. RELEASE30_RUN
+on it. Release 3.0 is not declared signed off until one clean-checkout ``make
+signoff SIGNOFF_FLAGS=--release`` gives SIGNOFF PASS for all five
+configurations (run R10 was started for it).
 
 Views of 3.0
 ~~~~~~~~~~~~

@@ -18,7 +18,7 @@ store and TLB request ports, so that each ready input reaches only a queue's
 pointers, one register a pin for the L1 return and the TLB response,
 command registers loaded whenever `cmd_ready` is high with the decode a
 cycle later, and the compare tree split by a register. The rate and latency
-figures are those of 2.1. RELEASE30_STATUS
+figures are those of 2.1. Its layout (run H11) gives **SIGNOFF PASS** for `apiary_mce_fast`, with every project check passing, but 3.0 is not yet declared as a release: the clean-checkout `make signoff SIGNOFF_FLAGS=--release` of all five releases (run R10, at `0356302`) had not finished at this commit (`runs/h_fast.rst`, `doc/release.rst`).
 
 
 **Release 2.1** is commit `802d2a7`. It leaves a core reset with the engine
@@ -165,7 +165,7 @@ Open, and listed with their reasons where they are kept:
 - Release 3.0 is not yet signed off as a release. The done-when of its work
   is one `make signoff SIGNOFF_FLAGS=--release` from a clean checkout that
   gives SIGNOFF PASS for all five configurations, with every project check
-  passing and the released DEFs at their checksums. RELEASE_RUN_STATUS
+  passing and the released DEFs at their checksums. Run R10 is that run; it had not finished at this commit.
 - The port check (`scripts/port_timing.tcl`) reports, for each interface,
   the first path group that the timer returns. For outputs at FF that is the
   group of our own clock, whose delays stay beside the moved ones, so its FF
@@ -282,7 +282,7 @@ grade's settings (`flow/fast_settings.tcl`, 909 ps constraints in
 `constraints/fast_func.sdc`), and `fast-signoff` runs the sign-off command on
 `signoff/apiary_mce_fast.toml` and the project checks on the 3.0 layout, RTL
 and final netlist. On 8 threads the whole run took 168 minutes in R9 for
-four releases (92 in R8, and 66 in R7 for three releases). RELEASE_RUN_TIME
+four releases (92 in R8, and 66 in R7 for three releases).
 
 `make bench`, `make eco1-bench`, `make eco2-bench` and `make fast-bench` run the testbench of each release alone, `make model` and `make model-faults`
 the Murphi models and their broken variants (outside CI; they need the `rumur`
