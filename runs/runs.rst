@@ -360,3 +360,47 @@ ideal clocks before the tree. Area is standard-cell area without macros.
      - 50,467, 50,715, 52,240 and 52,240 (no taps)
      - 8,473, 8,509, 8,657 and 8,657
      - ``r8_release.rst``
+   * - H0, routed 2.0 layout timed at 909 ps, timing only
+     - 6be4b67
+     - report on the routed 2.0 database
+     - -48.5 (sign-off basis), -65.8 against 350 ps outside clocks
+     - not summed
+     - 0 (sign-off basis)
+     - not run
+     - not run
+     - 52,240
+     - 8,657
+     - ``h_fast.rst``
+   * - H1 to H5, first 3.0 layouts
+     - f161620 to 4b1b72e
+     - placement, tree, global route
+     - -102.2 at placement to -32.0 at global route
+     - not summed
+     - not run
+     - 0 at global route
+     - not run
+     - 42,972 synthesized
+     - not summed
+     - ``h_fast.rst``
+   * - H7, 3.0 routed
+     - 19bc220
+     - sign-off, 30 of 31 (record)
+     - +32.2
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 42,263 synthesized
+     - 8,836
+     - ``h_fast.rst``
+   * - H11, 3.0 routed with the ECO's electrical and outside-clock repairs
+     - ab26b87
+     - sign-off with ``--record``, SIGNOFF PASS, every project check passing
+     - +47.1
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 42,396 synthesized
+     - 8,823
+     - ``h_fast.rst``
