@@ -69,3 +69,31 @@ Run CI4 repeated it on commit 802d2a7, the commit of release 2.1, in the
 same way, beside the first attempt at the release run R9, which stopped when
 the disk filled (section R9 of the release records). It took 11.3 minutes, and all seven steps
 passed (1.9, 1.8, 2.1, 0.7, 1.9, 0.7 and 2.0 minutes in the order above).
+
+Run CI5 cloned commit 0356302, which adds the three steps of release 3.0,
+into an empty folder with an empty build folder and ran ``.ci/run`` with an
+empty ``HOME``, the tools pinned to cores 8 to 14 with 7 threads, while the
+release run R10 used cores 0 to 7. It took 16.6 minutes (994 s) against the
+aim of about 20, and all ten steps passed:
+
+=======================================  ========  =======
+Step                                     Minutes   Result
+=======================================  ========  =======
+Sign-off function checks, release 1.0    2.0       PASS
+Release 1.1 function checks              2.2       PASS
+Release 2.1 function checks              2.2       PASS
+Release 3.0 function checks              2.3       PASS
+Flow through global placement, 1.0       0.6       PASS
+Early sign-off on the placed 1.0 design  1.9       PASS
+Release 2.0 flow through global          0.7       PASS
+placement
+Release 2.0 early sign-off               1.9       PASS
+Release 3.0 flow through global          0.8       PASS
+placement
+Release 3.0 early sign-off               1.9       PASS
+=======================================  ========  =======
+
+The 3.0 function step runs the bench with its back-pressure pass, coverage,
+mutants and the four-state check with its failing case, and the 3.0 flow step
+runs synthesis at 909 ps to the stitched netlist with its equivalence proof,
+the floorplan check and its failing case.

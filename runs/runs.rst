@@ -404,3 +404,14 @@ ideal clocks before the tree. Area is standard-cell area without macros.
      - 42,396 synthesized
      - 8,823
      - ``h_fast.rst``
+   * - CI5, ``make ci`` from an empty build folder with the 3.0 steps
+     - 0356302
+     - ten steps through the early sign-off of 1.0, 2.0 and 3.0, all passing, 16.6 minutes
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - ``ci1_empty_build.rst``

@@ -158,7 +158,9 @@ interface fixes), a bench patch that adds bursts of back-pressure and kills
 the one mutant that survived on a 3.0 line, the layout in `build/fast/` with
 its anchor stage and the ECO's electrical and outside-clock repairs (runs H1
 to H11), its sign-off configuration, views in `handoff/fast/`, and SIGNOFF
-PASS of `apiary_mce_fast` with every project check passing on run H11.
+PASS of `apiary_mce_fast` with every project check passing on run H11, and
+the 3.0 steps in CI (run CI5, 16.6 minutes from an empty build folder for all
+ten steps).
 
 Open, and listed with their reasons where they are kept:
 
