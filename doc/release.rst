@@ -638,7 +638,7 @@ are those of run H11's build (SHA-256).
      - 99.5% and 99.3%
    * - Mutants, all and control
      - 85% of 30, 70% of 20
-     - 27 of 30 and 19 of 20 (sign-off's draw)
+     - 27 of 30 and 19 of 20 (seed 1), 28 of 30 and 19 of 20 (seed 2)
 
 What was not checked in 3.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -649,7 +649,6 @@ timing and power as estimates. In addition:
 
 - The SRAM clock lead window was kept at 20 to 40 ps, not derived again from
   a path report at 909 ps.
-- One mutant draw was run; the second draw of the earlier releases was not.
 - The port check reads the first path group of each interface, so its FF
   hold figure for outputs is sign-off's basis (README, open items).
 - The table chip enables were not queried apart from the hold slack.

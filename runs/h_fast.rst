@@ -275,7 +275,10 @@ draw on the final RTL caught 27 of 30 and 19 of 20 (survivors 1, 23 and 24,
 and 95 in control logic, none on a 3.0 line), with 99.51% of lines and 99.26%
 of branches covered.
 
-Not run on 3.0: a second mutant draw, and the flow's own equivalence check on
+A second draw (``--seed 2``, on cores 8 to 14 beside run R10) caught 28 of 30
+and 19 of 20, with survivors 9, 26 and 102, none on a 3.0 line.
+
+Not run on 3.0: the flow's own equivalence check on
 the final netlist (sign-off's equiv and rtl checks compare it with the 3.0
 RTL). The port check's first-group weakness of run H0 applies to 3.0 too.
 

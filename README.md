@@ -117,7 +117,7 @@ of 1.0 equal those of run R4.
 | Antennas | clean | not judged: the kit has no antenna rules | not judged | not judged | not judged | not judged |
 | Power, workload | | 127.8 mW (macros are an estimate) | 127.8 mW (macros are an estimate) | 127.9 mW (macros are an estimate) | 127.9 mW (macros are an estimate) | 134.78 mW at 1.1 GHz (macros are an estimate) |
 | Coverage | 90% lines and branches | 99.5% lines, 99.2% branches | 99.5% lines, 99.2% branches | 99.5% lines, 99.2% branches | 99.5% lines, 99.2% branches (2.1 RTL and bench) | 99.5% lines, 99.3% branches (3.0 RTL, 2.1 bench with the 3.0 patch) |
-| Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 and 19 of 20, both draws (M5) | 27 of 30 and 19 of 20, both draws (M6) | 27 of 30 and 19 of 20 (the 1.1 RTL and bench) | 27 of 30 and 19 of 20 (seed 1), 28 of 30 and 19 of 20 (seed 2) | 27 of 30 and 19 of 20 (one draw) |
+| Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 and 19 of 20, both draws (M5) | 27 of 30 and 19 of 20, both draws (M6) | 27 of 30 and 19 of 20 (the 1.1 RTL and bench) | 27 of 30 and 19 of 20 (seed 1), 28 of 30 and 19 of 20 (seed 2) | 27 of 30 and 19 of 20 (seed 1), 28 of 30 and 19 of 20 (seed 2) |
 | Forwarding loop, one cycle | slack at least 0 | +147.7 ps SS (flow timing, extracted) | +147.9 ps SS | +139.9 ps SS | +139.9 ps SS | +93.2 ps SS at 909 ps |
 | SRAM output to flop, hold | slack at least 0 | +135.0 ps SS, +154.1 ps FF (flow timing, extracted) | +135.0 ps SS, +154.1 ps FF | +129.7 ps SS, +149.5 ps FF | +129.7 ps SS, +149.5 ps FF | +128.2 ps SS, +149.0 ps FF |
 | Hand-off views | rebuilt equal, models within 5 ps or 2% of flat timing | equal; largest difference 1.4 ps | equal; largest difference 1.4 ps | equal; largest difference 0.6 ps | equal; largest difference 0.6 ps | equal; largest difference 0.6 ps |
@@ -177,9 +177,10 @@ Open, and listed with their reasons where they are kept:
   clock at FF is itself pessimistic for hold, since a neighbour balanced to
   350 ps at SS arrives far earlier at FF. The check was left as it is for
   all five releases (`runs/h_fast.rst`, run H0).
-- Release 3.0's mutant score is one draw (27 of 30, 19 of 20); the second
-  draw was not run. Its survivors (1, 23, 24, 95) lie on lines that 3.0 does
-  not change.
+- Release 3.0 keeps seven surviving mutants over two draws (seed 1: 1, 23,
+  24 and 95; seed 2: 9, 26 and 102), none on a line that 3.0 changes. The
+  one that survived on a 3.0 line (the TLB request queue written every
+  cycle) is caught by the 3.0 bench patch.
 - The 3.0 bench patch runs its back-pressure pass inside the `reorder` run
   (`+test=reorder +bursts`), because sign-off takes at most 12 bench runs;
   the reorder cases themselves are unchanged. The pass replays four vector
