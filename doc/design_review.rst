@@ -442,7 +442,7 @@ outline of release 2.0, was reviewed the same way. Its rows are G1 to G3.
        register a pin at the top.
      - Run H0 (every one of these inputs failed on the routed 2.0 layout at
        909 ps), runs H1 to H9, sign-off's slack check, the port check
-     - See section Release 3.0 of the README for the sign-off result.
+     - Passed (runs H11 and R10): no input fails sign-off or the port check.
    * - G2
      - The L1 input budget was stated from our mean clock arrival, while the
        port check times against 350 ps outside clocks, so a path could pass
@@ -454,7 +454,7 @@ outline of release 2.0, was reviewed the same way. Its rows are G1 to G3.
        for command inputs, 441 for TLB inputs, 417 for fetch and store
        outputs, 467 for status outputs and 517 for TLB outputs.
      - The port check on the 3.0 layout (``make fast-checks``)
-     - See the README.
+     - Passed (runs H11 and R10): +22.6 ps setup at SS, +4.7 ps at FF.
    * - G3
      - The first 909 ps report taken on the routed 2.1 database would charge
        the ECO's 140 um ``cmd_valid`` detour to the RTL or floorplan.

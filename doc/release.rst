@@ -542,9 +542,15 @@ at 909 ps), laid out again in the outline, pins and pin order of release 2.0
 patches in ``eco/fast/``, applied after those of 1.1 and 2.1. The layout of
 run H11 (commit ab26b87) gave SIGNOFF PASS for ``signoff/apiary_mce_fast.toml``
 with ``--record`` (30 checks, nothing pending), and every project check passed
-on it. Release 3.0 is not declared signed off until one clean-checkout ``make
-signoff SIGNOFF_FLAGS=--release`` gives SIGNOFF PASS for all five
-configurations (run R10 was started for it).
+on it. Release 3.0 is the design at commit 0356302, and it is signed off by run
+R10 (run records, Release run R10). From a clean checkout with an empty build
+folder, ``make signoff SIGNOFF_FLAGS=--release`` rebuilt releases 1.0, 1.1,
+2.0 and 2.1, whose routed DEFs had the checksums above, laid out release 3.0
+to the routed DEF of run H11 and built its views. The sign-off command gave
+SIGNOFF PASS with ``--release`` for all five configurations with nothing
+pending, and every project check passed on all five in the same run, which
+took 96 minutes on 8 threads. Later commits change documents and run records
+only.
 
 Views of 3.0
 ~~~~~~~~~~~~

@@ -415,3 +415,14 @@ ideal clocks before the tree. Area is standard-cell area without macros.
      - not measured
      - not measured
      - ``ci1_empty_build.rst``
+   * - R10, releases 1.0 to 3.0 from a clean checkout, release 3.0
+     - 0356302
+     - five layouts, sign-off of all five with ``--release`` (SIGNOFF PASS), make exit 0, 96 minutes
+     - +29.9, +31.0, +46.6, +46.6 and +47.1
+     - 0
+     - +9.0, +8.6, +6.4, +6.4 and +7.2
+     - 0
+     - 0
+     - 50,467, 50,715, 52,240, 52,240 and 42,396 synthesized
+     - 8,473, 8,509, 8,657, 8,657 and 8,823
+     - ``r10_release.rst``

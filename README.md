@@ -18,7 +18,13 @@ store and TLB request ports, so that each ready input reaches only a queue's
 pointers, one register a pin for the L1 return and the TLB response,
 command registers loaded whenever `cmd_ready` is high with the decode a
 cycle later, and the compare tree split by a register. The rate and latency
-figures are those of 2.1. Its layout (run H11) gives **SIGNOFF PASS** for `apiary_mce_fast`, with every project check passing, but 3.0 is not yet declared as a release: the clean-checkout `make signoff SIGNOFF_FLAGS=--release` of all five releases (run R10, at `0356302`) had not finished at this commit (`runs/h_fast.rst`, `doc/release.rst`).
+figures are those of 2.1. Release 3.0 is commit `0356302`, and it is signed off: run R10, one `make
+signoff SIGNOFF_FLAGS=--release` from a clean checkout with an empty build
+folder, rebuilt releases 1.0, 1.1, 2.0 and 2.1 to their released routed DEFs,
+laid out release 3.0 (routed DEF `8dcda2d0…255da2`, as in run H11), and gave
+**SIGNOFF PASS** for all five configurations with nothing open and every
+project check passing, in 96 minutes (`runs/r10_release.rst`,
+`doc/release.rst`). Later commits change documents and run records only.
 
 
 **Release 2.1** is commit `802d2a7`. It leaves a core reset with the engine
@@ -59,7 +65,7 @@ build folder, rebuilt release 1.0 to its released routed DEF and gave
 DEF and signed it off again.
 
 **Release 1.0** is commit `24cc72c`, signed off by run R4, and R5, R6, R7
-and R9 rebuilt and signed it off again. `rtl/` is unchanged, the layout scripts that
+R9 and R10 rebuilt and signed it off again. `rtl/` is unchanged, the layout scripts that
 release 2.0 shares with 1.0 still give 1.0's released routed DEF, the 1.1
 changes to the RTL and the testbench are patches in `eco/`, and those of 2.1
 are patches in `eco/eco2/`, applied after them. Those of 3.0 are patches in `eco/fast/`, applied after
@@ -79,7 +85,7 @@ keeps the 1.0 layout and adds 248 cells around the row of table macros, which
 
 Figures of release 3.0 come from run H11 (layout of commit `ab26b87`, sign-off
 figures recorded at `0356302`) and the project checks on that layout, the
-setup and hold rows at 909 ps. Figures of releases 1.0 and 1.1 come from run R5 on commit `f1d164a`, those
+setup and hold rows at 909 ps; run R10 rebuilt the same layout and gave the same figures. Figures of releases 1.0 and 1.1 come from run R5 on commit `f1d164a`, those
 of release 2.0 from run R7 on commit `8fd7681`, which rebuilt releases 1.0
 and 1.1 to the same results (R6 on `5b756f7` gave the same figures), and
 those of release 2.1 from run R9 on commit `802d2a7`, which rebuilt the other
@@ -98,7 +104,7 @@ of 1.0 equal those of run R4.
 | Die area | 1.0: 42,232.3 um2 (frozen outline); 2.0: at most 33,786 um2, about 2:1 | 42,232.3 um2 | 42,232.3 um2 | 33,746.5 um2, 129.924 x 259.740 um | 33,746.5 um2, as 2.0 | 33,746.5 um2, as 2.0 |
 | Setup, 1.0 GHz, func and shift, SS and FF, 5% OCV | slack at least 0 | +29.9 ps | +31.0 ps | +46.6 ps | +46.6 ps | +47.1 ps at 909 ps |
 | Hold, SS and FF | slack at least 0 | +9.0 ps | +8.6 ps | +6.4 ps | +6.4 ps | +7.2 ps |
-| Sign-off command | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 checks, nothing open | SIGNOFF PASS, 31 checks, nothing open | SIGNOFF PASS, 31 checks, nothing open | SIGNOFF PASS, 31 checks, nothing open | SIGNOFF PASS, 30 checks (run H11, `--record`) |
+| Sign-off command | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 checks, nothing open | SIGNOFF PASS, 31 checks, nothing open | SIGNOFF PASS, 31 checks, nothing open | SIGNOFF PASS, 31 checks, nothing open | SIGNOFF PASS with `--release`, 31 checks, nothing open (run R10) |
 | Pins | the edges of the requirements; 2.0 in 1.0's order | as specified | unchanged | same edges and order as 1.0 (sign-off's frozen check) | those of 2.0 (sign-off's frozen check: ports, pins, pin order, outline) | those of 2.0 (sign-off's frozen check: ports, pins, pin order, outline) |
 | ECO against the routed 1.0 database | start DEF of the released checksum; no 1.0 cell moved or removed | | checksum equal; 0 moved, 0 removed, 248 added, 691 nets routed again | | |  |
 | Metal-only ECO against the routed 2.0 database | start DEF of the released checksum; no cell added, removed, moved or resized; V4 and up unchanged | | | | checksum equal; 0 added, removed, moved or resized; 34 nets routed again; M1 to M4 and V1 to V3 changed, V4 to M9 kept |  |
@@ -124,7 +130,7 @@ of 1.0 equal those of run R4.
 
 ## What is closed and what is open
 
-Closed for releases 1.0 to 2.1, and for 3.0 apart from its release run: the specification and the integration notes
+Closed for all five releases: the specification and the integration notes
 (`doc/`), the reference model and vectors, the Murphi models (`make model`),
 the RTL with twelve translate lanes, the self-checking testbench, the
 constraints for both modes, synthesis, floorplan, scan, clock tree with its
@@ -158,16 +164,13 @@ interface fixes), a bench patch that adds bursts of back-pressure and kills
 the one mutant that survived on a 3.0 line, the layout in `build/fast/` with
 its anchor stage and the ECO's electrical and outside-clock repairs (runs H1
 to H11), its sign-off configuration, views in `handoff/fast/`, and SIGNOFF
-PASS of `apiary_mce_fast` with every project check passing on run H11, and
+PASS of `apiary_mce_fast` with every project check passing on runs H11 and
+R10 (the five-release run from a clean checkout), and
 the 3.0 steps in CI (run CI5, 16.6 minutes from an empty build folder for all
 ten steps).
 
 Open, and listed with their reasons where they are kept:
 
-- Release 3.0 is not yet signed off as a release. The done-when of its work
-  is one `make signoff SIGNOFF_FLAGS=--release` from a clean checkout that
-  gives SIGNOFF PASS for all five configurations, with every project check
-  passing and the released DEFs at their checksums. Run R10 is that run; it had not finished at this commit.
 - The port check (`scripts/port_timing.tcl`) reports, for each interface,
   the first path group that the timer returns. For outputs at FF that is the
   group of our own clock, whose delays stay beside the moved ones, so its FF
@@ -284,8 +287,8 @@ synthesis in `build/fast/` with the 2.0 floorplan script and the speed
 grade's settings (`flow/fast_settings.tcl`, 909 ps constraints in
 `constraints/fast_func.sdc`), and `fast-signoff` runs the sign-off command on
 `signoff/apiary_mce_fast.toml` and the project checks on the 3.0 layout, RTL
-and final netlist. On 8 threads the whole run took 168 minutes in R9 for
-four releases (92 in R8, and 66 in R7 for three releases).
+and final netlist. On 8 threads the whole run took 96 minutes in R10 for
+five releases, and 168 minutes in R9 for four (92 in R8, and 66 in R7 for three releases).
 
 `make bench`, `make eco1-bench`, `make eco2-bench` and `make fast-bench` run the testbench of each release alone, `make model` and `make model-faults`
 the Murphi models and their broken variants (outside CI; they need the `rumur`
