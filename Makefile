@@ -14,6 +14,7 @@ include mk/compact.mk
 include mk/eco2.mk
 -include mk/eco2_checks.mk
 include mk/fast.mk
+include mk/lanes8.mk
 
 .PHONY: help ci bench mutants early signoff clean-signoff
 
