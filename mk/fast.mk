@@ -49,7 +49,7 @@ FAST_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(FAST_FLOW) FLOW_SETTINGS="$(
     CONFIG=$(FAST_CONFIG) HANDOFF_DIR=$(FAST_HANDOFF) CHECKS_DIR=$(FAST_DIR)/verif \
     SIGNOFF_OUT=$(FAST_SIGNOFF_OUT)
 
-.PHONY: fast-flow fast-place fast-route fast-ci fast-early fast-views fast-checks fast-signoff fast-picture \
+.PHONY: fast-flow fast-place fast-route fast-ci fast-early fast-views fast-checks fast-signoff fast-picture fast-sram-lead \
         fast-reset-xcheck fast-reset-xcheck-netlist fast-reset-xcheck-test
 
 ifeq ($(abspath $(FLOW_DIR)),$(abspath $(FAST_FLOW)))
@@ -91,6 +91,9 @@ FAST_CHECK_MAKE = $(FAST_MAKE) \
 
 fast-views: fast-flow $(FAST_HANDOFF)/apiary_mce_spares.txt
 	$(FAST_CHECK_MAKE) views
+
+fast-sram-lead:
+	$(FAST_CHECK_MAKE) flow-sram-lead
 
 fast-picture: $(FAST_FLOW)/6_final.odb scripts/layout_picture.tcl
 	FLOW_DIR=$(FAST_FLOW) QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_picture.tcl > $(FAST_FLOW)/picture.log 2>&1

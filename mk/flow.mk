@@ -18,7 +18,7 @@ export FLOW_SDC
 export FLOW_THREADS := $(THREADS)
 export FLOW_SETTINGS
 
-.PHONY: flow-drop flow-synth flow-place flow-cts flow-route flow-final flow-targets flow-targets-test signoff flow-ci flow-early flow-check-floorplan flow-check-floorplan-test flow-picture flow-runtime
+.PHONY: flow-drop flow-synth flow-place flow-cts flow-route flow-final flow-targets flow-targets-test signoff flow-ci flow-early flow-check-floorplan flow-check-floorplan-test flow-picture flow-runtime flow-sram-lead
 
 # synthesis
 $(FLOW_DIR)/files.txt: $(DESIGN_JSON)
@@ -82,6 +82,18 @@ $(FLOW_DIR)/reports/ports_%.txt: $(FLOW_DIR)/6_final.odb scripts/port_timing.tcl
 $(FLOW_DIR)/reports/named_paths_%.txt: $(FLOW_DIR)/6_final.odb scripts/named_paths.tcl
 	PATHS_CORNER=$* PATHS_STAGE=6_final $(call run_layout,scripts/named_paths.tcl,$(FLOW_DIR)/named_paths_$*.log)
 	head -2 $@
+
+# worst paths into and out of each SRAM with its clock lead, and the lead window they allow
+$(FLOW_DIR)/reports/sram_lead_paths_%.txt: $(FLOW_DIR)/6_final.odb scripts/sram_lead_paths.tcl
+	LEAD_CORNER=$* LEAD_STAGE=6_final $(call run_layout,scripts/sram_lead_paths.tcl,$(FLOW_DIR)/sram_lead_paths_$*.log)
+
+$(FLOW_DIR)/reports/sram_lead_window.txt: $(foreach corner,slow fast,$(FLOW_DIR)/reports/sram_lead_paths_$(corner).txt) \
+    scripts/sram_lead_window.py flow/settings.tcl $(FLOW_SETTINGS)
+	python3 scripts/sram_lead_window.py --reports $(FLOW_DIR)/reports $(SETTINGS_ARGS) > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	tail -8 $@
+
+flow-sram-lead: $(FLOW_DIR)/reports/sram_lead_window.txt
 
 FLOW_REPORTS := $(foreach corner,slow fast,$(FLOW_DIR)/reports/clock_$(corner).tsv $(FLOW_DIR)/reports/ports_$(corner).txt \
     $(FLOW_DIR)/reports/named_paths_$(corner).txt)
