@@ -53,6 +53,7 @@ compact-check-floorplan-test:
 	echo "faulty compact floorplan rejected"
 
 # The derivative's faulty targets must fail utilization, and SLVT once its spares are left out.
+# Their 30 ps SRAM lead passes 20 to 40 ps and must fail a settings file's narrower window.
 compact-targets-test:
 	mkdir -p $(COMPACT_FLOW)
 	if python3 scripts/check_targets.py --def tests/cases/targets_compact/faulty.def $(TARGET_LEFS) \
@@ -60,6 +61,12 @@ compact-targets-test:
 	    --reports tests/cases/targets_compact > $(COMPACT_FLOW)/targets_faults.log; then echo "the faulty compact targets passed"; exit 1; fi
 	grep -q '^FAIL slvt:' $(COMPACT_FLOW)/targets_faults.log
 	grep -q '^FAIL utilization:' $(COMPACT_FLOW)/targets_faults.log
+	grep -q '^PASS sram lead slow: .*(window 20 to 40 ps)' $(COMPACT_FLOW)/targets_faults.log
+	python3 scripts/check_targets.py --def tests/cases/targets_compact/faulty.def $(TARGET_LEFS) \
+	    --settings flow/settings.tcl --settings $(COMPACT_SETTINGS) --settings tests/cases/targets_compact/narrow_lead.tcl \
+	    --floorplan-log tests/cases/targets_compact/floorplan.log --reports tests/cases/targets_compact \
+	    > $(COMPACT_FLOW)/targets_lead_faults.log || true
+	grep -q '^FAIL sram lead slow: .*(window 32 to 40 ps); outside: u_table\[0\].u_ram.u_macro 30.0' $(COMPACT_FLOW)/targets_lead_faults.log
 	echo "faulty compact targets rejected"
 
 # spare cells of the routed database, for the hand-off

@@ -12,7 +12,6 @@ HOLD_AREA_SHARE = 0.10
 SLVT_SHARE = 0.28
 INSERTION_LIMIT_PS = 350.0
 SKEW_LIMIT_PS = 80.0
-SRAM_LEAD_PS = (20.0, 40.0)
 START_TOLERANCE = 0.01
 PLANNED_CELLS = 48000
 PHYSICAL = re.compile(r"(TAPCELL|FILLER|DECAP)")
@@ -106,7 +105,15 @@ def check_start_utilization(check, floorplan_log, settings):
                f"{100 * start:.2f}% at the floorplan (target {100 * target:.0f}%)")
 
 
-def check_clocks(check, corner, table_path, summary_path):
+def lead_window(settings):
+    """SS lead window of the SRAM clocks from the layout settings, low and high in ps."""
+    low, high = (float(value) for value in settings["sram_clock_lead"].split())
+    if low > high:
+        raise ValueError(f"sram_clock_lead {settings['sram_clock_lead']} runs backwards")
+    return low, high
+
+
+def check_clocks(check, corner, table_path, summary_path, window):
     arrivals = {}
     with open(table_path) as table:
         next(table)
@@ -133,10 +140,13 @@ def check_clocks(check, corner, table_path, summary_path):
     if not leads:
         check.line(False, f"sram lead {corner}", f"no SRAM rows in {summary_path}")
         return
-    low, high = SRAM_LEAD_PS
+    if isinstance(window, str):
+        check.line(False, f"sram lead {corner}", window)
+        return
+    low, high = window
     if corner == "slow":
         outside = {name: lead for name, lead in leads.items() if not low <= lead <= high}
-        text = f"{len(leads)} macros lead by {min(leads.values()):.1f} to {max(leads.values()):.1f} ps (window {low:.0f} to {high:.0f} ps)"
+        text = f"{len(leads)} macros lead by {min(leads.values()):.1f} to {max(leads.values()):.1f} ps (window {low:g} to {high:g} ps)"
     else:
         outside = {name: lead for name, lead in leads.items() if lead < 0}
         text = f"{len(leads)} macros lead by {min(leads.values()):.1f} to {max(leads.values()):.1f} ps (never after)"
@@ -179,9 +189,13 @@ def main():
             step()
         except (OSError, ValueError, AttributeError, KeyError, ZeroDivisionError) as error:
             check.line(False, name, f"cannot read: {error}")
+    try:
+        window = lead_window(settings)
+    except (KeyError, ValueError) as error:
+        window = f"no lead window in the settings: {error}"
     for corner in ("slow", "fast"):
         try:
-            check_clocks(check, corner, f"{args.reports}/clock_{corner}.tsv", f"{args.reports}/clock_{corner}.txt")
+            check_clocks(check, corner, f"{args.reports}/clock_{corner}.tsv", f"{args.reports}/clock_{corner}.txt", window)
         except (OSError, ValueError, StopIteration) as error:
             check.line(False, f"clock {corner}", f"cannot read: {error}")
         try:
