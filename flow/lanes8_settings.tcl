@@ -6,3 +6,7 @@
 # rows (derivation in doc/spec.rst, Release 4.0). The table row keeps 2.0's facing pairs.
 set die_width 126.198
 set die_height 252.180
+
+# clock tree
+# SRAM clock lead window at 909 ps (doc/spec.rst, SRAM clock lead at 909 ps)
+set sram_clock_lead {8 49}
