@@ -426,3 +426,14 @@ ideal clocks before the tree. Area is standard-cell area without macros.
      - 50,467, 50,715, 52,240, 52,240 and 42,396 synthesized
      - 8,473, 8,509, 8,657, 8,657 and 8,823
      - ``r10_release.rst``
+   * - Q2, SRAM clock lead window at 909 ps on the routed 3.0 database
+     - 59b85df
+     - R10's routed 3.0 database timed at SS and FF, no layout run, window 8 to 49 ps at SS
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - ``q2_sram_lead.rst``
