@@ -1483,12 +1483,63 @@ SRAM clock lead
 The lower end of the window, 20 ps early at SS and never late at FF, comes
 from hold into the macros (section Clock tree) and does not depend on the
 period. The upper end bounds the time taken from the paths into the macros,
-which lose the lead from their cycle, and the 80 ps skew limit. It was not
-derived again from a path report at 909 ps. The window stays 20 to 40 ps, and
-in run H9 the 18 macros lead their input registers by 21.7 to 33.9 ps at SS
-and 14.8 to 21.7 ps at FF, with every path into a macro inside sign-off's
-setup check. The macro outputs gain the lead, and their worst path to a
-register has +54.2 ps of setup at SS.
+which lose the lead from their cycle, and the 80 ps skew limit. Release 3.0
+was laid out before the window was derived again at 909 ps (below), and its
+window stays 20 to 40 ps. In run H9 the 18 macros lead their input registers
+by 21.7 to 33.9 ps at SS and 14.8 to 21.7 ps at FF, with every path into a
+macro inside sign-off's setup check. The macro outputs gain the lead, and
+their worst path to a register has +54.2 ps of setup at SS.
+
+SRAM clock lead at 909 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We derived the window again from the worst paths into and out of each of the
+18 macros on 3.0's routed database, at 909 ps and one corner at a time, with
+the constraints' derates and extracted wires (run Q2). Each ps of lead gives a
+ps of hold on the macro inputs and of setup out of the macro, and takes one
+from setup into the macro and from hold out of it. With the derates a slack
+moves by up to 1.05 ps per ps of lead, and the bounds below use that figure.
+As at 1 GHz, each bound keeps a tenth of the macro's tap stage delay (36 to
+73 ps at SS) as margin for the error of the lead estimate. A bound at FF is
+carried to the SS lead by the ratio of the tap stage delays at the two
+corners, about 0.55.
+
+.. list-table:: Lead bounds at 909 ps, as SS lead
+   :header-rows: 1
+
+   * - Bound
+     - Lead (ps)
+     - Worst macro
+   * - Lowest, for input hold at FF
+     - 7.6
+     - ``u_table[8]``
+   * - Lowest, for input hold at SS
+     - -53.7
+     - ``u_table[10]``
+   * - Highest, for input setup at SS
+     - 94.1
+     - ``u_table[1]``
+   * - Highest, for output hold at SS and FF
+     - 147.2
+     - ``u_op2_buf1``
+   * - Highest, for the 80 ps skew limit at SS
+     - 49.6
+     - ``u_table[1]``
+
+Input hold at FF sets the lower end. For example, an address input of
+``u_table[9]`` has 16.4 ps of hold at FF with a lead of 19.5 ps, because its
+register drives it through a single gate. At FF a lead of 8.4 ps is
+needed, which the flow's aim of 10 ps at FF already covers. Setup into the
+macros would allow a lead of 94 ps, since the worst write (into
+``u_op2_buf0``) has 77.7 ps of setup. The skew limit is tighter. The earliest
+input register of ``u_table[1]`` arrives 23.3 ps before the latest flop, so a
+lead above 49.6 ps would take the skew past 80 ps.
+
+The window at 909 ps is therefore 8 to 49 ps at SS. Releases 1.0 to 3.0 keep
+20 to 40 ps, and their layouts are unchanged. Release 4.0 takes the new window
+in its own layout settings, which the target check reads for each release.
+The leads of 3.0 (21.7 to 34.0 ps at SS) lie inside it. The bounds come from
+3.0's placement and tree, so they must be read again on 4.0's routed layout.
 
 RTL changes
 ~~~~~~~~~~~
