@@ -75,7 +75,9 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/gds.py
 $(FLOW_DIR)/reports/clock_%.tsv: $(FLOW_DIR)/6_final.odb scripts/clock_report.tcl
 	CLOCK_CORNER=$* CLOCK_STAGE=6_final $(call run_layout,scripts/clock_report.tcl,$(FLOW_DIR)/clock_$*.log)
 
-$(FLOW_DIR)/reports/ports_%.txt: $(FLOW_DIR)/6_final.odb scripts/port_timing.tcl
+# The outside clock's arrival at FF is scaled from our own mean clk arrival at both corners.
+$(FLOW_DIR)/reports/ports_%.txt: $(FLOW_DIR)/6_final.odb scripts/port_timing.tcl $(FLOW_DIR)/reports/clock_slow.tsv \
+    $(FLOW_DIR)/reports/clock_fast.tsv
 	PORT_CORNER=$* PORT_STAGE=6_final $(call run_layout,scripts/port_timing.tcl,$(FLOW_DIR)/ports_$*.log)
 
 # worst paths of the forwarding loop and out of the SRAMs

@@ -155,14 +155,27 @@ def check_clocks(check, corner, table_path, summary_path, window):
     check.line(not outside, f"sram lead {corner}", text)
 
 
+PORTS_TITLE = re.compile(r"Port paths of \S+ at (\w+) \((SS|FF)\) against clk_outside at (-?[\d.]+) ps "
+                         r"of source latency \((.+)\), \d+ port delays$")
+PORTS_ROW = re.compile(r"\S+\*\s+(in|out)\s+-?[\d.]+ \S+>\S+\s+-?[\d.]+ \S+>\S+\s+\S.*$")
+PORTS_WORST = re.compile(r"worst setup (-?[\d.]+) ps \((\S+ (?:in|out)), (\S+)\), "
+                         r"worst hold (-?[\d.]+) ps \((\S+ (?:in|out)), (\S+)\)$")
+
+
 def check_ports(check, corner, path):
-    found = re.search(r"worst setup (-?[\d.]+) ps, worst hold (-?[\d.]+) ps", open(path).read())
-    if not found:
-        check.line(False, f"ports {corner}", f"no worst slack in {path}")
+    lines = open(path).read().splitlines()
+    title = PORTS_TITLE.match(lines[0]) if lines else None
+    worst = PORTS_WORST.match(lines[-1]) if lines else None
+    unparsed = [line for line in lines[2:-1] if not PORTS_ROW.match(line)]
+    if not title or title.group(1) != corner or not worst or len(lines) < 4 or unparsed:
+        check.line(False, f"ports {corner}", f"cannot parse {path}" + (f" at '{unparsed[0]}'" if unparsed else ""))
         return
-    setup, hold = float(found.group(1)), float(found.group(2))
+    latency = float(title.group(3))
+    setup, hold = float(worst.group(1)), float(worst.group(4))
     check.line(setup >= 0 and hold >= 0, f"ports {corner}",
-               f"against 350 ps outside clocks, setup {setup:.1f} ps, hold {hold:.1f} ps")
+               f"against clk_outside at {latency:.1f} ps ({title.group(4)}), "
+               f"setup {setup:.1f} ps at {worst.group(2)} ({worst.group(3)}), "
+               f"hold {hold:.1f} ps at {worst.group(5)} ({worst.group(6)})")
 
 
 def main():

@@ -1,4 +1,4 @@
-# Port paths against the neighbours' clocks, which reach their pins at 350 ps
+# Port paths against the neighbours' clocks, one corner a session
 source [file join [file dirname [info script]] .. flow load.tcl]
 
 # The sign-off constraints count port delays from our own mean arrival. Here the same
@@ -6,8 +6,49 @@ source [file join [file dirname [info script]] .. flow load.tcl]
 # in a session that only reports, one corner at a time.
 set corner $::env(PORT_CORNER)
 set stage $::env(PORT_STAGE)
-set outside_latency 350
 set tag [dict get {slow SS fast FF} $corner]
+set report_dir [expr {[info exists ::env(PORT_REPORT_DIR)] ? $::env(PORT_REPORT_DIR) : "$flow_dir/reports"}]
+file mkdir $report_dir
+
+proc mean_clk_arrival {path} {
+    set handle [open $path]
+    set lines [split [string trimright [read $handle] "\n"] "\n"]
+    close $handle
+    if {[lindex $lines 0] ne "clock\tkind\tpin\tarrival_ps"} { error "port timing: unexpected header in $path" }
+    set total 0.0
+    set count 0
+    foreach line [lrange $lines 1 end] {
+        set fields [split $line "\t"]
+        if {[llength $fields] != 4 || ![string is double -strict [lindex $fields 3]]} {
+            error "port timing: cannot read line '$line' of $path"
+        }
+        if {[lindex $fields 0] ne "clk"} continue
+        set total [expr {$total + [lindex $fields 3]}]
+        incr count
+    }
+    if {!$count} { error "port timing: no clk pins in $path" }
+    list [expr {$total / $count}] $count
+}
+
+# outside clock arrival
+# The neighbours balance their trees to 350 ps at SS. Their trees use our cells, so at FF
+# the arrival is scaled by the ratio of our own mean clk arrival at FF to that at SS.
+set balanced_latency 350.0
+if {[info exists ::env(PORT_OUTSIDE_PS)]} {
+    set outside_latency $::env(PORT_OUTSIDE_PS)
+    if {![string is double -strict $outside_latency]} { error "port timing: PORT_OUTSIDE_PS is not a number" }
+    set derivation "forced by PORT_OUTSIDE_PS"
+} elseif {$corner eq "slow"} {
+    set outside_latency $balanced_latency
+    set derivation "the neighbours' balanced insertion at SS"
+} else {
+    lassign [mean_clk_arrival $flow_dir/reports/clock_slow.tsv] slow_mean slow_pins
+    lassign [mean_clk_arrival $flow_dir/reports/clock_fast.tsv] fast_mean fast_pins
+    set outside_latency [expr {$balanced_latency * $fast_mean / $slow_mean}]
+    set derivation [format "%.0f ps x %.1f / %.1f ps, our mean clk arrival at FF over SS, %d and %d pins" \
+                        $balanced_latency $fast_mean $slow_mean $fast_pins $slow_pins]
+}
+
 open_corner $corner $stage
 set ::clock_tree_built 1
 read_constraints
@@ -15,7 +56,7 @@ set_case_analysis 0 [get_ports scan_en]
 read_spef $flow_dir/$stage.spef
 
 # port delays and uncertainty onto the outside clock
-set written $flow_dir/reports/ports_$corner.sdc
+set written $report_dir/ports_$corner.sdc
 write_sdc $written
 set moved {}
 set handle [open $written]
@@ -33,11 +74,30 @@ set_clock_latency -source $outside_latency [get_clocks clk_outside]
 foreach line $moved { eval $line }
 
 # worst slack by interface
-set report [open $flow_dir/reports/ports_$corner.txt w]
-puts $report "Port paths of $stage at $corner ($tag) against clk_outside, $outside_latency ps of source latency, [llength $moved] port delays"
-puts $report [format "%-8s %-6s %10s %10s  %s" ports side setup_ps hold_ps worst]
-set worst_setup 1e9
-set worst_hold 1e9
+# The moved delays sit beside the sign-off ones on clk, so every path group is searched
+# and the least slack of all returned paths is kept, not the first path.
+proc worst_path {side ports delay} {
+    set direction [expr {$side eq "in" ? "-from" : "-to"}]
+    set paths [find_timing_paths $direction $ports -path_delay $delay -group_path_count 100 -endpoint_path_count 2]
+    set worst {}
+    foreach path $paths {
+        set slack [get_property $path slack]
+        if {![string is double -strict $slack]} continue
+        if {![llength $worst] || $slack < [lindex $worst 0]} {
+            set pin [get_property $path [expr {$side eq "in" ? "endpoint" : "startpoint"}]]
+            set clocks "[get_full_name [get_property $path startpoint_clock]]>[get_full_name [get_property $path endpoint_clock]]"
+            set worst [list $slack $clocks [get_full_name $pin]]
+        }
+    }
+    return $worst
+}
+
+set report [open $report_dir/ports_$corner.txt w]
+puts $report [format "Port paths of %s at %s (%s) against clk_outside at %.1f ps of source latency (%s), %d port delays" \
+                  $stage $corner $tag $outside_latency $derivation [llength $moved]]
+puts $report [format "%-8s %-5s %9s %-16s %9s %-16s  %s" ports side setup_ps setup_clocks hold_ps hold_clocks "setup pin, hold pin"]
+set worst(max) {1e9 - - -}
+set worst(min) {1e9 - - -}
 foreach prefix $port_prefixes {
     foreach side {in out} {
         set ports {}
@@ -45,24 +105,17 @@ foreach prefix $port_prefixes {
             if {[get_property $port direction] eq [expr {$side eq "in" ? "input" : "output"}]} { lappend ports $port }
         }
         if {![llength $ports]} continue
-        set slacks {}
-        set names {}
         foreach delay {max min} {
-            if {$side eq "in"} {
-                set path [find_timing_paths -from $ports -path_delay $delay -group_path_count 1]
-            } else {
-                set path [find_timing_paths -to $ports -path_delay $delay -group_path_count 1]
-            }
-            if {![llength $path]} { error "port timing: no $delay path on ${prefix}* $side" }
-            lappend slacks [get_property [lindex $path 0] slack]
-            lappend names [get_full_name [get_property [lindex $path 0] [expr {$side eq "in" ? "endpoint" : "startpoint"}]]]
+            set found($delay) [worst_path $side $ports $delay]
+            if {![llength $found($delay)]} { error "port timing: no $delay path on ${prefix}* $side" }
+            lassign $found($delay) slack clocks
+            if {$slack < [lindex $worst($delay) 0]} { set worst($delay) [list $slack "${prefix}*" $side $clocks] }
         }
-        lassign $slacks setup hold
-        set worst_setup [expr {min($worst_setup, $setup)}]
-        set worst_hold [expr {min($worst_hold, $hold)}]
-        puts $report [format "%-8s %-6s %10.1f %10.1f  %s" ${prefix}* $side $setup $hold [lindex $names 0]]
+        puts $report [format "%-8s %-5s %9.1f %-16s %9.1f %-16s  %s, %s" ${prefix}* $side \
+                          [lindex $found(max) 0] [lindex $found(max) 1] [lindex $found(min) 0] [lindex $found(min) 1] \
+                          [lindex $found(max) 2] [lindex $found(min) 2]]
     }
 }
-puts $report [format "worst setup %.1f ps, worst hold %.1f ps" $worst_setup $worst_hold]
+puts $report [format "worst setup %.1f ps (%s %s, %s), worst hold %.1f ps (%s %s, %s)" {*}$worst(max) {*}$worst(min)]
 close $report
-puts "port timing: $flow_dir/reports/ports_$corner.txt"
+puts "port timing: $report_dir/ports_$corner.txt"
