@@ -101,7 +101,7 @@ compact-picture: $(COMPACT_FLOW)/6_final.odb scripts/layout_picture.tcl
 
 compact-checks: compact-flow
 	status=0; \
-	$(COMPACT_CHECK_MAKE) -k flow-check-floorplan flow-targets views-check views-check-test scan-shift scan-shift-test \
+	$(COMPACT_CHECK_MAKE) -k flow-check-floorplan flow-targets flow-ports-test views-check views-check-test scan-shift scan-shift-test \
 	    reset-xcheck-netlist || status=1; \
 	$(MAKE) --no-print-directory -k compact-check-floorplan-test compact-targets-test compact-spares-test || status=1; \
 	exit $$status

@@ -95,7 +95,7 @@ eco1-reset-xcheck: eco1-sources
 
 eco1-checks: eco1-flow eco1-sources
 	status=0; \
-	$(ECO1_MAKE) -k flow-targets views-check views-check-test scan-shift scan-shift-test reset-xcheck-netlist || status=1; \
+	$(ECO1_MAKE) -k flow-targets flow-ports-test views-check views-check-test scan-shift scan-shift-test reset-xcheck-netlist || status=1; \
 	$(MAKE) --no-print-directory eco1-reset-xcheck || status=1; \
 	exit $$status
 

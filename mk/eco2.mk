@@ -146,7 +146,7 @@ eco2-reset-xcheck-netlist: eco2-flow eco2-sources
 
 eco2-checks: eco2-flow eco2-sources
 	status=0; \
-	$(ECO2_MAKE) -k flow-targets views-check views-check-test scan-shift scan-shift-test || status=1; \
+	$(ECO2_MAKE) -k flow-targets flow-ports-test views-check views-check-test scan-shift scan-shift-test || status=1; \
 	$(MAKE) --no-print-directory -k eco2-reset-xcheck-netlist eco2-reset-xcheck eco2-reset-xcheck-test eco2-spares-test || status=1; \
 	exit $$status
 

@@ -129,7 +129,7 @@ fast-reset-xcheck-test: fast-sources
 
 fast-checks: fast-flow fast-sources
 	status=0; \
-	$(FAST_CHECK_MAKE) -k flow-check-floorplan flow-targets views-check views-check-test scan-shift scan-shift-test || status=1; \
+	$(FAST_CHECK_MAKE) -k flow-check-floorplan flow-targets flow-ports-test views-check views-check-test scan-shift scan-shift-test || status=1; \
 	$(MAKE) --no-print-directory -k fast-reset-xcheck fast-reset-xcheck-netlist fast-reset-xcheck-test compact-check-floorplan-test \
 	    compact-spares-test || status=1; \
 	exit $$status

@@ -18,7 +18,7 @@ export FLOW_SDC
 export FLOW_THREADS := $(THREADS)
 export FLOW_SETTINGS
 
-.PHONY: flow-drop flow-synth flow-place flow-cts flow-route flow-final flow-targets flow-targets-test signoff flow-ci flow-early flow-check-floorplan flow-check-floorplan-test flow-picture flow-runtime flow-sram-lead
+.PHONY: flow-drop flow-synth flow-place flow-cts flow-route flow-final flow-targets flow-targets-test flow-ports-test signoff flow-ci flow-early flow-check-floorplan flow-check-floorplan-test flow-picture flow-runtime flow-sram-lead
 
 # synthesis
 $(FLOW_DIR)/files.txt: $(DESIGN_JSON)
@@ -115,6 +115,25 @@ flow-targets-test:
 	    grep -q "^FAIL $$check:" $(FLOW_DIR)/targets_faults.log || { echo "no $$check fault found"; exit 1; }; done
 	echo "faulty targets rejected"
 
+# The port check must fail on output hold at FF once the outside clock is held at its SS
+# arrival of 350 ps there.
+PORTS_TEST_DIR := $(FLOW_DIR)/ports_test
+
+flow-ports-test: $(FLOW_DIR)/6_final.odb scripts/port_timing.tcl scripts/check_targets.py $(FLOW_DIR)/reports/clock_slow.tsv \
+    $(FLOW_DIR)/reports/clock_fast.tsv $(FLOW_DIR)/reports/ports_slow.txt
+	rm -rf $(PORTS_TEST_DIR)
+	mkdir -p $(PORTS_TEST_DIR)
+	cp $(FLOW_DIR)/reports/clock_slow.* $(FLOW_DIR)/reports/clock_fast.* $(FLOW_DIR)/reports/ports_slow.txt $(PORTS_TEST_DIR)/
+	PORT_CORNER=fast PORT_STAGE=6_final PORT_OUTSIDE_PS=350 PORT_REPORT_DIR=$(PORTS_TEST_DIR) \
+	    $(call run_layout,scripts/port_timing.tcl,$(PORTS_TEST_DIR)/ports_fast.log)
+	head -1 $(PORTS_TEST_DIR)/ports_fast.txt
+	if python3 scripts/check_targets.py --def $(FLOW_DIR)/6_final.def $(TARGET_LEFS) $(SETTINGS_ARGS) \
+	    --floorplan-log $(FLOW_DIR)/2_1_floorplan.log --reports $(PORTS_TEST_DIR) > $(PORTS_TEST_DIR)/targets.log; then \
+	    echo "the outside clock at 350 ps passed at FF"; exit 1; fi
+	grep '^FAIL ports fast: against clk_outside at 350.0 ps .*, hold -[0-9.]* ps at [a-z_]*\* out ' $(PORTS_TEST_DIR)/targets.log \
+	    || { echo "no output hold fault at FF found"; exit 1; }
+	echo "outside clock at 350 ps rejected at FF"
+
 flow-cts: $(FLOW_DIR)/4_1_cts.odb
 flow-route: $(FLOW_DIR)/5_2_route.odb
 flow-final: $(FLOW_DIR)/6_final.gds
@@ -200,7 +219,7 @@ flow-runtime:
 # SIGNOFF_FLAGS passes --release or --record to the command.
 SIGNOFF_OUT ?= build/signoff/apiary_mce
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS += flow-targets flow-targets-test checks checks-test
+SIGNOFF_CHECKS += flow-targets flow-targets-test flow-ports-test checks checks-test
 
 signoff: $(FLOW_DIR)/6_final.gds
 	status=0; \
