@@ -426,8 +426,19 @@ ideal clocks before the tree. Area is standard-cell area without macros.
      - 50,467, 50,715, 52,240, 52,240 and 42,396 synthesized
      - 8,473, 8,509, 8,657, 8,657 and 8,823
      - ``r10_release.rst``
+   * - Q1, corrected port check on the routed databases of releases 1.0 to 3.0, timing only
+     - f2a1396
+     - port paths at SS and FF, outside clock at 350 ps SS and about 200 ps FF; every release passing
+     - ports only: +4.1, +4.1, +25.2, +25.2 and +22.6
+     - not summed
+     - ports only: +8.2, +8.2, +7.5, +7.5 and +14.7
+     - not run
+     - not run
+     - 
+     - 
+     - ``q1_port_recheck.rst``
    * - Q2, SRAM clock lead window at 909 ps on the routed 3.0 database
-     - 59b85df
+     - 3d8c647
      - R10's routed 3.0 database timed at SS and FF, no layout run, window 8 to 49 ps at SS
      - not measured
      - not measured
