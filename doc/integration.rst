@@ -379,14 +379,18 @@ Because sign-off counts from our own mean arrival, a tree built early would
 pass it and still be wrong at the boundary. So the port paths are also timed
 against the neighbours' clock by ``scripts/port_timing.tcl``. It moves the
 ``func`` port delays of ``clk`` and its uncertainty onto an outside clock of
-the same period with 350 ps of source latency, keeps the derates, reads the
-extracted parasitics and reports the worst setup and hold slack of each
-interface at one corner. The same 350 ps is used at both corners. The
-register port, the resets and the scan ports are not in this check. The
-parent's own timing, with the neighbours' real insertion at each corner,
-replaces it.
+the same period, keeps the derates, reads the extracted parasitics and
+reports the worst setup and hold slack of each interface at one corner, over
+both the outside clock and sign-off's own delays. The outside clock arrives at
+350 ps at SS. At FF it arrives at 350 ps scaled by our own mean ``clk`` arrival
+at FF over that at SS, which is 199.2 ps in release 3.0 (specification, section
+Outside clocks at each corner). We ask the parent to confirm the FF arrival of
+the L1's, the load-store unit's and the TLB's clocks at their pins, since that
+figure assumes their trees scale as ours does. The register port, the resets
+and the scan ports are not in this check. The parent's own timing, with the
+neighbours' real insertion at each corner, replaces it.
 
-.. list-table:: Port paths against outside clocks at 350 ps (run R4, slack in ps)
+.. list-table:: Port paths of release 1.0, outside clock at 350 ps SS and 201.2 ps FF (run Q1, slack in ps)
    :header-rows: 1
 
    * - Ports
@@ -399,68 +403,68 @@ replaces it.
      - in
      - 72.9
      - 42.4
-     - 133.5
+     - 282.3
      - 11.4
    * - ``cmd_*``
      - out
      - 114.4
-     - 236.2
+     - 197.0
      - 312.9
-     - 102.3
+     - 84.5
    * - ``sts_*``
      - in
      - 113.9
      - 124.4
-     - 145.0
+     - 293.8
      - 65.6
    * - ``sts_*``
      - out
      - 115.8
-     - 144.0
+     - 104.8
      - 303.7
-     - 65.4
+     - 47.6
    * - ``fr_*``
      - in
      - 4.1
      - 31.1
-     - 38.9
+     - 187.7
      - 14.7
    * - ``fr_*``
      - out
      - 120.5
-     - 131.8
+     - 84.6
      - 272.2
-     - 59.4
+     - 37.0
    * - ``rt_*``
      - in
      - 81.0
      - 15.7
-     - 65.6
+     - 214.4
      - 8.2
    * - ``st_*``
      - in
      - 8.5
      - 77.7
-     - 41.8
+     - 190.6
      - 40.7
    * - ``st_*``
      - out
      - 91.0
-     - 130.0
+     - 90.8
      - 260.0
-     - 52.1
+     - 34.3
    * - ``tlb_*``
      - in
      - 97.6
      - 43.0
-     - 167.6
+     - 316.4
      - 8.6
    * - ``tlb_*``
      - out
      - 194.0
-     - 144.9
+     - 105.7
      - 360.5
-     - 65.9
+     - 48.1
 
 The thinnest margins are the inputs ``fr_ready`` (+4.1 ps) and ``st_ready``
 (+8.5 ps) at SS, which take the L1's 550 ps budget into the fetch slot

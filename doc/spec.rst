@@ -761,8 +761,9 @@ by the L1 and given 550 ps outside reaches us at 900 ps, and a capture at
 the store port, our outputs would change 130 ps before the L1's clock expects
 them and eat into its hold. So the port registers are placed and clocked to
 arrive just under 350 ps, and the port paths are also timed against outside
-clocks with 350 ps of insertion, in addition to the sign-off check. This
-needs the built clock tree, so it is not in place yet.
+clocks with the neighbours' insertion (section Outside clocks at each corner),
+in addition to the sign-off check. This needs the built clock tree, so it is
+not in place yet.
 
 .. list-table:: Port budgets in ``func``
    :header-rows: 1
@@ -791,6 +792,39 @@ needs the built clock tree, so it is not in place yet.
 
 In ``shift`` all ports have 4 ns. Minimum input and output delays are 0, so
 each port has a real hold check.
+
+Outside clocks at each corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port check moves the ``func`` port delays of ``clk`` onto a virtual clock
+whose source latency is the neighbours' clock arrival at their pins. The L1,
+the load-store unit and the TLB balance their trees to 350 ps at SS, so the
+outside clock arrives at 350 ps there. Their trees are built of the same cells
+as ours and scale with the corner as ours does, so at FF we take 350 ps times
+the ratio of our own mean ``clk`` arrival at FF to that at SS. The means are
+taken over every flop and SRAM clock pin of ``clk`` in the clock reports of the
+same routed layout.
+
+.. list-table:: Outside clock arrival
+   :header-rows: 1
+
+   * - Corner
+     - Arrival
+     - Derivation
+   * - SS
+     - 350 ps
+     - the neighbours' balanced insertion
+   * - FF
+     - 199.2 ps in release 3.0
+     - 350 ps x 177.3 / 311.6 ps, our mean ``clk`` arrival at FF over SS
+
+Releases 1.0 and 1.1 give 201.2 ps at FF, and 2.0 and 2.1 give 198.6 ps (run
+Q1). Holding the outside clock at 350 ps at FF would put the neighbours'
+capture edge about 170 ps after our own launch, and every output would then
+fail hold by about 115 ps, which no neighbour built this way can see. The
+sign-off delays on ``clk`` stay in place beside the moved ones, so the check
+reports the least slack over every path group, together with the clocks of the
+worst path.
 
 Floorplan
 ---------

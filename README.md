@@ -114,7 +114,7 @@ of 1.0 equal those of run R4.
 | Clock insertion, every flop and SRAM clock pin | at most 350 ps | 331.5 ps SS, 189.4 ps FF | 331.5 ps SS, 189.4 ps FF | 339.1 ps SS, 195.4 ps FF | 339.1 ps SS, 195.4 ps FF | 325.6 ps SS, 185.6 ps FF |
 | Clock skew, flops and SRAM clock pins | at most 80 ps | 63.7 ps SS, 39.1 ps FF | 63.7 ps SS, 39.1 ps FF | 68.4 ps SS, 42.9 ps FF | 68.4 ps SS, 42.9 ps FF | 56.4 ps SS, 34.7 ps FF |
 | SRAM clock lead over its input registers (plan) | 20 to 40 ps at SS, never late at FF | 21.9 to 33.0 ps SS, 9.3 to 23.8 ps FF | 22.5 to 34.5 ps SS, 9.3 to 24.0 ps FF | 20.1 to 34.2 ps SS, 7.7 to 21.0 ps FF | 20.1 to 34.2 ps SS, 7.7 to 21.0 ps FF | 21.7 to 34.0 ps SS, 14.8 to 21.7 ps FF |
-| Port paths against 350 ps outside clocks | slack at least 0 | +4.1 ps setup, +8.2 ps hold | +4.1 ps setup, +8.2 ps hold | +25.2 ps setup, +7.5 ps hold | +25.2 ps setup, +7.5 ps hold | +22.6 ps setup SS, +4.7 ps setup FF, +14.7 ps hold |
+| Port paths against outside clocks, 350 ps at SS and scaled to our own FF arrival at FF (run Q1) | slack at least 0 | +4.1 ps setup SS, +8.2 ps hold FF | +4.1 ps setup SS, +8.2 ps hold FF | +25.2 ps setup SS, +7.5 ps hold FF | +25.2 ps setup SS, +7.5 ps hold FF | +22.6 ps setup SS, +14.7 ps hold FF |
 | Hold buffers | under 10% of cell area | 1.70% | 1.69% | 2.07% (spares left out) | 2.07% (spares left out) | 1.76% |
 | SLVT share | at most 28% of cells | 6.0% | 6.0% | 6.7% (spares left out) | 6.7% (spares left out) | 2.7% (spares left out) |
 | Utilization | 1.0: 48% at the start; 2.0: 60%, its own | 48.04% start, 52.7% routed | 48.04% start, 52.8% routed | 60.31% start, 66.2% routed | 60.31% start, 66.2% routed | 60.87% start, 66.7% routed |
@@ -168,18 +168,14 @@ PASS of `apiary_mce_fast` with every project check passing on runs H11 and
 R10 (the five-release run from a clean checkout), and
 the 3.0 steps in CI (run CI5, 16.6 minutes from an empty build folder for all
 ten steps).
+After release 3.0 the port check was corrected to take the worst path over
+every path group and to scale the outside clock's arrival to FF from our own
+tree, and run Q1 found all five released layouts passing it at both corners.
+Its failing case, the outside clock held at 350 ps at FF, fails on output hold
+by about 115 ps in every release.
 
 Open, and listed with their reasons where they are kept:
 
-- The port check (`scripts/port_timing.tcl`) reports, for each interface,
-  the first path group that the timer returns. For outputs at FF that is the
-  group of our own clock, whose delays stay beside the moved ones, so its FF
-  hold figure for outputs is sign-off's basis, not the outside clock's.
-  Against a 350 ps outside clock at FF every output fails hold by up to 122
-  ps in every release, because our FF tree arrives near 180 ps; a 350 ps
-  clock at FF is itself pessimistic for hold, since a neighbour balanced to
-  350 ps at SS arrives far earlier at FF. The check was left as it is for
-  all five releases (`runs/h_fast.rst`, run H0).
 - Release 3.0 keeps seven surviving mutants over two draws (seed 1: 1, 23,
   24 and 95; seed 2: 9, 26 and 102), none on a line that 3.0 changes. The
   one that survived on a 3.0 line (the TLB request queue written every
