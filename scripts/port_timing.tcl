@@ -60,7 +60,14 @@ set written $report_dir/ports_$corner.sdc
 write_sdc $written
 set moved {}
 set handle [open $written]
+set uncertainties 0
 foreach line [split [read $handle] "\n"] {
+    # The clock's own uncertainty is written with its bare name, not through get_clocks.
+    if {[regexp {^(set_clock_uncertainty .*) clk$} $line -> head]} {
+        lappend moved "$head \[get_clocks {clk_outside}\]"
+        incr uncertainties
+        continue
+    }
     if {![regexp {^set_(input_delay|output_delay|clock_uncertainty) } $line]} continue
     if {![string match {*get_clocks {clk}*} $line]} continue
     regsub { -reference_pin \[get_pins \{[^\}]*\}\]} $line {} line
@@ -69,6 +76,7 @@ foreach line [split [read $handle] "\n"] {
 }
 close $handle
 if {![llength $moved]} { error "port timing: no port delay on clk in $written" }
+if {!$uncertainties} { error "port timing: no uncertainty of clk in $written" }
 create_clock -name clk_outside -period [get_property [get_clocks clk] period]
 set_clock_latency -source $outside_latency [get_clocks clk_outside]
 foreach line $moved { eval $line }
@@ -94,7 +102,7 @@ proc worst_path {side ports delay} {
 
 set report [open $report_dir/ports_$corner.txt w]
 puts $report [format "Port paths of %s at %s (%s) against clk_outside at %.1f ps of source latency (%s), %d port delays" \
-                  $stage $corner $tag $outside_latency $derivation [llength $moved]]
+                  $stage $corner $tag $outside_latency $derivation [expr {[llength $moved] - $uncertainties}]]
 puts $report [format "%-8s %-5s %9s %-16s %9s %-16s  %s" ports side setup_ps setup_clocks hold_ps hold_clocks "setup pin, hold pin"]
 set worst(max) {1e9 - - -}
 set worst(min) {1e9 - - -}
