@@ -408,9 +408,9 @@ neighbours' real insertion at each corner, replaces it.
    * - ``cmd_*``
      - out
      - 114.4
-     - 197.0
+     - 189.0
      - 312.9
-     - 84.5
+     - 76.5
    * - ``sts_*``
      - in
      - 113.9
@@ -420,9 +420,9 @@ neighbours' real insertion at each corner, replaces it.
    * - ``sts_*``
      - out
      - 115.8
-     - 104.8
+     - 96.8
      - 303.7
-     - 47.6
+     - 39.6
    * - ``fr_*``
      - in
      - 4.1
@@ -432,9 +432,9 @@ neighbours' real insertion at each corner, replaces it.
    * - ``fr_*``
      - out
      - 120.5
-     - 84.6
+     - 76.6
      - 272.2
-     - 37.0
+     - 29.0
    * - ``rt_*``
      - in
      - 81.0
@@ -450,9 +450,9 @@ neighbours' real insertion at each corner, replaces it.
    * - ``st_*``
      - out
      - 91.0
-     - 90.8
+     - 82.8
      - 260.0
-     - 34.3
+     - 26.3
    * - ``tlb_*``
      - in
      - 97.6
@@ -462,9 +462,9 @@ neighbours' real insertion at each corner, replaces it.
    * - ``tlb_*``
      - out
      - 194.0
-     - 105.7
+     - 97.7
      - 360.5
-     - 48.1
+     - 40.1
 
 The thinnest margins are the inputs ``fr_ready`` (+4.1 ps) and ``st_ready``
 (+8.5 ps) at SS, which take the L1's 550 ps budget into the fetch slot

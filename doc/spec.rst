@@ -821,7 +821,7 @@ same routed layout.
 Releases 1.0 and 1.1 give 201.2 ps at FF, and 2.0 and 2.1 give 198.6 ps (run
 Q1). Holding the outside clock at 350 ps at FF would put the neighbours'
 capture edge about 170 ps after our own launch, and every output would then
-fail hold by about 115 ps, which no neighbour built this way can see. The
+fail hold by up to 125 ps, which no neighbour built this way can see. The
 sign-off delays on ``clk`` stay in place beside the moved ones, so the check
 reports the least slack over every path group, together with the clocks of the
 worst path.

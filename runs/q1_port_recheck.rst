@@ -1,7 +1,8 @@
 Run Q1: the corrected port check on the five released layouts
 ==============================================================
 
-The port check was corrected at 0216ca8 and its failing case added at f2a1396.
+The port check was corrected at 0216ca8 and c662efd, and its failing case added
+at f2a1396.
 Two faults were found in it. It took the first path that the timer returned for
 each interface, and the sign-off delays on ``clk`` stay beside the moved ones on
 ``clk_outside``, so the first path could be on sign-off's basis. At FF the
@@ -133,7 +134,7 @@ about 150 ps earlier.
      - +22.6
      - +49.4
      - +22.6, ``rt_*`` in, clk_outside to clk
-     - +49.4, ``rt_*`` in, clk to clk
+     - +45.7, ``st_*`` out, clk to clk_outside
    * - 3.0
      - FF
      - 199.2 (177.3 / 311.6)
@@ -143,8 +144,18 @@ about 150 ps earlier.
      - +14.7, ``tlb_*`` in, clk to clk
 
 The outputs' hold against the outside clock at FF, which the old check never
-reported, is +34.3 ps in 1.0 and 1.1 (``st_*``), +34.7 ps in 2.0 and 2.1
-(``fr_*``) and +33.6 ps in 3.0 (``st_*``).
+reported, is +26.3 ps in 1.0 and 1.1 (``st_*``), +26.7 ps in 2.0 and 2.1
+(``fr_*``) and +25.6 ps in 3.0 (``st_*``).
+
+A third fault turned up once the outputs were timed against the outside clock.
+The SDC writer gives a clock's own uncertainty with its bare name
+(``set_clock_uncertainty -setup 30.0000 clk``), which the filter on
+``get_clocks {clk}`` passed over, so paths captured by ``clk_outside`` had no
+uncertainty at all. The check moves those two lines too since c662efd, and
+stops when it finds none. That took 8 ps off every output's hold and 30 ps off
+its setup. Only one worst figure moved: 3.0's SS hold went from +49.4 ps
+(``rt_*`` in, on ``clk``) to +45.7 ps at ``st_*`` out. The figures in this
+record are those of c662efd, rerun on the same copies.
 
 Failing case
 ------------
@@ -160,13 +171,13 @@ targets check to fail on output hold there. It did so on all five releases:
      - Corrected script and check
      - Script and check of 9098b10
    * - 1.0 and 1.1
-     - FAIL, hold -114.5 ps at ``st_*`` out
+     - FAIL, hold -122.5 ps at ``st_*`` out
      - PASS, setup +38.9 ps, hold +8.2 ps
    * - 2.0 and 2.1
-     - FAIL, hold -116.7 ps at ``fr_*`` out
+     - FAIL, hold -124.7 ps at ``fr_*`` out
      - PASS, setup +40.6 ps, hold +7.5 ps
    * - 3.0
-     - FAIL, hold -117.2 ps at ``st_*`` out
+     - FAIL, hold -125.2 ps at ``st_*`` out
      - PASS, setup +4.7 ps, hold +14.7 ps
 
 The old script always uses 350 ps at FF, so its released reports are exactly
