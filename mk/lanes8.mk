@@ -69,3 +69,64 @@ lanes8-route: lanes8-sources
 
 lanes8-flow: lanes8-sources
 	$(LANES8_MAKE) flow-final
+
+# continuous integration: through global placement with the equivalence proof, the
+# floorplan check and its failing case, and sign-off's early checks
+lanes8-ci: lanes8-sources
+	$(LANES8_MAKE) flow-ci
+	$(MAKE) --no-print-directory lanes8-check-floorplan-test
+
+lanes8-early: lanes8-ci
+	signoff run $(LANES8_CONFIG) --early $(LANES8_FLOW)/apiary_mce.placed.def --out build/signoff/lanes8_early
+
+# The faulty compact floorplan must fail 4.0's outline, utilization and spare checks too.
+lanes8-check-floorplan-test:
+	mkdir -p $(LANES8_FLOW)
+	if python3 scripts/check_floorplan.py --def tests/cases/floorplan_faults_compact_placed.def \
+	    --floorplan tests/cases/floorplan_faults_compact_start.def $(foreach file,flow/settings.tcl $(LANES8_SETTINGS),--settings $(file)) \
+	    $(FLOORPLAN_LEFS) > $(LANES8_FLOW)/floorplan_faults_lanes8.log; then echo "the faulty floorplan passed 4.0's check"; exit 1; fi
+	for pattern in '^FAIL outline: .*126.198' '^FAIL utilization:' '^FAIL spares: group x1y2 lacks' \
+	    '^FAIL spares: .* cells lie farther than'; do \
+	    grep -q "$$pattern" $(LANES8_FLOW)/floorplan_faults_lanes8.log || { echo "no match for $$pattern"; exit 1; }; done
+	echo "faulty floorplan rejected with 4.0's settings"
+
+# spare cells of the routed database, for the hand-off
+$(LANES8_HANDOFF)/apiary_mce_spares.txt: $(LANES8_FLOW)/6_final.odb scripts/spare_report.py scripts/check_floorplan.py $(LANES8_SETTINGS)
+	mkdir -p $(@D)
+	python3 scripts/spare_report.py --def $(LANES8_FLOW)/6_final.def $(foreach file,flow/settings.tcl $(LANES8_SETTINGS),--settings $(file)) \
+	    $(FLOORPLAN_LEFS) --out $@
+
+# The routed results are marked old in the checks below, so that no stage is run again there.
+LANES8_CHECK_MAKE = $(LANES8_MAKE) \
+    $(foreach file,6_final.odb 6_final.gds 6_final.def 6_final.v 6_final.spef,-o $(LANES8_FLOW)/$(file))
+
+.PHONY: lanes8-views lanes8-picture lanes8-checks lanes8-signoff lanes8-check-floorplan-test lanes8-sram-lead
+
+lanes8-views: lanes8-flow $(LANES8_HANDOFF)/apiary_mce_spares.txt
+	$(LANES8_CHECK_MAKE) views
+
+lanes8-sram-lead:
+	$(LANES8_CHECK_MAKE) flow-sram-lead
+
+lanes8-picture: $(LANES8_FLOW)/6_final.odb scripts/layout_picture.tcl
+	FLOW_DIR=$(LANES8_FLOW) QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_picture.tcl > $(LANES8_FLOW)/picture.log 2>&1
+	convert $(LANES8_FLOW)/layout_full.png -colors 16 PNG8:doc/layout_lanes8.png
+	python3 -c 'import os, sys; size = os.path.getsize("doc/layout_lanes8.png"); print(f"doc/layout_lanes8.png {size} bytes"); sys.exit(size >= 200000)'
+
+lanes8-checks: lanes8-flow lanes8-sources
+	status=0; \
+	$(LANES8_CHECK_MAKE) -k flow-check-floorplan flow-targets views-check views-check-test scan-shift scan-shift-test || status=1; \
+	$(MAKE) --no-print-directory -k lanes8-reset-xcheck lanes8-reset-xcheck-netlist lanes8-reset-xcheck-test lanes8-check-floorplan-test \
+	    compact-spares-test || status=1; \
+	exit $$status
+
+# The frozen interface is compared with the routed 3.0 layout.
+lanes8-signoff: lanes8-views fast-flow
+	status=0; \
+	$(PINNED) signoff run $(LANES8_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(LANES8_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -k lanes8-checks || status=1; \
+	exit $$status
+
+ifeq ($(filter $(abspath $(FLOW_DIR)),$(abspath $(LANES8_FLOW)) $(abspath $(FAST_FLOW)) $(abspath $(COMPACT_FLOW)) $(abspath $(ECO2_FLOW))),)
+SIGNOFF_CHECKS += lanes8-signoff
+endif
