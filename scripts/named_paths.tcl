@@ -22,7 +22,8 @@ puts $handle [format "forward_loop setup %.1f ps hold %.1f ps (%d registers)" \
 
 # SRAM outputs into flops
 set srams [get_cells [lmap inst [concat [sram_instances fakeram7_64x256] [sram_instances fakeram7_256x32]] { $inst getName }]]
-if {[llength $srams] != 18} { error "named paths: found [llength $srams] SRAM macros, expected 18" }
+set expected [expr {[info exists sram_macros] ? $sram_macros : 18}]
+if {[llength $srams] != $expected} { error "named paths: found [llength $srams] SRAM macros, expected $expected" }
 puts $handle [format "sram_output setup %.1f ps hold %.1f ps (%d macros)" \
     [get_property [lindex [find_timing_paths -path_delay max -from $srams] 0] slack] \
     [get_property [lindex [find_timing_paths -path_delay min -from $srams] 0] slack] [llength $srams]]

@@ -28,7 +28,8 @@ proc sram_inputs {name} {
 }
 
 set srams [lmap inst [concat [sram_instances fakeram7_64x256] [sram_instances fakeram7_256x32]] { $inst getName }]
-if {[llength $srams] != 18} { error "sram lead paths: found [llength $srams] SRAM macros, expected 18" }
+set expected [expr {[info exists sram_macros] ? $sram_macros : 18}]
+if {[llength $srams] != $expected} { error "sram lead paths: found [llength $srams] SRAM macros, expected $expected" }
 
 # Slacks are taken with the constraints' derates, and the arrivals after they are
 # dropped, so that the leads are the clock report's own.

@@ -11,11 +11,10 @@ from check_targets import SKEW_LIMIT_PS
 
 # A ps of lead moves a slack by up to 1.05 ps, the constraints' late derate.
 DERATE = 1.05
-MACROS = 18
 COLUMNS = ("reg_min", "sram", "lead", "stage", "in_setup", "in_hold", "out_setup", "out_hold")
 
 
-def read_paths(path):
+def read_paths(path, macros):
     text = open(path).read()
     period = re.search(r"clk period (\d+) ps", text)
     latest = re.search(r"latest clk flop (-?[\d.]+) ps", text)
@@ -26,8 +25,8 @@ def read_paths(path):
         words = line.split()
         if len(words) == 1 + len(COLUMNS) and "u_macro" in words[0]:
             rows[words[0]] = dict(zip(COLUMNS, map(float, words[1:])))
-    if len(rows) != MACROS:
-        raise ValueError(f"{path} has {len(rows)} macro rows, expected {MACROS}")
+    if len(rows) != macros:
+        raise ValueError(f"{path} has {len(rows)} macro rows, expected {macros}")
     return int(period.group(1)), float(latest.group(1)), rows
 
 
@@ -60,8 +59,9 @@ def main():
         settings = merged_settings(args.settings)
         stage_error = float(settings["sram_clock_stage_error"])
         window = [float(value) for value in settings["sram_clock_lead"].split()]
-        period, latest, slow = read_paths(f"{args.reports}/sram_lead_paths_slow.txt")
-        fast_period, _, fast = read_paths(f"{args.reports}/sram_lead_paths_fast.txt")
+        macros = int(settings.get("sram_macros", 18))
+        period, latest, slow = read_paths(f"{args.reports}/sram_lead_paths_slow.txt", macros)
+        fast_period, _, fast = read_paths(f"{args.reports}/sram_lead_paths_fast.txt", macros)
     except (OSError, KeyError, ValueError) as error:
         print(f"FAIL sram lead window: cannot read: {error}")
         return 1
