@@ -6,6 +6,13 @@
 # rows (derivation in doc/spec.rst, Release 4.0). The table row keeps 2.0's facing pairs.
 set die_width 126.198
 set die_height 252.180
+set sram_macros 14
+
+# spare cells
+# 2.0's lattice, with its rows moved up 10.17 um: the outline is 7.56 um shorter, so
+# rows from 3.87 um left the cells along the north edge, and those in the free corner
+# under the east store buffer, up to 24 um from a group.
+set spare_origin {10.822 14.040}
 
 # clock tree
 # SRAM clock lead window at 909 ps (doc/spec.rst, SRAM clock lead at 909 ps)
