@@ -9,10 +9,11 @@ set die_height 252.180
 set sram_macros 14
 
 # spare cells
-# 2.0's lattice, with its rows moved up 10.17 um: the outline is 7.56 um shorter, so
-# rows from 3.87 um left the cells along the north edge, and those in the free corner
-# under the east store buffer, up to 24 um from a group.
-set spare_origin {10.822 14.040}
+# 2.0's pitches on a lattice moved by 2.68 um east and 10.17 um north. From 2.0's origin
+# the shorter outline left cells along the north edge and in the free corner under the
+# east store buffer up to 24 um from a group, and the narrower channel its east edge
+# 16 um from the nearest column.
+set spare_origin {13.500 14.040}
 
 # clock tree
 # SRAM clock lead window at 909 ps (doc/spec.rst, SRAM clock lead at 909 ps)
