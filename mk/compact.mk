@@ -37,7 +37,7 @@ compact-ci: eco1-sources
 	$(MAKE) --no-print-directory compact-check-floorplan-test compact-targets-test compact-spares-test
 
 compact-early: compact-ci
-	signoff run $(COMPACT_CONFIG) --early $(COMPACT_FLOW)/apiary_mce.placed.def
+	signoff run $(COMPACT_CONFIG) --early $(COMPACT_FLOW)/apiary_mce.placed.def --out build/signoff/compact_early
 
 # The derivative's faulty floorplan must fail its outline, utilization and spare checks.
 compact-check-floorplan-test:

@@ -26,7 +26,7 @@ eco1-bench: eco1-sources
 	signoff run $(ECO1_CONFIG) --only lock,design,bench
 
 eco1-mutants: eco1-sources
-	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants
+	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/eco1_mutants
 
 $(ECO1_SRC)/rtl/%.sv: $(ECO1_SRC)/applied.txt
 	@test -f $@

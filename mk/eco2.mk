@@ -34,7 +34,7 @@ eco2-bench: eco2-sources eco2-model-test
 	signoff run $(ECO2_CONFIG) --only lock,design,bench
 
 eco2-mutants: eco2-sources eco2-model-test
-	signoff run $(ECO2_CONFIG) --only lock,design,bench,coverage,mutants
+	signoff run $(ECO2_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/eco2_mutants
 
 $(ECO2_SRC)/rtl/%.sv: $(ECO2_SRC)/applied.txt
 	@test -f $@
