@@ -15,6 +15,7 @@ include mk/eco2.mk
 -include mk/eco2_checks.mk
 include mk/fast.mk
 include mk/lanes8.mk
+include mk/lanes8_bench.mk
 
 .PHONY: help ci ci-steps-test bench mutants early signoff clean-signoff
 
