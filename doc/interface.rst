@@ -13,7 +13,8 @@ Release 2.0 has the function of release 1.1. Release 2.1 differs from 2.0 only
 in the reset value of ``CONTROL.enable``, ``ERRORS`` bit 4 and the first
 cycle after a core reset. Each difference is marked where it appears.
 Release 3.0 has the function of release 2.1 with ``clk`` at 1.1 GHz; section
-Release 3.0 at the end names what changes in its cycle timing.
+Release 3.0 at the end names what changes in its cycle timing. Release 4.0 is
+release 3.0 with eight translate lanes instead of twelve (section Release 4.0).
 
 Clocks and resets
 -----------------
@@ -458,7 +459,7 @@ started, including a read that waits behind a TR.
      - Entry i of replica 0, also when the read waited during the reset.
    * - First ``TABLE[i]`` read after a register-port reset
      - Entry i of the replica that ``table_lane`` held before the reset, or 0
-       when it held 12 to 15.
+       when it held ``LANES`` to 15.
 
 Scan ports (south)
 ------------------
@@ -593,3 +594,35 @@ Three latencies that this page leaves free grow:
 The first store still comes 10 cycles after the first return beat of a move
 with in-order returns, and the rate figures are those of release 2.1.
 
+
+Release 4.0
+-----------
+
+Release 4.0 is release 3.0 with ``LANES`` at 8, so the engine has eight
+translate lanes, each with its own replica of the tables. Every port, field
+and register of release 3.0, and every cycle that this page fixes, stays as it
+is. Only the values that this page gives in terms of ``LANES`` change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 3.0
+     - Release 4.0
+   * - ``ID``
+     - 0x4D43_450C
+     - 0x4D43_4508
+   * - ``table_lane`` that selects a replica for ``TABLE[i]`` reads
+     - 0 to 11
+     - 0 to 7
+   * - ``table_lane`` whose ``TABLE[i]`` reads return 0
+     - 12 to 15
+     - 8 to 15
+   * - Replica that looks up TR byte i of the operand
+     - i mod 12
+     - i mod 8
+
+``CONTROL`` still keeps all 16 values of ``table_lane``, and a table write
+still fills every replica. A TR takes up to eight bytes a cycle, so the
+translate rate is about two thirds of release 3.0's. For example, a
+256-byte TR takes 32 lane steps instead of 22.
