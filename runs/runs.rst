@@ -448,3 +448,14 @@ ideal clocks before the tree. Area is standard-cell area without macros.
      - not measured
      - not measured
      - ``q2_sram_lead.rst``
+   * - N-B, release 4.0 bench, coverage and both mutant draws
+     - 124da35
+     - RTL: 12 of 12 runs, 99.51% lines, 27 of 30 and 19 of 20 in both draws, reset check passing
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``n_bench.rst``
