@@ -51,7 +51,7 @@ ci:
 	    "release 2.1 function checks=$(MAKE) --no-print-directory eco2-mutants eco2-reset-xcheck eco2-reset-xcheck-test" \
 	    @4-6:3 \
 	    "release 3.0 function checks=$(MAKE) --no-print-directory fast-mutants fast-reset-xcheck fast-reset-xcheck-test" \
-	    "release 4.0 function checks=$(MAKE) --no-print-directory lanes8-mutants lanes8-vectors-check lanes8-reset-xcheck lanes8-reset-xcheck-test" \
+	    "release 4.0 function checks=$(MAKE) --no-print-directory lanes8-mutants lanes8-vectors-check-test lanes8-reset-xcheck lanes8-reset-xcheck-test" \
 	    @7-10:4 \
 	    "flow through global placement=$(MAKE) --no-print-directory flow-ci" \
 	    "early sign-off on the placed design=$(MAKE) --no-print-directory early" \

@@ -25,7 +25,7 @@ $(FAST_SRC)/applied.txt: $(ECO1_PATCHES) $(ECO2_PATCHES) $(FAST_PATCHES) $(shell
 	rm -rf $(FAST_DIR)/src_new
 	touch $@
 
-fast-sources: $(FAST_SRC)/applied.txt
+fast-sources: $(FAST_SRC)/applied.txt eco2-sources
 
 fast-bench: fast-sources
 	signoff run $(FAST_CONFIG) --only lock,design,bench --out build/signoff/fast_bench
