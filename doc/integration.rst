@@ -837,7 +837,7 @@ takes release 2.0 in place of 1.1 changes the items below and nothing else.
    * - ``clk`` sinks, insertion and skew at SS
      - 12,462, 331.5 ps, 63.7 ps
      - 12,514, 339.1 ps, 68.4 ps
-   * - Port paths against 350 ps outside clocks, SS setup and FF hold
+   * - Port paths against outside clocks, SS setup and FF hold (run Q1)
      - +4.1 ps, +8.2 ps
      - +25.2 ps, +7.5 ps
    * - Static drop on VDD and VSS, power on the workload
@@ -927,7 +927,7 @@ sets ``enable``.
        is now one of its registers; ports, pins, SDC and clock reports are
        those of 2.0, and the abstract lists the same shapes with the supply
        pins first
-   * - Port paths against 350 ps outside clocks, SS setup and FF hold
+   * - Port paths against outside clocks, SS setup and FF hold (run Q1)
      - +25.2 ps, +7.5 ps
      - +25.2 ps, +7.5 ps
 
@@ -1001,7 +1001,10 @@ The L1 return register of every ``rt_*`` bit stands beside its pin in front of
 the east macro column, so the parent's return wires end at the block edge
 there, as before. The registers behind ``rst_n`` (two reset synchronizers)
 stand next to the pin in the middle of the west edge, and the registers behind
-``fr_ready``, ``st_ready`` and ``tlb_req_ready`` next to theirs. As for the
-other releases, the port check uses 350 ps outside clocks at both corners;
-the parent's own timing, with the neighbours' real insertion at each corner,
+``fr_ready``, ``st_ready`` and ``tlb_req_ready`` next to theirs. The table
+gives the port figures of run H9, taken with 350 ps outside clocks at both
+corners. The corrected port check (section Clocks and port timing, run
+Q1) gives +22.6 ps of setup at SS and +14.7 ps of hold
+at FF for the released layout, with the outside clock at 199.2 ps at FF. The
+parent's own timing, with the neighbours' real insertion at each corner,
 replaces it.

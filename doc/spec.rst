@@ -1661,6 +1661,128 @@ fast-signoff`` runs the configuration and the project's checks. ``make
 signoff`` runs it after release 2.1.
 
 
+Release 4.0
+-----------
+
+Release 4.0 is the engine of release 3.0 with the translate width that was
+first planned: eight lanes, so eight table replicas and 14 macros instead of
+18, for the parent's smaller chip. It runs at 1.1 GHz like 3.0 and is laid
+out in an outline of its own, smaller than that of release 2.0. The
+instructions, results, register map and reset values are those of 3.0, with
+``LANES`` at 8: ``ID`` reads 0x4D43_4508, and ``table_lane`` 0 to 7 selects a
+replica while 8 to 15 read 0 (interface specification, section Release 4.0).
+Table writes still fill every replica, and TR byte i is looked up in replica
+i mod 8.
+
+Memories and RTL
+~~~~~~~~~~~~~~~~
+
+The macros are four 64x256 operand buffers in ping-pong pairs, two 64x256
+store buffers and eight 256x32 table replicas, the low end of the 14 to 18
+that the requirements accept. The only RTL change is the top's ``LANES``
+default, ``eco/lanes8/rtl.patch``, applied after the 1.1, 2.1 and 3.0 patches
+to a copy of the sources in ``build/lanes8/src``, with the design description
+``eco/lanes8/design.json``. The first synthesis at eight lanes gave 42,879
+cells, 12,874 of them registers, against 42,414 and 12,915 for the 3.0 RTL
+with the same script. Four macros leave, but the cell area falls by only
+15.5 um2 (6,976.5 against 6,992.0 um2 at the floorplan) while the count
+rises by 465 cells. We did not trace which units take the extra cells, and
+the count stays far under the 84,000 limit.
+
+The bench is that of release 3.0 with one vector patch,
+``eco/lanes8/bench_vectors.patch``. It gives the vector generator the lane
+count as an option, twelve by default so that every released vector file is
+written again byte for byte, and holds the replicas vectors written at eight
+lanes. A case that meant a replica past the seventh now picks one below 8,
+a read of replica 8 or more expects 0, and every other run and case is
+unchanged. Because the released bench reads its vectors from the 2.1 copy,
+the patch also points the copy's bench at the 4.0 vectors (run N-B).
+
+Outline
+~~~~~~~
+
+The outline is sized for 60% starting utilization, counted as the floorplan
+check counts it (cells and bare macros over the core), and is twice as tall as
+wide:
+
+===============================================  ============
+Item                                             um2
+===============================================  ============
+Six 64x256 macros, 6 x 33.25 x 46.8 um           9,336.6
+Eight 256x32 macros, 8 x 8.36 x 42 um            2,808.8
+Cells of the 4.0 synthesis                       6,976.5
+Total                                            19,122.1
+Core at 60%                                      31,870
+===============================================  ============
+
+At 2:1 that is a width of 126.23 um, or 2,337 whole sites of 0.054 um,
+126.198 um. Twice that is 252.40 um, rounded down to an even number of
+0.27 um rows, 934 rows or 252.180 um, so that the first and last rows' rails
+match. The die is 31,824.6 um2, within the limit of 32,000 um2, and the cells
+and macros fill 60.09% of it at the start. The sign-off configuration bounds
+``die_area_um2`` to 31,824 to 31,826 um2.
+
+The outline also keeps the bump feed points of release 2.0. The bump lattice
+has a bump of each rail every 50 um, and the grid gives 15 supply and 18
+ground feed points while the die is at least 125.0 um wide and 250.0 um tall.
+A narrower die would lose the supply column at x = 123.5 um, under the east
+macro column, and a shorter one the ground row at y = 250 um. At 126.198 by
+252.180 um both are kept, so the drop is judged on the same feed points as in
+2.0 and 3.0.
+
+Floorplan
+~~~~~~~~~
+
+The arrangement is that of release 2.0. The two macro columns stand flush
+with the side edges, with the operand 2 row centred on the outline, and the
+table replicas stand in four facing pairs in a row under the store row. The
+channel between the columns is 59.70 um wide, 57.54 um between halos,
+against 63.42 and 61.26 um in 2.0. The north strip above the operand 1 row is
+56.3 um tall. The four pairs take 86.6 um from the west edge, so a corner of
+39.6 by 54 um under the east store buffer is left to cells. The placement
+fills it with store-port logic, next to the ``st_*`` pins on the east edge.
+The anchored port registers of 3.0 stand next to their pins again.
+
+The pins keep 3.0's edges and order. The pin order file gives each group a
+stretch of its edge as fractions of the edge's length, so every group is
+spread again along the shorter edges, and the integration notes give the new
+positions. Sign-off's ``[frozen]`` check compares the ports and the pin order
+with 3.0's routed DEF.
+
+The power grid keeps 2.0's pitches and is fed at the same 15 supply and 18
+ground points. The spare groups keep 2.0's lattice of 21.654 by 28 um, with
+one group on each point that falls on the standard-cell area, but the lattice
+is moved by 2.68 um east and 10.17 um north. From 2.0's origin the shorter
+outline left the cells along the north edge and in the corner under the east
+store buffer up to 24 um from a group (run N1), and the narrower channel its
+east edge up to 21.3 um (run N2). From the new origin every cell lies within
+19.3 um of a group, and 39 groups of 10 cells are placed (run N3).
+
+Budgets
+~~~~~~~
+
+The clocks, port budgets and targets are those of release 3.0. The port check
+times the ports against outside clocks at 350 ps at SS and at 350 ps scaled by
+our own mean arrival at FF (section Outside clocks at each corner). The SRAM
+clock lead window is the one derived at 909 ps, 8 to 49 ps at SS (section SRAM
+clock lead at 909 ps), which 4.0's own settings give to its clock tree and to
+its target check. Read again on 4.0's routed layout, the paths into and out of
+the 14 macros allow 7.7 to 52.9 ps, so the window holds there too.
+
+Building release 4.0
+~~~~~~~~~~~~~~~~~~~~
+
+The layout runs the stage scripts of release 3.0 in ``build/lanes8/``, with
+``flow/lanes8_settings.tcl`` after the compact and speed-grade settings and
+the 909 ps constraints. Release 4.0 has its own sign-off configuration,
+``signoff/apiary_mce_lanes8.toml``, which includes the locked 4.0 limits,
+compares ports and pin order with the routed 3.0 DEF in ``[frozen]``, holds the
+die area and the committed views in ``handoff/lanes8/``. ``make lanes8-flow``
+builds the layout, ``make lanes8-views`` the hand-off views and ``make
+lanes8-signoff`` runs the configuration and the project's checks. ``make
+signoff`` runs it after release 3.0.
+
+
 Verification
 ------------
 
