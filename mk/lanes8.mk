@@ -115,7 +115,7 @@ lanes8-picture: $(LANES8_FLOW)/6_final.odb scripts/layout_picture.tcl
 
 lanes8-checks: lanes8-flow lanes8-sources
 	status=0; \
-	$(LANES8_CHECK_MAKE) -k flow-check-floorplan flow-targets views-check views-check-test scan-shift scan-shift-test || status=1; \
+	$(LANES8_CHECK_MAKE) -k flow-check-floorplan flow-targets flow-ports-test views-check views-check-test scan-shift scan-shift-test || status=1; \
 	$(MAKE) --no-print-directory -k lanes8-reset-xcheck lanes8-reset-xcheck-netlist lanes8-reset-xcheck-test lanes8-check-floorplan-test \
 	    compact-spares-test || status=1; \
 	exit $$status
