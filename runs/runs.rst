@@ -459,3 +459,36 @@ ideal clocks before the tree. Area is standard-cell area without macros.
      - not run
      - not run
      - ``n_bench.rst``
+   * - N1, 4.0 on 2.0's spare lattice
+     - b4f38f1
+     - routed, ECO; floorplan check failed (443 cells up to 24.0 um from a spare group)
+     - +35.0 (flow)
+     - 0
+     - +7.1 (flow)
+     - 0
+     - 0
+     - 42,865 synthesized
+     - not kept
+     - ``n_lanes8.rst``
+   * - N2, 4.0 with the lattice rows moved north
+     - 2adb63e
+     - routed, ECO, project targets passing; floorplan check failed (34 cells up to 21.3 um)
+     - +23.2 (flow)
+     - 0
+     - +7.4 (flow)
+     - 0
+     - 0
+     - 42,865 synthesized
+     - not kept
+     - ``n_lanes8.rst``
+   * - N3, 4.0 with the lattice moved east
+     - 203dc61
+     - sign-off, every check passing but the bench's (old vectors), views and record; every project check passing
+     - +33.5
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 42,865 synthesized
+     - 8,815
+     - ``n_lanes8.rst``
