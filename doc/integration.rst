@@ -1008,3 +1008,114 @@ Q1) gives +22.6 ps of setup at SS and +14.7 ps of hold
 at FF for the released layout, with the outside clock at 199.2 ps at FF. The
 parent's own timing, with the neighbours' real insertion at each corner,
 replaces it.
+
+Release 4.0
+-----------
+
+Release 4.0 is the engine of release 3.0 with eight translate lanes, for the
+parent's smaller chip, in a hole of its own of 126.198 by 252.180 um. The
+parent wires it as it wires release 3.0: the same ports on the same edges in
+the same order, which sign-off compares with the routed 3.0 layout, at new
+positions along the shorter edges. The parent drives ``clk`` at 909 ps,
+``reg_clk`` at 4 ns and scan shift at 10 ns, as for 3.0, and the firmware
+rules are those of 3.0. Only the lane count shows at the ports: ``ID`` reads
+0x4D43_4508, ``table_lane`` 0 to 7 selects a replica and 8 to 15 read 0
+(interface specification, section Release 4.0). The views are in
+``handoff/lanes8/``, built by ``make lanes8-views``.
+
+.. image:: layout_lanes8.png
+   :alt: Routed layout of release 4.0
+   :width: 200
+
+.. list-table:: What release 4.0 changes for the parent (run N3)
+   :header-rows: 1
+
+   * - Item
+     - Release 3.0
+     - Release 4.0
+   * - Outline
+     - 129.924 x 259.740 um, 33,746.5 um2
+     - 126.198 x 252.180 um, 31,824.6 um2
+   * - Macros
+     - six 64x256 and twelve 256x32
+     - six 64x256 and eight 256x32
+   * - ``ID``, replicas behind ``table_lane``
+     - 0x4D43_450C, 0 to 11
+     - 0x4D43_4508, 0 to 7
+   * - Supply feed points, static drop
+     - 15 and 18, 2.00% VDD, 1.84% VSS
+     - 15 and 18 at the same bump places, 1.93% VDD, 1.82% VSS
+   * - Workload power at 1.1 GHz
+     - 134.78 mW
+     - 113.87 mW
+   * - Clock insertion and skew, SS / FF
+     - 325.6 / 185.6 ps, 56.4 / 34.7 ps
+     - 325.2 / 186.2 ps, 69.9 / 42.8 ps
+   * - Port paths, corrected check (SS setup, FF hold)
+     - +22.6 ps, +14.7 ps, outside clock 199.2 ps at FF
+     - +19.8 ps, +13.7 ps, outside clock 198.4 ps at FF
+   * - Spare cells
+     - 520 in 52 groups
+     - 390 in 39 groups (``handoff/lanes8/apiary_mce_spares.txt``)
+   * - Timing views
+     - ``handoff/fast/``
+     - ``handoff/lanes8/``, with the 909 ps SDC
+
+The pin order file gives each group of ports a stretch of its edge as
+fractions of the edge's length, so the pins keep their order and spacing
+rules and move with the shorter edges. The first and last pin centres of each
+group, from the pin list in ``handoff/lanes8/``, are:
+
+.. list-table:: Pin stretches of release 4.0 (um from the south or west end)
+   :header-rows: 1
+
+   * - Ports
+     - Edge, layer
+     - Release 3.0
+     - Release 4.0
+   * - ``sts_*``
+     - west, M6
+     - 78.352 to 125.840
+     - 75.664 to 123.024
+   * - ``clk``, ``rst_n``
+     - west, M6
+     - 128.336, 131.216
+     - 124.624, 127.568
+   * - ``cmd_*``
+     - west, M6
+     - 133.008 to 181.776
+     - 129.168 to 176.464
+   * - ``st_*``
+     - east, M6
+     - 38.992 to 122.064
+     - 37.840 to 118.480
+   * - ``rt_*``
+     - east, M6
+     - 127.312 to 199.952
+     - 123.600 to 194.128
+   * - ``fr_*``
+     - east, M6
+     - 205.200 to 233.744
+     - 199.248 to 226.960
+   * - ``tlb_*``
+     - north, M7
+     - 32.528 to 97.424
+     - 31.568 to 93.264
+   * - ``scan_*``
+     - south, M7
+     - 10.448 to 54.544
+     - 10.128 to 52.944
+   * - ``reg_*``
+     - south, M7
+     - 64.976 to 119.504
+     - 63.120 to 114.896
+
+The register behind each ``rt_*`` bit stands beside its pin in front of the
+east macro column, and those behind the ready inputs and ``rst_n`` next to
+their pins, as in 3.0. The power grid keeps the pitches of release 2.0, and
+the bumps feed it at the same 15 supply and 18 ground points as in 3.0,
+because the die stays at least 125.0 um wide and 250.0 um tall. The macros'
+timing and power are estimates from their typical-only views, as for the
+other releases. The port figures assume the neighbours' clocks arrive at
+350 ps at SS and about 198 ps at FF (section Clocks and port timing), which
+the parent is asked to confirm.
