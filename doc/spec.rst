@@ -1684,7 +1684,8 @@ default, ``eco/lanes8/rtl.patch``, applied after the 1.1, 2.1 and 3.0 patches
 to a copy of the sources in ``build/lanes8/src``, with the design description
 ``eco/lanes8/design.json``. The first synthesis at eight lanes gave 42,879
 cells, 12,874 of them registers, against 42,414 and 12,915 for the 3.0 RTL
-with the same script. Four macros leave, but the cell area falls by only
+with the same script, and sign-off's size check counts 42,865 against 3.0's
+42,396. Four macros leave, but the cell area falls by only
 15.5 um2 (6,976.5 against 6,992.0 um2 at the floorplan) while the count
 rises by 465 cells. We did not trace which units take the extra cells, and
 the count stays far under the 84,000 limit.
