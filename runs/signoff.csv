@@ -99,3 +99,23 @@ apiary_mce_fast,synth_cells,42396
 apiary_mce_fast,timed_endpoints,57780
 apiary_mce_fast,translate_bytes_per_lane,0.973333
 apiary_mce_fast,wire_length_um,647347
+apiary_mce_lanes8,bench_compare_bytes_per_cycle,32
+apiary_mce_lanes8,bench_cycles,10897
+apiary_mce_lanes8,bench_move_bytes_per_cycle,31.94
+apiary_mce_lanes8,bench_move_first_store_cycles,10
+apiary_mce_lanes8,bench_translate_bytes_per_cycle,8.02
+apiary_mce_lanes8,bench_translate_lanes,8
+apiary_mce_lanes8,cell_area_um2,8814.95
+apiary_mce_lanes8,core_area_um2,31824.6
+apiary_mce_lanes8,die_area_um2,31824.6
+apiary_mce_lanes8,excepted_endpoints,332
+apiary_mce_lanes8,exceptions,15
+apiary_mce_lanes8,hold_slack_ns,0.007401
+apiary_mce_lanes8,max_delays_ns,14.909
+apiary_mce_lanes8,period_ns,0.909
+apiary_mce_lanes8,power_mw,113.874
+apiary_mce_lanes8,setup_slack_ns,0.033537
+apiary_mce_lanes8,synth_cells,42865
+apiary_mce_lanes8,timed_endpoints,57254
+apiary_mce_lanes8,translate_bytes_per_lane,1.0025
+apiary_mce_lanes8,wire_length_um,641946
