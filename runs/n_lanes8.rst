@@ -79,8 +79,14 @@ violations after the first), so the map was not acted on.
 The sign-off command gave every check except those of the bench (run with
 the twelve-lane vectors, since the vector patch had not reached the source
 copy yet), the view comparison (the views were not committed yet) and the
-record. The bench checks passed after the vector patch, in run N-B and in the
-recorded run below.
+record. With the vector patch applied and the views committed (a70b559), it
+ran again on the same layout with ``--record`` and gave SIGNOFF PASS, 30
+checks, the bench passing on the RTL and on the synthesized and final
+netlists, and the figures in ``runs/signoff.csv``. ``make lanes8-checks`` passed
+on the same layout: the targets above, the floorplan and scan checks, the
+view read-back (largest difference 0.7 ps), the four-state reset check on the
+RTL and the final netlist, and every failing case, the port check's with the
+outside clock held at 350 ps failing by 128.4 ps on output hold.
 
 .. list-table:: Runs N1 to N3 (sign-off figures for N3)
    :header-rows: 1

@@ -483,7 +483,7 @@ ideal clocks before the tree. Area is standard-cell area without macros.
      - ``n_lanes8.rst``
    * - N3, 4.0 with the lattice moved east
      - 203dc61
-     - sign-off, every check passing but the bench's (old vectors), views and record; every project check passing
+     - sign-off, every check passing but the bench's (old vectors), views and record; again at a70b559 with ``--record``, SIGNOFF PASS; every project check passing
      - +33.5
      - 0
      - +7.4
