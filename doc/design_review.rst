@@ -466,3 +466,87 @@ outline of release 2.0, was reviewed the same way. Its rows are G1 to G3.
      - Done. ``cmd_valid`` into ``offered_disabled`` showed -22.5 ps against
        outside clocks after the 3.0 tree of run H4, and +64.8 ps at SS in
        run H9, where it is the worst command input.
+
+Release 4.0
+-----------
+
+The plan of release 4.0, the engine of release 3.0 at eight lanes in an
+outline of its own, was reviewed the same way, and so were two of the
+project's checks that it reads. Its rows are L1 to L5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 31 14 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - L1
+     - The bench does not pass unchanged at eight lanes. The replicas run's
+       expected values come from vectors written for twelve lanes, so reads
+       of ``table_lane`` 8 to 11, the ``CONTROL`` write that selects lane 8,
+       the read-back from replicas 11 to 8, the register-port reset with the
+       field at 10, the abandoned write of lane 11 and bytes 8 to 11 of every
+       group of twelve in a TR all expect the wrong value.
+     - high
+     - One 4.0 vector patch gives the generator the lane count as an option,
+       twelve by default, and holds the replicas vectors at eight lanes: a
+       case that means a real replica picks one below 8, a read of replica 8
+       or more expects 0, and nothing else changes. The patch also points
+       the copy's bench at the 4.0 vectors.
+     - Run N-B: the 3.0 vectors fail the replicas run with 19 errors on the
+       4.0 RTL; ``make lanes8-vectors-check`` and its failing case; the
+       bench through sign-off
+     - Passed (run N-B): 12 of 12 runs, every released vector file written
+       again byte for byte.
+   * - L2
+     - The port check reported the first path that the timer returned for
+       each interface, so a figure could be on sign-off's basis, and at FF
+       no output was timed against the outside clock. Reporting every group
+       with the outside clock at 350 ps at FF fails every output's hold in
+       every release by up to about 125 ps.
+     - high
+     - The outside clock arrives at 350 ps at SS and at 350 ps times our own
+       mean ``clk`` arrival at FF over that at SS (about 200 ps), derived in
+       the specification, section Outside clocks at each corner, which the
+       parent is asked to confirm. The check takes the worst path over every
+       group, and moves ``clk``'s own uncertainty onto the outside clock as
+       well, which it had left out.
+     - Run Q1 on the five released layouts, timing only; ``flow-ports-test``
+       with the outside clock held at 350 ps at FF
+     - Passed (run Q1): every release passes at both corners, and the
+       failing case fails by 122.5 to 125.2 ps on output hold.
+   * - L3
+     - The SRAM lead window is one setting of the 1.0 and 2.0 flows, so a
+       window derived at 909 ps would move the released layouts and judge
+       the 1 GHz releases by it.
+     - medium
+     - The target check reads the window from the layout settings of the
+       release it judges. Releases 1.0 to 3.0 keep 20 to 40 ps, and only
+       4.0's settings give the 909 ps window of 8 to 49 ps.
+     - Run Q2, the faulty targets case with a narrower window, 4.0's target
+       check
+     - Passed (run Q2): 3.0's leads of 21.7 to 34.0 ps lie inside the new
+       window, and no released DEF changed.
+   * - L4
+     - A smaller die loses bump feed points: under 125.0 um of width only 10
+       supply points remain, none under the east macro column, and under
+       250.0 um of height 15 ground points.
+     - medium
+     - The outline is 126.198 by 252.180 um, derived from 60% starting
+       utilization, which keeps 15 supply and 18 ground feed points.
+     - The bump sources of the 4.0 grid in the sign-off configuration,
+       sign-off's IR check
+     - Passed: the same 15 and 18 feed points as 2.0.
+   * - L5
+     - CI runs its steps one after another, and the three 4.0 steps would
+       take it to about 22 minutes.
+     - low
+     - CI runs four lanes side by side on their own cores after the source
+       copies are made, and each sign-off run in CI has its own output
+       folder.
+     - The CI runner's failing case, run CI6 from an empty build folder
+     - Passed (run CI6): 15 steps in 9.4 minutes, the longest lane 9.3.

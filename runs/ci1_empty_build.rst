@@ -97,3 +97,55 @@ The 3.0 function step runs the bench with its back-pressure pass, coverage,
 mutants and the four-state check with its failing case, and the 3.0 flow step
 runs synthesis at 909 ps to the stitched netlist with its equivalence proof,
 the floorplan check and its failing case.
+
+CI6: four lanes side by side, with the 4.0 steps
+------------------------------------------------
+
+The three steps of release 4.0 would have brought CI to about 22 minutes in
+sequence, so ``make ci`` now runs its steps in lanes side by side
+(``scripts/ci_steps.py``). The source copies of 1.1, 2.1, 3.0 and 4.0 are made
+first, since several lanes read them, and then four lanes run at once, each
+pinned to its own cores with its own thread count. The 2.0 and 3.0 flows share
+a lane because both write the compact floorplan's failing case, and every
+sign-off run in CI now has its own output folder, since a run empties its
+folder and two lanes would otherwise empty each other's. A step's output is
+printed whole when it ends, so the log does not interleave. The runner's own
+failing case (a failing step in a lane must be counted and make the run exit
+with an error) runs before the lanes.
+
+Run CI6 cloned commit 8a7dda2 into an empty folder and ran ``.ci/run`` with an
+empty ``HOME`` and a bare environment (only ``PATH``, ``FLOW_HOME`` and
+``PDK_ROOT``) on the idle machine. It took 9.4 minutes (568 s) against the aim
+of about 20, and all 15 steps passed:
+
+=======================================  ======  ========  =======
+Step                                     Cores   Minutes   Result
+=======================================  ======  ========  =======
+Source copies                            all     0.0       PASS
+Failing case of the CI runner            all     0.0       PASS
+Sign-off function checks, release 1.0    0-3     3.3       PASS
+Release 1.1 function checks              0-3     2.9       PASS
+Release 2.1 function checks              0-3     3.1       PASS
+Release 3.0 function checks              4-6     4.6       PASS
+Release 4.0 function checks              4-6     4.1       PASS
+Flow through global placement, 1.0       7-10    0.8       PASS
+Early sign-off on the placed 1.0 design  7-10    2.8       PASS
+Release 4.0 flow through global          7-10    0.7       PASS
+placement
+Release 4.0 early sign-off               7-10    2.1       PASS
+Release 2.0 flow through global          11-14   0.8       PASS
+placement
+Release 2.0 early sign-off               11-14   2.7       PASS
+Release 3.0 flow through global          11-14   0.7       PASS
+placement
+Release 3.0 early sign-off               11-14   2.2       PASS
+=======================================  ======  ========  =======
+
+The longest lane, the function checks of 1.0, 1.1 and 2.1, took 9.3 minutes.
+Each step took longer than in CI5 on fewer cores (the 3.0 function step 4.6
+minutes on three cores against 2.3 on seven), but the whole run took 57% of
+CI5's time. The 4.0 function step runs the bench with the eight-lane vectors,
+coverage, mutants, the vector regeneration check with its failing case and the
+four-state check with its failing case, and the 4.0 flow step runs synthesis
+to the stitched netlist with its equivalence proof, the floorplan check with
+4.0's settings and its failing case.

@@ -492,3 +492,14 @@ ideal clocks before the tree. Area is standard-cell area without macros.
      - 42,865 synthesized
      - 8,815
      - ``n_lanes8.rst``
+   * - CI6, ``make ci`` from an empty build folder in four lanes, with the 4.0 steps
+     - 8a7dda2
+     - 15 steps through the early sign-off of 1.0, 2.0, 3.0 and 4.0, all passing, 9.4 minutes
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - ``ci1_empty_build.rst``
