@@ -6,7 +6,12 @@ Release 4.0 runs the stage scripts of release 3.0 with
 that the specification derives (section Release 4.0). The macros stand in
 2.0's arrangement: two columns of three 64x256 macros flush with the side
 edges, and the eight table replicas in four facing pairs under the store row,
-from the west edge. All runs used 8 threads.
+from the west edge. All runs used 8 threads. A first placement and route at
+7eef281, before the lead window of run Q2 was in the settings, ran while run
+Q1 was still timing the released layouts, so 4.0's layout started before the
+corrected port check had its figures. That run decided nothing and is not
+kept. Every port figure of 4.0 below comes from the corrected check, from
+c662efd on.
 
 N1: 2.0's spare lattice
 -----------------------
