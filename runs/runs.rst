@@ -503,3 +503,14 @@ ideal clocks before the tree. Area is standard-cell area without macros.
      - not measured
      - not measured
      - ``ci1_empty_build.rst``
+   * - R11, releases 1.0 to 4.0 from a clean checkout, release 4.0
+     - 8a7dda2
+     - six layouts, sign-off of all six with ``--release`` (SIGNOFF PASS), make exit 0, 127 minutes
+     - +29.9, +31.0, +46.6, +46.6, +47.1 and +33.5
+     - 0
+     - +9.0, +8.6, +6.4, +6.4, +7.2 and +7.4
+     - 0
+     - 0
+     - 50,467, 50,715, 52,240, 52,240, 42,396 and 42,865 synthesized
+     - 8,473, 8,509, 8,657, 8,657, 8,823 and 8,815
+     - ``r11_release.rst``
