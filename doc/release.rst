@@ -654,7 +654,145 @@ The limits of release 2.0 stand for 3.0 too: the DRC deck on 68 of the die's
 timing and power as estimates. In addition:
 
 - The SRAM clock lead window was kept at 20 to 40 ps, not derived again from
-  a path report at 909 ps.
-- The port check reads the first path group of each interface, so its FF
-  hold figure for outputs is sign-off's basis (README, open items).
+  a path report at 909 ps. Run Q2 derived it after the release (8 to 49 ps),
+  and 3.0's leads lie inside it.
+- The port check read the first path group of each interface, so its FF
+  hold figure for outputs was sign-off's basis. The check was corrected after
+  the release, and run Q1 found 3.0's layout passing it (+22.6 ps setup at
+  SS, +14.7 ps hold at FF).
 - The table chip enables were not queried apart from the hold slack.
+
+Release 4.0
+-----------
+
+Release 4.0 of Apiary-MCE is the engine of release 3.0 with eight translate
+lanes, eight table replicas and 14 macros, at 1.1 GHz in an outline of its
+own of 126.198 by 252.180 um (specification, section Release 4.0). Its RTL
+change and vector patch are in ``eco/lanes8/``, applied after those of 1.1,
+2.1 and 3.0. The layout of run N3 gave SIGNOFF PASS for
+``signoff/apiary_mce_lanes8.toml`` with ``--record`` (30 checks, nothing
+pending), and every project check passed on it. Release 4.0 is the design at commit 8a7dda2, and it is
+signed off by run R11 (run records, Release run R11). From a clean checkout
+with an empty build folder, ``make signoff SIGNOFF_FLAGS=--release`` rebuilt
+releases 1.0 to 3.0, whose routed DEFs had the checksums above, laid out
+release 4.0 to the routed DEF of run N3 and built its views. The sign-off
+command gave SIGNOFF PASS with ``--release`` for all six configurations with
+nothing pending, and every project check passed on all six in the same run,
+which took 127 minutes on 8 threads. Later commits change documents and run
+records only.
+
+Views of 4.0
+~~~~~~~~~~~~
+
+The text views of 4.0 and its spare report are committed in
+``handoff/lanes8/`` and sign-off holds them equal to a fresh build. ``make
+lanes8-views`` builds all of them into ``build/lanes8/handoff/``. The
+checksums are those of run N3's build (SHA-256).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - SHA-256
+   * - LEF abstract
+     - ``apiary_mce.lef``
+     - ``3f043aabef66435f6439e0c8ad15ad415fb649735487a52787b4c9a604a342e6``
+   * - Liberty, SS (0.63 V, 100 C)
+     - ``apiary_mce_SS.lib``
+     - ``8d4f7081e57d62147bb5db0bfbef2d9c94d5bbabdd9deca909d3a1f1501f82f8``
+   * - Liberty, FF (0.77 V, 0 C)
+     - ``apiary_mce_FF.lib``
+     - ``dd4d56f9ef163beaea98f8869852ecc9161ea0963ffc3e9208c9d1b32922ccd0``
+   * - SDC, func (909 ps)
+     - ``apiary_mce_func.sdc``
+     - ``6c15e5267d7916c28bc57354043b59573db871a053eb224755209fb78d2c0c20``
+   * - SDC, shift
+     - ``apiary_mce_shift.sdc``
+     - ``48d95cbe08b3dabb1751a2afa380a38ecee61a5d0bade810aab87c6a13bd17cc``
+   * - Pin list
+     - ``apiary_mce_pins.txt``
+     - ``1168cef544091edbe1c641273b44c0620e816d0158aa0eac1a9310a3519af45d``
+   * - Clock report, SS
+     - ``apiary_mce_clock_SS.txt``, ``.tsv``
+     - ``d07bd094e01e017df04f4bae48f63da7087d8330eaf516cb0cf6339fd7558894``,
+       ``1e2919b06c8cd1180622e9cf2abdb486cf316d351d14f1d7485c3fd1f2d74cea``
+   * - Clock report, FF
+     - ``apiary_mce_clock_FF.txt``, ``.tsv``
+     - ``39d880b47de814b5c57f2a22d46bd3b6e586b88d25f5bc6b5f6e09888f7a6760``,
+       ``d0f622767e64a21dc1b45a670c3cf2c1b896e1b0f351feeccc2c57f071dfec5b``
+   * - Spare report
+     - ``apiary_mce_spares.txt``
+     - ``64fcba117bd7107511ef4f07bbe549135f5d700c064aed10067a72d29b98e1c5``
+   * - Final netlist (built)
+     - ``apiary_mce.v``
+     - ``5ac3ba5c336028412d55922c5bc9d651cf7f0853db05461ede9cd996629d6494``
+   * - SPEF, SS and FF (built)
+     - ``apiary_mce_SS.spef``, ``apiary_mce_FF.spef``
+     - ``181f76a31147da8eb8e4f6ac939b9ae7a7138642648e59c4153153b22f8ba396``
+       (both)
+   * - Routed DEF (built, ``build/lanes8/flow/6_final.def``)
+     - ``6_final.def``
+     - ``d77514b88e51f6f967a0e02ac32ae4aa90ad1e4ea70d768a98988013e6effef9``
+
+.. list-table:: Targets of 4.0 (run N3)
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Result
+   * - Setup and hold at 909 ps, SS and FF, func and shift
+     - at least 0
+     - +33.5 ps and +7.4 ps (sign-off)
+   * - Port paths against outside clocks, 350 ps at SS and 198.4 ps at FF
+     - at least 0
+     - +19.8 ps setup SS, +163.6 ps setup FF, +13.7 ps hold FF
+   * - Insertion and skew, SS and FF
+     - 350 and 80 ps
+     - 325.2 / 186.2 ps and 69.9 / 42.8 ps
+   * - SRAM clock lead, SS (FF)
+     - 8 to 49 ps (never late)
+     - 22.0 to 48.1 ps (13.6 ps at least)
+   * - Hold buffers, SLVT
+     - 10% of cell area, 28% of cells
+     - 2.17%, 3.6%
+   * - Static drop, VDD and VSS
+     - 3%
+     - 1.93% and 1.82%
+   * - Cells
+     - 84,000
+     - 42,865 synthesized (3.0: 42,396)
+   * - Die area
+     - 32,000 um2, from 60% starting utilization
+     - 31,824.6 um2, 60.09% at the start
+   * - Workload power at 1.1 GHz
+     - none
+     - 113.87 mW (134.78 mW for 3.0)
+   * - Bench, move, compare and translate rate; per lane; first store
+     - 31.5, 31.5 and 7.5 B/cycle; 0.94; 12 cycles
+     - 31.94, 32.00 and 8.02 B/cycle; 1.00; 10 cycles
+   * - Coverage, lines and branches
+     - 90%
+     - 99.5% and 99.3%
+   * - Mutants, all and control
+     - 85% of 30, 70% of 20
+     - 27 of 30 and 19 of 20 in both draws
+   * - Views read back
+     - 5 ps or 2%
+     - 0.7 ps at most
+
+What was not checked in 4.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The limits of release 2.0 stand for 4.0 too: the DRC deck on 68 of the die's
+338 windows, no antenna rules, LVS without device extraction, and the macros'
+timing and power as estimates. In addition:
+
+- The table chip enables were not queried apart from the hold slack.
+- The outside clock's arrival at FF rests on the neighbours' trees scaling as
+  ours does, which the parent is asked to confirm.
+- No table arrangement other than 2.0's was laid out, although global routing
+  finds most of its congested edges in the corner that the four pairs leave
+  free.
+- The 4.0 vector patch changes the folder from which the copy's bench reads
+  its vectors; the bench's own checks are those of 3.0.
