@@ -500,7 +500,8 @@ project's checks that it reads. Its rows are L1 to L5.
      - Run N-B: the 3.0 vectors fail the replicas run with 19 errors on the
        4.0 RTL; ``make lanes8-vectors-check`` and its failing case; the
        bench through sign-off
-     - Passed (run N-B): 12 of 12 runs, every released vector file written
+     - Passed (runs N-B and R11): 12 of 12 runs on the RTL and on the
+       synthesized and final netlists, every released vector file written
        again byte for byte.
    * - L2
      - The port check reported the first path that the timer returned for
@@ -517,8 +518,8 @@ project's checks that it reads. Its rows are L1 to L5.
        well, which it had left out.
      - Run Q1 on the five released layouts, timing only; ``flow-ports-test``
        with the outside clock held at 350 ps at FF
-     - Passed (run Q1): every release passes at both corners, and the
-       failing case fails by 122.5 to 125.2 ps on output hold.
+     - Passed (runs Q1 and R11): every release passes at both corners, 4.0
+       too, and the failing case fails on output hold in all six.
    * - L3
      - The SRAM lead window is one setting of the 1.0 and 2.0 flows, so a
        window derived at 909 ps would move the released layouts and judge
@@ -540,7 +541,8 @@ project's checks that it reads. Its rows are L1 to L5.
        utilization, which keeps 15 supply and 18 ground feed points.
      - The bump sources of the 4.0 grid in the sign-off configuration,
        sign-off's IR check
-     - Passed: the same 15 and 18 feed points as 2.0.
+     - Passed (runs N3 and R11): the same 15 and 18 feed points as 2.0,
+       static drop 1.93% on VDD and 1.82% on VSS.
    * - L5
      - CI runs its steps one after another, and the three 4.0 steps would
        take it to about 22 minutes.
