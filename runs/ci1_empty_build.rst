@@ -149,3 +149,7 @@ coverage, mutants, the vector regeneration check with its failing case and the
 four-state check with its failing case, and the 4.0 flow step runs synthesis
 to the stitched netlist with its equivalence proof, the floorplan check with
 4.0's settings and its failing case.
+
+Run CI7 repeated it on commit fed6c99, which adds only documents and run
+records to 8a7dda2, after release run R11 had ended. It took 10.5 minutes
+(634 s), and all 15 steps passed.
