@@ -9,12 +9,26 @@ set db [ord::get_db]
 # SRAM clock pins off the tree
 # The tree builder would give the macros a tree of their own, clocked far ahead of their
 # registers, so their clock pins are taken off here and hung on the register tree below.
+#
+# A gated macro's clock gate is its tap stage, so the gate's clock input comes off instead.
 set srams [concat [sram_instances fakeram7_64x256] [sram_instances fakeram7_256x32]]
+set sram_gates [dict create]
 foreach inst $srams {
     set iterm [$inst findITerm $sram_clock_pin]
-    if {[[$iterm getNet] getName] ne "clk"} { error "cts: [$inst getName] is not clocked by clk" }
-    $iterm disconnect
+    if {[[$iterm getNet] getName] eq "clk"} {
+        $iterm disconnect
+        continue
+    }
+    set gate ""
+    foreach candidate [[$iterm getNet] getITerms] {
+        if {[$candidate isOutputSignal] && [string match ICG* [[[$candidate getInst] getMaster] getName]]} { set gate [$candidate getInst] }
+    }
+    if {$gate eq "" || [[[$gate findITerm CLK] getNet] getName] ne "clk"} { error "cts: [$inst getName] is not clocked by clk or by a gate on clk" }
+    if {[llength [[$iterm getNet] getITerms]] != 2} { error "cts: the clock gate of [$inst getName] drives other pins" }
+    [$gate findITerm CLK] disconnect
+    dict set sram_gates $inst $gate
 }
+puts "cts: [dict size $sram_gates] SRAM clock gates taken off the tree"
 
 proc location {iterm} {
     set box [$iterm getBBox]
@@ -205,14 +219,20 @@ proc driver_arrival {net} {
 # Each candidate net in reach, beside the macro or at the net's nearest pin, and each
 # buffer is timed at both corners. Wire and cells scale apart between the corners, so a
 # lead that suits the slow corner alone can turn into a late clock at the fast one.
+proc stage_input {stage} {
+    expr {[string match ICG* [[$stage getMaster] getName]] ? "CLK" : "A"}
+}
+
 proc choose_sram_buffer {inst buffer} {
     global block db dbu tree_nets sram_clock_pin sram_clock_buffers sram_clock_reach sram_clock_candidates
     global sram_clock_fast_lead sram_clock_wire_cost sram_clock_stage_error lead_low lead_high lead_aim
     set name [$inst getName]
     set register_clocks [sram_registers $name]
     set sram_pin [get_pins $name/$sram_clock_pin]
-    set input [$buffer findITerm A]
-    set buffer_input [get_pins [$buffer getName]/A]
+    set input_pin [stage_input $buffer]
+    set masters [expr {$input_pin eq "CLK" ? $::sram_clock_gates : $sram_clock_buffers}]
+    set input [$buffer findITerm $input_pin]
+    set buffer_input [get_pins [$buffer getName]/$input_pin]
     if {[$input getNet] ne "NULL"} { $input disconnect; estimate_parasitics -placement }
     set target [expr {[tcl::mathfunc::min {*}[lmap pin $register_clocks { late_arrival $pin }]] - $lead_aim}]
 
@@ -252,7 +272,7 @@ proc choose_sram_buffer {inst buffer} {
         lassign $entry nearest net spot
         foreach place [list $spot $beside] {
             $buffer setLocation {*}$place
-            foreach master_name $sram_clock_buffers {
+            foreach master_name $masters {
                 $buffer swapMaster [$db findMaster $master_name]
                 $input connect $net
                 estimate_parasitics -placement
@@ -294,6 +314,12 @@ proc sram_lead {inst} {
 
 set sram_buffers [dict create]
 foreach inst $srams {
+    if {[dict exists $sram_gates $inst]} {
+        set gate [dict get $sram_gates $inst]
+        dict set sram_buffers $inst $gate
+        choose_sram_buffer $inst $gate
+        continue
+    }
     set safe_name [regsub -all {[^A-Za-z0-9_]} [$inst getName] _]
     set buffer [odb::dbInst_create $block [$db findMaster [lindex $sram_clock_buffers 0]] "sram_clock_buffer_$safe_name"]
     set sram_net [odb::dbNet_create $block "sram_clock_$safe_name"]
@@ -325,7 +351,7 @@ foreach inst $srams {
     lassign [sram_lead $inst] lead fast_lead
     set arrival [late_arrival [get_pins $name/$sram_clock_pin]]
     puts $sram_report [format "%-30s %8.1f %8.1f %6.1f %6.1f  %s %s" [string map {\\ {}} $name] [expr {$arrival + $lead}] $arrival \
-                           $lead $fast_lead [[[$buffer findITerm A] getNet] getName] [[$buffer getMaster] getName]]
+                           $lead $fast_lead [[[$buffer findITerm [stage_input $buffer]] getNet] getName] [[$buffer getMaster] getName]]
     if {$lead < $lead_low || $lead > $lead_high || $fast_lead < 0} {
         puts [format "cts: warning: %s leads its registers by %.1f ps (%.1f ps fast), outside %s ps" $name $lead $fast_lead $sram_clock_lead]
     }
@@ -353,8 +379,9 @@ foreach pin [all_registers -clock clk -clock_pins] {
 }
 set ungated_mean [mean_arrival $ungated]
 set gates_moved 0
+set macro_gates [dict values $sram_gates]
 foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {![string match ICG* [[$inst getMaster] getName]] || $inst in $macro_gates} continue
     set late [gate_lateness $inst $ungated_mean]
     if {$late < $gate_balance_threshold} continue
     set clock_input [$inst findITerm CLK]

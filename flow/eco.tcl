@@ -76,7 +76,8 @@ foreach inst $srams {
     set best_leads [list $lead $fast_lead]
     if {$best_cost >= 0.2} {
         $buffer setDoNotTouch 0
-        foreach master_name $sram_eco_buffers {
+        set masters [expr {[string match ICG* $original] ? $sram_clock_gates : $sram_eco_buffers}]
+        foreach master_name $masters {
             $buffer swapMaster [$db findMaster $master_name]
             lassign [sram_clock_state $inst] - lead fast_lead
             set cost [lead_cost $lead $fast_lead]
