@@ -16,6 +16,7 @@ include mk/eco2.mk
 include mk/fast.mk
 include mk/lanes8.mk
 include mk/lanes8_bench.mk
+include mk/lowpower.mk
 
 .PHONY: help ci ci-steps-test bench mutants early signoff clean-signoff
 
