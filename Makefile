@@ -17,6 +17,7 @@ include mk/fast.mk
 include mk/lanes8.mk
 include mk/lanes8_bench.mk
 include mk/lowpower.mk
+include mk/lowpower_checks.mk
 
 .PHONY: help ci ci-steps-test bench mutants early signoff clean-signoff
 

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Four-state reset check: no control output unknown after both resets.
 
-  reset_xcheck.py prepare FOLDER [--root DIR] [--netlist NETLIST] [--unknown page|address]
+  reset_xcheck.py prepare FOLDER [--root DIR] [--design JSON] [--netlist NETLIST] [--unknown page|address]
   reset_xcheck.py judge FOLDER
 
 prepare writes the file list of the RTL (read from DIR, the checkout by default)
@@ -20,14 +20,14 @@ from sim_files import ROOT, netlist_sources, rtl_sources, write_list
 
 
 
-def prepare(folder, root, netlist, unknown):
+def prepare(folder, root, netlist, unknown, design=None):
     os.makedirs(folder, exist_ok=True)
     if netlist:
         text = open(netlist).read()
         cells = set(re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s", text, re.M))
         sources = netlist_sources(netlist, cells, folder)
     else:
-        sources = rtl_sources(root)
+        sources = rtl_sources(root, design, folder)
     plusargs = [f"+unknown={unknown}"] if unknown else []
     harness = os.path.join(root, "tests", "reset", "reset_tb.sv")
     if not os.path.isfile(harness):
@@ -54,13 +54,14 @@ def main():
     parser.add_argument("step", choices=["prepare", "judge"])
     parser.add_argument("folder")
     parser.add_argument("--root", default=ROOT)
+    parser.add_argument("--design", help="a release's design description, whose RTL files are taken as listed")
     parser.add_argument("--netlist")
     parser.add_argument("--unknown", choices=["page", "address"])
     options = parser.parse_args()
     if options.step == "judge":
         return judge(options.folder)
     try:
-        prepare(options.folder, options.root, options.netlist, options.unknown)
+        prepare(options.folder, options.root, options.netlist, options.unknown, options.design)
     except (ValueError, OSError) as error:
         print(f"FAIL reset check: {error}")
         return 1

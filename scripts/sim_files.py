@@ -55,10 +55,25 @@ def netlist_sources(netlist, cells, folder):
     return [f"-v {path}" for path in models] + MACROS + [CLOCK_GATE, wrappers, os.path.abspath(netlist)]
 
 
-def rtl_sources(root=ROOT):
-    """The design's RTL as design.json lists it, read from root."""
-    design = json.load(open(os.path.join(ROOT, "design.json")))
-    return MACROS + [CLOCK_GATE] + [os.path.join(os.path.abspath(root), path) for path in design["files"]]
+def rtl_sources(root=ROOT, design=None, folder=None):
+    """The design's RTL as design.json lists it, read from root. With a release's own
+    design description, its files are taken as it names them, and the kit cells that they
+    instantiate come from the kit's models."""
+    if design is None:
+        design = json.load(open(os.path.join(ROOT, "design.json")))
+        return MACROS + [CLOCK_GATE] + [os.path.join(os.path.abspath(root), path) for path in design["files"]]
+    files = [os.path.join(ROOT, path) for path in json.load(open(design))["files"]]
+    cells = set()
+    for path in files:
+        cells.update(re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s", open(path).read(), re.M))
+    cells.discard(os.path.splitext(os.path.basename(CLOCK_GATE))[0])
+    if not cells:
+        return MACROS + [CLOCK_GATE] + files
+    models = cell_models()
+    wrappers = os.path.abspath(os.path.join(folder, "flavours.v"))
+    with open(wrappers, "w") as out:
+        out.write(flavour_wrappers(cells, models))
+    return [f"-v {path}" for path in models] + MACROS + [CLOCK_GATE, wrappers] + files
 
 
 def write_list(path, lines):
