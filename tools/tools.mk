@@ -39,3 +39,9 @@ mkdir -p $(1)
 python3 tools/eqcheck_job.py --work $(1) --netlist $(2) --files $(3) --stages $(4) --threads $(THREADS) > $(1)/job.log 2>&1 || { tail -20 $(1)/job.log; exit 1; }
 cd $$(realpath $(1)) && { $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -3 run.log; exit $$status; }
 endef
+
+# cells of each module, optimised across the module borders: $(1) report, $(2) RTL file
+# list, $(3) SDC
+define run_module_counts
+$(SYNTH) tools/synth_modules.tcl $(1) $(2) $(3) $(THREADS) > $(basename $(1)).log 2>&1 || { tail -30 $(basename $(1)).log; exit 1; }
+endef
