@@ -18,6 +18,7 @@ include mk/lanes8.mk
 include mk/lanes8_bench.mk
 include mk/lowpower.mk
 include mk/lowpower_checks.mk
+include mk/lowpower_bench.mk
 
 .PHONY: help ci ci-steps-test bench mutants early signoff clean-signoff
 
