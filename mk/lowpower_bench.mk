@@ -24,7 +24,7 @@ lowpower-vectors-check: lowpower-sources lanes8-sources fast-sources
 	@$(call compare_vectors,$(LOWPOWER_VECTORS)/lowpower,$(LOWPOWER_SRC)/tests/cases)
 
 # One changed byte in the new case of the 4.1 resets.hex must fail the comparison.
-# Line 4000 lies in the MVCL held on the store port, past the 3,178 lines of 4.0's file.
+# Line 4000 lies in the MVCL held on the store port (lines 3,181 to 4,199).
 lowpower-vectors-check-test: lowpower-vectors-check
 	rm -rf $(LOWPOWER_VECTORS)/bad
 	cp -r $(LOWPOWER_VECTORS)/lowpower $(LOWPOWER_VECTORS)/bad
