@@ -515,7 +515,7 @@ ideal clocks before the tree. Area is standard-cell area without macros.
      - 8,473, 8,509, 8,657, 8,657, 8,823 and 8,815
      - ``r11_release.rst``
    * - P2-C, core reset during a store stall
-     - fe6537d
+     - 65ec3f2
      - RTL: 12 of 12 runs on 4.0 and 4.1 with the 4.1 vectors, resets failing at the MVC after the reset without the slot valid reset
      - not run
      - not run
