@@ -70,9 +70,12 @@ foreach name $srams {
     set register_min [tcl::mathfunc::min {*}$registers]
     set sram_arrival [arrival $clock_pin]
 
-    # The tap stage is the buffer and wire from the tree net to the clock pin.
+    # The tap stage is the buffer, or the macro's clock gate, and wire from the tree net to
+    # the clock pin.
     set driver [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
-    set buffer_input [get_pins [get_full_name [get_property $driver instance]]/A]
+    set stage [get_property $driver instance]
+    set stage_pin [expr {[string match ICG* [get_property $stage ref_name]] ? "CLK" : "A"}]
+    set buffer_input [get_pins [get_full_name $stage]/$stage_pin]
     set tap_stage [expr {$sram_arrival - [arrival $buffer_input]}]
 
     set values [dict get $slacks $name]
