@@ -33,6 +33,32 @@ lowpower-mutants: lowpower-sources
 $(LOWPOWER_SRC)/rtl/%.sv: $(LOWPOWER_SRC)/applied.txt
 	@test -f $@
 
+# cells by module of 3.0, 4.0 and 4.1, each synthesized with its modules kept
+LOWPOWER_MODULES := $(LOWPOWER_DIR)/modules
+
+.PHONY: lowpower-module-counts
+
+lowpower-module-counts: fast-sources lanes8-sources lowpower-sources scripts/module_counts.py
+	mkdir -p $(LOWPOWER_MODULES)
+	for release in fast:$(FAST_DESIGN) lanes8:$(LANES8_DESIGN) lowpower:$(LOWPOWER_DESIGN); do \
+	    python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(["include " + i for i in d.get("inc") or []] + d["files"]))' \
+	        $${release#*:} > $(LOWPOWER_MODULES)/$${release%%:*}_files.txt || exit 1; done
+	$(call run_module_counts,$(LOWPOWER_MODULES)/fast.txt,$(LOWPOWER_MODULES)/fast_files.txt,$(FAST_SDC))
+	$(call run_module_counts,$(LOWPOWER_MODULES)/lanes8.txt,$(LOWPOWER_MODULES)/lanes8_files.txt,$(FAST_SDC))
+	$(call run_module_counts,$(LOWPOWER_MODULES)/lowpower.txt,$(LOWPOWER_MODULES)/lowpower_files.txt,$(FAST_SDC))
+	python3 scripts/module_counts.py 3.0=$(LOWPOWER_MODULES)/fast.txt 4.0=$(LOWPOWER_MODULES)/lanes8.txt \
+	    4.1=$(LOWPOWER_MODULES)/lowpower.txt --out runs/lowpower_modules.txt
+
+# workload power by group of a sign-off run of 4.0 and of 4.1
+.PHONY: lowpower-power-groups
+
+POWER_GROUP_FLAGS := --macro-mw fakeram7_64x256=6 --macro-mw fakeram7_256x32=2
+
+lowpower-power-groups: scripts/power_groups.py
+	python3 scripts/power_groups.py $(LANES8_SIGNOFF_OUT) $(POWER_GROUP_FLAGS) --out runs/power_lanes8.txt > /dev/null
+	python3 scripts/power_groups.py $(LOWPOWER_SIGNOFF_OUT) $(POWER_GROUP_FLAGS) --out runs/power_lowpower.txt > /dev/null
+	tail -n +3 runs/power_lowpower.txt | head -12
+
 LOWPOWER_FLOW := $(LOWPOWER_DIR)/flow
 LOWPOWER_SETTINGS := flow/compact_settings.tcl flow/fast_settings.tcl flow/lanes8_settings.tcl flow/lowpower_settings.tcl
 LOWPOWER_SIGNOFF_OUT ?= build/signoff/apiary_mce_lowpower
@@ -117,7 +143,7 @@ lowpower-checks: lowpower-flow lowpower-sources
 	status=0; \
 	$(LOWPOWER_CHECK_MAKE) -k flow-check-floorplan flow-targets flow-ports-test views-check views-check-test scan-shift scan-shift-test || status=1; \
 	$(MAKE) --no-print-directory -k lowpower-reset-xcheck lowpower-reset-xcheck-netlist lowpower-reset-xcheck-test lowpower-check-floorplan-test \
-	    compact-spares-test || status=1; \
+	    compact-spares-test lowpower-gate-share lowpower-gate-share-test lowpower-vectors-check-test lowpower-p2-test || status=1; \
 	exit $$status
 
 # The frozen interface and outline are compared with the routed 4.0 layout.

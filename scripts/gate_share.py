@@ -71,7 +71,7 @@ def read_groups(path):
     return groups
 
 
-def read_activity(path):
+def read_activity(path, with_duty=False):
     activity = {}
     with open(path) as lines:
         for number, line in enumerate(lines, 1):
@@ -91,8 +91,8 @@ def read_activity(path):
                 raise ValueError(f"{path}:{number}: activity out of range")
             if name in activity:
                 raise ValueError(f"{path}:{number}: {name} given twice")
-            activity[name] = rate
-    if activity.get("clk", 0) <= 0:
+            activity[name] = (rate, high) if with_duty else rate
+    if "clk" not in activity or (activity["clk"][0] if with_duty else activity["clk"]) <= 0:
         raise ValueError(f"{path} has no clk toggle rate")
     return activity
 
