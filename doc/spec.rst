@@ -1784,6 +1784,234 @@ lanes8-signoff`` runs the configuration and the project's checks. ``make
 signoff`` runs it after release 3.0.
 
 
+Release 4.1
+-----------
+
+Release 4.1 is release 4.0 with clock gates designed for power, for a parent
+whose budget for its eight engines is now the constraint. Ports and registers
+behave exactly as in 4.0, cycle for cycle, at the same 909 ps. The outline,
+pins and pin order are 4.0's, so 4.1 drops into 4.0's hole. Only the clock
+reaches fewer pins: each SRAM is clocked in the cycles in which it is used,
+and six register groups that 4.0 loads through a hold multiplexer are clocked
+only when they load.
+
+Where 4.0's power goes
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power check runs the workload on the final netlist at the typical
+corner with extracted parasitics and adds a fixed estimate to each macro
+(6 mW for a 64x256, 2 mW for a 256x32), so 52 mW of 4.0's figure is that
+estimate. The macros' Liberty views charge 1.345 pJ on every clock edge,
+whether or not ``ce_in`` is high, and that is where the rest of the macro
+figure goes. ``scripts/power_groups.py`` splits sign-off's run of 4.0 (run
+R11) by group, from the per-instance report and the workload's pin activity:
+
+==========================================  ========  =============================
+Group                                       mW        Part
+==========================================  ========  =============================
+``macro_power_mw``                          95.25     52.00 estimate, 41.40 clock
+                                                      pins, 1.81 leakage
+``sequential_power_mw``                     10.75     7,214 flops clocked on every
+                                                      cycle 10.00, 5,693 gated 0.75
+``clock_power_mw``                          5.54      tree, root delay and macro
+                                                      tap buffers (0.25)
+``combinational_power_mw``                  2.33
+``power_mw``                                113.87    leakage 1.85 in all
+==========================================  ========  =============================
+
+The workload lasts 9,916 ns and spends most of it loading the translate tables
+over the register port, so the macros' chip enables are seldom high. Their
+duties on the workload are 0.73 and 0.59% for ``u_op1_buf0`` and
+``u_op1_buf1``, 11.84 and 11.54% for the operand 2 pair, 12.11% for
+``u_st_buf0``, 0 for ``u_st_buf1`` and 3.52 to 3.60% for each table replica
+(a table write fills every replica at once). Together that is 0.651 of one
+macro's cycles. Each chip enable of 4.0 comes from a register, through one OR
+for the tables and the store buffers and through the return queue's pick
+logic for the operand buffers.
+
+Of the flops clocked on every cycle, the largest groups with a usable load
+enable are the aligner's operand windows (``cur1`` and ``prev1``, 0.65 mW,
+``cur2`` and ``prev2``, 0.74 mW), the base register (0.34 mW), the status data
+(0.26 mW), the page entries (0.20 mW) and the slot-valid bits (0.34 mW). The
+return register, the operand and store-buffer read registers, the merged line
+and the step pipeline also draw 0.13 to 0.65 mW each, but they load on every
+cycle with no hold path. A gate on them would leave a register holding a value
+that 4.0 overwrites, so 4.1 keeps them as they are. So do the history registers
+``h1`` and ``h2``, which close the one-cycle forwarding loop through the merge.
+
+Gated groups
+~~~~~~~~~~~~
+
+Every gate is an integrated clock-gating cell whose test enable is
+``scan_en``, so every flop and macro is clocked in scan shift. The table gives
+each gate as its wrapper instance, the flops or macro it clocks, its enable,
+the reset or clear term that the enable carries, the condition under which the
+gate stays closed, the share of cycles it is expected to be open on the
+workload (from 4.0's duties above) and the highest share allowed. The project's
+gate-share check (``make lowpower-gate-share``) reads each gated clock pin's
+toggle rate from sign-off's activity of the 4.1 workload and fails a group
+above its allowed share or a gate it cannot find.
+
+.. csv-table:: Gated groups of release 4.1
+   :header: "Group", "Gate", "Clocks", "Enable", "Source", "Reset or clear", "Stops when", "Expected (%)", "Open share (%)"
+   :widths: 12, 20, 10, 22, 12, 10, 16, 7, 7
+
+   "operand 1 buffers", "``u_op1_buf*.u_gate``", "2 macros", "read request, return or queued line of the macro", "registers", "none", "no read, return or queued line", "0.7", "2.0"
+   "operand 2 buffers", "``u_op2_buf*.u_gate``", "2 macros", "read request, return or queued line of the macro", "registers", "none", "no read, return or queued line", "12", "15"
+   "store buffer 0", "``u_st_buf0.u_gate``", "macro", "``st_buf0_ce``", "registers, one OR", "none", "no write, read-back or drain", "12.1", "15"
+   "store buffer 1", "``u_st_buf1.u_gate``", "macro", "``st_buf1_ce``", "registers, one OR", "none", "no write, read-back or drain", "0", "1.0"
+   "table replicas", "``u_table[*].u_ram.u_gate``", "8 macros", "``table_ce[n]``", "registers, one OR", "none", "no lane step or table access", "3.6", "5.0"
+   "operand 1 window", "``u_align.u_window1_gate``", "512 flops", "``step_d3.adv1``", "register", "none", "no operand 1 advance", "0.7", "2.0"
+   "operand 2 window", "``u_align.u_window2_gate``", "512 flops", "``step_d3.adv2``", "register", "none", "no operand 2 advance", "12.2", "15"
+   "base register", "``u_align.u_base_gate``", "256 flops", "operand 2 line for the base", "registers", "none", "no operand 2 line", "0", "1.0"
+   "operand 1 slot valids", "``u_op1.u_slot_gate``", "128 flops", "flush, return, freeing read or reset", "registers", "core reset", "none of the four", "1.5", "3.0"
+   "operand 2 slot valids", "``u_op2.u_slot_gate``", "128 flops", "flush, return, freeing read or reset", "registers", "core reset", "none of the four", "23.6", "28"
+   "status data", "``u_seq.u_status_gate``", "200 flops", "``drain_end``", "state registers", "none", "outside the last drain cycle", "0.2", "1.0"
+   "page entries", "``u_pcu.u_entry_gate``", "160 flops", "TLB response", "response register", "none", "no response", "0.6", "1.0"
+
+The expected shares come from 4.0's run. A macro gate opens with its chip
+enable, the operand 2 slot valids with either a return or a freeing read of
+operand 2 (11.7% each, at most 23.6% together), and the status data for one
+cycle in each of the workload's 2,200 instructions. The allowed share is the
+expected one with about a quarter more, at least 1%, so a gate held open on
+every cycle fails by a wide margin, and store buffer 1's gate, which the
+workload never opens, fails at 1%.
+
+Only the slot-valid bits have a synchronous reset among the gated groups, so
+their enable carries the core reset. Without it a core reset that comes while
+an MVCL is stalled on ``st_ready`` with operand slots valid and no return,
+read or flush in progress leaves the valid bits set, and the next MVC after
+the ``CONTROL`` write stores the old instruction's bytes. The other groups are
+data with no reset. Their enables come from registers that the core reset
+clears, so no gate uses a busy state that a random power-up could leave
+closed.
+
+Each gate's stop condition is asserted beside it in the RTL, so the bench's
+RTL runs fail on a gate that opens outside it. Each macro wrapper asserts that
+a chip enable never comes with its gate closed.
+
+Enable budgets
+~~~~~~~~~~~~~~
+
+A clock gate's enable is timed to the gate's own clock pin, which is earlier
+than the clock of the flops behind it by the gate's delay. For a register
+group the gate is copied beside each group of 32 flops, as in 4.0, so each
+copy drives its flops without a buffer and the enable has most of the cycle.
+Every enable in the table comes from registers through a few gate levels.
+
+A macro gate's clock arrives a further 8 to 49 ps ahead, by the lead that the
+macro's inputs need. The chip enables of the operand buffers pass the return
+queue's pick logic (the worst write into ``u_op2_buf0`` had 77.7 ps of slack
+in 3.0), which is too late for that. Their gates open instead on a cover taken
+straight from registers: a read request in the request register, a return in
+the return register, or a queued line, for that macro. That covers every cycle
+with a chip enable. A cover registered a cycle earlier would start from the
+sequencer's late read request and from the ``rt_*`` inputs, so it would be
+later still. On the workload the cover is open in exactly the chip-enable
+cycles.
+
+Macro gate stage and lead
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each macro's gate is its clock tap stage, in place of 4.0's tap buffer. The
+macro wrapper instantiates a strong gating cell (``ICGx4``), since the kit's ``ICGx1`` at the macro's 25 fF clock pin takes
+180 to 210 ps at SS and breaks the slew limit (design review, Release 4.1
+review, P1). The tap script takes the gate's clock
+input off the tree before the tree is built, and then hangs it on the ungated
+tree net that gives the macro its lead, trying each net in reach, two places
+and the strengths ``ICGx4``, ``ICGx5`` and ``ICGx8DC`` in both flavours. The
+lead is measured at the macro pin, from the earliest register that drives the
+macro's inputs, and a tenth of the gate stage's delay is kept as margin at each
+end of the 8 to 49 ps window (section SRAM clock lead at 909 ps). On the
+first routed 4.1 layout (run LP1) the gate stages, wire included, take 63 to
+82 ps at SS and the leads are 21.3 to 36.0 ps. A macro gate
+hung like an ordinary sink would put the macro pin near 500 ps and fail hold
+at every macro input.
+
+Expected figure
+~~~~~~~~~~~~~~~
+
+From 4.0's run and the expected shares, before the 4.1 layout's power run:
+
+==========================================  ========  ========  ==========================
+Group                                       4.0 mW    4.1 mW    Change
+==========================================  ========  ========  ==========================
+``macro_power_mw``                          95.25     55.8      clock pins 41.40 to 1.94
+``sequential_power_mw``                     10.75     8.35      six groups 2.53 to 0.13
+``clock_power_mw``                          5.54      5.3       tap buffers out, gates in
+``combinational_power_mw``                  2.33      2.3       hold multiplexers out
+``power_mw``                                113.87    71.8      limit 80
+==========================================  ========  ========  ==========================
+
+A single gate held open still passes the 80 mW limit (``u_st_buf1``'s would
+add 2.96 mW), which is why the gate-share check exists.
+
+The second reset synchronizer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 added ``u_port_rst_sync`` beside ``u_rst_sync``, so that the gates
+that hold the output valids low in core reset stay off the reset distribution.
+Both assert as soon as ``rst_n`` falls, but each releases through its own two
+flops, so one can release a cycle before the other when ``rst_n`` rises close
+to a clock edge. That is harmless in either order. While ``reset`` is high
+every valid register is held at 0, and for at least two cycles after it falls
+no output valid can rise: ``cmd_ready`` needs ``control_enable``, which the
+core reset clears and only a ``CONTROL`` write over the register port sets
+again, through the request synchronizer, and every other valid needs an
+accepted command. So ``port_reset`` releasing a cycle early or late changes
+nothing at the ports.
+
+Cells
+~~~~~
+
+The first 4.1 synthesis gave 42,112 cells, and sign-off's size check counts
+42,098 (4.0: 42,879 and 42,865). Synthesized with every module kept and
+optimised across the borders (``make lowpower-module-counts``), the three
+releases give:
+
+==========================  ========  ========  ========
+Module                      3.0       4.0       4.1
+==========================  ========  ========  ========
+top (return registers,      10,825    10,447    10,936
+table read mux, glue)
+``mce_align``               7,236     7,231     6,736
+``mce_seq``                 5,824     5,810     5,654
+``mce_stbuf``               4,555     4,570     4,555
+``mce_opbuf`` (two)         4,410     4,368     4,388
+``mce_xlate``               2,688     2,487     2,481
+``mce_pcu``                 1,681     1,674     1,686
+``mce_merge``               1,211     1,278     1,304
+``mce_cmp``                 1,122     1,144     1,144
+SRAM wrappers and gates     1,314     1,264     1,300
+other                       1,929     1,915     1,906
+All                         42,795    42,188    42,090
+==========================  ========  ========  ========
+
+By module, 4.0 is 607 cells smaller than 3.0, mostly in the translate unit
+(201) and the top's replica read-back (378), as four lanes should make it.
+The flat synthesis, which the flow uses, gave 4.0 465 cells more instead,
+because it mapped differently: 724 more ``INVx1``, 520 more ``OA22x2`` and 424
+more ``OA331x1``, against 535 fewer ``OA332x1`` and 508 fewer ``OAI21x1``,
+with 49 fewer flops. The extra cells come from technology mapping and not from
+any unit. In 4.1 the aligner loses the hold multiplexers of its windows and
+base register (495 cells), and the sequencer those of the status data.
+
+Building release 4.1
+~~~~~~~~~~~~~~~~~~~~
+
+``eco/lowpower/rtl.patch`` and ``eco/lowpower/bench_vectors.patch`` are
+applied after the 1.1, 2.1, 3.0 and 4.0 patches to a copy in
+``build/lowpower/src``, with the design description
+``eco/lowpower/design.json``. The layout runs the stage scripts in
+``build/lowpower/`` with ``flow/lowpower_settings.tcl`` after 4.0's settings,
+from 4.0's outline, floorplan, grid and spare lattice. Release 4.1 has its own
+sign-off configuration, ``signoff/apiary_mce_lowpower.toml``, which includes
+the locked 4.1 limits, keeps ports, pins, pin order and outline against 4.0's
+routed DEF in ``[frozen]``, holds 4.0's die area and the committed views in
+``handoff/lowpower/``. ``make lowpower-flow`` builds the layout, ``make
+lowpower-views`` the hand-off views and ``make lowpower-signoff`` runs the
+configuration and the project's checks.
+
 Verification
 ------------
 
