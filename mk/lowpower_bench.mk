@@ -71,3 +71,73 @@ lowpower-p2-test: lowpower-sources
 	test -n "$$cases" && grep -q '^BENCH FAIL: [0-9]* errors in run resets' "$$log" && \
 	grep -m 1 '^ERROR' "$$log" | grep -qE "^ERROR cycle [0-9]+: case $$((cases - 1)) : (byte|status) "
 	echo "slot valid bits kept over the core reset found"
+
+# Survivor 10 of the 4.1 mutants puts u_op2_buf0's macro gate on the inverted clk, so
+# that macro reads half a cycle early. A read then changes rd_out before the read
+# register takes the line of the read one cycle earlier, which matters only when the
+# macro is read in two consecutive cycles. The 4.1 sequencer never does that: after a
+# load or history read jumped2 holds the next operand 2 read back a cycle, and the
+# streaming reads alternate the two macros. We check instead that the overlap run
+# catches the early clock once the load read gives up that cycle. A copy without it
+# must pass the overlap run, and the same copy with the early gate must fail it at a
+# byte of an MVC from 32 to 255 bytes above its source (history or read-back steps).
+LOWPOWER_CLOCK := $(LOWPOWER_DIR)/clock_bad
+LOWPOWER_CLOCK_OUT := build/signoff/lowpower_clock_bad
+
+.PHONY: lowpower-clock-mutant-test
+
+# design description and configuration of an RTL copy, with the overlap run alone:
+# $(1) folder, $(2) files added after mce_sram_64x256.sv
+define describe_lowpower_copy
+python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+    files = [name.replace(sys.argv[2] + "/rtl/", sys.argv[3] + "/rtl/") for name in design["files"]]; \
+    at = files.index(sys.argv[3] + "/rtl/mce_sram_64x256.sv") + 1; \
+    design["files"] = files[:at] + sys.argv[5:] + files[at:]; \
+    design["bench"]["plusargs"] = [run for run in design["bench"]["plusargs"] if run.split()[0] == "+test=overlap"]; \
+    assert len(design["bench"]["plusargs"]) == 1 and sum(sys.argv[3] in name for name in design["files"]) > 10; \
+    json.dump(design, open(sys.argv[4], "w"), indent=2)' \
+    $(LOWPOWER_DESIGN) $(LOWPOWER_SRC) $(1) $(1)/design.json $(2)
+sed 's|^design = .*|design = "$(1)/design.json"|' $(LOWPOWER_CONFIG) > $(1)/apiary_mce_lowpower.toml
+grep -qx 'design = "$(1)/design.json"' $(1)/apiary_mce_lowpower.toml
+endef
+
+lowpower-clock-mutant-test: lowpower-sources
+	rm -rf $(LOWPOWER_CLOCK)
+	mkdir -p $(LOWPOWER_CLOCK)/early $(LOWPOWER_CLOCK)/back_to_back $(LOWPOWER_CLOCK)/early_back_to_back
+
+# stand-in for survivor 10
+	cp -r $(LOWPOWER_SRC)/rtl $(LOWPOWER_CLOCK)/early/
+	sed -e 's/^module mce_sram_64x256 (/module mce_sram_64x256_early (/' -e 's/^    \.clk         (clk),$$/    .clk         (~clk),/' \
+	    $(LOWPOWER_SRC)/rtl/mce_sram_64x256.sv > $(LOWPOWER_CLOCK)/early/rtl/mce_sram_64x256_early.sv
+	test "$$(diff $(LOWPOWER_SRC)/rtl/mce_sram_64x256.sv $(LOWPOWER_CLOCK)/early/rtl/mce_sram_64x256_early.sv | grep -c '^[<>]')" = 4
+	sed -i 's/^  mce_sram_64x256 u_op2_buf0 (/  mce_sram_64x256_early u_op2_buf0 (/' $(LOWPOWER_CLOCK)/early/rtl/apiary_mce.sv
+	test "$$(diff $(LOWPOWER_SRC)/rtl/apiary_mce.sv $(LOWPOWER_CLOCK)/early/rtl/apiary_mce.sv | grep -c '^[<>]')" = 2
+	$(call describe_lowpower_copy,$(LOWPOWER_CLOCK)/early,$(LOWPOWER_CLOCK)/early/rtl/mce_sram_64x256_early.sv)
+
+# load reads without the cycle after them, with and without the early gate
+	cp -r $(LOWPOWER_SRC)/rtl $(LOWPOWER_CLOCK)/back_to_back/
+	sed -i 's/(go && (phase == PHASE_LOAD || phase == PHASE_FETCH_H2));$$/(go \&\& phase == PHASE_FETCH_H2);/' \
+	    $(LOWPOWER_CLOCK)/back_to_back/rtl/mce_seq.sv
+	test "$$(diff $(LOWPOWER_SRC)/rtl/mce_seq.sv $(LOWPOWER_CLOCK)/back_to_back/rtl/mce_seq.sv | grep -c '^[<>]')" = 2
+	$(call describe_lowpower_copy,$(LOWPOWER_CLOCK)/back_to_back,)
+	cp -r $(LOWPOWER_CLOCK)/early/rtl $(LOWPOWER_CLOCK)/early_back_to_back/
+	cp $(LOWPOWER_CLOCK)/back_to_back/rtl/mce_seq.sv $(LOWPOWER_CLOCK)/early_back_to_back/rtl/
+	$(call describe_lowpower_copy,$(LOWPOWER_CLOCK)/early_back_to_back,$(LOWPOWER_CLOCK)/early_back_to_back/rtl/mce_sram_64x256_early.sv)
+
+# control, then the early gate
+	signoff run $(LOWPOWER_CLOCK)/back_to_back/apiary_mce_lowpower.toml --only design,bench \
+	    --out $(LOWPOWER_CLOCK_OUT)/back_to_back > $(LOWPOWER_CLOCK)/back_to_back/signoff.log 2>&1 || \
+	    { cat $(LOWPOWER_CLOCK)/back_to_back/signoff.log; echo "the overlap run failed without the early gate"; exit 1; }
+	grep -q '^PASS  bench' $(LOWPOWER_CLOCK)/back_to_back/signoff.log
+	if signoff run $(LOWPOWER_CLOCK)/early_back_to_back/apiary_mce_lowpower.toml --only design,bench \
+	    --out $(LOWPOWER_CLOCK_OUT)/early_back_to_back > $(LOWPOWER_CLOCK)/early_back_to_back/signoff.log 2>&1; then \
+	    echo "the overlap run passed with the early gate"; exit 1; fi
+	cat $(LOWPOWER_CLOCK)/early_back_to_back/signoff.log
+	grep -q '^PASS  design' $(LOWPOWER_CLOCK)/early_back_to_back/signoff.log
+	grep -q '^FAIL  bench' $(LOWPOWER_CLOCK)/early_back_to_back/signoff.log
+	log='$(LOWPOWER_CLOCK_OUT)/early_back_to_back/bench/run.test=overlap.log'; \
+	grep -q '^BENCH FAIL: [0-9]* errors in run overlap' "$$log" && grep -m 1 '^ERROR' "$$log" | tee $(LOWPOWER_CLOCK)/first_error.txt
+	python3 -c 'import re, sys; line = open(sys.argv[1]).read(); \
+	    found = re.search(r": byte \S+ is \S+, expected \S+, for op 1 addr1 (\S+) addr2 (\S+) ", line); \
+	    sys.exit(not found or not 32 <= int(found[1], 16) - int(found[2], 16) < 256)' $(LOWPOWER_CLOCK)/first_error.txt
+	echo "early clock of u_op2_buf0 found once its reads come back to back"
