@@ -75,8 +75,8 @@ lowpower-p2-test: lowpower-sources
 # Survivor 10 of the 4.1 mutants puts u_op2_buf0's macro gate on the inverted clk, so
 # that macro reads half a cycle early. A read then changes rd_out before the read
 # register takes the line of the read one cycle earlier, which matters only when the
-# macro is read in two consecutive cycles. The 4.1 sequencer never does that: after a
-# load or history read jumped2 holds the next operand 2 read back a cycle, and the
+# macro is read in two consecutive cycles. The 4.1 sequencer never does that. After a
+# load or history read, jumped2 holds the next operand 2 read back a cycle, and the
 # streaming reads alternate the two macros. We check instead that the overlap run
 # catches the early clock once the load read gives up that cycle. A copy without it
 # must pass the overlap run, and the same copy with the early gate must fail it at a
