@@ -526,7 +526,7 @@ ideal clocks before the tree. Area is standard-cell area without macros.
      - not run
      - ``p2_case.rst``
    * - Survivor 10 of 4.1, early clock on ``u_op2_buf0``
-     - 5e0cece
+     - fe85f8e
      - RTL: stand-in passes 12 of 12 runs, no instruction reads one operand 2 macro back to back, overlap run fails on it once the load's ``jumped2`` is removed
      - not run
      - not run
