@@ -46,7 +46,7 @@ early: flow-ci
 # the compact floorplan's failing case.
 ci:
 	python3 scripts/ci_steps.py --logs build/ci_logs \
-	    "source copies=$(MAKE) --no-print-directory eco1-sources eco2-sources fast-sources lanes8-sources" \
+	    "source copies=$(MAKE) --no-print-directory eco1-sources eco2-sources fast-sources lanes8-sources lowpower-sources" \
 	    "failing case of the CI runner=$(MAKE) --no-print-directory ci-steps-test" \
 	    @0-3:4 \
 	    "sign-off function checks=$(MAKE) --no-print-directory mutants" \
@@ -60,11 +60,14 @@ ci:
 	    "early sign-off on the placed design=$(MAKE) --no-print-directory early" \
 	    "release 4.0 flow through global placement=$(MAKE) --no-print-directory lanes8-ci" \
 	    "release 4.0 early sign-off=$(MAKE) --no-print-directory lanes8-early" \
+	    "release 4.1 function checks=$(MAKE) --no-print-directory lowpower-mutants lowpower-vectors-check-test lowpower-reset-xcheck lowpower-reset-xcheck-test lowpower-p2-test" \
 	    @11-14:4 \
 	    "release 2.0 flow through global placement=$(MAKE) --no-print-directory compact-ci" \
 	    "release 2.0 early sign-off=$(MAKE) --no-print-directory compact-early" \
 	    "release 3.0 flow through global placement=$(MAKE) --no-print-directory fast-ci" \
-	    "release 3.0 early sign-off=$(MAKE) --no-print-directory fast-early"
+	    "release 3.0 early sign-off=$(MAKE) --no-print-directory fast-early" \
+	    "release 4.1 flow through global placement=$(MAKE) --no-print-directory lowpower-ci" \
+	    "release 4.1 early sign-off=$(MAKE) --no-print-directory lowpower-early"
 
 # The runner must count a failing step in a lane and exit with an error.
 ci-steps-test:

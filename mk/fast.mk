@@ -142,5 +142,5 @@ fast-signoff: fast-views compact-flow
 	exit $$status
 
 ifeq ($(filter $(abspath $(FLOW_DIR)),$(abspath $(FAST_FLOW)) $(abspath $(COMPACT_FLOW)) $(abspath $(ECO2_FLOW))),)
-SIGNOFF_CHECKS += fast-signoff
+SIGNOFF_SIDE += fast-signoff
 endif

@@ -221,8 +221,20 @@ SIGNOFF_OUT ?= build/signoff/apiary_mce
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS += flow-targets flow-targets-test flow-ports-test checks checks-test
 
+# The 3.0, 4.0 and 4.1 configurations run beside the others on cores of their own, with
+# the same thread count. Every source copy and the 2.0 layout, which both sides start
+# from, are made first.
+SIDE_CPUS ?= 8-14
+SIGNOFF_SIDE ?=
+SIGNOFF_FIRST ?=
+
 signoff: $(FLOW_DIR)/6_final.gds
+	$(if $(SIGNOFF_FIRST),$(MAKE) --no-print-directory $(SIGNOFF_FIRST))
+	mkdir -p build/signoff
 	status=0; \
+	( $(if $(SIGNOFF_SIDE),$(MAKE) --no-print-directory -k CPUS=$(SIDE_CPUS) $(SIGNOFF_SIDE),true) > build/signoff/side.log 2>&1 ) & side=$$!; \
 	$(PINNED) signoff run $(CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || status=1; \
+	wait $$side || status=1; \
+	echo "=== configurations run beside, on cores $(SIDE_CPUS)"; cat build/signoff/side.log; \
 	exit $$status

@@ -128,5 +128,5 @@ lanes8-signoff: lanes8-views fast-flow
 	exit $$status
 
 ifeq ($(filter $(abspath $(FLOW_DIR)),$(abspath $(LANES8_FLOW)) $(abspath $(FAST_FLOW)) $(abspath $(COMPACT_FLOW)) $(abspath $(ECO2_FLOW))),)
-SIGNOFF_CHECKS += lanes8-signoff
+SIGNOFF_SIDE += lanes8-signoff
 endif

@@ -143,7 +143,7 @@ lowpower-checks: lowpower-flow lowpower-sources
 	status=0; \
 	$(LOWPOWER_CHECK_MAKE) -k flow-check-floorplan flow-targets flow-ports-test views-check views-check-test scan-shift scan-shift-test || status=1; \
 	$(MAKE) --no-print-directory -k lowpower-reset-xcheck lowpower-reset-xcheck-netlist lowpower-reset-xcheck-test lowpower-check-floorplan-test \
-	    compact-spares-test lowpower-gate-share lowpower-gate-share-test lowpower-vectors-check-test lowpower-p2-test || status=1; \
+	    compact-spares-test lowpower-gate-share lowpower-gate-share-test lowpower-vectors-check-test lowpower-p2-test lowpower-clock-mutant-test || status=1; \
 	exit $$status
 
 # The frozen interface and outline are compared with the routed 4.0 layout.
@@ -154,5 +154,6 @@ lowpower-signoff: lowpower-views lanes8-flow
 	exit $$status
 
 ifeq ($(filter $(abspath $(FLOW_DIR)),$(abspath $(LOWPOWER_FLOW)) $(abspath $(LANES8_FLOW)) $(abspath $(FAST_FLOW)) $(abspath $(COMPACT_FLOW)) $(abspath $(ECO2_FLOW))),)
-SIGNOFF_CHECKS += lowpower-signoff
+SIGNOFF_SIDE += lowpower-signoff
+SIGNOFF_FIRST += eco1-sources eco2-sources fast-sources lanes8-sources lowpower-sources compact-flow
 endif
