@@ -119,3 +119,23 @@ apiary_mce_lanes8,synth_cells,42865
 apiary_mce_lanes8,timed_endpoints,57254
 apiary_mce_lanes8,translate_bytes_per_lane,1.0025
 apiary_mce_lanes8,wire_length_um,641946
+apiary_mce_lowpower,bench_compare_bytes_per_cycle,32
+apiary_mce_lowpower,bench_cycles,10897
+apiary_mce_lowpower,bench_move_bytes_per_cycle,31.94
+apiary_mce_lowpower,bench_move_first_store_cycles,10
+apiary_mce_lowpower,bench_translate_bytes_per_cycle,8.02
+apiary_mce_lowpower,bench_translate_lanes,8
+apiary_mce_lowpower,cell_area_um2,8606.21
+apiary_mce_lowpower,core_area_um2,31824.6
+apiary_mce_lowpower,die_area_um2,31824.6
+apiary_mce_lowpower,excepted_endpoints,332
+apiary_mce_lowpower,exceptions,15
+apiary_mce_lowpower,hold_slack_ns,0.007971
+apiary_mce_lowpower,max_delays_ns,14.909
+apiary_mce_lowpower,period_ns,0.909
+apiary_mce_lowpower,power_mw,70.8691
+apiary_mce_lowpower,setup_slack_ns,0.043404
+apiary_mce_lowpower,synth_cells,42098
+apiary_mce_lowpower,timed_endpoints,57410
+apiary_mce_lowpower,translate_bytes_per_lane,1.0025
+apiary_mce_lowpower,wire_length_um,616736
