@@ -552,3 +552,81 @@ project's checks that it reads. Its rows are L1 to L5.
        folder.
      - The CI runner's failing case, run CI6 from an empty build folder
      - Passed (run CI6): 15 steps in 9.4 minutes, the longest lane 9.3.
+
+
+Release 4.1
+-----------
+
+The plan of release 4.1, release 4.0 with clock gates for power in 4.0's
+outline, was reviewed against the released RTL and patches, the clock-tree
+and tap scripts, the kit's macro and clock-gate Liberty and the power and pin
+activity of release 1.0's sign-off run. Its rows are P1 to P4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 31 14 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - P1
+     - The kit's ``ICGx1`` at a macro's 25 fF clock pin has 179 to 211 ps of
+       delay and an output slew over the library's limit at SS, and clocked
+       like an ordinary sink it puts the macro pin near 500 ps, so every
+       macro input fails hold. A tap buffer plus the gate is a stage whose
+       margin empties the lead window, the tap script stops on a macro pin
+       that is not on ``clk``, and the operand buffers' chip enables pass the
+       return queue's pick logic, too late for a gate.
+     - high
+     - Each macro's gate is its tap stage: a strong gate (``ICGx4``) behind a
+       macro variant of the wrapper, whose clock input the tap script hangs
+       on the ungated net chosen for the lead, trying ``ICGx4``, ``ICGx5`` and
+       ``ICGx8DC`` in both flavours, with the lead measured at the macro pin
+       and the margin taken on the gate's stage. The operand buffers' gates
+       open on a cover taken straight from the request, return and queue
+       registers (specification, section Enable budgets).
+     - The target check's lead and insertion rows, sign-off's timing and
+       clock checks, the bench on the final netlist
+     - Passed (runs LP1 and LP2): leads 21.3 to 36.0 ps at SS and 11.1 to
+       28.2 ps at FF, gate stages 63 to 82 ps, insertion 330.4 ps and skew
+       62.9 ps at SS, setup +43.4 ps and hold +8.0 ps.
+   * - P2
+     - Register gates built from the load enable leave out the synchronous
+       reset: a core reset during an MVCL stalled on ``st_ready`` with slot
+       valids set leaves them set, and the next MVC stores the old
+       instruction's bytes.
+     - medium
+     - The slot-valid gate opens for the core reset too, and the other gated
+       groups have no reset. The specification's table gives each group's
+       reset term.
+     - ``lowpower-p2-test``: a resets case with the core reset during a
+       store stall, passing on 4.1 and failing on a copy without the reset
+       term (run P2-C)
+     - Passed (runs P2-C and LP2): the case passes on the 4.1 RTL and
+       netlists, and fails at the MVC after the reset on the changed copy
+       while every released vector file stays byte for byte.
+   * - P3
+     - A gate held open changes no port, and sign-off's bench cannot look
+       inside the design, so ``u_st_buf1``'s gate tied open would sign off
+       at about 77 mW.
+     - medium
+     - Each gate's stop condition is asserted beside it in the RTL, and the
+       gate-share check reads each gated clock pin's toggle rate from
+       sign-off's workload activity against the specification's table.
+     - ``lowpower-gate-share`` and its failing case with ``u_st_buf1``'s
+       gate held open
+     - Passed (run LP2): 12 of 12 groups within their share, and the
+       failing case fails on store buffer 1 at 100%.
+   * - P4
+     - The register-gate saving is overstated, since 5,360 of 1.0's flops
+       are already gated and the groups with a usable enable draw about
+       4.5 mW at 1 GHz.
+     - low
+     - The specification derives the expected figure by group from 4.0's
+       run (71.8 mW), about 2.4 mW of it from the register gates.
+     - Sign-off's power check and ``make lowpower-power-groups``
+     - Passed (run LP2): 70.87 mW, sequential power 10.75 to 8.44 mW and
+       macro power 95.25 to 55.78 mW.

@@ -1119,3 +1119,64 @@ timing and power are estimates from their typical-only views, as for the
 other releases. The port figures assume the neighbours' clocks arrive at
 350 ps at SS and about 198 ps at FF (section Clocks and port timing), which
 the parent is asked to confirm.
+
+
+Release 4.1
+-----------
+
+Release 4.1 is release 4.0 with clock gates for power. It drops into the hole
+left for 4.0: the outline, ports, pin shapes and pin order are those of the
+routed 4.0 layout, which sign-off compares in ``[frozen]``, and every port,
+register and cycle behaves as in 4.0 (interface specification, section
+Release 4.1). The parent drives the same clocks and constraints. The views
+are in ``handoff/lowpower/``, built by ``make lowpower-views``.
+
+.. image:: layout_lowpower.png
+   :alt: Routed layout of release 4.1
+   :width: 200
+
+.. list-table:: What release 4.1 changes for the parent (runs LP1 and LP2)
+   :header-rows: 1
+
+   * - Item
+     - Release 4.0
+     - Release 4.1
+   * - Workload power at 1.1 GHz (typical corner)
+     - 113.87 mW
+     - 70.87 mW
+   * - Sign-off's groups: macro, sequential, clock, combinational
+     - 95.25, 10.75, 5.54, 2.33 mW
+     - 55.78, 8.44, 4.35, 2.30 mW
+   * - Mean current on each rail at 0.7 V over the workload
+     - 162.7 mA
+     - 101.2 mA
+   * - Largest current in one grid segment (M9 beside a feed point)
+     - not extracted
+     - 6.3 mA on VDD, 6.2 mA on VSS
+   * - Static drop at the same 15 and 18 feed points
+     - 1.93% VDD, 1.82% VSS
+     - 1.52% VDD, 1.55% VSS
+   * - Clock insertion and skew, SS / FF
+     - 325.2 / 186.2 ps, 69.9 / 42.8 ps
+     - 330.4 / 191.1 ps, 62.9 / 44.2 ps
+   * - Port paths, corrected check (SS setup, FF hold)
+     - +19.8 ps, +13.7 ps, outside clock 198.4 ps at FF
+     - +24.5 ps, +21.7 ps, outside clock 197.9 ps at FF
+   * - Spare cells
+     - 390 in 39 groups
+     - 390 in 39 groups (``handoff/lowpower/apiary_mce_spares.txt``)
+
+The power figure rests on sign-off's fixed estimate of 52 mW for the 14
+macros and on the workload as locked. A workload that uses the engine more
+draws more: each macro adds about 2.96 mW at 1.1 GHz for every cycle share
+of 100% that its chip enable is high, and the clock gates open only for the
+cycles in the specification's table of gated groups. The rail currents are
+the power over the 0.7 V supply, averaged over the workload, and the segment
+currents come from sign-off's drop analysis; current density is not judged
+on this kit.
+
+The Liberty models in ``handoff/lowpower/`` are characterized from the routed
+4.1 layout. The macro clock gates sit inside the block, behind the ``clk``
+pin, so the models' clock pin and timing arcs keep the form of 4.0's, and
+``scan_en`` high opens every gate, so scan shift clocks every flop and macro.
+

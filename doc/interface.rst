@@ -15,6 +15,7 @@ cycle after a core reset. Each difference is marked where it appears.
 Release 3.0 has the function of release 2.1 with ``clk`` at 1.1 GHz; section
 Release 3.0 at the end names what changes in its cycle timing. Release 4.0 is
 release 3.0 with eight translate lanes instead of twelve (section Release 4.0).
+Release 4.1 is release 4.0 with clock gates for power (section Release 4.1).
 
 Clocks and resets
 -----------------
@@ -626,3 +627,11 @@ is. Only the values that this page gives in terms of ``LANES`` change:
 still fills every replica. A TR takes up to eight bytes a cycle, so the
 translate rate is about two thirds of release 3.0's. For example, a
 256-byte TR takes 32 lane steps instead of 22.
+
+
+Release 4.1
+-----------
+
+Release 4.1 is release 4.0 with clock gates for power. Nothing on this page
+changes: every port, field, register, reset value and cycle is that of
+release 4.0, and ``ID`` still reads 0x4D43_4508.
