@@ -153,3 +153,29 @@ to the stitched netlist with its equivalence proof, the floorplan check with
 Run CI7 repeated it on commit fed6c99, which adds only documents and run
 records to 8a7dda2, after release run R11 had ended. It took 10.5 minutes
 (634 s), and all 15 steps passed.
+
+Run CI8, release 4.1 added
+--------------------------
+
+Commit 11bb8c1 adds three steps for release 4.1: its function checks (bench
+with the 4.1 vectors, coverage and mutants, the vector check's failing case,
+the four-state check and its failing case, and the store-stall reset case on
+the copy without the reset term) in the lane of cores 7 to 10, and its flow
+through global placement with the equivalence proof and its early sign-off in
+the lane of cores 11 to 14. ``.ci/run`` from a clean clone with an empty build
+folder and an empty ``HOME`` passed all 18 steps in 15.9 minutes (956 s).
+Sign-off run LP2 ran on cores 0 to 7 at the same time, so every lane shared
+its cores, and the steps took longer than in CI7 (the 1.0 function checks 5.6
+minutes against 3.4, the 3.0 function checks 7.5 against 4.5).
+
+=======================================  ======  ========  =======
+Step                                     Cores   Minutes   Result
+=======================================  ======  ========  =======
+Release 4.1 function checks              7-10    4.1       PASS
+Release 4.1 flow through global          11-14   0.7       PASS
+placement
+Release 4.1 early sign-off               11-14   2.0       PASS
+=======================================  ======  ========  =======
+
+CI was not timed again on idle cores, so 15.9 minutes is an upper bound for
+this machine.

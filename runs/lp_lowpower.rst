@@ -25,9 +25,8 @@ At global route 153 gcell edges exceed the router's adjusted capacity by 155
 tracks, all with free tracks, against 279 in 4.0. The congestion report lists
 137 edges (4.0: 236), and the corner under the east store buffer (x 80 to
 126 um, y 20 to 60 um) holds 87 of
-them (4.0: 186). The gates did not add to the corner, since the six gated
-register groups lose their hold multiplexers, so the table pairs stayed in
-2.0's arrangement and the spread arrangement was not tried. Detailed routing
+them (4.0: 186). The gates did not add to the corner (we did not trace why
+it fell), so the table pairs stayed in 2.0's arrangement and the spread arrangement was not tried. Detailed routing
 ended clean. The routed ECO left the macro gates' strengths as chosen and
 ended at setup +32.9 ps and hold +7.8 ps on the flow's own timing.
 

@@ -536,3 +536,36 @@ ideal clocks before the tree. Area is standard-cell area without macros.
      - not run
      - not run
      - ``clock_mutant_case.rst``
+   * - LP1, release 4.1 in 4.0's outline
+     - c186842
+     - sign-off, every check passing but the record; 70.87 mW; every project check passing
+     - +43.4
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 42,098 synthesized
+     - 8,606
+     - ``lp_lowpower.rst``
+   * - LP2, 4.1 with ``--record``
+     - 70a20d5
+     - sign-off with the 4.1 vectors, SIGNOFF PASS, 30 checks, 21.5 minutes
+     - +43.4
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 42,098 synthesized
+     - 8,606
+     - ``lp_lowpower.rst``
+   * - CI8, ``make ci`` from an empty build folder with the 4.1 steps
+     - 11bb8c1
+     - 18 steps, all passing, 15.9 minutes beside run LP2
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - ``ci1_empty_build.rst``
