@@ -1886,9 +1886,12 @@ data with no reset. Their enables come from registers that the core reset
 clears, so no gate uses a busy state that a random power-up could leave
 closed.
 
-Each gate's stop condition is asserted beside it in the RTL, so the bench's
-RTL runs fail on a gate that opens outside it. Each macro wrapper asserts that
-a chip enable never comes with its gate closed.
+The stop condition of each register gate and of the operand buffers' gates
+is asserted beside the gate in the RTL, so the bench's RTL runs fail on a gate
+that opens outside it. The store buffer and table gates open on the chip
+enable itself, so their stop condition is that wiring and has no assertion of
+its own. Each macro wrapper asserts that a chip enable never comes with its
+gate closed.
 
 Enable budgets
 ~~~~~~~~~~~~~~
