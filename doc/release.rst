@@ -796,3 +796,151 @@ timing and power as estimates. In addition:
   free.
 - The 4.0 vector patch changes the folder from which the copy's bench reads
   its vectors; the bench's own checks are those of 3.0.
+
+
+Release 4.1
+-----------
+
+Release 4.1 of Apiary-MCE is release 4.0 with clock gates for power, laid out
+again in 4.0's outline with 4.0's pins and pin order (specification, section
+Release 4.1). Its RTL and vector patches are in ``eco/lowpower/``, applied
+after those of 4.0. The layout of run LP1 gave SIGNOFF PASS for
+``signoff/apiary_mce_lowpower.toml`` with ``--record`` (run LP2, 30 checks,
+nothing pending), and every project check passed on it. Release 4.1 is the
+design at commit 37e97de, and it is signed off by run R12 (run records,
+Release run R12). From a clean checkout with an empty build folder, ``make
+signoff SIGNOFF_FLAGS=--release`` rebuilt releases 1.0 to 4.0 to their
+released routed DEFs, laid out release 4.1 to the routed DEF of run LP1 and
+built its views. The sign-off command gave SIGNOFF PASS with ``--release``
+for all seven configurations with nothing pending, and every project check
+passed on all seven in the same run, which took 77 minutes on 8 threads
+with the 3.0, 4.0 and 4.1 configurations beside the others.
+
+Views of 4.1
+~~~~~~~~~~~~
+
+The text views of 4.1 and its spare report are committed in
+``handoff/lowpower/`` and sign-off holds them equal to a fresh build. ``make
+lowpower-views`` builds all of them into ``build/lowpower/handoff/``. The
+checksums are those of run LP1's build (SHA-256).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - SHA-256
+   * - LEF abstract
+     - ``apiary_mce.lef``
+     - ``3f043aabef66435f6439e0c8ad15ad415fb649735487a52787b4c9a604a342e6``
+   * - Liberty, SS (0.63 V, 100 C)
+     - ``apiary_mce_SS.lib``
+     - ``eb565cbd0c8784be63e774c1caa9b34fed38ba1812f539f97bb646e1918a64ac``
+   * - Liberty, FF (0.77 V, 0 C)
+     - ``apiary_mce_FF.lib``
+     - ``5510bfb00660275952aedc4468d5b37dcc79ff61b80ca55287c8a3fa7f791812``
+   * - SDC, func (909 ps)
+     - ``apiary_mce_func.sdc``
+     - ``d98f652f3beb4695ee8a2fc61f14e0e520161c7eb5ee1dd51fb1636e0b034752``
+   * - SDC, shift
+     - ``apiary_mce_shift.sdc``
+     - ``586bc46ea78b046d65cb7558497c98c14eaf8c8b7402863e79f902987e6882d4``
+   * - Pin list
+     - ``apiary_mce_pins.txt``
+     - ``1168cef544091edbe1c641273b44c0620e816d0158aa0eac1a9310a3519af45d``
+   * - Clock report, SS
+     - ``apiary_mce_clock_SS.txt``, ``.tsv``
+     - ``da384b5175ebb0b6f5858ef8e5938963a81fcb18d4efbac4ba0539259dbc1d8f``,
+       ``959d931136863bd0e5151cb7b5f474a19b9691da7d3b41e27ed4c27c7b84c3c8``
+   * - Clock report, FF
+     - ``apiary_mce_clock_FF.txt``, ``.tsv``
+     - ``f45b6b8bdba493d3c3726ae7ee3bc54b683053ebad5fb3cb9ad4740ffab979e7``,
+       ``f646a3365f7dc09bf1f573d10fa02d9238ee2e3486e8cd79c5da596975acb973``
+   * - Spare report
+     - ``apiary_mce_spares.txt``
+     - ``5e9088700c5222badf5b0463a769291e166021f6d89fcecc2667856264346dea``
+   * - Final netlist (built)
+     - ``apiary_mce.v``
+     - ``c494ef495bc825b5724577edb610c5f517cda94d76456bc1d8cdcde8395aeb86``
+   * - SPEF, SS and FF (built)
+     - ``apiary_mce_SS.spef``, ``apiary_mce_FF.spef``
+     - ``755900a15d41cbf7005c2e1a26c95bb6da166bcc7e4fa724f8f8e72a28cf2584``
+       (both)
+   * - Routed DEF (built, ``build/lowpower/flow/6_final.def``)
+     - ``6_final.def``
+     - ``e2fef381f004be405fae080b93e1069bd72cfc512bc16f7e053616e6c349f8a3``
+
+The LEF abstract and the pin list are byte for byte those of 4.0.
+
+.. list-table:: Targets of 4.1 (runs LP1 and LP2)
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Result
+   * - Workload power at 1.1 GHz
+     - 80 mW
+     - 70.87 mW (4.0: 113.87), expected 71.8
+   * - Gated clocks' open share on the workload
+     - the specification's share per group
+     - 12 of 12 groups within it
+   * - Setup and hold at 909 ps, SS and FF, func and shift
+     - at least 0
+     - +43.4 ps and +8.0 ps (sign-off)
+   * - Port paths against outside clocks, 350 ps at SS and 197.9 ps at FF
+     - at least 0
+     - +24.5 ps setup SS, +169.8 ps setup FF, +21.7 ps hold FF
+   * - Insertion and skew at every flop and SRAM clock pin, SS and FF
+     - 350 and 80 ps
+     - 330.4 / 191.1 ps and 62.9 / 44.2 ps
+   * - SRAM clock lead at the macro pins, SS (FF)
+     - 8 to 49 ps (never late)
+     - 21.3 to 36.0 ps (11.1 ps at least)
+   * - Hold buffers, SLVT
+     - 10% of cell area, 28% of cells
+     - 2.20%, 2.2%
+   * - Static drop, VDD and VSS
+     - 3%
+     - 1.52% and 1.55%
+   * - Cells
+     - 84,000
+     - 42,112 synthesized (sign-off: 42,098)
+   * - Die area
+     - 31,826 um2 (4.0's outline)
+     - 31,824.6 um2
+   * - Bench, move, compare and translate rate; per lane; first store
+     - 31.5, 31.5 and 7.5 B/cycle; 0.94; 12 cycles
+     - 31.94, 32.00 and 8.02 B/cycle; 1.00; 10 cycles
+   * - Coverage, lines and branches
+     - 90%
+     - 99.5% and 99.2%
+   * - Mutants, all and control
+     - 85% of 30, 70% of 20
+     - 26 of 30 and 19 of 20 (seed 1), 27 of 30 and 19 of 20 (seed 2)
+   * - Scan shift, four-state reset check
+     - every chain; no unknown control output
+     - 16 chains; RTL and final netlist pass
+   * - Views read back
+     - 5 ps or 2%
+     - 0.6 ps at most
+
+What was not checked in 4.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The limits of release 2.0 stand for 4.1 too: the DRC deck on 68 of the die's
+338 windows, no antenna rules, LVS without device extraction, and the macros'
+timing and power as estimates (52 mW of the power figure is sign-off's fixed
+macro estimate). In addition:
+
+- Survivor 10 of the first mutant draw, the inverted clock of
+  ``u_op2_buf0``'s macro gate, is not caught by any case, because the
+  sequencer never reads one macro in two consecutive cycles.
+- The stop-condition assertions run only in the bench's RTL runs; a gate held
+  open in the netlist is seen by the gate-share check on the workload alone.
+- The rail currents are averages over the workload; current density is not
+  judged on this kit.
+- The forwarding loop's setup margin fell from +102.8 to +52.0 ps at SS, and
+  why was not traced.
+- The spread table arrangement was not laid out, since the gates lowered the
+  congestion of 4.0's free corner.
+

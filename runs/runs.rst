@@ -569,3 +569,14 @@ ideal clocks before the tree. Area is standard-cell area without macros.
      - not measured
      - not measured
      - ``ci1_empty_build.rst``
+   * - R12, releases 1.0 to 4.1 from a clean checkout, release 4.1
+     - 37e97de
+     - seven layouts, sign-off of all seven with ``--release`` (SIGNOFF PASS), make exit 0, 77 minutes with two lanes
+     - +29.9, +31.0, +46.6, +46.6, +47.1, +33.5 and +43.4
+     - 0
+     - +9.0, +8.6, +6.4, +6.4, +7.2, +7.4 and +8.0
+     - 0
+     - 0
+     - 50,467, 50,715, 52,240, 52,240, 42,396, 42,865 and 42,098 synthesized
+     - 8,473, 8,509, 8,657, 8,657, 8,823, 8,815 and 8,606
+     - ``r12_release.rst``
