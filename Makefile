@@ -19,6 +19,7 @@ include mk/lanes8_bench.mk
 include mk/lowpower.mk
 include mk/lowpower_checks.mk
 include mk/lowpower_bench.mk
+include mk/mend.mk
 
 .PHONY: help ci ci-steps-test bench mutants early signoff clean-signoff
 

@@ -4,6 +4,8 @@
 LOWPOWER_DIR ?= build/lowpower
 LOWPOWER_SRC := $(LOWPOWER_DIR)/src
 LOWPOWER_CONFIG := signoff/apiary_mce_lowpower.toml
+# names the sign-off output folders
+LOWPOWER_NAME ?= lowpower
 LOWPOWER_DESIGN := eco/lowpower/design.json
 # applied in this order after the release 1.1, 2.1, 3.0 and 4.0 patches
 LOWPOWER_PATCHES := $(wildcard eco/lowpower/rtl.patch eco/lowpower/bench_vectors.patch)
@@ -25,10 +27,10 @@ $(LOWPOWER_SRC)/applied.txt: $(ECO1_PATCHES) $(ECO2_PATCHES) $(FAST_PATCHES) $(L
 lowpower-sources: $(LOWPOWER_SRC)/applied.txt
 
 lowpower-bench: lowpower-sources
-	signoff run $(LOWPOWER_CONFIG) --only lock,design,bench --out build/signoff/lowpower_bench
+	signoff run $(LOWPOWER_CONFIG) --only lock,design,bench --out build/signoff/$(LOWPOWER_NAME)_bench
 
 lowpower-mutants: lowpower-sources
-	signoff run $(LOWPOWER_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/lowpower_mutants
+	signoff run $(LOWPOWER_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/$(LOWPOWER_NAME)_mutants
 
 $(LOWPOWER_SRC)/rtl/%.sv: $(LOWPOWER_SRC)/applied.txt
 	@test -f $@
@@ -103,7 +105,7 @@ lowpower-ci: lowpower-sources
 	$(MAKE) --no-print-directory lowpower-check-floorplan-test
 
 lowpower-early: lowpower-ci
-	signoff run $(LOWPOWER_CONFIG) --early $(LOWPOWER_FLOW)/apiary_mce.placed.def --out build/signoff/lowpower_early
+	signoff run $(LOWPOWER_CONFIG) --early $(LOWPOWER_FLOW)/apiary_mce.placed.def --out build/signoff/$(LOWPOWER_NAME)_early
 
 # The faulty compact floorplan must fail 4.1's outline, utilization and spare checks too.
 lowpower-check-floorplan-test:
@@ -134,10 +136,12 @@ lowpower-views: lowpower-flow $(LOWPOWER_HANDOFF)/apiary_mce_spares.txt
 lowpower-sram-lead:
 	$(LOWPOWER_CHECK_MAKE) flow-sram-lead
 
+LOWPOWER_PICTURE ?= doc/layout_lowpower.png
+
 lowpower-picture: $(LOWPOWER_FLOW)/6_final.odb scripts/layout_picture.tcl
 	FLOW_DIR=$(LOWPOWER_FLOW) QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_picture.tcl > $(LOWPOWER_FLOW)/picture.log 2>&1
-	convert $(LOWPOWER_FLOW)/layout_full.png -colors 16 PNG8:doc/layout_lowpower.png
-	python3 -c 'import os, sys; size = os.path.getsize("doc/layout_lowpower.png"); print(f"doc/layout_lowpower.png {size} bytes"); sys.exit(size >= 200000)'
+	convert $(LOWPOWER_FLOW)/layout_full.png -colors 16 PNG8:$(LOWPOWER_PICTURE)
+	python3 -c 'import os, sys; size = os.path.getsize(sys.argv[1]); print(f"{sys.argv[1]} {size} bytes"); sys.exit(size >= 200000)' $(LOWPOWER_PICTURE)
 
 lowpower-checks: lowpower-flow lowpower-sources
 	status=0; \
