@@ -575,10 +575,9 @@ output, so both clocks must run while their resets are asserted.
 
 ``rst_n`` must be the reset that the L1, the TLB and the issue stage share
 with the core, so that no return or TLB response from before a reset arrives
-after it. A command offered in the first cycle after the release is taken.
-``reg_rst_n`` can be asserted alone. After its release the first access waits
-until the acknowledge synchronizer, which leaves reset reading high, reads
-low, so ``reg_ack`` comes at the eighth rising ``reg_clk`` edge after the
+after it. ``reg_rst_n`` can be asserted alone. After its release the first
+access waits until the acknowledge synchronizer, which leaves reset reading
+high, reads low, so ``reg_ack`` comes at the eighth rising ``reg_clk`` edge after the
 release at the earliest. What each reset does to each port and register is
 tabled in the specification, section Resets. The translate tables are not
 reset, so software must load them after power-up.
@@ -596,8 +595,12 @@ reset, so software must load them after power-up.
        running
      - about 20 ``clk`` cycles (five ``reg_clk`` cycles)
      - V1
+   * - Both resets held low from power-up in RTL simulation of every
+       release, then core resets alone, one during an MVCL
+     - one cycle of their own clock
+     - IS1
 
-A shorter reset than the one simulated has not been checked.
+Either reset may be as short as one cycle of its own clock.
 
 Scan
 ----

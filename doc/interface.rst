@@ -67,9 +67,10 @@ Command link (west)
      - A command is offered.
    * - ``cmd_ready``
      - out
-     - The engine is idle and takes a command. High only between instructions:
-       it rises the cycle after the status transfer of the previous
-       instruction at the earliest.
+     - The engine is idle and takes a command. High only between
+       instructions. With ``enable`` at 1, it rises in the cycle after the
+       status transfer. On an idle engine it is high before the ``reg_ack``
+       of the ``CONTROL`` write that sets ``enable``.
    * - ``cmd_data[223:0]``
      - in
      - The command, fields below.
@@ -234,9 +235,10 @@ cycle at most, no earlier than the cycle after the fetch was accepted. A fetch
 is sent only when its buffer slot is free, so at most 128 fetches of one
 operand are outstanding. The L1 orders a fetch after every store that it
 accepted earlier, so a fetch accepted after a store of the same line returns
-the stored bytes. Rate figures are stated for an L1 that returns in request
-order. A return whose tag is not outstanding is a protocol error of the L1 and
-its effect is undefined.
+the stored bytes. A fetch may or may not return a store that the L1 accepted
+after the fetch, and the engine relies on neither. Rate figures are stated for
+an L1 that returns in request order. A return whose tag is not outstanding is
+a protocol error of the L1 and its effect is undefined.
 
 Store port (east)
 ~~~~~~~~~~~~~~~~~
@@ -265,6 +267,7 @@ Store port (east)
        least one bit is set.
 
 Stores leave in the order of their destination addresses within an
+instruction, and each destination line is stored at most once per
 instruction. An instruction's status is sent only after the store port has
 accepted its last store.
 
@@ -375,10 +378,10 @@ addresses read 0 and ignore writes, and are acknowledged like any other.
      - Sticky: bit 0 specification exception, bit 1 operand 1 translation
        exception, bit 2 operand 2 translation exception, bit 3 interrupted
        MVCL, bit 4 ``offered_disabled`` (release 2.1): set in each ``clk``
-       cycle outside the core reset in which ``cmd_valid`` is high,
-       ``cmd_ready`` is low and ``enable`` is 0. Writing 1 clears a bit; a
-       clear and a new event in one cycle leave the bit set. Releases 1.0 to
-       2.0 read 0 in bit 4.
+       cycle from the second rising ``clk`` edge after ``rst_n`` rises in
+       which ``cmd_valid`` is high, ``cmd_ready`` is low and ``enable`` is 0.
+       Writing 1 clears a bit; a clear and a new event in one cycle leave the
+       bit set. Releases 1.0 to 2.0 read 0 in bit 4.
    * - 0x004
      - ``INSTRUCTIONS``
      - RO, write clears
@@ -401,6 +404,14 @@ addresses read 0 and ignore writes, and are acknowledged like any other.
 
 Counters wrap at 2^32. The core-side registers are reset by ``rst_n``; the
 tables are not reset and keep their contents over both resets.
+
+A read returns the value that the register has in the ``clk`` cycle in which
+the core side performs it. ``STATE.busy`` is 1 from the cycle after the
+command transfer through the cycle of the status transfer. ``ERRORS`` bits 0
+to 3 and ``INSTRUCTIONS`` take a status two ``clk`` cycles after its
+transfer, and ``STORES`` takes a store two cycles after its transfer. A write
+that clears ``INSTRUCTIONS`` or ``STORES`` in the cycle of a count leaves it
+at 1.
 
 Table replicas
 ~~~~~~~~~~~~~~
@@ -516,8 +527,9 @@ Requests that meet
      - Operand 1 is reported (end 2).
    * - MVC, CLC or TR with faults in more than one page
      - The first fault in request order is reported: operand 1's pages in
-       ascending order, then operand 2's. The instruction is suppressed either
-       way.
+       the order of their bytes, so a page at the top of the address space
+       comes before page 0, then operand 2's. The instruction is suppressed
+       either way.
    * - MVCL whose operands overlap
      - Destructive overlap is 0 < d < min(``len1``, ``len2``) with
        d = (``addr1`` - ``addr2``) mod 2^64. It gives CC 3 and moves nothing.
@@ -551,10 +563,11 @@ Requests that meet
        ``CONTROL`` write sets ``enable``; a command offered before that waits,
        sets ``ERRORS`` bit 4 and is taken in the first cycle in which
        ``cmd_ready`` is high. ``CONTROL`` and ``ERRORS`` read 0 after the core
-       reset. Releases 1.0 to 2.0: the first cycle after ``rst_n`` rises, plus
-       the two-cycle release, is the first in which ``cmd_ready`` can be high;
-       a command offered then is taken. The register port takes a request that is high in the first
-       ``reg_clk`` cycle after its release. The access starts once its
+       reset. Releases 1.0 to 2.0: ``cmd_ready`` is first high in the cycle
+       that starts at the third rising ``clk`` edge after ``rst_n`` rises, so
+       a command offered then is taken at the fourth edge. The register port
+       takes a request that is high in the first ``reg_clk`` cycle after its
+       release. The access starts once its
        acknowledge synchroniser, which leaves reset showing the acknowledge
        high, has read it low, two ``reg_clk`` cycles later, so an acknowledge
        left over from an abandoned access can never be taken for the new one.

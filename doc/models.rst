@@ -185,7 +185,9 @@ them, they are proposed for it.
   ``fr_ready``, into a slot that drops its return, and frees filled slots at
   once.
 - An MVC sends no further TLB request once a fault has come back, and waits
-  for the answers already asked for.
+  for the answers already asked for. The engine sends the remaining
+  requests as well (specification, section Page crossing and translation),
+  and the model does not cover them.
 - A store and a fetch of the same line in flight together leave the fetched
   bytes undefined in the model, so a result that depends on their order
   fails the memory check.

@@ -132,10 +132,29 @@ TR
 
 A command with an unknown ``op``, a nonzero reserved field, or a ``len1``
 outside 1 to 256 for MVC, CLC or TR, ends at once with the specification
-exception and nothing translated. The end codes, the CC and the updated
-fields of each instruction for each end are tabled in the interface
-specification, section Status link. Only MVCL reports updated addresses and
-lengths. The others return them as given, also when they are suppressed.
+exception. That status, like the one of an MVCL with ``len1`` = 0 or a
+destructive overlap, follows the decode alone, with nothing translated,
+fetched or stored. For a command transfer in cycle t, ``sts_valid`` is first
+high in cycle t + 24, or t + 25 from release 3.0 on, which adds a cycle
+before the decode (section Release 3.0, RTL changes). Run IS1 measured all
+three cases on the RTL of each release:
+
+=======  =========================================
+Release  Command transfer to ``sts_valid`` (cycles)
+=======  =========================================
+1.0      24
+1.1      24
+2.0      24 (the 1.1 RTL)
+2.1      24
+3.0      25
+4.0      25
+4.1      25
+=======  =========================================
+
+The end codes, the CC and the updated fields of each instruction for each end
+are tabled in the interface specification, section Status link. Only MVCL
+reports updated addresses and lengths. The others return them as given, also
+when they are suppressed.
 
 Overlap
 -------
@@ -267,13 +286,13 @@ outstanding request was for and counts them.
 MVC, CLC and TR touch at most two pages per operand. They translate all of
 them, operand 1 first, before their first fetch. Any fault suppresses the
 instruction with nothing fetched or stored and the fields as given. The fault
-reported is the first in request order: operand 1's pages in ascending order,
+reported is the first in request order: operand 1's pages in the order of
+their bytes, so a page at the top of the address space comes before page 0,
 then operand 2's. For example, an MVC whose operand 1 faults on its second page
 and whose operand 2 faults on its first reports operand 1 (end 2), although
-byte-by-byte execution would meet operand 2's fault first. After the first
-fault answer no further TLB request is sent, and the answers still owed are
-taken and dropped before the status. Either way nothing
-is fetched or stored.
+byte-by-byte execution would meet operand 2's fault first. MVC, CLC and TR
+request every page of both operands whatever the answers, and the answers
+after a fault are taken and dropped before the status.
 
 MVCL translates as it goes, one page ahead of need, so that a long move does
 not stall at a boundary. Its first fetch is held until the TLB has answered
@@ -286,6 +305,7 @@ answered, however late the second one comes.
 
 A few rules keep MVCL from faulting on pages it does not use:
 
+- Each page of an operand is requested at most once per instruction.
 - No request is sent for a page that the remaining length does not reach.
   Operand 2 is reached only for the first min(``len1``, ``len2``) bytes, and an
   operand with no remaining length is not translated at all (``len2`` = 0 gives
@@ -611,8 +631,8 @@ no port of that domain accepts a transfer.
        ``tlb_req_valid``
      - Low at once, gated by the synchronized reset, which asserts without a
        clock
-     - ``cmd_ready`` can be high in the first cycle after the release, and a
-       command offered then is taken
+     - ``cmd_ready`` rises as the interface specification gives (section
+       Requests that meet)
    * - Instruction in progress
      - Ends without status
      - None
@@ -1327,9 +1347,9 @@ Release 2.1
 
 Release 2.1 comes out of a core reset with the engine disabled, and records
 an instruction that waits on a disabled engine. Releases 1.0 to 2.0 reset
-``CONTROL.enable`` to 1, so the engine takes an instruction in the first
-cycle after the reset's release, while the translate tables, which no reset
-touches, may still hold their power-up contents or the old tables. Release
+``CONTROL.enable`` to 1, so the engine takes instructions straight after a
+core reset, while the translate tables, which no reset touches, may still
+hold their power-up contents or the old tables. Release
 2.1 makes the change on the routed layout of release 2.0 with its spare cells
 alone, as a metal-only ECO: every base layer of 2.0 (cells, their places and
 masters, fillers and taps) stays as it is, and only metal and via masks
@@ -1343,10 +1363,11 @@ Function of release 2.1
   ``CONTROL`` write sets ``enable``. A register-port reset leaves ``CONTROL``
   alone, as before, and nothing else in ``CONTROL`` changes.
 - ``ERRORS`` bit 4, ``offered_disabled``, is sticky. It is set in every
-  ``clk`` cycle outside the core reset in which ``cmd_valid`` is high,
-  ``cmd_ready`` is low and ``enable`` is 0. Writing 1 to bit 4 clears it, the
-  core reset sets it to 0, and a clear and an event in one cycle leave it
-  set, as for bits 3:0. ``ERRORS`` reads bits 4:0.
+  ``clk`` cycle from the second rising ``clk`` edge after ``rst_n`` rises in
+  which ``cmd_valid`` is high, ``cmd_ready`` is low and ``enable`` is 0.
+  Writing 1 to bit 4 clears it, the core reset sets it to 0, and a clear and
+  an event in one cycle leave it set, as for bits 3:0. ``ERRORS`` reads bits
+  4:0.
 - ``cmd_ready`` is a register loaded from the old ``enable``. In the cycle in
   which a ``CONTROL`` write clears ``enable``, ``cmd_ready`` may still be high,
   and an instruction offered then is taken and sets no bit. From the next

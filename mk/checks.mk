@@ -71,3 +71,22 @@ reset-xcheck-payload-test:
 checks: scan-shift reset-xcheck reset-xcheck-netlist
 
 checks-test: scan-shift-test reset-xcheck-test reset-xcheck-payload-test
+
+# Cycle counts around commands that end at once, core resets and register events, on
+# the RTL of each release. Release 2.0 has the 1.1 RTL.
+PROBE_DIR ?= build/probes/immediate_status
+PROBE_RELEASES := 1.0:24:design.json 1.1:24:eco/design.json 2.1:24:eco/eco2/design.json \
+    3.0:25:eco/fast/design.json 4.0:25:eco/lanes8/design.json 4.1:25:eco/lowpower/design.json
+
+.PHONY: immediate-status-probe
+
+immediate-status-probe: eco1-sources eco2-sources fast-sources lanes8-sources lowpower-sources
+	for entry in $(PROBE_RELEASES); do \
+	    IFS=: read name cycles design <<< "$$entry"; folder=$(PROBE_DIR)/$$name; rm -rf $$folder; mkdir -p $$folder; \
+	    python3 -c "import sys; sys.path.insert(0, 'scripts'); import sim_files; \
+	        sim_files.write_list('$$folder/files.f', sim_files.rtl_sources(design='$$design', folder='$$folder') \
+	        + ['tests/probes/immediate_status_probe.sv', '+release=$$name', '+status_cycles=$$cycles'])" || exit 1; \
+	    ( $(call run_simulation,$$folder/files.f,immediate_status_probe,1,$$folder/probe.log) ) || exit 1; \
+	    grep -q "^PROBE $$name done, 0 misses" $$folder/probe.log || { grep "PROBE MISS" $$folder/probe.log; exit 1; }; \
+	done
+	grep -h "^PROBE" $(PROBE_DIR)/*/probe.log

@@ -580,3 +580,14 @@ ideal clocks before the tree. Area is standard-cell area without macros.
      - 50,467, 50,715, 52,240, 52,240, 42,396, 42,865 and 42,098 synthesized
      - 8,473, 8,509, 8,657, 8,657, 8,823, 8,815 and 8,606
      - ``r12_release.rst``
+   * - IS1, statuses without a run, resets and register events
+     - 48220ad
+     - RTL of releases 1.0 to 4.1 in a harness of its own: 24 cycles from the command transfer to ``sts_valid`` in 1.0 to 2.1 and 25 in 3.0 to 4.1, every reset and register rule met
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``immediate_status.rst``

@@ -416,6 +416,8 @@ five releases, 127 minutes in R11 for six, and 168 minutes in R9 for four (92 in
 `make bench`, `make eco1-bench`, `make eco2-bench`, `make fast-bench` `make lanes8-bench` and `make lowpower-bench` run the testbench of each release alone, `make model` and `make model-faults`
 the Murphi models and their broken variants (outside CI; they need the `rumur`
 package), and `make flow-picture`, `make compact-picture`, `make eco2-picture`, `make fast-picture`, `make lanes8-picture` and `make lowpower-picture` the pictures.
+`make immediate-status-probe` counts the cycles of run IS1 on the RTL of each
+release (statuses without a run, resets and register events).
 
 The project needs the installed sign-off command `signoff` (its verdict is the
 project's sign-off), ASAP7 in `$FLOW_HOME/platforms/asap7`, Verilator,
