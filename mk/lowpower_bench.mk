@@ -1,6 +1,8 @@
 # Release 4.1 function checks: vector regeneration and the core reset during a store stall
 
 LOWPOWER_VECTORS := $(LOWPOWER_DIR)/vectors
+# generator options that a later release adds to the 4.1 copy's
+LOWPOWER_VECTOR_FLAGS ?=
 
 .PHONY: lowpower-vectors-check lowpower-vectors-check-test lowpower-p2-test
 
@@ -17,7 +19,7 @@ endef
 lowpower-vectors-check: lowpower-sources lanes8-sources fast-sources
 	$(call generate_lowpower_vectors,$(LOWPOWER_VECTORS)/default,)
 	$(call generate_lowpower_vectors,$(LOWPOWER_VECTORS)/lanes8,--lanes 8)
-	$(call generate_lowpower_vectors,$(LOWPOWER_VECTORS)/lowpower,--lanes 8 --store-stall-reset)
+	$(call generate_lowpower_vectors,$(LOWPOWER_VECTORS)/lowpower,--lanes 8 --store-stall-reset $(LOWPOWER_VECTOR_FLAGS))
 	@$(call compare_vectors,$(LOWPOWER_VECTORS)/default,$(ECO2_SRC)/tests/cases)
 	@$(call compare_vectors,$(LOWPOWER_VECTORS)/default,$(FAST_SRC)/tests/cases)
 	@$(call compare_vectors,$(LOWPOWER_VECTORS)/lanes8,$(LANES8_SRC)/tests/cases)

@@ -9,7 +9,8 @@ MEND_SIGNOFF_OUT := build/signoff/apiary_mce_mend
 MEND_MAKE = $(MAKE) --no-print-directory LOWPOWER_DIR=$(MEND_DIR) LOWPOWER_CONFIG=signoff/apiary_mce_mend.toml \
     LOWPOWER_NAME=mend LOWPOWER_DESIGN=eco/mend/design.json LOWPOWER_PATCHES="$(MEND_PATCHES)" LOWPOWER_SIGNOFF_OUT=$(MEND_SIGNOFF_OUT) \
     LOWPOWER_CHECKS=$(MEND_DIR)/verif LOWPOWER_P2_OUT=build/signoff/mend_p2_bad \
-    LOWPOWER_CLOCK_OUT=build/signoff/mend_clock_bad LOWPOWER_PICTURE=doc/layout_mend.png
+    LOWPOWER_CLOCK_OUT=build/signoff/mend_clock_bad LOWPOWER_PICTURE=doc/layout_mend.png \
+    LOWPOWER_VECTOR_FLAGS="--first-store --reset-sweep"
 
 MEND_GOALS := sources bench mutants synth floorplan place route flow ci early views picture checks sram-lead \
     reset-xcheck reset-xcheck-netlist reset-xcheck-test gate-share gate-share-test p2-test clock-mutant-test \
