@@ -1,21 +1,24 @@
 Murphi models
 =============
 
-Two Murphi models check the memory-ordering rules of the engine ahead of the
-aligner and merge RTL. The link model (``murphi/mce_link.m``) holds the
-messages between the engine, the L1, the TLB and the issue stage, and checks
-ownership of fetch slots, the order of responses, stop and redrive of MVCL and
+Three Murphi models check the engine and its register port. Two of them check
+the memory-ordering rules of the engine ahead of the aligner and merge RTL.
+The link model (``murphi/mce_link.m``) holds the messages between the
+engine, the L1, the TLB and the issue stage, and checks ownership of fetch
+slots, the order of responses, stop and redrive of MVCL and
 the memory left behind. The pipeline model (``murphi/mce_pipe.m``) runs an
 overlapping MVC cycle by cycle through the operand 2 buffer, the aligner
 registers, the merge and the store-buffer read-back, and checks every stored
 byte. Both are small enough that requests meet on every slot, macro and
-register, and both are explored exhaustively.
+register, and both are explored exhaustively. The register-port model
+(``murphi/mce_regport.m``) checks the crossing of release 4.2 from ``reg_clk``
+into ``clk`` across core and register-port resets.
 
 They are run outside CI with the Debian package ``rumur``:
 
 .. code-block:: sh
 
-   make model          # both models, no error allowed, 5 minutes each
+   make model          # every model, no error allowed, 5 minutes each
    make model-faults   # each model with one rule undone, an error required
 
 ``make model`` generates the verifiers into ``build/model/`` with four threads
@@ -23,7 +26,9 @@ and deadlock detection, compiles them with ``cc -O2 -mcx16``, runs each with a
 limit of 300 s and fails on an error, a missing result line or the limit.
 Every run also checks the liveness property that the instruction ends. It
 fails at once when ``rumur`` is not installed. The logs, with any error trace,
-stay in ``build/model/``.
+stay in ``build/model/``. ``make model`` also runs the register-port model
+with release 4.1's crossing, which must fail on the check ``acknowledged
+access performed again``.
 
 Link model
 ----------
@@ -168,6 +173,88 @@ MVC. With at most 7 source lines the return queue never holds more than two
 lines, even without ``rd_ready``, so the bound that ``rd_ready`` keeps on long
 reordered moves is not reached here.
 
+Register-port model
+-------------------
+
+The model follows ``mce_regport`` of release 4.2 flop by flop. Each ``clk``
+edge and each ``reg_clk`` edge is a rule, so the two clocks interleave in any
+order. A ``reg_clk`` edge needs at least four ``clk`` edges since the one
+before, because a 4 ns period holds at least four 909 ps periods. There is no
+upper limit, so ``reg_clk`` may also run slower than it does. Every two-flop
+synchroniser (request, acknowledge and the release of ``reg_rst_n`` in both
+domains) takes either the old or the new value at its first stage when its
+input changed since the last edge of its own clock. The choice is free only
+then, so a resolved input is never held back twice.
+
+``rst_n`` and ``reg_rst_n`` fall at any point, between any two edges, and stay
+low for at least one edge of their own clock. Both resets assert their
+synchronisers at once and release them after two edges, as
+``mce_reset_sync`` does. The requester shares ``reg_rst_n`` and gives up its
+access when it falls. Otherwise it holds ``reg_req`` until it sees ``reg_ack``
+and then presents its next access or drops the request. The register block is
+a single register reset by the core reset. It answers an access in the next
+cycle, as an ordinary register does, or after any number of cycles with
+``acc_abort`` honoured meanwhile, as a table access does. A write stores its
+own number in the register, and read data carries the number of the read that
+produced it.
+
+.. list-table:: Bounds of the register-port model
+   :header-rows: 1
+
+   * - Item
+     - Model
+     - Design
+   * - ``clk`` edges between two ``reg_clk`` edges
+     - at least 4, no upper limit
+     - 4 or 5
+   * - Accesses, each a read or a write
+     - 4
+     - any
+   * - Core resets (``rst_n`` low)
+     - at most 3, of any length from one ``clk`` edge
+     - any
+   * - Register-port resets (``reg_rst_n`` low)
+     - at most 1, of any length from one ``reg_clk`` edge
+     - any
+   * - Registers
+     - 1, reset value 0
+     - 6 and the table
+
+The record of accesses holds the state of each access (waiting, acknowledged
+or abandoned), the last access performed, whether a core reset has begun since
+then, and the ``clk`` edges since the last ``reg_ack`` rose. The rules come
+from the interface page (Apiary-MCE interface, sections Register port and
+Requests that meet) and from the rules that release 4.2 adds for a core reset
+of any length starting at any point of an access. Each is an assertion in the
+rule where it can first be broken:
+
+- ``reg_ack`` comes only while the requester waits, and for the access it
+  waits for. Since the requester moves on at every ``reg_ack``, this also
+  checks that each access is acknowledged once and that ``reg_ack`` is high
+  for one cycle.
+- A read returns the data of its own access.
+- Accesses are performed in the order they were presented, and an access is
+  performed a second time only after a core reset has begun.
+- An access that was already acknowledged is performed again only if it is a
+  write whose ``reg_ack`` rose less than three ``clk`` cycles before the core
+  reset began. A repeat that a later core reset cuts before the register block
+  answers may be performed once more.
+- A write whose ``reg_ack`` comes after a core reset began must be performed
+  after that reset, and before any later access.
+- The holding registers and the read data are never taken in the cycle in
+  which they change.
+
+Two liveness properties close the list. From every state the requester can
+reach a state with no access waiting, and every write that a core reset owes
+can still be performed.
+
+The model has no address or data bits, since an access is known by its
+number. Unmapped addresses, the scan chain,
+clock gating and the second reset synchroniser ``u_port_rst_sync`` (which only
+drops the valid outputs) are not modelled. A table read is abortable in the
+model until it is answered, which is more than ``mce_regs`` allows. The
+release of ``rst_n`` is free, so its synchroniser needs no metastable choice.
+
 Decisions
 ---------
 
@@ -205,8 +292,12 @@ them, they are proposed for it.
 Results
 -------
 
-Both models pass. Figures are from ``make model`` on the development machine,
-four threads, with other jobs running.
+The link and pipeline models pass. Figures are from ``make model`` on the
+development machine, four threads, with other jobs running. The register-port
+model fails on release 4.2 as described below. Its figures are from one
+thread, because on more the count at the first error depends on the order in
+which the threads reach it (318,469 and 839,984 states in two runs on three
+threads, 1 s and 3 s).
 
 .. list-table::
    :header-rows: 1
@@ -223,12 +314,77 @@ four threads, with other jobs running.
      - 1,541,896
      - 4,307,236
      - 51 s
+   * - ``mce_regport``, to the first error, one thread
+     - 381,136
+     - 817,621
+     - 3 s
+   * - ``regport_release_41``, to the first error, one thread
+     - 51,519
+     - 114,053
+     - below 1 s
 
 The whole of ``make model``, with generation and compiling, takes about four
 minutes. The link model spends about 50 s exploring and the rest in the
 liveness pass, which runs on one thread. Its lengths stop at 6 because that is the least at which
 an operand spans all three pages. The pipeline model with lengths up to 32
 has 14.2 million states and took 750 s, so it is cut to 24.
+
+The register-port model ends on ``access performed ahead of a write that the
+core reset undid``. This is a miss of release 4.2, and the model keeps failing
+on it in ``make model`` until the crossing is changed. On one thread the
+shortest case is this. A write is performed and ``acknowledge`` is up when
+``rst_n`` falls, just before the ``reg_clk`` edge that raises ``reg_ack``. The
+core reset clears the register and sets ``repeat_pending``. While the core is
+still in reset, ``reg_rst_n`` falls, and ``reg_reset_on_clk`` clears
+``repeat_pending``. The core reset ends with no repeat, and the next access, a
+read, finds the register at its reset value although the write was
+acknowledged after the reset began. A second path reaches the same loss with
+the register-port reset outside the core reset. The repeat is in flight at
+the register block when ``reg_rst_n`` falls, and a second core reset cuts it
+while ``reg_reset_on_clk`` is still high, which keeps ``repeat_pending`` from
+being set again. Both paths need a register-port reset between the
+acknowledge of a cut write and the end of its repeat.
+
+We ran the model with its bounds edited to see what else holds. These edits
+are not kept in the make rules. Every run is on three threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - States
+     - Verifier time
+     - Result
+   * - As kept, search continued past every error
+     - 3,659,330
+     - 10 s
+     - only the error above
+   * - No register-port reset
+     - 259,157
+     - 3 s
+     - pass, both liveness properties included
+   * - No register-port reset, one ``clk`` edge per ``reg_clk`` period
+     - 185,471
+     - 1 s
+     - pass
+   * - No core reset
+     - 38,242
+     - 1 s
+     - pass
+   * - Register-port reset only outside a core reset
+     - 357,523
+     - 1 s
+     - the error above
+   * - ``repeat_pending`` left alone by the register-port reset
+     - 3,779,738
+     - 45 s
+     - pass
+
+The last run suggests the fix. The RTL would then need another way to clear
+``repeat_pending`` at power-up, which the model does not cover because it
+starts after both resets. Apart from this miss, the crossing of release 4.2
+meets every rule above for any order of edges and any metastable outcome
+within the bounds.
 
 Findings
 --------
@@ -365,6 +521,16 @@ model byte offset of 1 as byte 16. Their cases are L1 to L8 in the case file.
      - S 5, d 2, length 3
      - stored byte differs
      - P13
+   * - ``regport_release_41`` (release 4.1's crossing, whose handshake
+       flops the core reset clears)
+     - A read has its ``acknowledge`` up and ``ack_seen`` follows it when
+       ``rst_n`` falls. The reset clears ``acknowledge`` and
+       ``request_seen``, but ``reg_ack`` still rises. ``ack_seen`` falls at
+       that edge, so the port is idle in the ``reg_ack`` cycle, while the
+       requester still holds ``reg_req``, and takes the same read again.
+       The clk side performs it once the reset ends.
+     - acknowledged access performed again
+     - none
 
 The reach faults are caught at the TLB request itself and the others at the
 status transfer, or at the late response that follows it, where the next

@@ -1,7 +1,9 @@
-# Murphi models of the link and of the overlap pipeline, run outside CI
+# Murphi models of the link, the overlap pipeline and the register-port
+# crossing, run outside CI
 
 MODEL_DIR ?= build/model
-MODEL_NAMES := mce_link mce_pipe
+MODEL_NAMES := mce_link mce_pipe mce_regport
+MODEL_FAILS := regport_release_41
 MODEL_THREADS := 4
 MODEL_SECONDS := 300
 MODEL_RUMUR = rumur --threads $(MODEL_THREADS) --deadlock-detection stuck --output $@ $<
@@ -26,8 +28,9 @@ $(MODEL_DIR)/%.bin: $(MODEL_DIR)/%.c
 	$(MODEL_CC)
 
 # Each model must finish inside the limit with no error. The verifier exits 0
-# only when it found none, and a time-out is a failure.
-model: $(MODEL_NAMES:%=$(MODEL_DIR)/%.bin)
+# only when it found none, and a time-out is a failure. Each run in
+# MODEL_FAILS must end on its own error, named in fault_error_<name>.
+model: $(MODEL_NAMES:%=$(MODEL_DIR)/%.bin) $(MODEL_FAILS:%=$(MODEL_DIR)/faults/%.bin)
 	@status=0; \
 	for name in $(MODEL_NAMES); do \
 	  log=$(MODEL_DIR)/$$name.log; \
@@ -46,6 +49,16 @@ model: $(MODEL_NAMES:%=$(MODEL_DIR)/%.bin)
 	    echo "model $$name: pass, $$summary ($$seconds s wall)"; \
 	  fi; \
 	done; \
+	$(foreach name,$(MODEL_FAILS), \
+	  log=$(MODEL_DIR)/faults/$(name).log; \
+	  timeout $(MODEL_SECONDS) $(MODEL_DIR)/faults/$(name).bin > $$log 2>&1; rc=$$?; \
+	  if [ $$rc -eq 1 ] && grep -q ': $(fault_error_$(name))$$' $$log; then \
+	    echo "model $(name): fails as it must, $(fault_error_$(name))"; \
+	  elif [ $$rc -eq 124 ]; then \
+	    echo "model $(name): FAIL, cut off after $(MODEL_SECONDS) s"; status=1; \
+	  else \
+	    echo "model $(name): FAIL (exit $$rc), \"$(fault_error_$(name))\" not found in $$log"; status=1; \
+	  fi;) \
 	exit $$status
 
 # Design faults that the models must catch. Each one is a sed edit of a model
@@ -56,7 +69,8 @@ MODEL_FAULTS := link_fetch_drain link_tlb_drain link_store_drain link_irq_first 
 	link_irq_over_fault \
 	pipe_no_base pipe_one_history pipe_no_h1_preload pipe_one_line_shift \
 	pipe_readback_early pipe_readback_stale pipe_readback_own_line pipe_no_queue_read \
-	pipe_short_queue pipe_pattern_phase
+	pipe_short_queue pipe_pattern_phase \
+	regport_release_41
 
 # status before every fetch has returned
 fault_edit_link_fetch_drain := /slot\[t\]\.state = SLOT_FREE endforall/d
@@ -97,6 +111,10 @@ fault_edit_pipe_short_queue := s/^  QUEUE_LINES : 4;$$/  QUEUE_LINES : 1;/;s/^  
 # pattern phase from the step number, ignoring the destination offset
 fault_edit_pipe_pattern_phase := s/modulo((first_line + j) \* LINE_BYTES - destination, distance)/modulo(j * LINE_BYTES, distance)/
 
+# release 4.1's clk side, whose handshake flops the core reset clears
+fault_edit_regport_release_41 := s/^  RELEASE     : 42;$$/  RELEASE     : 41;/
+fault_error_regport_release_41 := acknowledged access performed again
+
 $(MODEL_DIR)/faults/link_%.m: murphi/mce_link.m mk/model.mk
 	@mkdir -p $(@D)
 	sed '$(fault_edit_link_$*)' $< > $@
@@ -106,6 +124,11 @@ $(MODEL_DIR)/faults/pipe_%.m: murphi/mce_pipe.m mk/model.mk
 	@mkdir -p $(@D)
 	sed '$(fault_edit_pipe_$*)' $< > $@
 	@if cmp -s $< $@; then echo "model fault pipe_$*: the edit did not apply" >&2; rm -f $@; exit 1; fi
+
+$(MODEL_DIR)/faults/regport_%.m: murphi/mce_regport.m mk/model.mk
+	@mkdir -p $(@D)
+	sed '$(fault_edit_regport_$*)' $< > $@
+	@if cmp -s $< $@; then echo "model fault regport_$*: the edit did not apply" >&2; rm -f $@; exit 1; fi
 
 .SECONDARY: $(MODEL_NAMES:%=$(MODEL_DIR)/%.c) \
 	$(MODEL_FAULTS:%=$(MODEL_DIR)/faults/%.m) $(MODEL_FAULTS:%=$(MODEL_DIR)/faults/%.c)

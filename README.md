@@ -456,7 +456,7 @@ in `handoff/fast/`. `make lanes8-views` builds those of release 4.0 into
 | `sram/`, `sim/` | behavioural models of the macros and of the clock-gate cell |
 | `tb/`, `tests/` | testbench, vectors and the failing cases of the project checks |
 | `model/` | byte-by-byte reference model and the vector generator |
-| `murphi/` | Murphi models of the link protocol and the overlap pipeline |
+| `murphi/` | Murphi models of the link protocol, the overlap pipeline and the register-port crossing |
 | `constraints/` | SDC for the functional and scan shift modes, and the functional SDC of release 3.0 at 909 ps |
 | `flow/` | layout scripts and settings, by stage, with the release 1.1 ECO stages, the release 2.0 settings, floorplan and spares, the release 2.1 ECO stages, the release 3.0 settings and anchor stage, and the release 4.0 and 4.1 settings |
 | `scripts/` | project checks, reports and the layout picture |
