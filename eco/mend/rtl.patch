@@ -163,7 +163,7 @@ diff -ruN a/rtl/mce_seq.sv b/rtl/mce_seq.sv
    logic [5:0]  credits;
    logic        irq;
  
-@@ -358,14 +359,16 @@
+@@ -358,14 +359,15 @@
    assign history_next = history_index + 6'd1;
  
    // op2 fault inside the line that this step would read
@@ -173,8 +173,8 @@ diff -ruN a/rtl/mce_seq.sv b/rtl/mce_seq.sv
 +  // after the operand 1 check of the same step.
    logic cut;
    logic cut_partial;
+-  logic window_fault;
 +  logic cut_whole;
-   logic window_fault;
  
    assign cut         = is_mvcl && phase == PHASE_STEP && more2 && fetch_fault2 && read2_slot == fetch_fault2_slot;
    assign cut_partial = cut && shift2 != 5'd0;
@@ -182,7 +182,7 @@ diff -ruN a/rtl/mce_seq.sv b/rtl/mce_seq.sv
  
    // operand 2 lines read in order, one read each
    logic streaming2;
-@@ -509,6 +512,15 @@
+@@ -509,6 +511,15 @@
              if (cut_partial) begin
                candidate.hi = 5'd31 - shift2;
              end
@@ -198,26 +198,28 @@ diff -ruN a/rtl/mce_seq.sv b/rtl/mce_seq.sv
            end
          endcase
        end
-@@ -580,8 +592,8 @@
+@@ -580,8 +591,8 @@
    // fault, operand 2 fault at the next byte, interrupt. An interrupt waits for step 0,
    // because the first line boundary after a misaligned start is the end of that step.
    assign stop_op1 = checks && entry1_valid && entry1_fault;
 -  assign stop_op2 = checks && entry1_valid && !entry1_fault && ((first && first_fault2) || window_fault);
 -  assign stop_irq = checks && entry1_valid && !entry1_fault && !first && !window_fault && irq;
-+  assign stop_op2 = checks && entry1_valid && !entry1_fault && ((first && first_fault2) || window_fault || cut_whole);
-+  assign stop_irq = checks && entry1_valid && !entry1_fault && !first && !window_fault && !cut_whole && irq;
++  assign stop_op2 = checks && entry1_valid && !entry1_fault && ((first && first_fault2) || cut_whole);
++  assign stop_irq = checks && entry1_valid && !entry1_fault && !first && !cut_whole && irq;
    assign stop     = state == STATE_RUN && (stop_op1 || stop_op2 || stop_irq);
  
    assign ready = !blocked
-@@ -670,6 +682,7 @@
+@@ -668,8 +679,8 @@
+       history_below     <= 1'b0;
+       back_slot         <= '0;
        gap_count         <= 3'd4;
-       window_fault      <= 1'b0;
+-      window_fault      <= 1'b0;
        first_fault2      <= is_mvcl && !bytes2_zero && pcu_code2[0] != 3'd0;
 +      zero_shift        <= offset2 == offset1;
        if (is_mvcl) begin
          pad_state <= pad_sum[32:5] != 28'd0 ? PAD_ALL : PAD_PART;
          pad_count <= pad_sum[32:5];
-@@ -700,7 +713,7 @@
+@@ -700,7 +711,7 @@
          load_index <= 1'b1;
        end else begin
          mode <= MODE_WINDOW;
@@ -226,12 +228,22 @@ diff -ruN a/rtl/mce_seq.sv b/rtl/mce_seq.sv
            phase <= PHASE_PRIME;
          end
        end
-@@ -884,7 +897,7 @@
+@@ -785,9 +796,6 @@
+           if (is_mvcl) begin
+             steps_done <= steps_done + 28'd1;
+           end
+-          if (cut) begin
+-            window_fault <= 1'b1;
+-          end
+         end
+ 
+         PHASE_GAP: begin
+@@ -884,7 +892,7 @@
          fault_code <= pcu_code1[page_select1];
        end else if (stop_op2) begin
          end_code   <= END_OP2_XLATE;
 -        fault_code <= window_fault ? fetch_fault2_code : pcu_code2[0];
-+        fault_code <= window_fault || (cut_whole && !(first && first_fault2)) ? fetch_fault2_code : pcu_code2[0];
++        fault_code <= cut_whole && !(first && first_fault2) ? fetch_fault2_code : pcu_code2[0];
        end else begin
          end_code <= END_INTERRUPTED;
        end
