@@ -76,11 +76,12 @@ checks-test: scan-shift-test reset-xcheck-test reset-xcheck-payload-test
 # the RTL of each release. Release 2.0 has the 1.1 RTL.
 PROBE_DIR ?= build/probes/immediate_status
 PROBE_RELEASES := 1.0:24:design.json 1.1:24:eco/design.json 2.1:24:eco/eco2/design.json \
-    3.0:25:eco/fast/design.json 4.0:25:eco/lanes8/design.json 4.1:25:eco/lowpower/design.json
+    3.0:25:eco/fast/design.json 4.0:25:eco/lanes8/design.json 4.1:25:eco/lowpower/design.json \
+    4.2:25:eco/mend/design.json
 
 .PHONY: immediate-status-probe
 
-immediate-status-probe: eco1-sources eco2-sources fast-sources lanes8-sources lowpower-sources
+immediate-status-probe: eco1-sources eco2-sources fast-sources lanes8-sources lowpower-sources mend-sources
 	for entry in $(PROBE_RELEASES); do \
 	    IFS=: read name cycles design <<< "$$entry"; folder=$(PROBE_DIR)/$$name; rm -rf $$folder; mkdir -p $$folder; \
 	    python3 -c "import sys; sys.path.insert(0, 'scripts'); import sim_files; \

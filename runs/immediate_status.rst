@@ -117,3 +117,10 @@ delay only, not on a netlist. If the harness holds the resets low from time
 the first ``reg_clk`` edge after the release. This is an artifact of the
 simulation start, because a flop's asynchronous set acts on the level in
 silicon, so both resets fall 0.1 ns after time 0 instead.
+
+Run IS2
+-------
+
+Run IS2 is the same rule with release 4.2 added to it (``eco/mend/design.json``),
+on the sources of commit afde603. All seven runs passed, and 4.2 gave every count
+of 4.1, 25 cycles to ``sts_valid`` among them.

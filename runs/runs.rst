@@ -591,3 +591,14 @@ ideal clocks before the tree. Area is standard-cell area without macros.
      - not run
      - not run
      - ``immediate_status.rst``
+   * - IS2, IS1's probe with release 4.2 added
+     - afde603
+     - RTL of releases 1.0 to 4.2: 4.2 gives every count of 4.1, 25 cycles to ``sts_valid`` among them
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``immediate_status.rst``
