@@ -12,7 +12,11 @@ LOWPOWER_PATCHES := $(wildcard eco/lowpower/rtl.patch eco/lowpower/bench_vectors
 
 .PHONY: lowpower-sources lowpower-bench lowpower-mutants
 
-$(LOWPOWER_SRC)/applied.txt: $(ECO1_PATCHES) $(ECO2_PATCHES) $(FAST_PATCHES) $(LANES8_PATCHES) $(LOWPOWER_PATCHES) $(shell find $(ECO1_COPIED) -type f 2>/dev/null)
+# The copy is made again when the list of patches changes, as well as a patch.
+LOWPOWER_PATCH_LIST := $(LOWPOWER_DIR)/patch_list.txt
+$(shell mkdir -p $(LOWPOWER_DIR); test "$$(cat $(LOWPOWER_PATCH_LIST) 2> /dev/null)" = "$(LOWPOWER_PATCHES)" || echo "$(LOWPOWER_PATCHES)" > $(LOWPOWER_PATCH_LIST))
+
+$(LOWPOWER_SRC)/applied.txt: $(ECO1_PATCHES) $(ECO2_PATCHES) $(FAST_PATCHES) $(LANES8_PATCHES) $(LOWPOWER_PATCHES) $(LOWPOWER_PATCH_LIST) $(shell find $(ECO1_COPIED) -type f 2>/dev/null)
 	rm -rf $(LOWPOWER_DIR)/src_new
 	mkdir -p $(LOWPOWER_DIR)/src_new $(LOWPOWER_SRC)
 	cp -r $(ECO1_COPIED) $(LOWPOWER_DIR)/src_new/
