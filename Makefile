@@ -47,15 +47,18 @@ early: flow-ci
 # the compact floorplan's failing case.
 ci:
 	python3 scripts/ci_steps.py --logs build/ci_logs \
-	    "source copies=$(MAKE) --no-print-directory eco1-sources eco2-sources fast-sources lanes8-sources lowpower-sources" \
+	    "source copies=$(MAKE) --no-print-directory eco1-sources eco2-sources fast-sources lanes8-sources lowpower-sources mend-sources" \
 	    "failing case of the CI runner=$(MAKE) --no-print-directory ci-steps-test" \
 	    @0-3:4 \
 	    "sign-off function checks=$(MAKE) --no-print-directory mutants" \
 	    "release 1.1 function checks=$(MAKE) --no-print-directory eco1-mutants" \
 	    "release 2.1 function checks=$(MAKE) --no-print-directory eco2-mutants eco2-reset-xcheck eco2-reset-xcheck-test" \
+	    "release 4.2 flow through global placement=$(MAKE) --no-print-directory mend-ci" \
+	    "release 4.2 early sign-off=$(MAKE) --no-print-directory mend-early" \
 	    @4-6:3 \
 	    "release 3.0 function checks=$(MAKE) --no-print-directory fast-mutants fast-reset-xcheck fast-reset-xcheck-test" \
 	    "release 4.0 function checks=$(MAKE) --no-print-directory lanes8-mutants lanes8-vectors-check-test lanes8-reset-xcheck lanes8-reset-xcheck-test" \
+	    "release 4.2 function checks=$(MAKE) --no-print-directory mend-mutants mend-vectors-check-test mend-reset-xcheck mend-reset-xcheck-test mend-p2-test" \
 	    @7-10:4 \
 	    "flow through global placement=$(MAKE) --no-print-directory flow-ci" \
 	    "early sign-off on the placed design=$(MAKE) --no-print-directory early" \

@@ -1183,3 +1183,60 @@ The Liberty models in ``handoff/lowpower/`` are characterized from the routed
 pin, so the models' clock pin and timing arcs keep the form of 4.0's, and
 ``scan_en`` high opens every gate, so scan shift clocks every flop and macro.
 
+
+Release 4.2
+-----------
+
+Release 4.2 is release 4.1 with two defects mended that releases 1.0 to 4.1
+have (interface specification, section Release 4.2). It drops into the hole
+left for 4.1: the outline, ports, pin shapes and pin order are those of the
+routed 4.1 layout, which sign-off compares in ``[frozen]``, and the LEF
+abstract and pin list are byte for byte 4.1's. The parent drives the same
+clocks and constraints. The views are in ``handoff/mend/``, built by ``make
+mend-views``.
+
+.. image:: layout_mend.png
+   :alt: Routed layout of release 4.2
+   :width: 200
+
+A parent on releases 1.0 to 4.1 must keep register accesses away from a core
+reset. If a core reset can start after the core side has performed an access
+and before, or just after, its ``reg_ack``, the next access can be completed
+with another access's data, a write can be acknowledged and never performed,
+and a write acknowledged during the reset can be lost. Firmware that meets a
+core reset reads back what it wrote last and writes it again. A move whose
+operands have the same offset in their lines also waits for source line 1 in
+those releases, so its first store comes later than the 12 cycles when the
+L1 returns that line late.
+
+In 4.2 every register access is performed and acknowledged exactly once
+through any core reset of one ``clk`` cycle or more, and a write whose
+``reg_ack`` comes after the core reset began is in effect after it. One whose
+``reg_ack`` rose less than three ``clk`` cycles before ``rst_n`` fell may be
+performed again too. When the register-port reset overlaps the core reset,
+the two act as the reset at power-up, and a write cut by the core reset is
+not performed again. The register-port reset now also reaches a third
+synchronizer, ``u_reg_rst_clk_sync`` on ``clk``, with the same bound from the
+pin as ``u_reg_rst_sync``.
+
+.. list-table:: What release 4.2 changes for the parent (run M3)
+   :header-rows: 1
+
+   * - Item
+     - Release 4.1
+     - Release 4.2
+   * - Workload power at 1.1 GHz (typical corner)
+     - 70.87 mW
+     - 71.02 mW
+   * - Static drop at the same 15 and 18 feed points
+     - 1.52% VDD, 1.55% VSS
+     - 1.57% VDD, 1.62% VSS
+   * - Clock insertion and skew, SS / FF
+     - 330.4 / 191.1 ps, 62.9 / 44.2 ps
+     - 338.2 / 192.4 ps, 63.9 / 39.2 ps
+   * - Port paths, corrected check (SS setup, FF hold)
+     - +24.5 ps, +21.7 ps, outside clock 197.9 ps at FF
+     - +23.1 ps, +20.7 ps, outside clock 200.0 ps at FF
+   * - Spare cells
+     - 390 in 39 groups
+     - 390 in 39 groups (``handoff/mend/apiary_mce_spares.txt``)

@@ -16,6 +16,8 @@ Release 3.0 has the function of release 2.1 with ``clk`` at 1.1 GHz; section
 Release 3.0 at the end names what changes in its cycle timing. Release 4.0 is
 release 3.0 with eight translate lanes instead of twelve (section Release 4.0).
 Release 4.1 is release 4.0 with clock gates for power (section Release 4.1).
+Release 4.2 is release 4.1 with the register port's handling of a core reset
+and the first store of equal offsets mended (section Release 4.2).
 
 Clocks and resets
 -----------------
@@ -548,7 +550,9 @@ Requests that meet
        flight when the core reset starts (performed, ``reg_ack`` not yet
        given) is performed again after the reset and turns the engine on
        without a new write. Firmware holds its ``CONTROL`` writes until it has
-       handled a core reset.
+       handled a core reset. This holds in release 4.2. Releases 1.0 to 4.1
+       can fail it when the reset starts after the core side has performed the
+       access (section Release 4.2).
    * - A register-port reset during an access
      - The access is abandoned; ``reg_ack`` is not given. If the core side had
        already performed it, the effect stays. The next access after the reset
@@ -648,3 +652,35 @@ Release 4.1
 Release 4.1 is release 4.0 with clock gates for power. Nothing on this page
 changes: every port, field, register, reset value and cycle is that of
 release 4.0, and ``ID`` still reads 0x4D43_4508.
+
+Release 4.2
+-----------
+
+Release 4.2 is release 4.1 with two defects mended that releases 1.0 to 4.1
+have. Every port, field, register, reset value and cycle is that of 4.1 when
+no core reset meets a register access, and ``ID`` still reads 0x4D43_4508.
+
+.. list-table:: What release 4.2 changes
+   :header-rows: 1
+
+   * - Case
+     - Releases 1.0 to 4.1
+     - Release 4.2
+   * - A core reset that starts after the core side has performed a register
+       access and before, or just after, its ``reg_ack``
+     - The port can start the finished access again in its ``reg_ack`` cycle.
+       The duplicate's ``reg_ack`` then completes the next access, so a read
+       returns another access's data, a write is acknowledged and never
+       performed, or ``reg_ack`` comes with no access in flight. A write
+       acknowledged during the reset can be lost, so ``CONTROL`` reads its
+       reset value after it.
+     - Every access is performed and acknowledged exactly once. A write whose
+       ``reg_ack`` comes after the core reset began is in effect after it, and
+       one whose ``reg_ack`` rose less than three ``clk`` cycles before
+       ``rst_n`` fell may be performed again too.
+   * - A non-overlapping MVC or MVCL with ``addr1`` mod 32 = ``addr2`` mod 32
+     - The first store beat waits for source line 1, so it comes 9 cycles
+       after that line even where the first destination line needs line 0
+       alone.
+     - The first store beat comes 9 cycles after the last source line that it
+       needs, as for every other offset pair.

@@ -149,6 +149,7 @@ Release  Command transfer to ``sts_valid`` (cycles)
 3.0      25
 4.0      25
 4.1      25
+4.2      25 (run IS2)
 =======  =========================================
 
 The end codes, the CC and the updated fields of each instruction for each end
@@ -504,11 +505,15 @@ and its results are registered at edge t+5.
 
 A non-overlapping MVC or an MVCL move step uses rotator 2 on the operand 2
 window with sh2 = (S - D) mod 32. With delta = (S mod 32) - (D mod 32), step j
-needs source lines j-1 and j when delta < 0, and lines j and j+1 when
-delta >= 0, in which case the first step reads one extra line a cycle
-earlier. One new line is read per step, and a line that no in-range byte needs
-is not waited for (the last beat, a pad beat, or a beat cut by a stop). The
-merge stores bytes lo..hi, taking ``pad`` from ``pad_from`` on.
+needs source lines j-1 and j when delta < 0, line j alone when delta = 0, and
+lines j and j+1 when delta > 0, in which case the first step reads one extra
+line a cycle earlier. With delta = 0 the window would hold line j beside line
+j-1, where no 5-bit shift reaches it, so each step reads its line into H2 and
+rotator 2 takes {H1, H2} at sh2 = 0 without shifting the window. Releases 1.0
+to 4.1 run delta = 0 as delta > 0 and wait for line j+1 (section Release 4.2).
+One new line is read per step, and a line that no in-range byte needs is not
+waited for (the last beat, a pad beat, or a beat cut by a stop). The merge
+stores bytes lo..hi, taking ``pad`` from ``pad_from`` on.
 
 First beat of a move
 ~~~~~~~~~~~~~~~~~~~~
@@ -533,8 +538,11 @@ Cycle  Stage
 9      ``st_valid`` high, first store beat at the port
 =====  ==========================================================
 
-That is 9 cycles, or 10 when delta >= 0 and the first step also needs line 1,
-which arrives a cycle later. The store buffer is always empty when an
+That is 9 cycles, or 10 when delta > 0 and the first step also needs line 1,
+which arrives a cycle later. In releases 1.0 to 4.1 a move with delta = 0 also
+waits for line 1, which it does not need, so its first beat leaves 9 cycles
+after line 1 and misses the limit when line 1 comes more than three cycles
+after line 0. The store buffer is always empty when an
 instruction starts, so its bypass is always taken for the first beat. Through
 the macros (write, read and read register) the beat would leave in cycle 12 or
 13, so the bypass is what keeps us inside the limit. With reordered returns
@@ -650,6 +658,8 @@ no port of that domain accepts a transfer.
      - Runs on. An access waits, since the core side does not acknowledge.
      - The waiting access is performed, so a write lands in the reset
        registers. One already performed before the reset is performed again.
+       Releases 1.0 to 4.1 can lose, repeat or misdirect an access here
+       (section Release 4.2).
 
 .. list-table:: Register-port reset (``reg_rst_n``) alone
    :header-rows: 1
@@ -671,7 +681,8 @@ no port of that domain accepts a transfer.
      - Unchanged
 
 In the crossing only the request, the acknowledge and their synchronizers are
-reset. The address, write-data and read-data holding registers have no reset
+reset (in release 4.2 the core side's by the register-port reset, section
+Release 4.2). The address, write-data and read-data holding registers have no reset
 and are loaded only while their own side is idle, so a reset on one side
 cannot change what the other side is sampling. The core side performs an
 access and raises the acknowledge only while its synchronized request is high,
@@ -2036,6 +2047,113 @@ routed DEF in ``[frozen]``, holds 4.0's die area and the committed views in
 lowpower-views`` the hand-off views and ``make lowpower-signoff`` runs the
 configuration and the project's checks.
 
+Release 4.2
+-----------
+
+Release 4.2 is release 4.1 with two defects mended that every release from
+1.0 to 4.1 has: the register port can lose, repeat or misdirect an access
+that a core reset meets, and a move whose operands have the same offset in
+their lines waits for a source line that its first store beat does not need.
+Everything else behaves as in 4.1, cycle for cycle, at the same 909 ps. The
+outline, pins and pin order are 4.1's, so 4.2 drops into 4.1's hole. It is
+laid out again from synthesis with 4.1's settings.
+
+Register port across a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In releases 1.0 to 4.1 the core reset clears the core side of the handshake,
+its request synchronizer and its acknowledge, out of the four-phase order.
+Two things then go wrong.
+
+- The acknowledge synchronizer on the ``reg_clk`` side can fall in the same
+  cycle as the request. The port then counts itself idle in the ``reg_ack``
+  cycle, while ``reg_req`` still carries the finished access, and starts it
+  again. The duplicate's acknowledge completes the requester's next access, so
+  a read returns another access's data and a write is acknowledged and never
+  performed, or it comes with no access in flight.
+- A write that the core side performed and acknowledged just before the reset
+  is acknowledged on ``reg_clk`` while the reset clears its register. The
+  request falls with ``reg_ack``, so after the reset nothing performs the
+  write again, and ``CONTROL`` reads its reset value.
+
+In 4.2 the core side's request synchronizer and acknowledge are reset by the
+register-port reset, through a third synchronizer on ``clk``
+(``u_reg_rst_clk_sync``), and never by the core reset, so the handshake keeps
+its order through any core reset. The core reset only stops the access in
+flight: it clears ``in_flight``, ``dropped`` and ``acc_valid`` with the
+register block, and no access starts while it lasts. A request that is still
+up after the release is performed from its start.
+
+One case needs more. When the core reset starts with the acknowledge up and
+the request still seen, ``reg_ack`` may follow after the reset has cleared the
+register that the write set. Such a write is marked at the first edge of the
+reset (``repeat_pending``) and performed again from the held access fields as
+soon as the reset ends, ahead of any later access. The repeat gives no
+acknowledge and leaves the read data alone. The core side sees the request
+fall two ``clk`` edges after ``reg_ack``, so a write whose ``reg_ack`` rose
+less than three ``clk`` cycles before ``rst_n`` fell is repeated too.
+
+.. list-table:: A core reset during an access, release 4.2
+   :header-rows: 1
+
+   * - Core reset starts
+     - Outcome
+   * - Before the core side starts the access
+     - Performed after the reset, acknowledged once
+   * - While the core side performs it, acknowledge not yet up
+     - Performed again from its start after the reset, acknowledged once
+   * - Acknowledge up, ``reg_ack`` not yet given (or given less than three
+       ``clk`` cycles earlier)
+     - ``reg_ack`` as usual. A write is performed again after the reset.
+   * - ``reg_ack`` three or more ``clk`` cycles earlier
+     - Nothing more; the reset clears the register as usual
+
+A register-port reset abandons an access as before. It now also clears the
+core side's request synchronizer and acknowledge directly, which a falling
+request did before, and it drops a pending repeat. The block has no
+power-on reset, so both resets asserted together must leave nothing pending,
+and a register-port reset that overlaps the core reset therefore loses a
+write that the core reset cut. Without resets the port behaves exactly as in
+4.1.
+
+The crossing was model-checked with Rumur (``murphi/mce_regport.m``,
+Apiary-MCE models, section Register-port model) and swept in the bench's
+``registers`` run (run B42). The model finds every rule met except the
+overlap above, which it reports, and release 4.1's crossing fails it with an
+acknowledged access performed again.
+
+First store of equal offsets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.0 to 4.1 send delta = 0 through the primed program of delta > 0:
+the window is loaded with line 0 and step j reads line j+1, although every
+byte of step j comes from line j. The first store beat therefore waits for
+source line 1. With line 1 returned 40 cycles after line 0 it leaves 9 cycles
+after line 1, and with in-order returns a few cycles apart it misses the 12
+cycles from the first return beat. The data is right.
+
+In 4.2 delta = 0 runs without the primed line, as delta < 0 does, and each
+step reads its line into H2 (section Steps). The first beat leaves 9 cycles
+after line 0. The 4.2 bench counts every non-overlapping move of every run
+from the last source line that its first beat needs, and the worst is 10
+cycles (runs B42 and M3); on the 4.1 RTL the same bench measures 50 cycles
+for an equal-offset move with line 1 returned 40 cycles late. An MVCL whose operand 2 faults in line j stops before step j,
+after that step's operand 1 check, which stores the same bytes and gives the
+same status as 4.1, where step j-1 read line j and the MVCL stopped after it.
+
+Building release 4.2
+~~~~~~~~~~~~~~~~~~~~
+
+``eco/mend/rtl.patch`` and ``eco/mend/bench.patch`` are applied after the 4.1
+patches to a copy in ``build/mend/src``, with the design description
+``eco/mend/design.json``. The 4.1 make rules build it in ``build/mend/`` with
+4.1's settings and constraints. Release 4.2 has its own sign-off
+configuration, ``signoff/apiary_mce_mend.toml``, which includes the locked
+4.1 limits, keeps ports, pins, pin order and outline against 4.1's routed DEF
+in ``[frozen]`` and holds the committed views in ``handoff/mend/``. ``make
+mend-flow`` builds the layout, ``make mend-views`` the hand-off views and
+``make mend-signoff`` runs the configuration and the project's checks.
+
 Verification
 ------------
 
@@ -2078,7 +2196,13 @@ sign-off limits hold as goals.
      - bytes per cycle over lanes at least 0.94
    * - ``FIGURE move_first_store_cycles N``
      - Worst over the run's non-overlapping moves with in-order returns, in
-       cycles from the first return beat to the first store beat
+       cycles from the first return beat to the first store beat. In the
+       release 4.2 bench, worst over every non-overlapping MVC and MVCL of
+       the run whose first store beat holds a source byte, in cycles from
+       the return of the last source line that the beat needs to
+       ``st_valid``, and also from the first return beat where the L1
+       returns in request order at a fixed latency. Every such case fails
+       above 12.
      - at most 12
 
 Two Murphi models check the memory-ordering rules before the aligner and merge

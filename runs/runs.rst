@@ -602,3 +602,47 @@ ideal clocks before the tree. Area is standard-cell area without macros.
      - not run
      - not run
      - ``immediate_status.rst``
+   * - B42, 4.2 bench on the 4.1 and 4.2 RTL
+     - 52c573b
+     - bench: ``directed``, ``reorder`` and ``registers`` fail on 4.1 (first store 50 cycles, lost and repeated register accesses), all 12 runs pass on 4.2 with the first store at 10
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``mend.rst``
+   * - RM1, register-port model
+     - c54b6be
+     - Rumur: 4.1's crossing fails at once; 4.2 meets every rule but a register-port reset overlapping the core reset (3.7 million states, 10 s)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``mend.rst``
+   * - M1, release 4.2 in 4.1's outline
+     - 48220ad
+     - sign-off, every check passing but ``rebuilt`` and ``record`` (no views yet); M2 on the same layout with the bench patch and views: SIGNOFF PASS with ``--record``
+     - +18.2
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 42,173 synthesized
+     - 8,664
+     - ``mend.rst``
+   * - M3, 4.2 without the dead window flag
+     - afde603
+     - SIGNOFF PASS with ``--record``, 30 checks; 71.02 mW; every project check passing
+     - +47.6
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 42,407 synthesized
+     - 8,623
+     - ``mend.rst``

@@ -139,3 +139,23 @@ apiary_mce_lowpower,synth_cells,42098
 apiary_mce_lowpower,timed_endpoints,57410
 apiary_mce_lowpower,translate_bytes_per_lane,1.0025
 apiary_mce_lowpower,wire_length_um,616736
+apiary_mce_mend,bench_compare_bytes_per_cycle,32
+apiary_mce_mend,bench_cycles,10897
+apiary_mce_mend,bench_move_bytes_per_cycle,31.94
+apiary_mce_mend,bench_move_first_store_cycles,10
+apiary_mce_mend,bench_translate_bytes_per_cycle,8.02
+apiary_mce_mend,bench_translate_lanes,8
+apiary_mce_mend,cell_area_um2,8623.36
+apiary_mce_mend,core_area_um2,31824.6
+apiary_mce_mend,die_area_um2,31824.6
+apiary_mce_mend,excepted_endpoints,348
+apiary_mce_mend,exceptions,15
+apiary_mce_mend,hold_slack_ns,0.008177
+apiary_mce_mend,max_delays_ns,14.909
+apiary_mce_mend,period_ns,0.909
+apiary_mce_mend,power_mw,71.0168
+apiary_mce_mend,setup_slack_ns,0.047648
+apiary_mce_mend,synth_cells,42407
+apiary_mce_mend,timed_endpoints,57424
+apiary_mce_mend,translate_bytes_per_lane,1.0025
+apiary_mce_mend,wire_length_um,616132

@@ -11,7 +11,34 @@ and twelve 256x32 translate-table replicas: 145.368 by 290.520 um in releases
 1.0 and 1.1, and 129.924 by 259.740 um in the compact releases 2.0, 2.1 and
 3.0, the last at 1.1 GHz. Release 4.0 has eight lanes and eight replicas in
 126.198 by 252.180 um, also at 1.1 GHz, and release 4.1 is 4.0 with clock
-gates for power in the same outline.
+gates for power in the same outline. Release 4.2 is 4.1 with two defects of
+every earlier release mended, in 4.1's outline.
+
+**Release 4.2** is release 4.1 with the register port's handling of a core
+reset and the first store of equal offsets mended (specification, section
+Release 4.2). Its RTL and bench patches are in `eco/mend/`, applied after
+4.1's. Ports, pins, pin order, outline and the cycle of every port and
+register without a core reset are 4.1's, so 4.2 drops into 4.1's hole. It was
+laid out again from synthesis with 4.1's settings (run M3) and gave SIGNOFF
+PASS with `--record`, 30 checks, and every project check passing.
+It is not yet declared: the release run, one `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout, has not run on it.
+
+Releases 1.0 to 4.1 have two defects that 4.2 mends, and their figures below
+stand with them:
+
+- A core reset that starts after the core side has performed a register
+  access and before, or just after, its `reg_ack` can make the port start the
+  finished access again. The duplicate's `reg_ack` then completes the next
+  access, so a read returns another access's data, a write is acknowledged
+  and never performed, or `reg_ack` comes with no access in flight, and a
+  write acknowledged during the reset can be lost (`CONTROL` reads its reset
+  value). The 4.2 bench's core-reset sweep fails on the 4.1 RTL (run B42).
+- A non-overlapping MVC or MVCL whose operands have the same offset in their
+  lines waits for source line 1 before its first store beat. Their first-store
+  figure of 10 cycles was measured with in-order returns only, counted from
+  the first return, and they miss the 12-cycle limit when line 1 of such a
+  move comes late (50 cycles with line 1 returned 40 cycles after line 0).
 
 **Release 4.1** is release 4.0 with clock gates designed for power: a strong
 gate in front of every SRAM, opened only in the cycles in which that macro is
@@ -107,20 +134,23 @@ are patches in `eco/eco2/`, applied after them. Those of 3.0 are patches in `eco
 both, those of 4.0 in `eco/lanes8/` and those of 4.1 in `eco/lowpower/`,
 applied last.
 
-<img src="doc/layout.png" alt="Routed layout of release 1.0" width="200"> <img src="doc/layout_compact.png" alt="Routed layout of release 2.0" width="179"> <img src="doc/eco2_spares.png" alt="Spares and nets of release 2.1" width="179"> <img src="doc/layout_fast.png" alt="Routed layout of release 3.0" width="179"> <img src="doc/layout_lanes8.png" alt="Routed layout of release 4.0" width="174"> <img src="doc/layout_lowpower.png" alt="Routed layout of release 4.1" width="174">
+<img src="doc/layout.png" alt="Routed layout of release 1.0" width="200"> <img src="doc/layout_compact.png" alt="Routed layout of release 2.0" width="179"> <img src="doc/eco2_spares.png" alt="Spares and nets of release 2.1" width="179"> <img src="doc/layout_fast.png" alt="Routed layout of release 3.0" width="179"> <img src="doc/layout_lanes8.png" alt="Routed layout of release 4.0" width="174"> <img src="doc/layout_lowpower.png" alt="Routed layout of release 4.1" width="174"> <img src="doc/layout_mend.png" alt="Routed layout of release 4.2" width="174">
 
 The pictures are the routed layouts of release 1.0 (run R4, left) and of
 release 2.0 (runs R6 and R7, middle, at the same scale), with their cells,
 macros and clock trees, and the 17 spares (red) and 34 nets that release 2.1
 uses and routes on the 2.0 layout (third; unused spares in blue), and the
 routed layout of release 3.0 (run H11, fourth) and of release 4.0 (runs N3
-and R11, fifth) and of release 4.1 (runs LP1 and R12, right). Release 1.1
+and R11, fifth), of release 4.1 (runs LP1 and R12, sixth) and of release 4.2
+(run M3, right). Release 1.1
 keeps the 1.0 layout and adds 248 cells around the row of table macros, which
 `doc/eco1_cells.png` shows.
 
 ## Targets and results
 
-Figures of release 4.1 come from run LP1 (layout of commit `c186842`,
+Figures of release 4.2 come from run M3 (layout and sign-off record of commit
+`afde603`) and the project checks on that layout, the bench rows from its own
+bench. Figures of release 4.1 come from run LP1 (layout of commit `c186842`,
 sign-off figures recorded by run LP2 at `70a20d5`) and the project checks on
 that layout; run R12 on `37e97de` rebuilt the same layout. Figures of release 4.0 come from run N3 (layout of commit `203dc61`, sign-off
 figures recorded at `a70b559`) and the project checks on that layout, the
@@ -136,41 +166,42 @@ three to their released DEFs, with the ECO's own figures of runs E1 and E2. The
 bench figures were measured by sign-off on each release's RTL. Layout figures
 of 1.0 equal those of run R4.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Release 2.0 | Release 2.1 | Release 3.0 | Release 4.0 | Release 4.1 |
-|---|---|---|---|---|---| --- | --- | --- |
-| Move rate, 16 KB misaligned MVCL | at least 31.5 B/cycle | 31.94 | 31.94 | 31.94 | 31.94 | 31.94 | 31.94 | 31.94 |
-| Compare rate, 256-byte CLC | at least 31.5 B/cycle | 32.00 | 32.00 | 32.00 | 32.00 | 32.00 | 32.00 | 32.00 |
-| Translate rate | at least 7.5 B/cycle | 11.68 at 12 lanes | 11.68 at 12 lanes | 11.68 at 12 lanes | 11.68 at 12 lanes | 11.68 at 12 lanes | 8.02 at 8 lanes | 8.02 at 8 lanes |
-| Translate rate per lane | at least 0.94 | 0.97 | 0.97 | 0.97 | 0.97 | 0.97 | 1.00 | 1.00 |
-| First store after first return | at most 12 cycles | 10 | 10 | 10 | 10 | 10 | 10 | 10 |
-| Cells | planned 41,694 (first synthesis at 12 lanes; estimate 48,000), ceiling 84,000 | 41,694 synthesized, 50,467 placed | 42,366 synthesized (patched RTL), 50,715 placed | 42,366 synthesized, 51,720 placed and 520 spares | 42,073 synthesized (2.1 RTL), 51,720 placed and 520 spares, 17 of them used | 42,396 synthesized (3.0 RTL), with 520 spares placed | 42,865 synthesized (4.0 RTL), with 390 spares placed | 42,112 synthesized (4.1 RTL; 4.0 traced by module), with 390 spares placed |
-| Die area | 1.0: 42,232.3 um2 (frozen outline); 2.0: at most 33,786 um2, about 2:1; 4.0: at most 32,000 um2 | 42,232.3 um2 | 42,232.3 um2 | 33,746.5 um2, 129.924 x 259.740 um | 33,746.5 um2, as 2.0 | 33,746.5 um2, as 2.0 | 31,824.6 um2, 126.198 x 252.180 um | 31,824.6 um2, 4.0's outline (at most 31,826 um2) |
-| Setup, 1.0 GHz, func and shift, SS and FF, 5% OCV | slack at least 0 | +29.9 ps | +31.0 ps | +46.6 ps | +46.6 ps | +47.1 ps at 909 ps | +33.5 ps at 909 ps | +43.4 ps at 909 ps |
-| Hold, SS and FF | slack at least 0 | +9.0 ps | +8.6 ps | +6.4 ps | +6.4 ps | +7.2 ps | +7.4 ps | +8.0 ps |
-| Sign-off command | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 checks, nothing open | SIGNOFF PASS, 31 checks, nothing open | SIGNOFF PASS, 31 checks, nothing open | SIGNOFF PASS, 31 checks, nothing open | SIGNOFF PASS with `--release`, 31 checks, nothing open (run R10) | SIGNOFF PASS with `--release`, 31 checks, nothing open (run R11) | SIGNOFF PASS with `--release`, 31 checks, nothing open (run R12) |
-| Pins | the edges of the requirements; 2.0 in 1.0's order | as specified | unchanged | same edges and order as 1.0 (sign-off's frozen check) | those of 2.0 (sign-off's frozen check: ports, pins, pin order, outline) | those of 2.0 (sign-off's frozen check: ports, pins, pin order, outline) | 3.0's edges and order, spread along the shorter edges (sign-off's frozen check: ports, pin order) | 4.0's (sign-off's frozen check: ports, pins, pin order, outline) |
-| ECO against the routed 1.0 database | start DEF of the released checksum; no 1.0 cell moved or removed | | checksum equal; 0 moved, 0 removed, 248 added, 691 nets routed again | | |  |  |  |
-| Metal-only ECO against the routed 2.0 database | start DEF of the released checksum; no cell added, removed, moved or resized; V4 and up unchanged | | | | checksum equal; 0 added, removed, moved or resized; 34 nets routed again; M1 to M4 and V1 to V3 changed, V4 to M9 kept |  |  |  |
-| Spare cells | groups about 28 um apart, every cell within about 20 um | none | none | 52 groups of 10 on a 21.654 x 28 um lattice, every cell within 17.6 um | 17 used (16 gates and a flop from 7 groups), 503 left | 52 groups of 10 on the 2.0 lattice, every group within 3.7 um of its point, all free | 39 groups of 10 on the 2.0 pitches, the lattice moved 2.68 um east and 10.17 um north, every cell within 19.3 um, all free | 39 groups of 10 on 4.0's lattice, every cell within 19.3 um, all free |
-| Table read select, replica output to `tbl_rdata` | slack at least 0 | +650.3 ps SS, replica 0 only (one-off query, `runs/ec1_eco.rst`) | +481.7 ps SS, +205.8 ps hold FF | +458.5 ps SS, +202.4 ps hold FF | +458.5 ps SS, +202.4 ps hold FF | +362.9 ps SS, +208.6 ps hold FF | +437.4 ps SS, +201.4 ps hold FF | +435.8 ps SS, +195.8 ps hold FF |
-| Table chip enables, hold into the macros | slack at least 0 | +20.6 ps FF (one-off query) | +36.0 ps FF | within the hold slack above (not queried apart) | as 2.0 (not queried apart) | within the hold slack above (not queried apart) | within the hold slack above (not queried apart) | within the hold slack above (not queried apart) |
-| Clock insertion, every flop and SRAM clock pin | at most 350 ps | 331.5 ps SS, 189.4 ps FF | 331.5 ps SS, 189.4 ps FF | 339.1 ps SS, 195.4 ps FF | 339.1 ps SS, 195.4 ps FF | 325.6 ps SS, 185.6 ps FF | 325.2 ps SS, 186.2 ps FF | 330.4 ps SS, 191.1 ps FF, gated pins included |
-| Clock skew, flops and SRAM clock pins | at most 80 ps | 63.7 ps SS, 39.1 ps FF | 63.7 ps SS, 39.1 ps FF | 68.4 ps SS, 42.9 ps FF | 68.4 ps SS, 42.9 ps FF | 56.4 ps SS, 34.7 ps FF | 69.9 ps SS, 42.8 ps FF | 62.9 ps SS, 44.2 ps FF |
-| SRAM clock lead over its input registers (plan) | 20 to 40 ps at SS (4.0: 8 to 49 ps), never late at FF | 21.9 to 33.0 ps SS, 9.3 to 23.8 ps FF | 22.5 to 34.5 ps SS, 9.3 to 24.0 ps FF | 20.1 to 34.2 ps SS, 7.7 to 21.0 ps FF | 20.1 to 34.2 ps SS, 7.7 to 21.0 ps FF | 21.7 to 34.0 ps SS, 14.8 to 21.7 ps FF | 22.0 to 48.1 ps SS against the 909 ps window of 8 to 49 ps, 13.6 to 26.1 ps FF | 21.3 to 36.0 ps SS at the macro pins behind the gates, 11.1 to 28.2 ps FF |
-| Port paths against outside clocks, 350 ps at SS and scaled to our own FF arrival at FF (run Q1) | slack at least 0 | +4.1 ps setup SS, +8.2 ps hold FF | +4.1 ps setup SS, +8.2 ps hold FF | +25.2 ps setup SS, +7.5 ps hold FF | +25.2 ps setup SS, +7.5 ps hold FF | +22.6 ps setup SS, +14.7 ps hold FF | +19.8 ps setup SS, +13.7 ps hold FF | +24.5 ps setup SS, +21.7 ps hold FF |
-| Hold buffers | under 10% of cell area | 1.70% | 1.69% | 2.07% (spares left out) | 2.07% (spares left out) | 1.76% | 2.17% | 2.20% |
-| SLVT share | at most 28% of cells | 6.0% | 6.0% | 6.7% (spares left out) | 6.7% (spares left out) | 2.7% (spares left out) | 3.6% (spares left out) | 2.2% (spares left out) |
-| Utilization | 1.0: 48% at the start; 2.0 and 4.0: 60%, their own | 48.04% start, 52.7% routed | 48.04% start, 52.8% routed | 60.31% start, 66.2% routed | 60.31% start, 66.2% routed | 60.87% start, 66.7% routed | 60.09% start, 66.3% routed | 59.55% start, 65.6% routed |
-| Static IR drop | 3% per rail | VDD 1.57%, VSS 2.35% | VDD 1.57%, VSS 2.35% | VDD 1.90%, VSS 1.81% (15 and 18 feed points) | VDD 1.90%, VSS 1.81% | VDD 2.00%, VSS 1.84% | VDD 1.93%, VSS 1.82% (15 and 18 feed points) | VDD 1.52%, VSS 1.55% (15 and 18 feed points) |
-| DRC, LVS, routing | clean | clean (DRC deck on 90 of 450 windows) | clean (DRC deck on 90 of 450 windows) | clean (DRC deck on 68 of 338 windows) | clean (DRC deck on 68 of 338 windows) | clean (DRC deck on 68 of 338 windows) | clean (DRC deck on 68 of 338 windows) | clean (DRC deck on 68 of 338 windows) |
-| Antennas | clean | not judged: the kit has no antenna rules | not judged | not judged | not judged | not judged | not judged | not judged |
-| Power, workload | | 127.8 mW (macros are an estimate) | 127.8 mW (macros are an estimate) | 127.9 mW (macros are an estimate) | 127.9 mW (macros are an estimate) | 134.78 mW at 1.1 GHz (macros are an estimate) | 113.87 mW at 1.1 GHz (macros are an estimate) | 70.87 mW at 1.1 GHz: macro 55.78, sequential 8.44, clock 4.35, combinational 2.30 (limit 80 mW; macros are an estimate) |
-| Coverage | 90% lines and branches | 99.5% lines, 99.2% branches | 99.5% lines, 99.2% branches | 99.5% lines, 99.2% branches | 99.5% lines, 99.2% branches (2.1 RTL and bench) | 99.5% lines, 99.3% branches (3.0 RTL, 2.1 bench with the 3.0 patch) | 99.5% lines, 99.3% branches (4.0 RTL, 3.0 bench with the 4.0 vectors) | 99.5% lines, 99.2% branches (4.1 RTL, 4.0 bench with the 4.1 vectors) |
-| Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 and 19 of 20, both draws (M5) | 27 of 30 and 19 of 20, both draws (M6) | 27 of 30 and 19 of 20 (the 1.1 RTL and bench) | 27 of 30 and 19 of 20 (seed 1), 28 of 30 and 19 of 20 (seed 2) | 27 of 30 and 19 of 20 (seed 1), 28 of 30 and 19 of 20 (seed 2) | 27 of 30 and 19 of 20 (seed 1), 27 of 30 and 19 of 20 (seed 2) | 26 of 30 and 19 of 20 (seed 1), 27 of 30 and 19 of 20 (seed 2) |
-| Forwarding loop, one cycle | slack at least 0 | +147.7 ps SS (flow timing, extracted) | +147.9 ps SS | +139.9 ps SS | +139.9 ps SS | +93.2 ps SS at 909 ps | +102.8 ps SS at 909 ps | +52.0 ps SS at 909 ps |
-| SRAM output to flop, hold | slack at least 0 | +135.0 ps SS, +154.1 ps FF (flow timing, extracted) | +135.0 ps SS, +154.1 ps FF | +129.7 ps SS, +149.5 ps FF | +129.7 ps SS, +149.5 ps FF | +128.2 ps SS, +149.0 ps FF | +123.6 ps SS, +146.9 ps FF | +132.7 ps SS, +148.9 ps FF |
-| Gated clock open share on the workload | at most the specification's share per group | | | | | | | 12 of 12 groups within their share (macros 0 to 12.1%, registers 0 to 12.4%) |
-| Hand-off views | rebuilt equal, models within 5 ps or 2% of flat timing | equal; largest difference 1.4 ps | equal; largest difference 1.4 ps | equal; largest difference 0.6 ps | equal; largest difference 0.6 ps | equal; largest difference 0.6 ps | equal; largest difference 0.7 ps | equal; largest difference 0.6 ps |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 2.0 | Release 2.1 | Release 3.0 | Release 4.0 | Release 4.1 | Release 4.2 |
+|---|---|---|---|---|---| --- | --- | --- | --- |
+| Move rate, 16 KB misaligned MVCL | at least 31.5 B/cycle | 31.94 | 31.94 | 31.94 | 31.94 | 31.94 | 31.94 | 31.94 | 31.94 |
+| Compare rate, 256-byte CLC | at least 31.5 B/cycle | 32.00 | 32.00 | 32.00 | 32.00 | 32.00 | 32.00 | 32.00 | 32.00 |
+| Translate rate | at least 7.5 B/cycle | 11.68 at 12 lanes | 11.68 at 12 lanes | 11.68 at 12 lanes | 11.68 at 12 lanes | 11.68 at 12 lanes | 8.02 at 8 lanes | 8.02 at 8 lanes | 8.02 at 8 lanes |
+| Translate rate per lane | at least 0.94 | 0.97 | 0.97 | 0.97 | 0.97 | 0.97 | 1.00 | 1.00 | 1.00 |
+| First store of a non-overlapping move | at most 12 cycles | 10 (in-order returns only, from the first return; misses the limit when line 1 of an equal-offset move comes late) | as 1.0 | as 1.0 | as 1.0 | as 1.0 | as 1.0 | as 1.0 | 10, worst over every non-overlapping MVC and MVCL of every run, from the last source line its first beat needs (and from the first return where the L1 returns in order at a fixed latency) |
+| Cells | planned 41,694 (first synthesis at 12 lanes; estimate 48,000), ceiling 84,000 | 41,694 synthesized, 50,467 placed | 42,366 synthesized (patched RTL), 50,715 placed | 42,366 synthesized, 51,720 placed and 520 spares | 42,073 synthesized (2.1 RTL), 51,720 placed and 520 spares, 17 of them used | 42,396 synthesized (3.0 RTL), with 520 spares placed | 42,865 synthesized (4.0 RTL), with 390 spares placed | 42,112 synthesized (4.1 RTL; 4.0 traced by module), with 390 spares placed | 42,421 synthesized (4.2 RTL; sign-off 42,407), with 390 spares placed |
+| Die area | 1.0: 42,232.3 um2 (frozen outline); 2.0: at most 33,786 um2, about 2:1; 4.0: at most 32,000 um2 | 42,232.3 um2 | 42,232.3 um2 | 33,746.5 um2, 129.924 x 259.740 um | 33,746.5 um2, as 2.0 | 33,746.5 um2, as 2.0 | 31,824.6 um2, 126.198 x 252.180 um | 31,824.6 um2, 4.0's outline (at most 31,826 um2) | 31,824.6 um2, 4.1's outline |
+| Setup, 1.0 GHz, func and shift, SS and FF, 5% OCV | slack at least 0 | +29.9 ps | +31.0 ps | +46.6 ps | +46.6 ps | +47.1 ps at 909 ps | +33.5 ps at 909 ps | +43.4 ps at 909 ps | +47.6 ps at 909 ps |
+| Hold, SS and FF | slack at least 0 | +9.0 ps | +8.6 ps | +6.4 ps | +6.4 ps | +7.2 ps | +7.4 ps | +8.0 ps | +8.2 ps |
+| Sign-off command | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 checks, nothing open | SIGNOFF PASS, 31 checks, nothing open | SIGNOFF PASS, 31 checks, nothing open | SIGNOFF PASS, 31 checks, nothing open | SIGNOFF PASS with `--release`, 31 checks, nothing open (run R10) | SIGNOFF PASS with `--release`, 31 checks, nothing open (run R11) | SIGNOFF PASS with `--release`, 31 checks, nothing open (run R12) | SIGNOFF PASS with `--record`, 30 checks, nothing open (run M3); release run not yet made |
+| Pins | the edges of the requirements; 2.0 in 1.0's order | as specified | unchanged | same edges and order as 1.0 (sign-off's frozen check) | those of 2.0 (sign-off's frozen check: ports, pins, pin order, outline) | those of 2.0 (sign-off's frozen check: ports, pins, pin order, outline) | 3.0's edges and order, spread along the shorter edges (sign-off's frozen check: ports, pin order) | 4.0's (sign-off's frozen check: ports, pins, pin order, outline) | 4.1's (sign-off's frozen check: ports, pins, pin order, outline) |
+| ECO against the routed 1.0 database | start DEF of the released checksum; no 1.0 cell moved or removed | | checksum equal; 0 moved, 0 removed, 248 added, 691 nets routed again | | |  |  |  |  |
+| Metal-only ECO against the routed 2.0 database | start DEF of the released checksum; no cell added, removed, moved or resized; V4 and up unchanged | | | | checksum equal; 0 added, removed, moved or resized; 34 nets routed again; M1 to M4 and V1 to V3 changed, V4 to M9 kept |  |  |  |  |
+| Spare cells | groups about 28 um apart, every cell within about 20 um | none | none | 52 groups of 10 on a 21.654 x 28 um lattice, every cell within 17.6 um | 17 used (16 gates and a flop from 7 groups), 503 left | 52 groups of 10 on the 2.0 lattice, every group within 3.7 um of its point, all free | 39 groups of 10 on the 2.0 pitches, the lattice moved 2.68 um east and 10.17 um north, every cell within 19.3 um, all free | 39 groups of 10 on 4.0's lattice, every cell within 19.3 um, all free | 39 groups of 10 on 4.0's lattice, all free |
+| Table read select, replica output to `tbl_rdata` | slack at least 0 | +650.3 ps SS, replica 0 only (one-off query, `runs/ec1_eco.rst`) | +481.7 ps SS, +205.8 ps hold FF | +458.5 ps SS, +202.4 ps hold FF | +458.5 ps SS, +202.4 ps hold FF | +362.9 ps SS, +208.6 ps hold FF | +437.4 ps SS, +201.4 ps hold FF | +435.8 ps SS, +195.8 ps hold FF | +419.5 ps SS, +204.3 ps hold FF |
+| Table chip enables, hold into the macros | slack at least 0 | +20.6 ps FF (one-off query) | +36.0 ps FF | within the hold slack above (not queried apart) | as 2.0 (not queried apart) | within the hold slack above (not queried apart) | within the hold slack above (not queried apart) | within the hold slack above (not queried apart) | within the hold slack above (not queried apart) |
+| Clock insertion, every flop and SRAM clock pin | at most 350 ps | 331.5 ps SS, 189.4 ps FF | 331.5 ps SS, 189.4 ps FF | 339.1 ps SS, 195.4 ps FF | 339.1 ps SS, 195.4 ps FF | 325.6 ps SS, 185.6 ps FF | 325.2 ps SS, 186.2 ps FF | 330.4 ps SS, 191.1 ps FF, gated pins included | 338.2 ps SS, 192.4 ps FF, gated pins included |
+| Clock skew, flops and SRAM clock pins | at most 80 ps | 63.7 ps SS, 39.1 ps FF | 63.7 ps SS, 39.1 ps FF | 68.4 ps SS, 42.9 ps FF | 68.4 ps SS, 42.9 ps FF | 56.4 ps SS, 34.7 ps FF | 69.9 ps SS, 42.8 ps FF | 62.9 ps SS, 44.2 ps FF | 63.9 ps SS, 39.2 ps FF |
+| SRAM clock lead over its input registers (plan) | 20 to 40 ps at SS (4.0: 8 to 49 ps), never late at FF | 21.9 to 33.0 ps SS, 9.3 to 23.8 ps FF | 22.5 to 34.5 ps SS, 9.3 to 24.0 ps FF | 20.1 to 34.2 ps SS, 7.7 to 21.0 ps FF | 20.1 to 34.2 ps SS, 7.7 to 21.0 ps FF | 21.7 to 34.0 ps SS, 14.8 to 21.7 ps FF | 22.0 to 48.1 ps SS against the 909 ps window of 8 to 49 ps, 13.6 to 26.1 ps FF | 21.3 to 36.0 ps SS at the macro pins behind the gates, 11.1 to 28.2 ps FF | 16.5 to 29.6 ps SS at the macro pins behind the gates, 11.9 to 23.1 ps FF |
+| Port paths against outside clocks, 350 ps at SS and scaled to our own FF arrival at FF (run Q1) | slack at least 0 | +4.1 ps setup SS, +8.2 ps hold FF | +4.1 ps setup SS, +8.2 ps hold FF | +25.2 ps setup SS, +7.5 ps hold FF | +25.2 ps setup SS, +7.5 ps hold FF | +22.6 ps setup SS, +14.7 ps hold FF | +19.8 ps setup SS, +13.7 ps hold FF | +24.5 ps setup SS, +21.7 ps hold FF | +23.1 ps setup SS, +20.7 ps hold FF |
+| Hold buffers | under 10% of cell area | 1.70% | 1.69% | 2.07% (spares left out) | 2.07% (spares left out) | 1.76% | 2.17% | 2.20% | 1.98% |
+| SLVT share | at most 28% of cells | 6.0% | 6.0% | 6.7% (spares left out) | 6.7% (spares left out) | 2.7% (spares left out) | 3.6% (spares left out) | 2.2% (spares left out) | 4.3% (spares left out) |
+| Utilization | 1.0: 48% at the start; 2.0 and 4.0: 60%, their own | 48.04% start, 52.7% routed | 48.04% start, 52.8% routed | 60.31% start, 66.2% routed | 60.31% start, 66.2% routed | 60.87% start, 66.7% routed | 60.09% start, 66.3% routed | 59.55% start, 65.6% routed | 59.63% start, 65.7% routed |
+| Static IR drop | 3% per rail | VDD 1.57%, VSS 2.35% | VDD 1.57%, VSS 2.35% | VDD 1.90%, VSS 1.81% (15 and 18 feed points) | VDD 1.90%, VSS 1.81% | VDD 2.00%, VSS 1.84% | VDD 1.93%, VSS 1.82% (15 and 18 feed points) | VDD 1.52%, VSS 1.55% (15 and 18 feed points) | VDD 1.57%, VSS 1.62% (15 and 18 feed points) |
+| DRC, LVS, routing | clean | clean (DRC deck on 90 of 450 windows) | clean (DRC deck on 90 of 450 windows) | clean (DRC deck on 68 of 338 windows) | clean (DRC deck on 68 of 338 windows) | clean (DRC deck on 68 of 338 windows) | clean (DRC deck on 68 of 338 windows) | clean (DRC deck on 68 of 338 windows) | clean (DRC deck on 68 of 338 windows) |
+| Antennas | clean | not judged: the kit has no antenna rules | not judged | not judged | not judged | not judged | not judged | not judged | not judged |
+| Power, workload | | 127.8 mW (macros are an estimate) | 127.8 mW (macros are an estimate) | 127.9 mW (macros are an estimate) | 127.9 mW (macros are an estimate) | 134.78 mW at 1.1 GHz (macros are an estimate) | 113.87 mW at 1.1 GHz (macros are an estimate) | 70.87 mW at 1.1 GHz: macro 55.78, sequential 8.44, clock 4.35, combinational 2.30 (limit 80 mW; macros are an estimate) | 71.02 mW at 1.1 GHz: macro 55.78, sequential 8.44, clock 4.52, combinational 2.27 (limit 80 mW; macros are an estimate) |
+| Coverage | 90% lines and branches | 99.5% lines, 99.2% branches | 99.5% lines, 99.2% branches | 99.5% lines, 99.2% branches | 99.5% lines, 99.2% branches (2.1 RTL and bench) | 99.5% lines, 99.3% branches (3.0 RTL, 2.1 bench with the 3.0 patch) | 99.5% lines, 99.3% branches (4.0 RTL, 3.0 bench with the 4.0 vectors) | 99.5% lines, 99.2% branches (4.1 RTL, 4.0 bench with the 4.1 vectors) | 99.5% lines, 99.3% branches (4.2 RTL and bench) |
+| Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 and 19 of 20, both draws (M5) | 27 of 30 and 19 of 20, both draws (M6) | 27 of 30 and 19 of 20 (the 1.1 RTL and bench) | 27 of 30 and 19 of 20 (seed 1), 28 of 30 and 19 of 20 (seed 2) | 27 of 30 and 19 of 20 (seed 1), 28 of 30 and 19 of 20 (seed 2) | 27 of 30 and 19 of 20 (seed 1), 27 of 30 and 19 of 20 (seed 2) | 26 of 30 and 19 of 20 (seed 1), 27 of 30 and 19 of 20 (seed 2) | 26 of 30 and 18 of 20 (seed 1), 27 of 30 and 19 of 20 (seed 2) |
+| Forwarding loop, one cycle | slack at least 0 | +147.7 ps SS (flow timing, extracted) | +147.9 ps SS | +139.9 ps SS | +139.9 ps SS | +93.2 ps SS at 909 ps | +102.8 ps SS at 909 ps | +52.0 ps SS at 909 ps | +80.7 ps SS at 909 ps |
+| SRAM output to flop, hold | slack at least 0 | +135.0 ps SS, +154.1 ps FF (flow timing, extracted) | +135.0 ps SS, +154.1 ps FF | +129.7 ps SS, +149.5 ps FF | +129.7 ps SS, +149.5 ps FF | +128.2 ps SS, +149.0 ps FF | +123.6 ps SS, +146.9 ps FF | +132.7 ps SS, +148.9 ps FF | +131.3 ps SS, +150.1 ps FF |
+| Gated clock open share on the workload | at most the specification's share per group | | | | | | | 12 of 12 groups within their share (macros 0 to 12.1%, registers 0 to 12.4%) | 12 of 12 groups within their share |
+| Register access across a core reset | performed and acknowledged once; a write whose `reg_ack` comes after the reset began is in effect | not met: an access can be repeated, lost or misdirected (the 4.2 bench fails on the 4.1 RTL, run B42) | as 1.0 | as 1.0 | as 1.0 | as 1.0 | as 1.0 | as 1.0 | met at 384 swept resets (bench); the model meets every rule except a register-port reset overlapping the core reset (run RM1) |
+| Hand-off views | rebuilt equal, models within 5 ps or 2% of flat timing | equal; largest difference 1.4 ps | equal; largest difference 1.4 ps | equal; largest difference 0.6 ps | equal; largest difference 0.6 ps | equal; largest difference 0.6 ps | equal; largest difference 0.7 ps | equal; largest difference 0.6 ps | equal; largest difference 0.7 ps |
 
 ## What is closed and what is open
 
@@ -243,8 +274,44 @@ unit), its sign-off configuration against 4.0's routed layout, views in
 `handoff/lowpower/`, `make signoff` with the 3.0, 4.0 and 4.1 configurations
 beside the others, and the 4.1 steps in CI (run CI8, 18 steps in 15.9
 minutes).
+Closed for release 4.2: the register port's core side reset by the
+register-port reset alone, with the repeat of a write that a core reset cut
+after its acknowledge, and moves with equal offsets that read each source
+line into H2, as patches in `eco/mend/`; the bench patch that holds every
+non-overlapping move to the 12-cycle first store from the last line it needs
+and sweeps core resets across register accesses, failing on the 4.1 RTL and
+passing on 4.2 (run B42); the register-port model in `murphi/` with 4.1's
+crossing as its failing case (run RM1); the layout from synthesis in
+`build/mend/` with 4.1's settings (runs M1 to M3), its sign-off configuration
+against 4.1's routed layout, views in `handoff/mend/`, `make signoff` with
+4.2 beside the others, and the 4.2 steps in CI.
 
 Open, and listed with their reasons where they are kept:
+
+- The register-port model finds one rule that 4.2 misses: a register-port
+  reset that overlaps a core reset clears the repeat of a write whose
+  `reg_ack` came after the core reset began, so that write is lost. The block
+  has no power-on reset, and both resets asserted together are its power-up,
+  so the repeat mark must clear then (specification, section Release 4.2).
+  `make model` reports the miss (run RM1).
+- Release 4.2 keeps ten surviving mutants over two draws (seed 1: 1, 10, 24,
+  25, 95 and 111; seed 2: 9, 27, 33 and 102), none on a line that 4.2
+  changes. Survivor 111 holds `pcu_stop` at 0: an MVCL stopped just as a page
+  advance is pending then asks the TLB for one more page, once, and takes the
+  answer before its status, which the specification allows (run B42).
+- The 4.2 bench leaves out of the first-store check the moves whose first
+  beat holds no source byte, the moves that store nothing, and an MVCL
+  stopped inside its first beat, and its count does not allow for a late
+  destination translation. Its reset sweep starts 0.1 ns after `reg_req`
+  rises, so a core reset before the request is covered by the `resets` run
+  alone.
+- The check and view rules mark the routed database old, so in a build
+  folder that already holds them they keep the clock, port and view reports
+  and the views of an earlier layout. Run M3 met this and deleted them by
+  hand (`runs/mend.rst`); a build from an empty folder is not affected.
+- The link model stops its TLB requests at a fault, while the engine
+  requests every page of both operands (Apiary-MCE models, section
+  Decisions).
 
 - Release 3.0 keeps seven surviving mutants over two draws (seed 1: 1, 23,
   24 and 95; seed 2: 9, 26 and 102), none on a line that 3.0 changes. The
@@ -353,11 +420,12 @@ Open, and listed with their reasons where they are kept:
 
 The test command is `make ci` (what `.ci/run` calls, from an empty build
 folder): the sign-off function checks with coverage and mutants of releases
-1.0, 1.1, 2.1, 3.0, 4.0 and 4.1 (with the four-state checks of 2.1, 3.0,
-4.0 and 4.1, the vector checks of 4.0 and 4.1, 4.1's store-stall reset case
-and their failing cases), the flow through global placement with the
-equivalence proof and the floorplan check, and the early sign-off on the
-placed design, each for releases 1.0, 2.0, 3.0, 4.0 and 4.1.
+1.0, 1.1, 2.1, 3.0, 4.0, 4.1 and 4.2 (with the four-state checks of 2.1,
+3.0, 4.0, 4.1 and 4.2, the vector checks of 4.0, 4.1 and 4.2, the store-stall
+reset case of 4.1 and 4.2 and their failing cases), the flow through global
+placement with the equivalence proof and the floorplan check, and the early
+sign-off on the placed design, each for releases 1.0, 2.0, 3.0, 4.0, 4.1 and
+4.2.
 After the source copies are made, the steps run in four lanes side by side,
 each on its own cores (`scripts/ci_steps.py`).
 
@@ -406,17 +474,20 @@ applies the patches in `eco/lowpower/` after those of 4.0 under
 in 4.0's outline with `flow/lowpower_settings.tcl`, and `lowpower-signoff`
 runs the sign-off command on `signoff/apiary_mce_lowpower.toml` and the
 project checks, with the gate-share check on sign-off's activity, the
-store-stall reset case and the clock mutant test. The 3.0, 4.0 and 4.1
-configurations run beside the others on cores 8 to 14 (`SIDE_CPUS`), with the
-same thread count. `make lowpower-power-groups` splits the power of the 4.0
+store-stall reset case and the clock mutant test. Last it builds release
+4.2: `mend-sources` applies the patches in `eco/mend/` after those of 4.1
+under `build/mend/src`, and the 4.1 rules lay it out in `build/mend/` and run
+`signoff/apiary_mce_mend.toml` and the same checks on it (`mk/mend.mk`). The
+3.0, 4.0, 4.1 and 4.2 configurations run beside the others on cores 8 to 14
+(`SIDE_CPUS`), with the same thread count. `make lowpower-power-groups` splits the power of the 4.0
 and 4.1 runs by group and `make lowpower-module-counts` counts the cells of
 3.0, 4.0 and 4.1 by module. On 8 threads the whole run took 96 minutes in R10 for
 five releases, 127 minutes in R11 for six, and 168 minutes in R9 for four (92 in R8, and 66 in R7 for three releases).
 
-`make bench`, `make eco1-bench`, `make eco2-bench`, `make fast-bench` `make lanes8-bench` and `make lowpower-bench` run the testbench of each release alone, `make model` and `make model-faults`
+`make bench`, `make eco1-bench`, `make eco2-bench`, `make fast-bench` `make lanes8-bench`, `make lowpower-bench` and `make mend-bench` run the testbench of each release alone, `make model` and `make model-faults`
 the Murphi models and their broken variants (outside CI; they need the `rumur`
-package), and `make flow-picture`, `make compact-picture`, `make eco2-picture`, `make fast-picture`, `make lanes8-picture` and `make lowpower-picture` the pictures.
-`make immediate-status-probe` counts the cycles of run IS1 on the RTL of each
+package), and `make flow-picture`, `make compact-picture`, `make eco2-picture`, `make fast-picture`, `make lanes8-picture`, `make lowpower-picture` and `make mend-picture` the pictures.
+`make immediate-status-probe` counts the cycles of runs IS1 and IS2 on the RTL of each
 release (statuses without a run, resets and register events).
 
 The project needs the installed sign-off command `signoff` (its verdict is the
@@ -443,7 +514,9 @@ into `build/fast/handoff/`, and its text views and spare report are committed
 in `handoff/fast/`. `make lanes8-views` builds those of release 4.0 into
 `build/lanes8/handoff/`, and its text views and spare report are committed in
 `handoff/lanes8/`. `make lowpower-views` builds those of release 4.1 into
-`build/lowpower/handoff/`, committed in `handoff/lowpower/`. How to connect, place and time the block is in
+`build/lowpower/handoff/`, committed in `handoff/lowpower/`, and `make
+mend-views` those of release 4.2 into `build/mend/handoff/`, committed in
+`handoff/mend/`. How to connect, place and time the block is in
 `doc/integration.rst`, and the release with its checksums in
 `doc/release.rst`.
 
@@ -452,7 +525,7 @@ in `handoff/fast/`. `make lanes8-views` builds those of release 4.0 into
 | Folder | Contents |
 |---|---| --- |
 | `rtl/` | SystemVerilog of the block, one module per file (release 1.0, locked) |
-| `eco/` | release 1.1: patches on the RTL and the bench, its design description and the released 1.0 DEF checksum; `eco/eco2/` the same for release 2.1, with the released 2.0 DEF checksum; `eco/fast/` the RTL and bench patches and design description of release 3.0; `eco/lanes8/` the RTL and vector patches and design description of release 4.0; `eco/lowpower/` those of release 4.1 |
+| `eco/` | release 1.1: patches on the RTL and the bench, its design description and the released 1.0 DEF checksum; `eco/eco2/` the same for release 2.1, with the released 2.0 DEF checksum; `eco/fast/` the RTL and bench patches and design description of release 3.0; `eco/lanes8/` the RTL and vector patches and design description of release 4.0; `eco/lowpower/` those of release 4.1; `eco/mend/` the RTL and bench patches and design description of release 4.2 |
 | `sram/`, `sim/` | behavioural models of the macros and of the clock-gate cell |
 | `tb/`, `tests/` | testbench, vectors and the failing cases of the project checks |
 | `model/` | byte-by-byte reference model and the vector generator |
