@@ -944,3 +944,166 @@ macro estimate). In addition:
 - The spread table arrangement was not laid out, since the gates lowered the
   congestion of 4.0's free corner.
 
+
+Release 4.2
+-----------
+
+Release 4.2 of Apiary-MCE is release 4.1 with two defects mended that every
+earlier release has (specification, section Release 4.2), laid out again from
+synthesis in 4.1's outline with 4.1's pins and pin order. Its RTL and bench
+patches are in ``eco/mend/``, applied after those of 4.1. The layout of run
+M3 gave SIGNOFF PASS for ``signoff/apiary_mce_mend.toml`` with ``--record``
+(30 checks, nothing pending), and every project check passed on it.
+It is not yet declared: the release run from a clean checkout has not run
+on it.
+
+Defects of releases 1.0 to 4.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Register port. A core reset that starts after the core side has performed
+  a register access and before, or just after, its ``reg_ack`` can make the
+  port start the finished access again. The duplicate's ``reg_ack`` completes
+  the next access, so a read returns another access's data, a write is
+  acknowledged and never performed, or ``reg_ack`` comes with no access in
+  flight. A write acknowledged during the reset can be lost, and ``CONTROL``
+  then reads its reset value. A parent on these releases keeps register
+  accesses away from a core reset, or reads back and repeats its last writes
+  after one.
+- First store. A non-overlapping MVC or MVCL whose operands have the same
+  offset in their lines waits for source line 1 before its first store
+  beat. Their bench measured the first store with in-order returns only, as
+  10 cycles from the first return; with line 1 returned 40 cycles after line
+  0 the first beat comes 50 cycles after line 0, against a limit of 12.
+
+Views of 4.2
+~~~~~~~~~~~~
+
+The text views of 4.2 and its spare report are committed in
+``handoff/mend/`` and sign-off holds them equal to a fresh build. ``make
+mend-views`` builds all of them into ``build/mend/handoff/``. The checksums
+are those of run M3's build (SHA-256).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - SHA-256
+   * - LEF abstract
+     - ``apiary_mce.lef``
+     - ``3f043aabef66435f6439e0c8ad15ad415fb649735487a52787b4c9a604a342e6``
+   * - Liberty, SS (0.63 V, 100 C)
+     - ``apiary_mce_SS.lib``
+     - ``92c379fa4a0d9de959111b6262e7ccb08a6b17e4e0c28c7bdea2325472b82124``
+   * - Liberty, FF (0.77 V, 0 C)
+     - ``apiary_mce_FF.lib``
+     - ``56940654f1fc4b400baec4f86b8ff8201db703182305c9736aece48887c2ebbd``
+   * - SDC, func (909 ps)
+     - ``apiary_mce_func.sdc``
+     - ``9424e5434879e9f241ef41d433067619ac2d66b502d86adabc0620e0968736bb``
+   * - SDC, shift
+     - ``apiary_mce_shift.sdc``
+     - ``45f663f98498a98b6c85521475b613413279006a72621ac1fc83dd28df35cd9c``
+   * - Pin list
+     - ``apiary_mce_pins.txt``
+     - ``1168cef544091edbe1c641273b44c0620e816d0158aa0eac1a9310a3519af45d``
+   * - Clock report, SS
+     - ``apiary_mce_clock_SS.txt``, ``.tsv``
+     - ``02f1baa096b8f7f393f0579808d4f3ef6ae338b1d6d7a793c6e289ca8218369a``,
+       ``da12e9b14bf19d562326e6fe83ea23d4a017e50201e6ec494b5549dfe93cd53a``
+   * - Clock report, FF
+     - ``apiary_mce_clock_FF.txt``, ``.tsv``
+     - ``222aafbee0612d5dfa3942bce44445927224b38be8ab486f735b37d98afafeb3``,
+       ``965a1f79e212c92b7853c8ef555958e6a824d0aa3a3a2533ede83bef5e475389``
+   * - Spare report
+     - ``apiary_mce_spares.txt``
+     - ``3a8fea1161afcaff45f4164f2a566daeefa76e7666ee032ae19855088b7d0b73``
+   * - Final netlist (built)
+     - ``apiary_mce.v``
+     - ``06ced2e23c47573083f0edf90ecce8ab7fb7474193807f3fa9251254d30f3aa0``
+   * - SPEF, SS and FF (built)
+     - ``apiary_mce_SS.spef``, ``apiary_mce_FF.spef``
+     - ``e45172c760f49914aa5f56886d43487dfa3c0b9f8aeb10f2c54ee39ca8ba3d20``
+       (both)
+   * - Routed DEF (built, ``build/mend/flow/6_final.def``)
+     - ``6_final.def``
+     - ``cb42530f62203d6566f1d55f2fe638a6995e6f56180bd4a1836662d6cb81b7be``
+
+The LEF abstract and the pin list are byte for byte those of 4.1.
+
+.. list-table:: Targets of 4.2 (run M3)
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Result
+   * - First store of every non-overlapping move, from the last source line
+       that its first beat needs
+     - 12 cycles
+     - 10 cycles at worst over every run of the 4.2 bench
+   * - Register access across a core reset
+     - performed and acknowledged once
+     - 384 swept resets pass; the model meets every rule but a register-port
+       reset overlapping the core reset
+   * - Workload power at 1.1 GHz
+     - 80 mW
+     - 71.02 mW (4.1: 70.87)
+   * - Setup and hold at 909 ps, SS and FF, func and shift
+     - at least 0
+     - +47.6 ps and +8.2 ps (sign-off)
+   * - Port paths against outside clocks, 350 ps at SS and 200.0 ps at FF
+     - at least 0
+     - +23.1 ps setup SS, +169.4 ps setup FF, +20.7 ps hold FF
+   * - Insertion and skew at every flop and SRAM clock pin, SS and FF
+     - 350 and 80 ps
+     - 338.2 / 192.4 ps and 63.9 / 39.2 ps
+   * - SRAM clock lead at the macro pins, SS (FF)
+     - 8 to 49 ps (never late)
+     - 16.5 to 29.6 ps (11.9 ps at least)
+   * - Hold buffers, SLVT
+     - 10% of cell area, 28% of cells
+     - 1.98%, 4.3%
+   * - Static drop, VDD and VSS
+     - 3%
+     - 1.57% and 1.62%
+   * - Cells
+     - 84,000
+     - 42,421 synthesized (sign-off: 42,407)
+   * - Die area
+     - 31,826 um2 (4.0's and 4.1's outline)
+     - 31,824.6 um2
+   * - Bench, move, compare and translate rate; per lane
+     - 31.5, 31.5 and 7.5 B/cycle; 0.94
+     - 31.94, 32.00 and 8.02 B/cycle; 1.00
+   * - Coverage, lines and branches
+     - 90%
+     - 99.5% and 99.3%
+   * - Mutants, all and control
+     - 85% of 30, 70% of 20
+     - 26 of 30 and 18 of 20 (seed 1), 27 of 30 and 19 of 20 (seed 2)
+   * - Scan shift, four-state reset check
+     - every chain; no unknown control output
+     - 16 chains; RTL and final netlist pass
+   * - Views read back
+     - 5 ps or 2%
+     - 0.7 ps at most
+
+What was not checked in 4.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The limits of release 4.1 stand for 4.2 too: the DRC deck on 68 of the die's
+338 windows, no antenna rules, LVS without device extraction, and the macros'
+timing and power as estimates. In addition:
+
+- A register-port reset that overlaps a core reset loses a write that the
+  core reset cut, which the register-port model reports; the block has no
+  power-on reset to tell that case from power-up.
+- The first-store check leaves out moves whose first beat holds no source
+  byte, moves that store nothing and an MVCL stopped inside its first beat,
+  and it does not allow for a late destination translation. The reset sweep
+  starts 0.1 ns after ``reg_req`` rises.
+- Survivor 111 of the first mutant draw adds one TLB request after an MVCL
+  stop, which the specification allows, so no case catches it.
+- Sign-off ran all twelve bench runs, the reset sweep among them, on the
+  synthesized and final netlists without cell delays; no timed simulation of
+  the crossing was made.

@@ -133,4 +133,5 @@ Mutants on M3's RTL: 26 of 30 and 18 of 20 with seed 1 (survivors 1, 10,
 24, 25, 95 and 111), 27 of 30 and 19 of 20 with seed 2 (survivors 9, 27, 33
 and 102). None lies on a line that 4.2 changes; the one mutant drawn on a
 4.2 expression was the dead flag above. Coverage is 99.52% of lines and
-99.26% of branches. The LEF abstract and pin list equal 4.1's byte for byte.
+99.26% of branches. The LEF abstract and pin list equal 4.1's byte for byte, and the Liberty
+models read back within 0.7 ps of flat timing.
