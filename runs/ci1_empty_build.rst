@@ -179,3 +179,24 @@ Release 4.1 early sign-off               11-14   2.0       PASS
 
 CI was not timed again on idle cores, so 15.9 minutes is an upper bound for
 this machine.
+
+Run CI9, release 4.2 added
+--------------------------
+
+Commit 916c7b1 adds three steps for release 4.2: its function checks (bench,
+coverage and mutants, the vector check's failing case, the four-state check
+and its failing case, and the store-stall reset case on a copy without the
+reset term) in the lane of cores 4 to 6, and its flow through global
+placement with the equivalence proof and its early sign-off in the lane of
+cores 0 to 3. ``make ci`` in a clean clone with an empty build folder, on an
+otherwise idle machine, passed all 21 steps in 15.4 minutes (924 s). It was
+started by hand with the session's ``HOME``, not through ``.ci/run``.
+
+=======================================  ======  ========  =======
+Step                                     Cores   Minutes   Result
+=======================================  ======  ========  =======
+Release 4.2 flow through global          0-3     0.8       PASS
+placement
+Release 4.2 early sign-off               0-3     2.2       PASS
+Release 4.2 function checks              4-6     6.1       PASS
+=======================================  ======  ========  =======

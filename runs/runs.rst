@@ -646,3 +646,14 @@ ideal clocks before the tree. Area is standard-cell area without macros.
      - 42,407 synthesized
      - 8,623
      - ``mend.rst``
+   * - CI9, ``make ci`` from an empty build folder with the 4.2 steps
+     - 916c7b1
+     - 21 steps, all passing, 15.4 minutes on an idle machine
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - ``ci1_empty_build.rst``

@@ -284,7 +284,8 @@ passing on 4.2 (run B42); the register-port model in `murphi/` with 4.1's
 crossing as its failing case (run RM1); the layout from synthesis in
 `build/mend/` with 4.1's settings (runs M1 to M3), its sign-off configuration
 against 4.1's routed layout, views in `handoff/mend/`, `make signoff` with
-4.2 beside the others, and the 4.2 steps in CI.
+4.2 beside the others, and the 4.2 steps in CI (run CI9, 21 steps in 15.4
+minutes from an empty build folder).
 
 Open, and listed with their reasons where they are kept:
 
