@@ -954,8 +954,14 @@ synthesis in 4.1's outline with 4.1's pins and pin order. Its RTL and bench
 patches are in ``eco/mend/``, applied after those of 4.1. The layout of run
 M3 gave SIGNOFF PASS for ``signoff/apiary_mce_mend.toml`` with ``--record``
 (30 checks, nothing pending), and every project check passed on it.
-It is not yet declared: the release run from a clean checkout has not run
-on it.
+Release 4.2 is the design at commit f6043dd, and it is signed off by run R13
+(run records, Release run R13). From a clean checkout with an empty build
+folder, ``make signoff SIGNOFF_FLAGS=--release`` rebuilt releases 1.0 to 4.1
+to their released routed DEFs, laid out release 4.2 to the routed DEF of run
+M3 and built its views. The sign-off command gave SIGNOFF PASS with
+``--release`` for all eight configurations with nothing pending, and every
+project check passed on all eight in the same run, which took 111 minutes on
+8 threads with the 3.0, 4.0, 4.1 and 4.2 configurations beside the others.
 
 Defects of releases 1.0 to 4.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -657,3 +657,14 @@ ideal clocks before the tree. Area is standard-cell area without macros.
      - not measured
      - not measured
      - ``ci1_empty_build.rst``
+   * - R13, releases 1.0 to 4.2 from a clean checkout, release 4.2
+     - f6043dd
+     - SIGNOFF PASS with ``--release`` for all eight configurations, every project check passing, 111 minutes; every routed DEF at its released checksum and 4.2 at run M3's
+     - +47.6 (4.2)
+     - 0
+     - +8.2 (4.2)
+     - 0
+     - 0
+     - 42,407 synthesized (4.2)
+     - 8,623 (4.2)
+     - ``r13_release.rst``

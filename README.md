@@ -19,10 +19,13 @@ reset and the first store of equal offsets mended (specification, section
 Release 4.2). Its RTL and bench patches are in `eco/mend/`, applied after
 4.1's. Ports, pins, pin order, outline and the cycle of every port and
 register without a core reset are 4.1's, so 4.2 drops into 4.1's hole. It was
-laid out again from synthesis with 4.1's settings (run M3) and gave SIGNOFF
-PASS with `--record`, 30 checks, and every project check passing.
-It is not yet declared: the release run, one `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout, has not run on it.
+laid out again from synthesis with 4.1's settings (run M3). Release 4.2 is
+commit `f6043dd`, and it is signed off: run R13, one `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout with an empty build folder,
+rebuilt releases 1.0 to 4.1 to their released routed DEFs, laid out release
+4.2 (routed DEF `cb42530f…81b7be`, as in run M3), and gave **SIGNOFF PASS**
+for all eight configurations with nothing open and every project check
+passing, in 111 minutes (`runs/r13_release.rst`, `doc/release.rst`).
 
 Releases 1.0 to 4.1 have two defects that 4.2 mends, and their figures below
 stand with them:
@@ -53,7 +56,8 @@ empty build folder, rebuilt releases 1.0 to 4.0 to their released routed DEFs,
 laid out release 4.1 (routed DEF `e2fef381…49a8f3`, as in run LP1), and gave
 **SIGNOFF PASS** for all seven configurations with nothing open and every
 project check passing, in 77 minutes with two configurations side by side
-(`runs/r12_release.rst`, `doc/release.rst`).
+(`runs/r12_release.rst`, `doc/release.rst`). Run R13 rebuilt it to the same
+DEF and signed it off again.
 
 **Release 4.0** is the engine of release 3.0 with eight translate lanes, so
 eight table replicas and 14 macros, at 1.1 GHz in an outline of its own of
@@ -67,7 +71,7 @@ DEFs, laid out release 4.0 (routed DEF `d77514b8…effef9`, as in run N3), and
 gave **SIGNOFF PASS** for all six configurations with nothing open and every
 project check passing, in 127 minutes (`runs/r11_release.rst`,
 `doc/release.rst`); run R12 rebuilt it to the same DEF and signed it off
-again. Before the layout, the port check was corrected and run
+again, and so did run R13. Before the layout, the port check was corrected and run
 again on the five released layouts, all of which pass it (run Q1), and the
 SRAM clock lead window was derived again at 909 ps (run Q2).
 
@@ -150,7 +154,8 @@ keeps the 1.0 layout and adds 248 cells around the row of table macros, which
 
 Figures of release 4.2 come from run M3 (layout and sign-off record of commit
 `afde603`) and the project checks on that layout, the bench rows from its own
-bench. Figures of release 4.1 come from run LP1 (layout of commit `c186842`,
+bench; run R13 on `f6043dd` rebuilt the same layout and gave the same
+figures. Figures of release 4.1 come from run LP1 (layout of commit `c186842`,
 sign-off figures recorded by run LP2 at `70a20d5`) and the project checks on
 that layout; run R12 on `37e97de` rebuilt the same layout. Figures of release 4.0 come from run N3 (layout of commit `203dc61`, sign-off
 figures recorded at `a70b559`) and the project checks on that layout, the
@@ -177,7 +182,7 @@ of 1.0 equal those of run R4.
 | Die area | 1.0: 42,232.3 um2 (frozen outline); 2.0: at most 33,786 um2, about 2:1; 4.0: at most 32,000 um2 | 42,232.3 um2 | 42,232.3 um2 | 33,746.5 um2, 129.924 x 259.740 um | 33,746.5 um2, as 2.0 | 33,746.5 um2, as 2.0 | 31,824.6 um2, 126.198 x 252.180 um | 31,824.6 um2, 4.0's outline (at most 31,826 um2) | 31,824.6 um2, 4.1's outline |
 | Setup, 1.0 GHz, func and shift, SS and FF, 5% OCV | slack at least 0 | +29.9 ps | +31.0 ps | +46.6 ps | +46.6 ps | +47.1 ps at 909 ps | +33.5 ps at 909 ps | +43.4 ps at 909 ps | +47.6 ps at 909 ps |
 | Hold, SS and FF | slack at least 0 | +9.0 ps | +8.6 ps | +6.4 ps | +6.4 ps | +7.2 ps | +7.4 ps | +8.0 ps | +8.2 ps |
-| Sign-off command | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 checks, nothing open | SIGNOFF PASS, 31 checks, nothing open | SIGNOFF PASS, 31 checks, nothing open | SIGNOFF PASS, 31 checks, nothing open | SIGNOFF PASS with `--release`, 31 checks, nothing open (run R10) | SIGNOFF PASS with `--release`, 31 checks, nothing open (run R11) | SIGNOFF PASS with `--release`, 31 checks, nothing open (run R12) | SIGNOFF PASS with `--record`, 30 checks, nothing open (run M3); release run not yet made |
+| Sign-off command | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 checks, nothing open | SIGNOFF PASS, 31 checks, nothing open | SIGNOFF PASS, 31 checks, nothing open | SIGNOFF PASS, 31 checks, nothing open | SIGNOFF PASS with `--release`, 31 checks, nothing open (run R10) | SIGNOFF PASS with `--release`, 31 checks, nothing open (run R11) | SIGNOFF PASS with `--release`, 31 checks, nothing open (run R12) | SIGNOFF PASS with `--release`, 31 checks, nothing open (run R13) |
 | Pins | the edges of the requirements; 2.0 in 1.0's order | as specified | unchanged | same edges and order as 1.0 (sign-off's frozen check) | those of 2.0 (sign-off's frozen check: ports, pins, pin order, outline) | those of 2.0 (sign-off's frozen check: ports, pins, pin order, outline) | 3.0's edges and order, spread along the shorter edges (sign-off's frozen check: ports, pin order) | 4.0's (sign-off's frozen check: ports, pins, pin order, outline) | 4.1's (sign-off's frozen check: ports, pins, pin order, outline) |
 | ECO against the routed 1.0 database | start DEF of the released checksum; no 1.0 cell moved or removed | | checksum equal; 0 moved, 0 removed, 248 added, 691 nets routed again | | |  |  |  |  |
 | Metal-only ECO against the routed 2.0 database | start DEF of the released checksum; no cell added, removed, moved or resized; V4 and up unchanged | | | | checksum equal; 0 added, removed, moved or resized; 34 nets routed again; M1 to M4 and V1 to V3 changed, V4 to M9 kept |  |  |  |  |
@@ -482,7 +487,7 @@ under `build/mend/src`, and the 4.1 rules lay it out in `build/mend/` and run
 3.0, 4.0, 4.1 and 4.2 configurations run beside the others on cores 8 to 14
 (`SIDE_CPUS`), with the same thread count. `make lowpower-power-groups` splits the power of the 4.0
 and 4.1 runs by group and `make lowpower-module-counts` counts the cells of
-3.0, 4.0 and 4.1 by module. On 8 threads the whole run took 96 minutes in R10 for
+3.0, 4.0 and 4.1 by module. On 8 threads the whole run took 111 minutes in R13 for eight releases, 77 in R12 for seven, 96 minutes in R10 for
 five releases, 127 minutes in R11 for six, and 168 minutes in R9 for four (92 in R8, and 66 in R7 for three releases).
 
 `make bench`, `make eco1-bench`, `make eco2-bench`, `make fast-bench` `make lanes8-bench`, `make lowpower-bench` and `make mend-bench` run the testbench of each release alone, `make model` and `make model-faults`
