@@ -131,12 +131,12 @@ build folder, rebuilt release 1.0 to its released routed DEF and gave
 DEF and signed it off again.
 
 **Release 1.0** is commit `24cc72c`, signed off by run R4, and R5, R6, R7,
-R9, R10 and R11 rebuilt and signed it off again. `rtl/` is unchanged, the layout scripts that
+R9, R10, R11, R12 and R13 rebuilt and signed it off again. `rtl/` is unchanged, the layout scripts that
 release 2.0 shares with 1.0 still give 1.0's released routed DEF, the 1.1
 changes to the RTL and the testbench are patches in `eco/`, and those of 2.1
 are patches in `eco/eco2/`, applied after them. Those of 3.0 are patches in `eco/fast/`, applied after
-both, those of 4.0 in `eco/lanes8/` and those of 4.1 in `eco/lowpower/`,
-applied last.
+both, those of 4.0 in `eco/lanes8/`, those of 4.1 in `eco/lowpower/` and those
+of 4.2 in `eco/mend/`, applied last.
 
 <img src="doc/layout.png" alt="Routed layout of release 1.0" width="200"> <img src="doc/layout_compact.png" alt="Routed layout of release 2.0" width="179"> <img src="doc/eco2_spares.png" alt="Spares and nets of release 2.1" width="179"> <img src="doc/layout_fast.png" alt="Routed layout of release 3.0" width="179"> <img src="doc/layout_lanes8.png" alt="Routed layout of release 4.0" width="174"> <img src="doc/layout_lowpower.png" alt="Routed layout of release 4.1" width="174"> <img src="doc/layout_mend.png" alt="Routed layout of release 4.2" width="174">
 
